@@ -18,6 +18,12 @@ set clearance [expr {round(2.5 * $dbu)}]
 set spots {}
 set channel [open $::env(HOTSPOT_LIST)]
 while {[gets $channel line] >= 0} {
+  if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] < 9} {
+    error "pdn_hotspots: cannot read the line '$line' of $::env(HOTSPOT_LIST)"
+  }
   lassign $line name spot_window rail x y x0 y0 x1 y1
   if {$spot_window eq $window && ($chosen eq "all" || $name in $chosen)} {
     lappend spots [list $name $rail [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
@@ -185,7 +191,8 @@ foreach spot $spots {
     }
     foreach strap $straps {
       lassign $strap other_rail other_x
-      if {$other_rail ne $rail && abs($other_x - $candidate) < 2 * $half + $clearance} {
+      # A strap of the same net at the same place merges with this one
+      if {($other_rail ne $rail || $other_x != $candidate) && abs($other_x - $candidate) < 2 * $half + $clearance} {
         set clear 0
       }
     }

@@ -27,10 +27,20 @@ $(ROUTE_STAMPS)/%.md5: FORCE
 	@md5sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Start from a copy of the placed database
-$(ROUTE)/3_place.odb: $(PLACED_ODB)
-	@mkdir -p $(ROUTE)/logs
-	cp $< $@
+# Start from the placed database with straps over the grid's hot spots
+# flow/hotspots.txt lists the spots that stood 0.4 mV or more above their
+# surroundings in the power-virus drop maps of a final database. Each gets
+# a TopMetal1 strap tied to the net's TopMetal2 stripes, with via stacks
+# to the rails. The placement is the same with or without them, and the
+# tree and routing are built over them. An empty list copies the database.
+HOTSPOT_LIST ?= flow/hotspots.txt
+HOTSPOT_WINDOW ?= virus
+INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST)
+$(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
+	@mkdir -p $(ROUTE)/logs $(ROUTE)/reports
+	HOTSPOT_ODB=$< HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps.log flow/pdn_hotspots.tcl
+	@grep '^pdn_hotspots' $(ROUTE)/logs/3_straps.log | tee $(ROUTE)/reports/3_straps.rpt
 
 # Clock trees
 cts: $(ROUTE)/4_cts.odb

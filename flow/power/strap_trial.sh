@@ -85,7 +85,7 @@ for fix in "$@"; do
   grep "drop_map: virus" $dir/ir.log | sed "s|^|trial: fix$number |"
   python3 flow/power/hotspots.py $dir/ir --windows virus > $dir/hotspots.log 2>&1 || fail "see $dir/hotspots.log"
   grep -E "^hotspots: virus (VDD|VSS)" $dir/hotspots.log | sed "s|^|trial: fix$number |"
-  sed "s|^|f$number.|" $dir/ir/hotspots.txt >> $trial/hotspots.txt
+  grep -v '^#' $dir/ir/hotspots.txt | sed "s|^|f$number.|" >> $trial/hotspots.txt
 done
 
 # Tabulate the fixes
