@@ -173,7 +173,8 @@ clock-report: $(CLOCK_ODB)
 # corner) and the project's own checks on the final database: the flow's
 # timing of every mode and corner, the clock report, the floorplan check,
 # the pinout, the three netlist simulations, the power and drop maps of
-# both windows, and the hand-off views with their read-back. Every step
+# both windows on the extracted wires with the hot spots left in them, and
+# the hand-off views with their read-back. Every step
 # runs, and the target fails at the end if any of them failed. Only
 # signoff's own verdict line signs the chip off.
 FINAL_ODB := $(ROUTE)/6_final.odb
@@ -194,7 +195,8 @@ signoff: $(ROUTE)/6_final.gds
 	step four-state tests/netlist/run_four_state.sh $(FINAL_ODB); \
 	step bist tests/netlist/run_bist.sh $(FINAL_ODB); \
 	step activity flow/power/activity.sh $(FINAL_ODB); \
-	step ir flow/power/ir.sh $(FINAL_ODB); \
+	step ir env POWER_SPEF=$(ROUTE)/5_6_eco_shift_final.spef flow/power/ir.sh $(FINAL_ODB); \
+	step hotspots python3 flow/power/hotspots.py build/power/route_6_final --doc doc/ir/hotspots_final.rst; \
 	step publish python3 flow/power/publish.py build/power/route_6_final; \
 	step views $(MAKE) --no-print-directory views
 	@cat $(ROUTE)/logs/signoff_steps.txt
