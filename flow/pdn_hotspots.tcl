@@ -69,8 +69,13 @@ proc grid_of {net} {
 }
 
 # Take one stack of the mesh as the pattern for new ones
-proc stack_pattern {grid} {
+# Only a stack under a mesh stripe serves: the ring's stacks are 10 um wide
+# and would reach past a 4 um strap towards the stripes of the other net.
+proc stack_pattern {grid width} {
   foreach reference [dict get $grid via1] {
+    if {[$reference getDX] > $width} {
+      continue
+    }
     lassign [$reference getViaXY] x y
     set pattern {}
     foreach box [dict get $grid shapes] {
@@ -94,7 +99,7 @@ proc stack_pattern {grid} {
       return $pattern
     }
   }
-  error "pdn_hotspots: no stack of the mesh without a TopMetal2 crossing to copy"
+  error "pdn_hotspots: no stack of the mesh, as wide as its stripes, without a TopMetal2 crossing to copy"
 }
 
 # Lay one copy of a pattern at a point
@@ -107,6 +112,26 @@ proc place_pattern {swire pattern x y} {
       odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
     }
   }
+}
+
+# The middles of the net's TopMetal2 stripes nearest below and above a spot
+# that a strap at x crosses; an empty end where there is none
+proc stripe_ends {grid x half y0 y1} {
+  set bottom ""
+  set top ""
+  foreach box [dict get $grid stripes2] {
+    if {[$box xMin] > $x - $half || [$box xMax] < $x + $half} {
+      continue
+    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle <= $y0 && ($bottom eq "" || $middle > $bottom)} {
+      set bottom $middle
+    }
+    if {$middle >= $y1 && ($top eq "" || $middle < $top)} {
+      set top $middle
+    }
+  }
+  return [list $bottom $top]
 }
 
 # Find the bank rows, whose channels are the crowded ones
@@ -128,6 +153,7 @@ proc near_bank {y} {
 
 # Gather every TopMetal1 shape that a strap must keep clear of
 set occupied {}
+set occupied_shapes {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -136,6 +162,7 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $topmetal1} {
         lappend occupied $box
+        lappend occupied_shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -175,17 +202,25 @@ foreach spot $spots {
   }
 
   # Put the strap at the eighth of that gap nearest the pin that lies over
-  # the rail and keeps clear of other stripes and straps
+  # the rail and keeps clear of other stripes and straps over its whole
+  # length, from the net's TopMetal2 stripe below the spot to the one above
+  set stripe_half [expr {[[lindex [dict get $grid stripes2] 0] getDY] / 2}]
   set best ""
   foreach k {1 2 3 4 5 6 7} {
     set candidate [expr {$left + ($right - $left) * $k / 8}]
     if {$candidate - $half < [$rail_box xMin] || $candidate + $half > [$rail_box xMax]} {
       continue
     }
+    lassign [stripe_ends $grid $candidate $half $y0 $y1] bottom top
+    if {$bottom eq "" || $top eq ""} {
+      continue
+    }
+    set low [expr {$bottom - $stripe_half}]
+    set high [expr {$top + $stripe_half}]
     set clear 1
     foreach box $occupied {
       if {[$box xMin] - $clearance < $candidate + $half && [$box xMax] + $clearance > $candidate - $half
-          && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          && [$box yMin] - $clearance < $high && [$box yMax] + $clearance > $low} {
         set clear 0
       }
     }
@@ -198,30 +233,13 @@ foreach spot $spots {
     }
     if {$clear && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
       set best $candidate
+      set best_ends [list $bottom $top]
     }
   }
   if {$best eq ""} {
     error "pdn_hotspots: no room for a strap over $name between [expr {$left / double($dbu)}] and [expr {$right / double($dbu)}] um"
   }
-
-  # Run the strap from the net's TopMetal2 stripe below the spot to the one above
-  set bottom ""
-  set top ""
-  foreach box [dict get $grid stripes2] {
-    if {[$box xMin] > $best - $half || [$box xMax] < $best + $half} {
-      continue
-    }
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$middle <= $y0 && ($bottom eq "" || $middle > $bottom)} {
-      set bottom $middle
-    }
-    if {$middle >= $y1 && ($top eq "" || $middle < $top)} {
-      set top $middle
-    }
-  }
-  if {$bottom eq "" || $top eq ""} {
-    error "pdn_hotspots: no $rail TopMetal2 stripe below or above $name"
-  }
+  lassign $best_ends bottom top
 
   # Join straps of one net at one place
   set merged [list $rail $best $bottom $top [list $name]]
@@ -241,15 +259,26 @@ foreach spot $spots {
 
 # Lay each strap with its ties to TopMetal2 and its stacks to the rails
 set total_stacks 0
+set new_swires {}
 foreach strap $straps {
   lassign $strap rail x bottom top names
   set net [$block findNet $rail]
   set grid [grid_of $net]
   set half [expr {[[lindex [dict get $grid stripes1] 0] getDX] / 2}]
   set stripe_half [expr {[[lindex [dict get $grid stripes2] 0] getDY] / 2}]
-  set topvia [[lindex [dict get $grid topvia2] 0] getBlockVia]
-  set pattern [stack_pattern $grid]
+  set topvia ""
+  foreach box [dict get $grid topvia2] {
+    if {[$box getDX] <= 2 * $half && [$box getDY] <= 2 * $stripe_half} {
+      set topvia [$box getBlockVia]
+      break
+    }
+  }
+  if {$topvia eq ""} {
+    error "pdn_hotspots: no TopVia2 of $rail as small as a crossing of its stripes to copy"
+  }
+  set pattern [stack_pattern $grid [expr {2 * $half}]]
   set swire [odb::dbSWire_create $net ROUTED]
+  lappend new_swires [list $rail $swire]
   odb::dbSBox_create $swire $topmetal1 [expr {$x - $half}] [expr {$bottom - $stripe_half}] \
     [expr {$x + $half}] [expr {$top + $stripe_half}] STRIPE
   set ties 0
@@ -276,6 +305,49 @@ foreach strap $straps {
     $rail [join $names ", "] [expr {$x / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] \
     $stacks $ties $near]
 }
+
+# Check that every new shape on TopMetal1, and every new via that lands on
+# it, keeps the layer's 1.64 um spacing from the other net's shapes, old
+# and new; a via counts with its whole outline
+set spacing [expr {round(1.64 * $dbu)}]
+set new_shapes {}
+foreach item $new_swires {
+  lassign $item rail swire
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "TopMetal1" && [[$via getTopLayer] getName] ne "TopMetal1")} {
+        continue
+      }
+    } elseif {[$box getTechLayer] ne $topmetal1} {
+      continue
+    }
+    lappend new_shapes [list $rail [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set too_close {}
+foreach shape $new_shapes {
+  lassign $shape rail x0 y0 x1 y1
+  foreach other [concat $occupied_shapes $new_shapes] {
+    lassign $other other_rail ox0 oy0 ox1 oy1
+    if {$other_rail eq $rail} {
+      continue
+    }
+    set gap [expr {max($ox0 - $x1, $x0 - $ox1, $oy0 - $y1, $y0 - $oy1)}]
+    if {$gap < $spacing} {
+      lappend too_close [format "%s at (%.2f %.2f %.2f %.2f) um is %.2f um from %s" $rail \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        [expr {$gap / double($dbu)}] $other_rail]
+    }
+  }
+}
+if {[llength $too_close] > 0} {
+  foreach line [lrange $too_close 0 9] {
+    puts "pdn_hotspots: too close: $line"
+  }
+  error "pdn_hotspots: [llength $too_close] new TopMetal1 shapes or vias closer than 1.64 um to the other net"
+}
+puts "pdn_hotspots: [llength $new_shapes] new TopMetal1 shapes and vias keep 1.64 um from the other net"
 
 # Check the grid and write it
 check_power_grid -net VDD
