@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set route_dir $::env(ROUTE_DIR)
 set reports $route_dir/reports
-read_db $route_dir/5_6_eco_shift_final.odb
+read_db $route_dir/5_7_eco_closed.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

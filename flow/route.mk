@@ -108,11 +108,26 @@ $(ROUTE)/5_6_eco_shift_final.odb: $(ROUTE)/5_5_eco_final.odb $(ROUTE)/5_5_eco_fi
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_6_eco_shift_final.log flow/eco.tcl
 	@cat $(ROUTE)/reports/5_6_eco_shift_final.rpt
 
+# Closure: time every mode at the slow and fast corners on the extraction
+# of the last pass, and run a func or shift pass again where one misses,
+# until all meet (flow/eco_closure.sh). A func pass can leave a miss that
+# only its own routed result shows, and the shift pass after it does not
+# look at func mode.
+.PHONY: eco-closure
+eco-closure: $(ROUTE)/5_7_eco_closed.odb
+
+ECO_ROUNDS ?= 3
+export ECO_ROUNDS ROUTE_THREADS
+INPUTS_closure := flow/eco_closure.sh flow/eco.tcl flow/timing_report.tcl flow/extract.tcl flow/repair.tcl \
+  flow/rc.tcl $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+$(ROUTE)/5_7_eco_closed.odb: $(ROUTE)/5_6_eco_shift_final.odb $(ROUTE_STAMPS)/closure.md5
+	flow/eco_closure.sh 5_6_eco_shift_final 5_7_eco_closed
+
 # Timing of every mode at every corner on the final extraction
-timing-report: $(ROUTE)/5_6_eco_shift_final_slow.spef flow/timing_report.tcl
+timing-report: $(ROUTE)/5_7_eco_closed_slow.spef flow/timing_report.tcl
 	@: > $(ROUTE)/reports/timing.rpt
 	for mode in func shift bist; do for corner in slow typ fast; do \
-	  TIMING_ODB=$(ROUTE)/5_6_eco_shift_final.odb TIMING_SPEF=$(ROUTE)/5_6_eco_shift_final TIMING_MODE=$$mode \
+	  TIMING_ODB=$(ROUTE)/5_7_eco_closed.odb TIMING_SPEF=$(ROUTE)/5_7_eco_closed TIMING_MODE=$$mode \
 	  TIMING_CORNER=$$corner $(ROUTE_OPENROAD) -log $(ROUTE)/logs/timing_$${mode}_$$corner.log \
 	  flow/timing_report.tcl || exit 1; done; done
 	@cat $(ROUTE)/reports/timing.rpt
@@ -121,7 +136,7 @@ timing-report: $(ROUTE)/5_6_eco_shift_final_slow.spef flow/timing_report.tcl
 finish: $(ROUTE)/6_final.odb
 
 INPUTS_finish := flow/finish.tcl
-$(ROUTE)/6_final.odb: $(ROUTE)/5_6_eco_shift_final.odb $(ROUTE_STAMPS)/finish.md5
+$(ROUTE)/6_final.odb: $(ROUTE)/5_7_eco_closed.odb $(ROUTE_STAMPS)/finish.md5
 	$(ROUTE_OPENROAD) -log $(ROUTE)/logs/6_final.log flow/finish.tcl
 
 $(ROUTE)/6_final.def $(ROUTE)/6_final.v: $(ROUTE)/6_final.odb
@@ -195,7 +210,7 @@ signoff: $(ROUTE)/6_final.gds
 	step four-state tests/netlist/run_four_state.sh $(FINAL_ODB); \
 	step bist tests/netlist/run_bist.sh $(FINAL_ODB); \
 	step activity flow/power/activity.sh $(FINAL_ODB); \
-	step ir env POWER_SPEF=$(ROUTE)/5_6_eco_shift_final.spef flow/power/ir.sh $(FINAL_ODB); \
+	step ir env POWER_SPEF=$(ROUTE)/5_7_eco_closed.spef flow/power/ir.sh $(FINAL_ODB); \
 	step hotspots python3 flow/power/hotspots.py build/power/route_6_final --doc doc/ir/hotspots_final.rst; \
 	step publish python3 flow/power/publish.py build/power/route_6_final; \
 	step views $(MAKE) --no-print-directory views

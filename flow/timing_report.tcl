@@ -26,7 +26,24 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
 set hold_tns [sta::total_negative_slack -min]
-set channel [open $reports/timing.rpt a]
-puts $channel [format "%-6s %-5s setup %7.3f ns (TNS %8.3f)  hold %7.3f ns (TNS %8.3f)" \
-  $mode $corner $setup $setup_tns $hold $hold_tns]
+
+# Count the pins over their slew or capacitance limit
+# The pad pins that face the board (u_pad_*/pad) carry the board's load,
+# which lies beyond their Liberty limits; sign-off does not judge them
+# either, so they are left out of the count.
+set electrical_file $reports/electrical_${mode}_$corner.rpt
+report_check_types -max_slew -max_capacitance -violators > $electrical_file
+set electrical 0
+set channel [open $electrical_file]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "*VIOLATED*" $line] && ![regexp {^u_pad_\S*/pad\s} $line]} {
+    incr electrical
+  }
+}
+close $channel
+
+set summary [expr {[info exists ::env(TIMING_SUMMARY)] ? $::env(TIMING_SUMMARY) : "$reports/timing.rpt"}]
+set channel [open $summary a]
+puts $channel [format "%-6s %-5s setup %7.3f ns (TNS %8.3f)  hold %7.3f ns (TNS %8.3f)  electrical %d pins over" \
+  $mode $corner $setup $setup_tns $hold $hold_tns $electrical]
 close $channel

@@ -56,8 +56,9 @@ hotspots: $(POWER_RUN)/activity/windows.txt $(POWER_RUN)/parasitics.spef flow/po
 
 # Straps over the hot spots, one fix at a time on copies of the placed and
 # final databases, for example STRAP_FIXES='"VSS1 VSS3" "VDD1"'
+# The spots of all its fixes become the list of the flow's strap stage.
 STRAP_PLACED ?= $(dir $(POWER_ODB))3_place.odb
 STRAP_FIXES ?=
 
 strap-trial: flow/pdn_hotspots.tcl flow/power/strap_trial.sh
-	TRIAL_DOC=doc/ir flow/power/strap_trial.sh $(POWER_RUN) $(STRAP_PLACED) $(STRAP_FIXES)
+	TRIAL_DOC=doc/ir TRIAL_LIST=$(HOTSPOT_LIST) flow/power/strap_trial.sh $(POWER_RUN) $(STRAP_PLACED) $(STRAP_FIXES)
