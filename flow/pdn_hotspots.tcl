@@ -278,7 +278,7 @@ foreach strap $straps {
   }
   set pattern [stack_pattern $grid [expr {2 * $half}]]
   set swire [odb::dbSWire_create $net ROUTED]
-  lappend new_swires [list $rail $swire]
+  lappend new_swires [list $rail $swire [expr {$x - $half}] [expr {$x + $half}]]
   odb::dbSBox_create $swire $topmetal1 [expr {$x - $half}] [expr {$bottom - $stripe_half}] \
     [expr {$x + $half}] [expr {$top + $stripe_half}] STRIPE
   set ties 0
@@ -310,20 +310,33 @@ foreach strap $straps {
 # it, keeps the layer's 1.64 um spacing from the other net's shapes, old
 # and new; a via counts with its whole outline
 set spacing [expr {round(1.64 * $dbu)}]
+# A via must also stay within its strap's width, or its TopMetal1 landing
+# would stand out of the strap as a piece narrower than the layer allows.
 set new_shapes {}
+set outside {}
 foreach item $new_swires {
-  lassign $item rail swire
+  lassign $item rail swire x_min x_max
   foreach box [$swire getWires] {
     if {[$box isVia]} {
       set via [$box getBlockVia]
       if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "TopMetal1" && [[$via getTopLayer] getName] ne "TopMetal1")} {
         continue
       }
+      if {[$box xMin] < $x_min || [$box xMax] > $x_max} {
+        lappend outside [format "%s %s at (%.2f, %.2f) um" $rail [$via getName] \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
     } elseif {[$box getTechLayer] ne $topmetal1} {
       continue
     }
     lappend new_shapes [list $rail [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+if {[llength $outside] > 0} {
+  foreach line [lrange $outside 0 9] {
+    puts "pdn_hotspots: wider than its strap: $line"
+  }
+  error "pdn_hotspots: [llength $outside] new vias reach past the width of their strap"
 }
 set too_close {}
 foreach shape $new_shapes {
