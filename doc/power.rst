@@ -4,12 +4,14 @@ Power and IR drop
 The core of the chip is fed by five VDD and five VSS pads. Each pad meets the
 core ring on TopMetal1 or TopMetal2, and the ring feeds a mesh of 4 um stripes
 at a 75.6 um pitch, with Metal1 rails under the cells and Metal5 straps over
-the SRAMs (see Floorplan, Power grid). On the routed chip of the second build
-(``build/route2/6_final.odb``, commit f6b077a, with its own extraction), in
-the power-virus window of the workload, the core grid carries 67.4 mW at the
-typical corner and the worst static drop is 5.51 mV (0.46%) on VSS. The limit
-is 1.6% of 1.2 V (19.2 mV) at the workload's own power, which is 2% at 1.25
-times that power, so the grid is kept as it is built.
+the SRAMs (see Floorplan, Power grid). On the signed-off chip (the final
+database of runs ``clean2`` and ``clean3``, which are the same database, with
+its own extraction), in the power-virus window of the workload, the core grid
+carries 67.6 mW at the typical corner and the worst static drop is 5.43 mV
+(0.45%) on VSS. The limit is 1.6% of 1.2 V (19.2 mV) at the workload's own
+power, which is 2% at 1.25 times that power, so the grid is kept as it is
+built. The flow now adds straps over the grid's hot spots (section Straps
+over the hot spots); no signed-off build has them yet.
 
 Windows
 -------
@@ -127,8 +129,9 @@ four threads unless ``POWER_THREADS`` says otherwise. On this machine, with
 other runs beside them and three threads, the activity of the second build
 took 14 minutes, of which 12 built the bench, the extraction under a minute,
 the report of every instance 2 minutes, and the drop of both windows 7
-minutes. ``make signoff`` runs ``activity.sh``, ``ir.sh`` and ``publish.py``
-on the final database.
+minutes. ``make signoff`` runs ``activity.sh``, ``ir.sh`` (with the extraction
+of the closure stage), ``hotspots.py`` (into ``doc/ir/hotspots_final.rst``)
+and ``publish.py`` on the final database.
 
 =============================  ================================================================================
 File                           Purpose
@@ -216,10 +219,15 @@ the measured drop times 1.25.
 Results
 -------
 
-The results and maps below are those of the signed-off database (run
-``clean2``, commit feb6151, ``make signoff``), written by
-``flow/power/publish.py``. The hot spots and the strap trial further down
-were found on the second build.
+The results and maps below are those of the signed-off database, the
+final database of run ``clean2`` (commit feb6151), which run ``clean3``
+(commit e1b92b0, ``make signoff`` from a clean checkout) rebuilt bit for bit.
+They were solved with that database's nominal extraction
+(``POWER_SPEF=build/route/5_6_eco_shift_final.spef``) and written by
+``flow/power/publish.py`` from ``build/power/final_ext``, on the scale of the
+strap trial's maps. The ``signoff`` target of commits up to e1b92b0 drew its
+maps with placement estimates of the wires (65.2 mW on the grid, VSS
+5.20 mV); from commit 25ef998 on it reads the extraction.
 
 .. include:: ir/results.rst
 
@@ -247,7 +255,7 @@ and most of the logic sit between the two bank rows. On the signed-off
 database the worst VDD pin lies at (1,065, 1,096) um, in the middle of the
 logic, and the worst VSS pin at (1,539, 1,538) um, at the east side of the
 logic, far from the VSS feed points, four of which are on the south edge and
-its corners. The clock trees draw 24.5 mW of the 65.2 mW on the core grid.
+its corners. The clock trees draw 27.3 mW of the 67.6 mW on the core grid.
 
 Hot spots
 ---------
@@ -281,12 +289,16 @@ Distance from the feed pads  the surroundings drop at least 80% of the rail's wo
 ===========================  ==============================================================================
 
 The finder writes ``hotspots.json`` and ``hotspots.txt`` into the run folder,
-the second one for the strap stage below. It stops with ``hotspots:`` on a
-missing file, on a map without its ``X location``, ``Y location`` or
-``Voltage`` column, on a row with a field missing, and on a grid line that it
-cannot read. Copies of the second build's VDD map without its ``Voltage``
-column, and with one field cut from row 1,000, each stopped it. On the maps of
-the second build it finds these:
+and with ``--list`` a copy of the second one for the strap stage below. It
+stops with ``hotspots:`` on a missing file, on a map without its ``X
+location``, ``Y location`` or ``Voltage`` column, on a row with a field
+missing, and on a grid line that it cannot read. Copies of the second build's
+VDD map without its ``Voltage`` column, and with one field cut from row 1,000,
+each stopped it.
+
+The spots below are those of the final database of run ``clean2`` (commit
+feb6151), the signed-off build before the straps, with its drop solved on its
+own extraction (``POWER_SPEF`` set to the nominal SPEF of its last ECO pass):
 
 .. include:: ir/hotspots.rst
 
@@ -296,16 +308,20 @@ the rail from the worst pin to the nearest stack (``end`` when the pin lies
 beyond the last one), and the Manhattan distance to the nearest feed point of
 the rail.
 
-Both peaks of the power-virus maps are hot spots, VSS1 beside the tracker
-SRAMs and VDD1 in the middle of the engine. Every crossing of a rail under a
-stripe has its stack, so no spot comes from a missing via. Most spots sit on
-a cluster of clock-tree leaf buffers (``sg13g2_buf_16``), whose power per area
-is two to four times the clock trees' average. VDD1 and VDD7 lie on the
-engine's logic, at 1.7 and 1.9 times the average density. VDD4 to VDD6 lie on
-rails that leave the capture column's keep-out more than 40 um from their
-first stack. The spots of the east and middle also sit where the grid is
-farthest from the pads. VDD8 and VSS6 stand 0.41 and 0.40 mV above their
-surroundings with none of the causes above.
+The power-virus window has 12 spots on VDD and 4 on VSS; every spot of the
+header window lies on one of them except the header's VDD2 at (810, 1255) um.
+Every crossing of a rail under a stripe has its stack, so no spot comes from a
+missing via. Most spots sit on clusters of clock-tree leaf buffers, whose
+power per area is two to four times the clock trees' average. VDD3, VDD5,
+VDD7, VDD8 and VDD11 lie in a column at x = 810 to 830 um, on rails that leave
+the capture column's keep-out more than 25 um from their first stack; VDD1 is
+the same at the column's north end. VDD6 and VSS3 lie on the engine's logic,
+at 2.5 and 1.7 times the average density. The spots of the east and the
+middle, VDD2, VDD4 and VSS1, also sit where the grid is farthest from the
+pads. VDD12 stands 0.54 mV above its surroundings with none of the causes
+above. The drop of the spots is between 2.8 and 5.4 mV, well inside the limit;
+they are the places where the grid is weakest against its own surroundings.
+The header window's spots lie below 3.5 mV.
 
 Straps over the hot spots
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,18 +331,33 @@ a database that has its grid. For each spot it finds the rail under the worst
 pin and the gap that holds the pin between two of the rail's stacks, or
 between its last stack and its end. The strap is 4 um wide, like the mesh, and
 stands at the eighth of that gap nearest the pin that lies over the rail and
-keeps 2.5 um from every other TopMetal1 shape. It runs from the net's
-TopMetal2 stripe below the spot to the one above, is tied to both with
-TopVia2, and gets a copy of the mesh's own stack (Via1 to TopVia1 with its
-Metal5 fill) on every rail of its net that it crosses. Straps of one net at
-one place are joined. The stage ends with ``check_power_grid`` on both nets
-and prints, for each strap, its stacks and how many of them lie within 200 um
-of a bank. It is not part of the flow. You run it on a placed database, or
-after the grid stage, with the finder's list::
+keeps 2.5 um from every other TopMetal1 shape and from every strap at another
+place. It runs from the net's TopMetal2 stripe below the spot to the one
+above, is tied to both with TopVia2, and gets a copy of the mesh's own stack
+(Via1 to TopVia1 with its Metal5 fill) on every rail of its net that it
+crosses. Straps of one net at one place are joined. The stage ends with
+``check_power_grid`` on both nets and prints, for each strap, its stacks and
+how many of them lie within 200 um of a bank. It stops on a line of the list
+that it cannot read, on a spot without a rail under it, and on a spot with no
+room for a strap.
 
-    HOTSPOT_ODB=build/route2/3_place.odb HOTSPOT_LIST=build/power/route2_6_final/hotspots.txt \
-      HOTSPOT_NAMES="VSS1 VSS3 VSS4" HOTSPOT_OUT=build/power/placed_straps.odb \
-      openroad -exit flow/pdn_hotspots.tcl
+It copies the stack and the TopVia2 of a mesh crossing, no wider than a
+stripe, and it stops when any new TopMetal1 shape or via lies closer than
+1.64 um (the layer's spacing) to a shape of the other net. Commit b69e0ac
+brought both: before it, the stage copied the first stack and TopVia2 of the
+net, which were the core ring's (10 um wide, and 18 by 13.3 um), and the
+release build of commit 2b7d4bc had a VDD-VSS short where one of them
+overlapped a VSS stripe (run record Release attempt with the hot-spot
+straps). With the old choice of vias on ``clean2``'s placed database the new
+check stops on 0.78 um gaps; with the new one it passes.
+
+The stage is part of the flow. The route stage's first step,
+``build/route/3_place.odb``, is the placed database with the straps of the
+spots in ``flow/hotspots.txt``, which ``make strap-trial`` writes from the
+spots of all its fixes. The placement is the same with and without them; the
+clock trees, the routing and the ECO passes are built over them. On the list
+of the trial below (17 spots) the stage lays 12 straps with 197 stacks, 69 of
+them within 200 um of a bank (``build/route/reports/3_straps.rpt``).
 
 ``make strap-trial`` judges the stage one fix at a time, each fix adding
 straps to those of the fixes before it (``STRAP_FIXES`` lists the spots of
@@ -341,40 +372,57 @@ grid as built.
 
 .. include:: ir/straps.rst
 
-The figures come from ``make strap-trial POWER_ODB=build/route2/6_final.odb``
-on the second build, with ``STRAP_FIXES`` set to the five fixes in the table.
-Each row lists the spots that its fix adds, the stacks of all straps so far
-with those within 200 um of a bank in parentheses, the flow's global route
-after its repair, and the drop of the power-virus window. ``f4.VSS1`` is the
-spot that the finder found after fix 4. The trial took about two and a half
-hours at three threads, with other runs beside it.
+The figures come from ``make strap-trial POWER_RUN=build/power/final_ext
+STRAP_PLACED=build/route/3_place.odb`` on the databases of run ``clean2``,
+with ``STRAP_FIXES`` set to the fixes in the table, at commit 2b7d4bc, that
+is with the stage's old choice of vias: every stack of the trial is 10 um
+wide, and its drop figures carry those wider vias. Each row lists the spots
+that its fix adds, the stacks of all straps so far with those within 200 um
+of a bank in parentheses, the flow's global route after its repair, and the
+drop of the power-virus window. ``f4.VDD1`` is the spot that the finder found
+after fix 4. The trial took about three hours at four threads, with two full
+builds beside it.
 
-Each fix clears the spots that it straps. After fix 4 a spot appears at
-(909, 624) um on VSS, on a cluster of clock buffers next to VSS7, because
-VSS7's strap lowered its surroundings. Fix 5 straps it, and after it neither
-rail has a hot spot left. No fix overflows a global-routing cell, and setup
-and hold slack after the global route's repair stay within 0.02 ns and
-0.04 ns of the grid as built. The peaks fall from 5.09 to 4.81 mV on VDD and
-from 5.51 to 5.34 mV on VSS (6.67 mV, 0.56%, at 1.25 times the power), and the
-worst pins move to the middle of the core, (1134, 1247) um and (1477, 1425)
-um. Most of the drop is the mesh between the pads and the middle of the core,
-which the straps do not shorten. The grid met the 24 mV limit with a wide
-margin before the straps and meets it after them.
+Each fix clears the spots that it straps. After fix 3 a spot appears at
+(810, 1255) um on VDD, the header window's VDD2, on the capture control and
+FIFO logic at the north end of the column, on a rail that ends 45 um past its
+last stack: VDD1's strap lowered its surroundings. Fix 5 straps it, and after
+it neither rail has a hot spot left. No fix overflows a global-routing cell,
+and setup and hold slack after the global route's repair stay within 0.07 ns
+and 0.06 ns of the grid as built. The peaks fall little, from 4.91 to
+4.84 mV on VDD and from 5.43 to 5.40 mV on VSS: most of the drop is the mesh
+between the pads and the middle of the core, which the straps do not
+shorten. The grid met the 24 mV limit with a wide margin before the straps
+and meets it after them.
 
-The 49 stacks within 200 um of the banks each take a Metal5 landing of
-4 by 0.62 um, about 120 um2 of Metal5 in all. The Metal5 that the global
-route uses in the bands beside the banks' pin edges moves between 0.447 and
-0.476 mm2 from fix to fix, with no trend in the number of stacks there, which
-is the spread of the router's own choices between runs. Over the whole core
-the route's Metal5 grows from 2.53 to 2.62 mm2 with the straps. Detailed
-routing, extraction, sign-off timing and DRC have not been run with the
-straps. The drop of each fix is solved on the final database with the straps
-laid over its routing, so the cells, their activity and their parasitics are
-those of the second build, and the figures are estimates of what a rebuild
-with the stage after the grid would give.
+The same 17 spots strapped by the stage of commit b69e0ac, with the mesh's
+own 4 um stacks, on the final database of ``clean2`` (drop solved with its
+activity and extraction, ``build/power/final_straps17``): VDD 4.88 mV at
+(1065, 1096) um, VSS 5.42 mV at (1539, 1538) um (6.10 and 6.78 mV, 0.51% and
+0.57%, at 1.25 times the power). Two spots are left, VDD at (1576, 566) um,
+3.00 mV and 0.48 mV above its surroundings, and VSS at (1590, 578) um,
+2.65 mV and 0.43 mV above: beside the reciprocal-table SRAM and the BIST
+logic, on a cluster of ten clock buffers at 3.4 to 4.3 times the clock
+trees' average power density, with a stack within 16 um. The narrower
+stacks carry less current there than the trial's 10 um ones. A strap does
+not reach their cause; spreading those clock buffers would, and has not been
+tried. The header window keeps one spot at the same place (1.76 mV).
+
+The 69 stacks within 200 um of the banks each take a Metal5 landing of 4 by
+0.62 um with the mesh's stacks, about 170 um2 of Metal5 in all. The Metal5 that the global route
+uses in the bands beside the banks' pin edges stays between 0.450 and
+0.461 mm2 from fix to fix, and over the whole core the route's Metal5 moves
+between 2.565 and 2.606 mm2. The drop of each fix in the trial is solved on
+the final database of ``clean2`` with the straps laid over its routing, so its
+cells, activity and parasitics are those of that build. A chip rebuilt with
+the straps in the flow has not yet passed sign-off, so these are estimates
+of what such a rebuild gives.
 
 The maps share the scale of 0 to 6 mV. Black lines mark the straps of the
-map's own net.
+map's own net. The last row is the flow's strap set with the mesh's stacks,
+``vdd_virus.png`` and ``vss_virus.png`` of ``build/power/final_straps17``
+(drawn by ``drop_map.py`` through ``ir.sh`` with ``POWER_SCALE_MV=6``),
+copied into ``doc/ir/`` as ``straps_flow_vdd.png`` and ``straps_flow_vss.png``.
 
 .. list-table:: Drop in the power-virus window before and after each fix
    :widths: 50 50
@@ -391,6 +439,8 @@ map's own net.
      - .. image:: ir/straps_fix4_vss.png
    * - .. image:: ir/straps_fix5_vdd.png
      - .. image:: ir/straps_fix5_vss.png
+   * - .. image:: ir/straps_flow_vdd.png
+     - .. image:: ir/straps_flow_vss.png
 
 Earlier figures
 ---------------

@@ -539,6 +539,10 @@ Rails               Metal1                             0.44 um along every cell 
 SRAM straps         Metal5                             2 um stripes, 2 um spacing, 20 um pitch from 10 um above
                                                        the SRAM edge, via to the Metal4 supply bars below and to
                                                        TopMetal1 above
+Hot-spot straps     TopMetal1 vertical, TopVia2 to     4 um straps over the power-virus hot spots of the final
+                    TopMetal2, stacks to Metal1        drop maps before them, each between two TopMetal2 stripes:
+                                                       12 straps and 197 via stacks over 17 spots
+                                                       (``flow/hotspots.txt``)
 ==================  =================================  ===========================================================
 
 The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are upright Metal4
@@ -556,16 +560,26 @@ so a thinner mesh would free no routing.
 Hot spots
 ~~~~~~~~~
 
-A hot spot is defined in the power document, section Hot spots.
+A hot spot is a patch of a rail's drop map that stands 0.4 mV or more (2% of
+the 19.2 mV limit) above the median of the 230 um square around it; the
+power document, section Hot spots, gives the full definition, the finder and
+the causes. The route stage starts by laying a TopMetal1 strap, tied to the
+TopMetal2 stripes and stacked down to the rails, over each power-virus hot
+spot listed in ``flow/hotspots.txt``. The list was found on the final maps of
+the build before the straps. The placement does not change; the clock trees
+and the routing are built over the straps.
 
 Figures of the routed chip
 --------------------------
 
 The figures below are kept only here and in the README. Unless a row says
-otherwise, they come from the signed-off build, run ``clean2`` at commit
-feb6151, recorded in the run record Full sign-off runs. Clock figures come
-from the clock report of run ``clean`` (commit 0897494), whose clock tree is
-the same.
+otherwise, they come from the signed-off build, run ``clean3`` at commit
+e1b92b0 (``make signoff`` from a clean checkout), recorded in the run record
+Full sign-off runs; its final database is bit for bit that of the earlier
+run ``clean2`` (commit feb6151). Clock figures come from the clock report of
+``clean3``, equal to that of run ``clean`` (commit 0897494). The build has
+no hot-spot straps; the flow adds them since commit 2b7d4bc, and no build
+with them has passed sign-off yet.
 
 .. list-table::
    :header-rows: 1

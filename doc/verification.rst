@@ -353,7 +353,9 @@ Script                  Netlist      Result                                     
 ======================  ===========  ==========================================================  ======
 
 The final netlist is that of the signed-off database (run ``clean2``, commit
-feb6151, ``6_final.odb``), written by the scripts from the database. A log
+feb6151, ``6_final.odb``), written by the scripts from the database. The
+three scripts passed again as steps of run ``clean3`` (commit e1b92b0), whose
+final database is the same bit for bit. A log
 excerpt of the scan run:
 
 .. code-block:: text

@@ -46,6 +46,28 @@ Stricter antenna deck
 ~~~~~~~~~~~~~~~~~~~~~
 
 The kit's ``antenna.drc`` with diodes left out of the ratio, as ``signoff
-help closing`` gives it (``make antenna-strict`` writes it from the kit's
-deck), run with ``klayout -b`` on ``6_final.gds`` of ``clean2``. Result: not finished when this record was written; it is not a
-sign-off item and nothing was concluded from it.
+help closing`` gives it (the commands of ``make antenna-strict``), run with
+``klayout -b`` on ``6_final.gds`` of ``clean2`` (commit feb6151). It took
+90 minutes and wrote 34 markers, which are three gates, each reported on
+every layer from the one where its ratio first passes 200 upwards:
+
+====================================================  ===============  ===========================
+Gate                                                  Ratio (sum)      Layers
+====================================================  ===============  ===========================
+Inside ``u_core.u_bank3.u_macro`` at (1966, 1931) um   203.3 (Metal2)   Metal2 to TopMetal2
+Inside ``u_core.u_bank3.u_macro`` at (1854, 1930) um   203.4 (Metal2)   Metal2 to TopMetal2
+``place13835`` (``sg13g2_buf_1``), pin A, ``net18001``  274.9 (Metal2    Metal3 to TopMetal2
+at (564, 863) um                                      143.7, Metal3
+                                                      130.4)
+====================================================  ===============  ===========================
+
+The two gates in the bank stand within the 220 that ``signoff help closing``
+says may stand; their Metal2 lies inside the SRAM's own layout. The buffer's
+input stands at 275, over it. Its net, ``net18001``, is driven by
+``wire18002`` (``sg13g2_buf_8``) about 800 um away and also feeds
+``u_capture_sram2``'s ``A_BIST_ADDR[2]``; it has no antenna cell. The kit's
+deck and sign-off's antenna check pass it. The strict deck leaves out a
+diffusion that only a higher metal joins, which is why it alone shows it.
+It is listed here as a finding of the second look; it is not repaired. The
+GDS of a later build routes differently, so the figure holds for ``clean2``
+only.

@@ -1,7 +1,9 @@
 Full sign-off runs
 ==================
 
-Two runs of ``make signoff`` decided the state of the chip.
+Three runs of ``make signoff`` decided the state of the chip. ``clean3`` is
+the one that signs it off from a clean checkout; ``clean`` and ``clean2``
+built the same final database in two parts.
 
 ``clean``: from a clean checkout
 --------------------------------
@@ -99,3 +101,48 @@ same figures as ``clean``, ``runs/clock_skew.rst``), the floorplan check
 four-state and BIST simulations (``doc/verification.rst``), and the power
 and drop maps. The hand-off views ran last and passed all 15 read-back
 checks.
+
+``clean3``: one run from a clean checkout
+-----------------------------------------
+
+A fresh clone at commit e1b92b0, with ``build`` a link to an empty folder,
+ran ``make signoff`` from synthesis to the end, with nothing run by hand. It
+started at 00:22 and shared the machine with run ``release`` and the strap
+trial for most of its time.
+
+=========================  ==========  ===========================================================
+Stage                      Ended       Result
+=========================  ==========  ===========================================================
+Synthesis to placement     00:32       ``3_place.odb`` equal to ``clean``'s by checksum
+Clock tree                 00:34
+Global route and repair    00:51       0 overflow, setup +0.05 ns, hold +0.04 ns
+Detailed route             01:35       0 router violations, two antenna rounds
+Four ECO passes            02:48       as in ``clean`` and ``clean2``
+Fill and GDS               02:53
+``signoff run --record``   04:20       **SIGNOFF PASS**, DRC 5,059 s of it
+Own steps                  04:50       all passed, see below
+=========================  ==========  ===========================================================
+
+The final database, ``6_final.odb``, and the netlist are bit for bit those
+of ``clean2`` (same MD5), and ``signoff run --record`` wrote the same 17
+figures to ``runs/signoff.csv``, which is therefore unchanged. The GDS
+differs only in its file (the stream carries its own date). Sign-off: 29
+checks passed, and frozen, rebuilt, levels, faults and record had nothing to
+judge. Its figures are those of ``clean2`` in the table above: setup
++0.063 ns slow, hold +0.100 ns fast in every mode, 0 pins over their
+electrical limits, 0 antenna nets, 0 routing violations, LVS 21 of 21, DRC 0
+markers from 863 rules with density, 72.98 mW, VSS 0.388% and VDD 0.387%,
+core_clk skew 0.565 ns, die 5,484,964 um2, first response 13,557 cycles,
+mutants 90% and 100%, coverage 98.9% and 98.7%.
+
+The project's own steps: all twelve passed: the flow's timing report (func and bist setup
++0.063 ns slow, hold +0.100 ns fast in every mode, equal to sign-off's), the
+clock report (core_clk registers 1.868 to 2.441 ns, skew 0.573 ns at the slow
+corner), the floorplan check (utilization 50.6%), the pinout (``doc/pinout.csv``
+unchanged), the scan shift (6 chains, 3,956 flops, 110 s), four-state (54 s)
+and BIST (eleven SRAMs pass, a stuck cell fails, 138 s) simulations on the
+final netlist, the activity, the drop maps (drawn at that commit with
+placement estimates of the wires: VSS 5.20 mV), their publication, and the
+hand-off views with all 15 read-back checks. The whole run took 4 hours
+28 minutes (``time``: 268 minutes), with run ``release`` and the strap
+trial beside it.

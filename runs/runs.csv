@@ -42,3 +42,9 @@ clean_eco_final,2026-12-20,0897494,ECO func pass again,-0.035,,0.095,,0,
 clean,2026-12-20,0897494,make signoff from a clean checkout (signoff run full),0.064,0.00,-0.021,,0,629784
 clean2_eco_shift_final,2026-12-20,feb6151,ECO shift pass again,,,-0.021,,0,
 clean2,2026-12-20,feb6151,make signoff from the clean run's third ECO pass (signoff run full: SIGNOFF PASS),0.063,0.00,0.100,,0,629838
+clean3_grt,2026-12-21,e1b92b0,global route (clean checkout),0.05,0.00,0.04,0,,1355380
+clean3,2026-12-21,e1b92b0,make signoff from a clean checkout (signoff run full: SIGNOFF PASS; final database equal to clean2's),0.063,0.00,0.100,,0,629838
+straps_clean2,2026-12-21,2b7d4bc,strap trial on clean2's databases at global route (fix 5 of 5; ring-sized vias),-0.02,-0.02,0.08,0,,
+release_grt,2026-12-21,2b7d4bc,global route with the hot-spot straps (clean checkout),0.03,0.00,0.03,0,,1355123
+release,2026-12-21,2b7d4bc,make signoff from a clean checkout with the straps (SIGNOFF FAIL: routing; drc; lvs; slack; electrical),-0.179,-0.179,0.103,,344,
+closure_release,2026-12-21,5486240,closure stage on release's last ECO pass (one func pass),0.094,0.00,0.103,,,
