@@ -13,17 +13,17 @@ You build the layout with ``make``. Synthesis runs in OpenROAD-flow-scripts,
 and the stages after it are the project's own Tcl scripts in ``flow/``, each
 of which saves a database in ``build/flow/channel_estimator/``:
 
-==========================  ==============================  ==========================================
-Target                      Script                          Database
-==========================  ==============================  ==========================================
-``make synth``              ``flow/config.mk``              ``1_synth.odb``, netlist ``1_synth.v``
-``make floorplan``          ``flow/floorplan.tcl``          ``2_1_floorplan.odb``
-``make scan``               ``flow/scan.tcl``               ``2_2_scan.odb``
-``make pdn``                ``flow/pdn.tcl``                ``2_3_pdn.odb``
-``make place``              ``flow/place.tcl``              ``3_place.odb``
-``make check-floorplan``    ``scripts/check_floorplan.tcl``  reads ``3_place.odb``
-``make ring-drc``           ``flow/ring.tcl``               ``build/flow/ring/ring.gds`` and DRC
-==========================  ==============================  ==========================================
+========================  ===============================  ======================================
+Target                    Script                           Database
+========================  ===============================  ======================================
+``make synth``            ``flow/config.mk``               ``1_synth.odb``, netlist ``1_synth.v``
+``make floorplan``        ``flow/floorplan.tcl``           ``2_1_floorplan.odb``
+``make scan``             ``flow/scan.tcl``                ``2_2_scan.odb``
+``make pdn``              ``flow/pdn.tcl``                 ``2_3_pdn.odb``
+``make place``            ``flow/place.tcl``               ``3_place.odb``
+``make check-floorplan``  ``scripts/check_floorplan.tcl``  reads ``3_place.odb``
+``make ring-drc``         ``flow/ring.tcl``                ``build/flow/ring/ring.gds`` and DRC
+========================  ===============================  ======================================
 
 Die and pad ring
 ----------------

@@ -51,15 +51,14 @@ help closing`` gives it (the commands of ``make antenna-strict``), run with
 90 minutes and wrote 34 markers, which are three gates, each reported on
 every layer from the one where its ratio first passes 200 upwards:
 
-====================================================  ===============  ===========================
-Gate                                                  Ratio (sum)      Layers
-====================================================  ===============  ===========================
-Inside ``u_core.u_bank3.u_macro`` at (1966, 1931) um   203.3 (Metal2)   Metal2 to TopMetal2
-Inside ``u_core.u_bank3.u_macro`` at (1854, 1930) um   203.4 (Metal2)   Metal2 to TopMetal2
-``place13835`` (``sg13g2_buf_1``), pin A, ``net18001``  274.9 (Metal2    Metal3 to TopMetal2
-at (564, 863) um                                      143.7, Metal3
-                                                      130.4)
-====================================================  ===============  ===========================
+=========================================================  ====================  ===================
+Gate                                                       Ratio                 Layers
+=========================================================  ====================  ===================
+Inside ``u_core.u_bank3.u_macro`` at (1966, 1931) um       203.3 (Metal2)        Metal2 to TopMetal2
+Inside ``u_core.u_bank3.u_macro`` at (1854, 1930) um       203.4 (Metal2)        Metal2 to TopMetal2
+``place13835`` (``sg13g2_buf_1``) pin A, at (564, 863) um  274.9 (Metal2 143.7,  Metal3 to TopMetal2
+                                                           Metal3 130.4)
+=========================================================  ====================  ===================
 
 The two gates in the bank stand within the 220 that ``signoff help closing``
 says may stand; their Metal2 lies inside the SRAM's own layout. The buffer's

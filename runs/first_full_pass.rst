@@ -11,19 +11,19 @@ shared the machine.
 Flow
 ----
 
-============================  ===========  ===========  ==========================================  ========
-Stage                         Setup (ns)   Hold (ns)    Other                                       Time
-============================  ===========  ===========  ==========================================  ========
-Placement (estimate)          +0.28        -0.45        no overflow; scan_en on three buffers        4 min
-Clock tree, after repair      +0.20        +0.06                                                    3 min
-Global route, after repair    +0.05        +0.10        no overflow                                 3 min
-Detailed route                                          0 violations after 4 iterations            9 min
-Antenna rounds                                          319 nets, then 8, then 0; 515 diodes        10 min
-Extracted, before the ECO     +0.468       -0.017       func mode, slow and fast corners            3 min
-Timing ECO                                              18 hold buffers, 87 nets rerouted, 0        4 min
-                                                        router violations
-Fill and GDS                                            seal ring, Activ, GatPoly and metal fill    5 min
-============================  ===========  ===========  ==========================================  ========
+==========================  ==========  =========  ========================================  ======
+Stage                       Setup (ns)  Hold (ns)  Other                                     Time
+==========================  ==========  =========  ========================================  ======
+Placement (estimate)        +0.28       -0.45      no overflow; scan_en on three buffers     4 min
+Clock tree, after repair    +0.20       +0.06                                                3 min
+Global route, after repair  +0.05       +0.10      no overflow                               3 min
+Detailed route                                     0 violations after 4 iterations           9 min
+Antenna rounds                                     319 nets, then 8, then 0; 515 diodes      10 min
+Extracted, before the ECO   +0.468      -0.017     func mode, slow and fast corners          3 min
+Timing ECO                                         18 hold buffers, 87 nets rerouted, 0      4 min
+                                                   router violations
+Fill and GDS                                       seal ring, Activ, GatPoly and metal fill  5 min
+==========================  ==========  =========  ========================================  ======
 
 The router's figures come from ``build/route/reports/``. The ECO reads the
 routed database's SPEF, which ``flow/extract.tcl`` writes in a session of its
@@ -67,24 +67,24 @@ bench        passed, 17 of 17; the runs took 45 s with other runs beside them
 Own scripts on the same database
 --------------------------------
 
-=================================  ==========================================================
-Script                             Result
-=================================  ==========================================================
-``tests/netlist/run_scan.sh``      SCAN PASS: 6 chains, 3,956 flops shifted (104 s)
+===================================  =============================================================
+Script                               Result
+===================================  =============================================================
+``tests/netlist/run_scan.sh``        SCAN PASS: 6 chains, 3,956 flops shifted (104 s)
 ``tests/netlist/run_four_state.sh``  FOUR-STATE PASS: no control output unknown after reset
-``tests/netlist/run_bist.sh``      BIST PASS: eleven SRAMs pass and a stuck cell fails
-``scripts/clock_report.tcl``       slow corner, pad included: core_clk registers 1.867 to
-                                   2.526 ns (skew 0.659), its SRAMs 2.349 to 2.495 ns;
-                                   smp_clk skew 0.281 ns; brd_clk 0.173 ns; port registers
-                                   within 0.115 ns (core_clk), 0.225 (smp_clk), 0.157 (brd_clk)
-``flow/power/ir.sh``               IR PASS with extracted parasitics: power-virus window
-                                   67.4 mW on the grid, VSS 5.51 mV (0.46%), VDD 5.09 mV (0.42%)
-``scripts/check_floorplan.tcl``    passed on ``6_final.odb`` once the check followed scan
-                                   enable's buffer tree; utilization 50.4%
-``make gds-density``               global densities within limits; 5 local windows under the
-                                   25% minimum: Metal3 (3) and Metal4 (2), 800 um windows over
-                                   the middle of the core
-=================================  ==========================================================
+``tests/netlist/run_bist.sh``        BIST PASS: eleven SRAMs pass and a stuck cell fails
+``scripts/clock_report.tcl``         slow corner, pad included: core_clk registers 1.867 to
+                                     2.526 ns (skew 0.659), its SRAMs 2.349 to 2.495 ns;
+                                     smp_clk skew 0.281 ns; brd_clk 0.173 ns; port registers
+                                     within 0.115 ns (core_clk), 0.225 (smp_clk), 0.157 (brd_clk)
+``flow/power/ir.sh``                 IR PASS with extracted parasitics: power-virus window
+                                     67.4 mW on the grid, VSS 5.51 mV (0.46%), VDD 5.09 mV (0.42%)
+``scripts/check_floorplan.tcl``      passed on ``6_final.odb`` once the check followed scan
+                                     enable's buffer tree; utilization 50.4%
+``make gds-density``                 global densities within limits; 5 local windows under the
+                                     25% minimum: Metal3 (3) and Metal4 (2), 800 um windows over
+                                     the middle of the core
+===================================  =============================================================
 
 Changes that follow
 -------------------
