@@ -70,3 +70,10 @@ diffusion that only a higher metal joins, which is why it alone shows it.
 It is listed here as a finding of the second look; it is not repaired. The
 GDS of a later build routes differently, so the figure holds for ``clean2``
 only.
+
+On the GDS of run ``release`` (commit 2b7d4bc, with straps) the same deck
+took 91 minutes and shows six gates over 200: five between 200.1 and 203.4,
+two of them the bank's, and one at 284.1 at (560, 863) um, where
+``clean2``'s buffer input stood at 275. The spot repeats from build to
+build, so an antenna diode at that input, placed by the flow before global
+routing, is the fix to try; it has not been made.

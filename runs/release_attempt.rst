@@ -103,3 +103,32 @@ Fixes, committed after the run
   strap vias, so it was taken no further.
 
 Neither fix has been through a clean-checkout ``make signoff``.
+
+The rebuilt chip's drop
+-----------------------
+
+The ``signoff`` target's own steps all ran after the failed ``signoff run``
+and passed, the drop maps among them (``ir.sh`` on the extraction of the last
+pass). On this first rebuilt chip with straps (16 spots, ring-sized vias),
+in the power-virus window: 67.6 mW on the grid, VDD 4.85 mV, VSS 5.40 mV;
+in the header window VDD 3.24 mV, VSS 3.93 mV. One hot spot is left, VDD at
+(810, 1255) um, 4.75 mV and 0.46 mV above its surroundings, in both windows:
+the spot ``f4.VDD1`` that the strap trial found after its fourth fix, and
+that the list of commit 5486240 straps. These figures equal the trial's fix 4
+(4.85 and 5.40 mV), which laid the same straps over ``clean2``'s routing, so
+the trial's way of estimating a rebuild held here.
+
+The stricter antenna deck on this GDS (91 minutes): six gates over 200, five
+between 200.1 and 203.4 (two of them inside ``u_core.u_bank3.u_macro``, as
+in ``clean2``), and one at 284.1 at (560, 863) um, the same place as the
+buffer input that stood at 275 in ``clean2``.
+
+The fixed stage at global route
+-------------------------------
+
+``make grt`` at commit 82c69dc in a fresh clone with an empty build folder
+(17 spots, the mesh's own vias): the strap stage laid 12 straps with 197
+stacks and passed both of its checks (244 new TopMetal1 shapes and vias);
+global route after repair: 0 overflow, setup +0.05 ns, hold +0.10 ns, the
+same setup as without straps (``clean3``: +0.05 ns and +0.04 ns). Detailed
+routing, the ECO passes and sign-off of this build have not run.

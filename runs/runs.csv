@@ -48,3 +48,4 @@ straps_clean2,2026-12-21,2b7d4bc,strap trial on clean2's databases at global rou
 release_grt,2026-12-21,2b7d4bc,global route with the hot-spot straps (clean checkout),0.03,0.00,0.03,0,,1355123
 release,2026-12-21,2b7d4bc,make signoff from a clean checkout with the straps (SIGNOFF FAIL: routing; drc; lvs; slack; electrical),-0.179,-0.179,0.103,,344,
 closure_release,2026-12-21,5486240,closure stage on release's last ECO pass (one func pass),0.094,0.00,0.103,,,
+rung_grt,2026-12-21,82c69dc,global route with 17 straps and the mesh's vias (clean checkout),0.05,0.00,0.10,0,,1355155
