@@ -57,9 +57,12 @@ of the release commit that passes. The rows in `signoff/pending` must be
 cleared in the commit of that run, since sign-off fails a row that has
 nothing under it.
 
-Also open: with the mesh's own vias the 17 straps leave two hot spots
-beside the reciprocal-table SRAM, on a cluster of clock buffers
-(`doc/power.rst`, section Straps over the hot spots); the core_clk skew of
+Also open: laid over `clean2`'s routing with the mesh's own vias (an
+estimate), the 17 straps of the current list leave two hot spots beside the
+reciprocal-table SRAM, on a cluster of clock buffers (`doc/power.rst`,
+section Straps over the hot spots); the rebuilt chip of `release` (16 straps,
+ring-sized vias) dropped VDD 4.85 mV and VSS 5.40 mV with one spot left,
+which the current list straps; the core_clk skew of
 0.57 ns from the engine's gated subtree (`runs/clock_skew.rst`); three mutant
 survivors that change no pin; the weaknesses that review found in the RTL
 (`doc/verification.rst`, section Weaknesses found by review); and one net
