@@ -130,5 +130,7 @@ The fixed stage at global route
 (17 spots, the mesh's own vias): the strap stage laid 12 straps with 197
 stacks and passed both of its checks (244 new TopMetal1 shapes and vias);
 global route after repair: 0 overflow, setup +0.05 ns, hold +0.10 ns, the
-same setup as without straps (``clean3``: +0.05 ns and +0.04 ns). Detailed
-routing, the ECO passes and sign-off of this build have not run.
+same setup as without straps (``clean3``: +0.05 ns and +0.04 ns). ``make
+route`` then routed it in detail with 0 violations after two antenna rounds
+(40 minutes, 05:24 to 06:04). The ECO passes, the closure stage, GDS and
+sign-off of this build have not run, and the run was stopped there.

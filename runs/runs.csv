@@ -49,3 +49,4 @@ release_grt,2026-12-21,2b7d4bc,global route with the hot-spot straps (clean chec
 release,2026-12-21,2b7d4bc,make signoff from a clean checkout with the straps (SIGNOFF FAIL: routing; drc; lvs; slack; electrical),-0.179,-0.179,0.103,,344,
 closure_release,2026-12-21,5486240,closure stage on release's last ECO pass (one func pass),0.094,0.00,0.103,,,
 rung_grt,2026-12-21,82c69dc,global route with 17 straps and the mesh's vias (clean checkout),0.05,0.00,0.10,0,,1355155
+rung_route,2026-12-21,82c69dc,detailed route with 17 straps and the mesh's vias (clean checkout),,,,,0,1357763
