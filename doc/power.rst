@@ -442,6 +442,50 @@ copied into ``doc/ir/`` as ``straps_flow_vdd.png`` and ``straps_flow_vss.png``.
    * - .. image:: ir/straps_flow_vdd.png
      - .. image:: ir/straps_flow_vss.png
 
+Spreading the clock buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two spots that the straps leave beside the reciprocal-table SRAM sit on
+twelve clock-tree cells (seven of them buf_16) packed into about 90 by 50 um.
+``flow/clock_spread.tcl`` is the stage after the clock trees
+(``build/route/4_1_spread.odb``, ``make spread``): for each box of
+``flow/clock_spread.txt`` it pads every clock-tree cell (the tree builder's
+``clkbuf_*`` and ``clkload*``) whose origin lies in the box by the given
+number of sites on each side and legalizes the placement again, so that the
+buffers move apart; other cells move only to make room. It reports each
+padded cell's move and the worst slack before and after on placement
+parasitics, and stops on a list line it cannot read and on a box with no
+clock-tree cell (both seen to stop on a bad list). The one box, ``table``,
+covers both spots' boxes with about 5 um to spare, with a padding of 20
+sites (9.6 um).
+
+Trial, on the final database of ``clean2`` with the 17 straps
+(``build/power/final_straps17``), fill taken out and put back, drop solved
+with that build's activity and extraction, so an estimate:
+
+=====================================  ===============  ===============
+Case                                   Virus VDD spots  Virus VSS spots
+=====================================  ===============  ===============
+Fill taken out and put back, no pad    1 (1576, 566)    1 (1590, 578)
+Box ``table`` padded by 20 sites       0                1 (1521, 609)
+Every clock-tree cell padded by 10     4                7
+=====================================  ===============  ===============
+
+With the box padded, both spots clear; the cells move at most 27.8 um, and
+the worst drops stay at 4.87 mV (VDD) and 5.42 mV (VSS). A new VSS spot
+stands 0.43 mV above its surroundings at (1521, 609) um, 2.93 mV, at the end
+of a rail 23 um past its last stack beside the table SRAM and the engine,
+where some of the moved cells went. Padding every clock-tree cell of the
+chip is worse: it moves the whole placement and leaves spots along the bank
+rows. The header window has no spot left with the box padded.
+
+On the flow's own clock-tree database (``4_cts.odb`` of the current flow,
+built from a clean checkout) the stage pads the same twelve cells and
+moves them to the same places as in the trial; 449 um of total
+displacement, worst setup slack 0.07 to 0.06 ns and hold 0.08 to 0.07 ns on
+placement parasitics. The global route after it has no overflow, with
+setup +0.05 ns and hold +0.10 ns after repair, the same as without it.
+
 Earlier figures
 ---------------
 

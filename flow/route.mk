@@ -17,7 +17,7 @@ export SETUP_MARGIN HOLD_MARGIN ROUTE_WNS_LIMIT ROUTE_GATE DROUTE_END_ITER
 ROUTE_OPENROAD := openroad -no_splash -exit -threads $(ROUTE_THREADS)
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: cts grt route eco eco-shift finish gds gds-density pinout clock-report
+.PHONY: cts spread grt route eco eco-shift finish gds gds-density pinout clock-report
 
 # Stamp each stage's inputs by content
 ROUTE_STAMPS := $(ROUTE)/stamps
@@ -44,6 +44,7 @@ $(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
 
 # Clock trees
 cts: $(ROUTE)/4_cts.odb
+spread: $(ROUTE)/4_1_spread.odb
 
 INPUTS_cts := flow/cts.tcl flow/repair.tcl flow/rc.tcl $(FLOW_SDC)
 $(ROUTE)/4_cts.odb: $(ROUTE)/3_place.odb $(ROUTE_STAMPS)/cts.md5
@@ -51,11 +52,23 @@ $(ROUTE)/4_cts.odb: $(ROUTE)/3_place.odb $(ROUTE_STAMPS)/cts.md5
 	$(call check_log,$(ROUTE)/logs/4_cts.log)
 	@cat $(ROUTE)/reports/4_cts.rpt
 
+# Spread the clock buffers under the hot spots that the straps leave
+# flow/clock_spread.txt lists boxes of the power-virus drop maps where a
+# bunch of clock buffers stands above its surroundings. The clock-tree
+# cells in each box are padded apart and the placement is legalized again.
+SPREAD_LIST ?= flow/clock_spread.txt
+export SPREAD_LIST
+INPUTS_spread := flow/clock_spread.tcl $(SPREAD_LIST)
+$(ROUTE)/4_1_spread.odb: $(ROUTE)/4_cts.odb $(ROUTE_STAMPS)/spread.md5
+	$(ROUTE_OPENROAD) -log $(ROUTE)/logs/4_1_spread.log flow/clock_spread.tcl
+	$(call check_log,$(ROUTE)/logs/4_1_spread.log)
+	@grep -E '^clock_spread|^worst slack' $(ROUTE)/logs/4_1_spread.log | tee $(ROUTE)/reports/4_1_spread.rpt
+
 # Global route, with repair and antenna diodes
 grt: $(ROUTE)/5_1_grt.odb
 
 INPUTS_grt := flow/route.tcl flow/repair.tcl flow/rc.tcl
-$(ROUTE)/5_1_grt.odb: $(ROUTE)/4_cts.odb $(ROUTE_STAMPS)/grt.md5
+$(ROUTE)/5_1_grt.odb: $(ROUTE)/4_1_spread.odb $(ROUTE_STAMPS)/grt.md5
 	ROUTE_STEP=global $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_1_grt.log flow/route.tcl
 	$(call check_log,$(ROUTE)/logs/5_1_grt.log)
 	@cat $(ROUTE)/reports/5_1_grt.rpt
@@ -174,7 +187,7 @@ pinout: $(ROUTE)/6_final.odb flow/pinout.tcl
 	cp $(ROUTE)/pinout.csv doc/pinout.csv
 
 # Clock skew and insertion delay, one corner a session
-CLOCK_ODB ?= $(ROUTE)/4_cts.odb
+CLOCK_ODB ?= $(ROUTE)/4_1_spread.odb
 
 clock-report: $(CLOCK_ODB)
 	for corner in slow fast; do \

@@ -6,7 +6,7 @@ set route_dir $::env(ROUTE_DIR)
 set reports $route_dir/reports
 set start [clock seconds]
 if {$step eq "global"} {
-  read_db $route_dir/4_cts.odb
+  read_db $route_dir/4_1_spread.odb
 } else {
   read_db $route_dir/5_1_grt.odb
 }

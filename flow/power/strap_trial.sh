@@ -42,6 +42,9 @@ route_fresh() {
   cp $dir/placed.odb $dir/route/3_place.odb
   ROUTE_DIR=$dir/route openroad -no_splash -exit -threads $threads -log $dir/route/cts.log flow/cts.tcl \
     > /dev/null 2>&1 || fail "clock trees stopped, see $dir/route/cts.log"
+  ROUTE_DIR=$dir/route SPREAD_LIST=${SPREAD_LIST:-flow/clock_spread.txt} openroad -no_splash -exit \
+    -threads $threads -log $dir/route/spread.log flow/clock_spread.tcl \
+    > /dev/null 2>&1 || fail "the clock spread stopped, see $dir/route/spread.log"
   ROUTE_STEP=global ROUTE_DIR=$dir/route openroad -no_splash -exit -threads $threads -log $dir/route/grt.log \
     flow/power/grt_guides.tcl > /dev/null 2>&1 || fail "global route stopped, see $dir/route/grt.log"
 }

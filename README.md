@@ -130,13 +130,14 @@ the four ECO passes take about 75 minutes, and 80 to 110 minutes for
 two other long runs beside it).
 
 The layout stages after placement are the hot-spot straps (the first step
-of `build/route`, from `flow/hotspots.txt`), `make cts`, `grt`, `route`,
+of `build/route`, from `flow/hotspots.txt`), `make cts`, `spread` (the
+clock buffers of the boxes in `flow/clock_spread.txt` padded apart), `grt`, `route`,
 then the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
 on a fresh extraction of the one before, the closure stage `eco-closure`,
 which times every mode on the extraction and runs a func or shift pass again
 where one misses (up to three rounds), and `finish` and `gds`. Commit e1b92b0,
-the signed-off one, has neither the straps nor the closure stage. Every stage keeps its
+the signed-off one, has neither the straps, the spread nor the closure stage. Every stage keeps its
 database in `build/route`, and a stage runs again only when the content of
 its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
