@@ -468,16 +468,18 @@ Case                                   Virus VDD spots  Virus VSS spots
 =====================================  ===============  ===============
 Fill taken out and put back, no pad    1 (1576, 566)    1 (1590, 578)
 Box ``table`` padded by 20 sites       0                1 (1521, 609)
-Every clock-tree cell padded by 10     4                7
+Every clock-tree cell, 10, no fill     4                7
 =====================================  ===============  ===============
 
 With the box padded, both spots clear; the cells move at most 27.8 um, and
 the worst drops stay at 4.87 mV (VDD) and 5.42 mV (VSS). A new VSS spot
 stands 0.43 mV above its surroundings at (1521, 609) um, 2.93 mV, at the end
 of a rail 23 um past its last stack beside the table SRAM and the engine,
-where some of the moved cells went. Padding every clock-tree cell of the
-chip is worse: it moves the whole placement and leaves spots along the bank
-rows. The header window has no spot left with the box padded.
+where some of the moved cells went. The case of every clock-tree cell
+padded was solved without the fill, which leaves the finder fewer pins
+along the bank rows, where most of its spots lie; it is not comparable
+(run record Spreading the clock buffers under the last two hot spots). The
+header window has no spot left with the box padded.
 
 On the flow's own clock-tree database (``4_cts.odb`` of the current flow,
 built from a clean checkout) the stage pads the same twelve cells and

@@ -50,3 +50,5 @@ release,2026-12-21,2b7d4bc,make signoff from a clean checkout with the straps (S
 closure_release,2026-12-21,5486240,closure stage on release's last ECO pass (one func pass),0.094,0.00,0.103,,,
 rung_grt,2026-12-21,82c69dc,global route with 17 straps and the mesh's vias (clean checkout),0.05,0.00,0.10,0,,1355155
 rung_route,2026-12-21,82c69dc,detailed route with 17 straps and the mesh's vias (clean checkout),,,,,0,1357763
+spread_trial,2026-12-21,979897e,clock-buffer spread of one box on clean2's strapped final database (estimate: virus spots VDD 0 and VSS 1),,,,,,
+spread_grt,2026-12-21,d3ce88b,global route after the clock spread stage on rung's clock trees,0.05,0.00,0.10,0,,1354907
