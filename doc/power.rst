@@ -481,6 +481,22 @@ along the bank rows, where most of its spots lie; it is not comparable
 (run record Spreading the clock buffers under the last two hot spots). The
 header window has no spot left with the box padded.
 
+Before and after the spread, at the workload's power: VDD 4.88 and
+4.87 mV at (1044, 1096) um, VSS 5.42 mV at (1539, 1538) um in both; at 1.25
+times the power VDD 6.10 and 6.09 mV (0.51%) and VSS 6.78 mV (0.57%), against
+the 24 mV limit. The maps share the scale of 0 to 6 mV
+(the trial's cases without and with the padding, drawn by ``drop_map.py``
+through ``ir.sh`` with ``POWER_SCALE_MV=6`` and copied into ``doc/ir/`` as
+``spread_before_*.png`` and ``spread_after_*.png``).
+
+.. list-table:: Drop in the power-virus window before and after the spread (estimate)
+   :widths: 50 50
+
+   * - .. image:: ir/spread_before_vdd.png
+     - .. image:: ir/spread_before_vss.png
+   * - .. image:: ir/spread_after_vdd.png
+     - .. image:: ir/spread_after_vss.png
+
 On the flow's own clock-tree database (``4_cts.odb`` of the current flow,
 built from a clean checkout) the stage pads the same twelve cells and
 moves them to the same places as in the trial; 449 um of total
