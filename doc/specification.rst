@@ -515,6 +515,10 @@ The clock-tree stage builds the trees as follows:
 * Setup and hold are then repaired at both corners on the built trees, with a
   hold margin of 0.1 ns that covers the step from placement parasitics to
   extraction. Repair may not use the pads or the clock-gate cells.
+* A stage of its own then pads apart the clock-tree cells of the boxes in
+  ``flow/clock_spread.txt``, where a bunch of clock buffers makes a hot spot
+  in the drop maps (Power grid, Hot spots), and legalizes the placement
+  again. Other cells move only to make room.
 
 The 65% port budgets pull the port registers and their clock towards the
 pads. The timing constraints document, section Port budgets, derives what is
@@ -567,7 +571,12 @@ the causes. The route stage starts by laying a TopMetal1 strap, tied to the
 TopMetal2 stripes and stacked down to the rails, over each power-virus hot
 spot listed in ``flow/hotspots.txt``. The list was found on the final maps of
 the build before the straps. The placement does not change; the clock trees
-and the routing are built over the straps.
+and the routing are built over the straps. Where a spot sits on a bunch of
+clock buffers, which a strap does not reach, the stage after the clock trees
+pads the clock-tree cells of a box listed in ``flow/clock_spread.txt`` apart
+and legalizes the placement again: one box, beside the reciprocal-table
+SRAM, twelve cells, 20 sites of padding (power document, section Spreading
+the clock buffers).
 
 Figures of the routed chip
 --------------------------
