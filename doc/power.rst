@@ -5,13 +5,12 @@ The core of the chip is fed by five VDD and five VSS pads. Each pad meets the
 core ring on TopMetal1 or TopMetal2, and the ring feeds a mesh of 4 um stripes
 at a 75.6 um pitch, with Metal1 rails under the cells and Metal5 straps over
 the SRAMs (see Floorplan, Power grid). On the signed-off chip (the final
-database of runs ``clean2`` and ``clean3``, which are the same database, with
-its own extraction), in the power-virus window of the workload, the core grid
-carries 67.6 mW at the typical corner and the worst static drop is 5.43 mV
+database of run ``release1``, commit 979897e, with its own extraction), in
+the power-virus window of the workload, the worst static drop is 5.42 mV
 (0.45%) on VSS. The limit is 1.6% of 1.2 V (19.2 mV) at the workload's own
-power, which is 2% at 1.25 times that power, so the grid is kept as it is
-built. The flow now adds straps over the grid's hot spots (section Straps
-over the hot spots); no signed-off build has them yet.
+power, which is 2% at 1.25 times that power. That build has the straps over
+the grid's hot spots (section Straps over the hot spots); the clock spread
+stage after them (section Spreading the clock buffers) is not in it.
 
 Windows
 -------
@@ -220,14 +219,14 @@ Results
 -------
 
 The results and maps below are those of the signed-off database, the
-final database of run ``clean2`` (commit feb6151), which run ``clean3``
-(commit e1b92b0, ``make signoff`` from a clean checkout) rebuilt bit for bit.
+final database of run ``release1`` (commit 979897e, ``make signoff`` from a
+clean checkout, with the hot-spot straps and without the clock spread).
 They were solved with that database's nominal extraction
-(``POWER_SPEF=build/route/5_6_eco_shift_final.spef``) and written by
-``flow/power/publish.py`` from ``build/power/final_ext``, on the scale of the
-strap trial's maps. The ``signoff`` target of commits up to e1b92b0 drew its
-maps with placement estimates of the wires (65.2 mW on the grid, VSS
-5.20 mV); from commit 25ef998 on it reads the extraction.
+(``POWER_SPEF=build/route/5_7_eco_closed.spef``) and written by
+``flow/power/publish.py`` from ``build/power/route_6_final`` as steps of
+``make signoff``. The commit in the table reads ``979897e-dirty`` because
+``signoff run --record`` had just written ``runs/signoff.csv`` in that
+checkout; no other file differed.
 
 .. include:: ir/results.rst
 

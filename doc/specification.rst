@@ -582,13 +582,10 @@ Figures of the routed chip
 --------------------------
 
 The figures below are kept only here and in the README. Unless a row says
-otherwise, they come from the signed-off build, run ``clean3`` at commit
-e1b92b0 (``make signoff`` from a clean checkout), recorded in the run record
-Full sign-off runs; its final database is bit for bit that of the earlier
-run ``clean2`` (commit feb6151). Clock figures come from the clock report of
-``clean3``, equal to that of run ``clean`` (commit 0897494). The build has
-no hot-spot straps; the flow adds them since commit 2b7d4bc, and no build
-with them has passed sign-off yet.
+otherwise, they come from the signed-off build, run ``release1`` at commit
+979897e (``make signoff`` from a clean checkout), recorded in the run record
+Release runs. The build has the hot-spot straps and the closure stage, and
+not the clock spread stage.
 
 .. list-table::
    :header-rows: 1
@@ -598,36 +595,38 @@ with them has passed sign-off yet.
      - Value
      - Source
    * - Setup slack, func and bist
-     - +0.063 ns at the slow corner, met at every corner
+     - +0.197 ns at the slow corner, met at every corner
      - ``signoff run``
    * - Hold slack, every mode
-     - +0.100 ns at the fast corner, met at every corner
+     - +0.099 ns at the fast corner, met at every corner
      - ``signoff run``
    * - Setup slack, shift
-     - +19.67 ns at the slow corner
-     - ``signoff run``
+     - +22.68 ns at the slow corner between registers; +19.625 ns to the
+       output port ``out_i[3]``
+     - ``signoff run``; the flow's timing report
    * - core_clk insertion, slow corner, pad included
-     - Registers 1.868 to 2.441 ns (mean 2.265, skew 0.573 ns), SRAMs 2.323
-       to 2.445 ns
+     - Registers 1.891 to 2.455 ns (skew 0.563 ns), SRAMs 2.354 to
+       2.457 ns; mean latency 2.238 ns and skew figure 0.554 ns in
+       ``signoff run``
      - clock report
    * - smp_clk and brd_clk insertion, slow corner
-     - 1.002 to 1.190 ns (skew 0.188 ns) and 0.860 to 1.024 ns (skew
-       0.164 ns)
+     - 1.045 to 1.256 ns (skew 0.211 ns) and 0.914 to 1.076 ns (skew
+       0.161 ns)
      - clock report
    * - Skew among port registers, slow corner
-     - 0.081 ns (core_clk), 0.188 ns (smp_clk), 0.033 ns (brd_clk)
+     - 0.077 ns (core_clk), 0.208 ns (smp_clk), 0.031 ns (brd_clk)
      - clock report
    * - Power, power-virus window
-     - 72.98 mW at the typical corner
+     - 72.99 mW at the typical corner
      - ``signoff run``
    * - Static drop, power-virus window
-     - VSS 0.388% (4.65 mV), VDD 0.387% (4.65 mV)
+     - VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV)
      - ``signoff run``
    * - Drop margin
-     - 19.2 mV over the worst rail, 4.1 times
+     - 14.6 mV under the limit of 19.2 mV on the worst rail, 4.1 times
      - from the row above
    * - Cell area and core utilization
-     - 629,838 um2 of cells, 50.6% of the core with the SRAMs
+     - 629,655 um2 of cells, 50.6% of the core with the SRAMs
      - ``signoff run``, floorplan check
 
 RTL freeze

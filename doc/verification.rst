@@ -352,11 +352,17 @@ Script                  Netlist      Result                                     
                                      stuck cell.
 ======================  ===========  ==========================================================  ======
 
-The final netlist is that of the signed-off database (run ``clean2``, commit
-feb6151, ``6_final.odb``), written by the scripts from the database. The
-three scripts passed again as steps of run ``clean3`` (commit e1b92b0), whose
-final database is the same bit for bit. A log
-excerpt of the scan run:
+The rows marked final ran on the final database of run ``clean2`` (commit
+feb6151, ``6_final.odb``, without the hot-spot straps), written by the
+scripts from the database, and passed again as steps of run ``clean3``
+(commit e1b92b0), whose final database is the same bit for bit. On the
+signed-off database of run ``release1`` (commit 979897e, after its four ECO
+passes and the closure stage) the three scripts passed as steps of
+``make signoff``: the scan shift over the same six chains and 3,956 flops in
+138 s; four-state with ID ``ce570001`` and 3,970 core cycles checked in
+68 s; BIST with ``bist_done`` after 5,136 core cycles, ``bist_fail`` 0 on
+eleven good SRAMs, and ``bist_fail`` 1 with tracker SRAM 1, word 300, bit 21
+stuck at 1. A log excerpt of the scan run on ``clean2``'s netlist:
 
 .. code-block:: text
 

@@ -1,4 +1,4 @@
-.. Written by flow/power/publish.py from build/power/final_ext.
+.. Written by flow/power/publish.py from build/power/route_6_final.
 
 ===========  ======================  ==========  =========  ==============  ==========  ==========
 Window       Time (ns)               Total (mW)  Pads (mW)  Core grid (mW)  SRAMs (mW)  Clock (mW)
@@ -10,18 +10,18 @@ Header       1,408,964 to 1,469,872  41.7        3.0        38.7            2.5 
 ===========  ====  ==========  ============  =============  ============  ==============  ===========
 Window       Rail  Worst (mV)  Of 1.2 V (%)  At 1.25x (mV)  At 1.25x (%)  Worst pin (um)  Within 1.6%
 ===========  ====  ==========  ============  =============  ============  ==============  ===========
-Power virus  VDD   4.91        0.41          6.14           0.51          1065, 1096      yes
-Power virus  VSS   5.43        0.45          6.79           0.57          1539, 1538      yes
-Header       VDD   3.44        0.29          4.30           0.36          1608, 1482      yes
-Header       VSS   3.94        0.33          4.93           0.41          1562, 1538      yes
+Power virus  VDD   4.87        0.41          6.09           0.51          1065, 1096      yes
+Power virus  VSS   5.42        0.45          6.78           0.56          1562, 1538      yes
+Header       VDD   3.22        0.27          4.03           0.34          1368, 1346      yes
+Header       VSS   3.94        0.33          4.92           0.41          1562, 1538      yes
 ===========  ====  ==========  ============  =============  ============  ==============  ===========
 
 ==============  ================================================================================================================
 Item            Value
 ==============  ================================================================================================================
 Database        ``build/route/6_final.odb``
-Commit          ``25ef998``
-Activity        ``flow/power/activity.sh build/route/6_final.odb``, 588 s to build, 34 s for the workload, 68 s for both windows
-Power and drop  ``flow/power/ir.sh build/route/6_final.odb build/power/final_ext``, 163 s and 161 s for the two windows
-Map scale       0 to 6 mV in every map
+Commit          ``979897e-dirty``
+Activity        ``flow/power/activity.sh build/route/6_final.odb``, 630 s to build, 38 s for the workload, 80 s for both windows
+Power and drop  ``flow/power/ir.sh build/route/6_final.odb``, 171 s and 152 s for the two windows
+Map scale       0 to 5.5 mV in every map
 ==============  ================================================================================================================

@@ -1,0 +1,105 @@
+Release runs
+============
+
+Two runs of ``make signoff`` from a clean checkout, started on one morning
+and run side by side on this machine: ``release1`` on the flow with the
+hot-spot straps and the closure stage, and ``release2`` on the same flow
+with the clock spread stage added. Each was a fresh clone of the repository
+with ``build`` a link to an empty folder, and nothing was run by hand.
+
+``release1``: commit 979897e
+----------------------------
+
+Commit 979897e clears ``signoff/pending``; its flow is that of commit
+ef4ccfe (17 straps with the mesh's own vias, the closure stage). Started at
+06:18 and finished at 10:39 (``time``: 4 hours 20 minutes), with
+``release2`` beside it from 07:02 and, until 07:02, the rest of run
+``rung``.
+
+=========================  ==========  ===========================================================
+Stage                      Ended       Result
+=========================  ==========  ===========================================================
+Synthesis to placement     06:29
+Straps                     06:29       12 straps, 197 stacks; 244 new shapes keep 1.64 um from the
+                                       other net; ``3_place.odb`` equal to ``rung``'s by checksum
+Clock tree                 06:32
+Global route and repair    06:50       0 overflow, setup +0.05 ns, hold +0.10 ns
+Detailed route             07:34       0 violations, two antenna rounds; ``5_2_route.odb`` equal
+                                       to ``rung``'s by checksum
+ECO func                   07:52       setup +0.485, hold -0.032 ns before; 41 SRAM outputs and 4
+                                       inputs buffered, 94 cells, 181 nets, 0 violations
+ECO shift                  08:16       hold -1.783 ns before; 14 cells, 59 nets, 0 violations;
+                                       one new cell drives a functional pin
+ECO func again             08:25       setup -0.130 ns before; 3 cells, 8 nets
+ECO shift again            08:32       hold +0.099 ns before; 2 cells, 4 nets
+Closure                    08:35       every mode met on the first reading, no pass: func setup
+                                       +0.197 ns slow, hold +0.099 ns fast, 0 pins over
+Fill and GDS               08:58
+``signoff run --record``   10:23       **SIGNOFF PASS**
+Own steps                  10:39       all thirteen passed
+=========================  ==========  ===========================================================
+
+Sign-off: 29 checks passed, and frozen, rebuilt, levels, faults and record
+had nothing to judge (record wrote its figures to ``runs/signoff.csv``).
+
+==========================  ===============================================================
+Check                       Figures
+==========================  ===============================================================
+slack                       60 of 60 items. Func and bist setup +0.197 ns slow, +3.413
+                            typical, +5.121 fast (u_bist tag3_value_q to group_fail_q[1]
+                            at slow). Hold +0.099 ns fast, +0.192 typical, +0.346 slow in
+                            every mode. Shift register setup +22.68 ns slow.
+electrical                  0 pins over slew, capacitance or fanout in any mode or corner
+antenna, routing            0 nets over the ratio; 0 violations, opens or shorts in 41,139
+                            signal nets; 2,794 mm of wire, 280,226 vias
+lvs                         21 of 21 items, 127,963 instances, 41,599 nets, 70 ports,
+                            2,088 s
+drc                         863 rules with density, 0 markers, 4,957 s; 1,083 markers
+                            inside the kit's pad cells, not counted by the command
+power, ir                   72.99 mW; VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV)
+clocks                      27 of 27 items; core_clk skew figure 0.554 ns, mean latency
+                            2.238 ns
+goals                       die 5,484,964 um2; first response 13,557 cycles
+bench, mutants, coverage    17 of 17; 90% and 100%; 98.9% lines, 98.7% branches
+==========================  ===============================================================
+
+The project's own steps, all passed:
+
+* timing report: func and bist setup +0.197 ns slow, hold +0.099 ns fast;
+  shift setup +19.625 ns slow (to the output port ``out_i[3]``, which
+  sign-off reports among its output items), 0 pins over in every mode;
+* clock report, slow corner, pad included: core_clk registers 1.891 to
+  2.455 ns, skew 0.563 ns; SRAMs 2.354 to 2.457 ns;
+* floorplan check: utilization 50.6%; die, macros, keep-outs, pad sides,
+  scan chains and routing layers passed;
+* pinout: 84 pads, ``doc/pinout.csv`` unchanged;
+* scan shift on the final netlist: 6 chains (864, 864, 864, 861, 243 and
+  260 flops), 3,956 flops, every chain compared at its ``out_i`` pin, 138 s;
+* four-state: no control output unknown after reset, ID ``ce570001``,
+  3,970 core cycles checked, 68 s;
+* BIST: eleven SRAMs, ``bist_done`` after 5,136 core cycles with
+  ``bist_fail`` 0; with tracker SRAM 1, word 300, bit 21 stuck at 1,
+  ``bist_fail`` 1;
+* activity (630 s), drop maps on extracted wires: virus VDD 4.87 mV,
+  VSS 5.42 mV (6.09 and 6.78 mV at 1.25 times); header VDD 3.22 mV,
+  VSS 3.94 mV;
+* hot spots on those maps: virus VDD at (1576, 566) um, 0.49 mV above its
+  surroundings, and VSS at (1597, 578) um, 0.45 mV above, both on clock
+  buffers; header VDD at (1576, 566) um, 0.43 mV above. These are the spots
+  that the trial on ``clean2``'s database foresaw;
+* publish, and the hand-off views with all 15 read-back checks.
+
+``release2``: commit d3ce88b
+----------------------------
+
+Commit d3ce88b adds the clock spread stage (one box beside the
+reciprocal-table SRAM, twelve clock-tree cells padded 20 sites apart) to the
+flow of ``release1``. Started at 07:02, beside ``release1``. The closure
+stage found one pin over its electrical limit after the four ECO passes and
+ran one func round more; every mode then met, func setup +0.380 ns at the
+slow corner and hold +0.103 ns at the fast corner. ``signoff run --record``
+had passed its ir, rtl and lvs checks, among others, and was in DRC when the
+machine was shut down at about 10:47. The run ended there with no verdict;
+its build folder and log did not survive, so the figures above are those
+read from the log while the run was going, and nothing of it is counted
+as signed off.

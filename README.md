@@ -11,8 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of the signed-off build (runs `clean2` and `clean3`, which
-built the same final database): the bank rows along the south and north
+The routed chip of the signed-off build (run `release1`, commit 979897e): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
 engine and the rest of the logic between them (`doc/floorplan.rst`). The
@@ -20,84 +19,70 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
 
-**Signed off: commit e1b92b0.** One `make signoff` from a clean checkout of
-commit e1b92b0 with an empty build folder (run `clean3`, 4 hours 28 minutes) gave
-**SIGNOFF PASS**: 29 checks passed in every mode at every corner, and five
-had nothing to judge (frozen, rebuilt, levels, faults, and record, which
-wrote `runs/signoff.csv`). The die-area goal of RTL freeze is met. The
-project's own steps of that run passed too: the flow's timing report, the
-clock report, the floorplan check, the pinout, the scan shift, four-state
-and BIST simulations on the final netlist, the power and drop maps, and the
-hand-off views with all 15 read-back checks (`runs/full_signoff.rst`). Its final database is
-bit for bit that of the earlier run `clean2` (same checksum), so the figures
-below hold for both. The RTL is unchanged since commit a7be21d.
+**Signed off: commit 979897e.** One `make signoff` from a clean checkout of
+commit 979897e with an empty build folder (run `release1`, 4 hours 20
+minutes, `runs/release.rst`) gave **SIGNOFF PASS**: 29 checks passed in
+every mode at every corner, and five had nothing to judge (frozen, rebuilt,
+levels, faults, and record, which wrote `runs/signoff.csv`). The die-area
+goal of RTL freeze is met. The project's thirteen own steps of that run
+passed too: the flow's timing report, the clock report, the floorplan
+check, the pinout, the scan shift, four-state and BIST simulations on the
+final netlist, the power-virus activity, the drop maps of both windows and
+their hot spots, and the hand-off views with all 15 read-back checks. Its
+flow has the hot-spot straps of the power document (`flow/hotspots.txt`)
+and the closure stage. The RTL is unchanged since commit a7be21d.
+`signoff/pending` is empty.
 
-**Not signed off: the current commit.** After e1b92b0 the flow gained the
-hot-spot straps of the power document. The first clean-checkout
-`make signoff` with them (run `release`, commit 2b7d4bc) gave SIGNOFF FAIL
-on five checks (`runs/release_attempt.rst`):
+**Open:**
 
-* routing and LVS: one VDD-VSS short on TopMetal1 at (818.0, 554.1) um,
-  where the strap stage had copied the core ring's 18 um TopVia2 onto a
-  4 um strap beside a VSS stripe;
-* slack: func and bist setup -0.179 ns at the slow corner on one BIST path;
-* electrical: `fanout18201/X` at 307.8 fF against 300 fF;
-* DRC: TM1.a, TM1.b and TV2.a, 344 markers, every one at a strap, from the
-  same copied ring vias.
-
-Both causes are fixed in the scripts (commits b69e0ac, ef4ccfe and 5486240:
-the strap stage copies the mesh's own 4 um vias and checks their width and
-spacing, and a
-closure stage after the ECO passes times every mode on the extraction and
-repairs again where one misses; on `release`'s own database it cleared the
-setup and capacitance misses in one func pass, +0.094 ns). No clean-checkout
-run of these commits has been made, so they stand in `signoff/pending`, and
-**no release is tagged**: v1.0 waits for a clean-checkout `make signoff`
-of the release commit that passes. The rows in `signoff/pending` must be
-cleared in the commit of that run, since sign-off fails a row that has
-nothing under it.
-
-Also open: laid over `clean2`'s routing with the mesh's own vias (an
-estimate), the 17 straps of the current list leave two hot spots beside the
-reciprocal-table SRAM, on a cluster of clock buffers (`doc/power.rst`,
-section Straps over the hot spots); the rebuilt chip of `release` (16 straps,
-ring-sized vias) dropped VDD 4.85 mV and VSS 5.40 mV with one spot left,
-which the current list straps; the core_clk skew of
-0.57 ns from the engine's gated subtree (`runs/clock_skew.rst`); three mutant
-survivors that change no pin; the weaknesses that review found in the RTL
-(`doc/verification.rst`, section Weaknesses found by review); and one net
-over the ratio of the kit's stricter antenna deck, which is not a sign-off
-deck (`runs/drc_antenna.rst`).
+* Two hot spots stand in the final maps of `release1`, both on clock
+  buffers beside the reciprocal-table SRAM: power virus VDD at
+  (1576, 566) um, 0.49 mV above its surroundings, and VSS at (1597, 578) um,
+  0.45 mV above (`doc/ir/hotspots_final.rst`). The worst drop is far inside
+  the limit (VSS 5.42 mV, 0.45%, against 19.2 mV). The clock spread stage
+  (commit d3ce88b) clears both on a trial database (an estimate,
+  `runs/clock_spread.rst`), but no build with it has finished sign-off: its
+  first clean-checkout run, `release2`, was stopped in DRC by the machine's
+  shutdown.
+* **No release is tagged yet.**
+* The core_clk skew of 0.56 ns from the engine's gated subtree
+  (`runs/clock_skew.rst`).
+* Three mutant survivors that change no pin, and the weaknesses that review
+  found in the RTL (`doc/verification.rst`, section Weaknesses found by
+  review).
+* One net over the ratio of the kit's stricter antenna deck, which is not a
+  sign-off deck (`runs/drc_antenna.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Cells at first synthesis (without buffers) | about 31,000 | 31,143 (LANES = 1) | `runs/lanes.rst` | a7be21d |
-| Cells in the synthesized netlist (sign-off's count) | at most 62,000 | 39,944 | `clean3` | e1b92b0 |
-| First response of every branch (workload) | at most 16,144 cycles | 13,557 cycles | `clean3` | e1b92b0 |
+| Cells in the synthesized netlist (sign-off's count) | at most 62,000 | 39,944 | `release1` | 979897e |
+| First response of every branch (workload) | at most 16,144 cycles | 13,557 cycles | `release1` | 979897e |
 | Testbench runs | all pass, under 40 s | 12 of 12 runs pass (17 of 17 items); 22.1 s of simulation, 21 to 23 s with the machine loaded | `signoff run --only bench,mutants,coverage` | 6f5da3f |
-| Mutants caught, all modules | at least 85% | 90% (27 of 30); the three survivors change no pin (`doc/verification.rst`) | `clean3` | e1b92b0 |
-| Mutants caught, control | at least 70% | 100% (20 of 20) | `clean3` | e1b92b0 |
-| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | `clean3` | e1b92b0 |
-| Die area (goal at RTL freeze) | at most 5,484,964 um2 | 5,484,964 um2 (2,342 um square) | `clean3` | e1b92b0 |
-| Timing, func and bist, slow, typical and fast corners | slack not negative | met: setup +0.063 ns (slow), +3.270 ns (typical), +5.041 ns (fast); hold +0.100 ns (fast), +0.194 ns (typical), +0.326 ns (slow); extracted, 5% OCV | `clean3` | e1b92b0 |
-| Timing, shift | slack not negative | met: hold +0.100 ns (fast), +0.194 ns (typical), +0.326 ns (slow); setup +19.67 ns (slow) | `clean3` | e1b92b0 |
+| Mutants caught, all modules | at least 85% | 90% (27 of 30); the three survivors change no pin (`doc/verification.rst`) | `release1` | 979897e |
+| Mutants caught, control | at least 70% | 100% (20 of 20) | `release1` | 979897e |
+| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | `release1` | 979897e |
+| Die area (goal at RTL freeze) | at most 5,484,964 um2 | 5,484,964 um2 (2,342 um square) | `release1` | 979897e |
+| Timing, func and bist, slow, typical and fast corners | slack not negative | met: setup +0.197 ns (slow), +3.413 ns (typical), +5.121 ns (fast); hold +0.099 ns (fast), +0.192 ns (typical), +0.346 ns (slow); extracted, 5% OCV | `release1` | 979897e |
+| Timing, shift | slack not negative | met: hold +0.099 ns (fast), +0.192 ns (typical), +0.346 ns (slow); register setup +22.68 ns (slow) | `release1` | 979897e |
 | Flow timer against sign-off | within about 20 ps | equal to the picosecond in every mode and corner (`runs/timer_correlation.rst`) | `clean` | 0897494 |
-| Slew, capacitance, fanout | within Liberty | met: 0 pins over in every mode; SRAM pins fixed by buffers at the pin (`runs/electrical.rst`) | `clean3` | e1b92b0 |
-| Antennas, routing, LVS | clean | 0 antenna nets, 0 router violations, 0 opens and shorts; LVS 21 of 21 items | `clean3` | e1b92b0 |
-| DRC, with density | clean, no waiver | 0 markers from the kit's 863 rules with density (1,083 inside the kit's pad cells, which the command does not count) | `clean3` | e1b92b0 |
-| Core utilization | 53% sizes the die unless the ring is larger | 50.6% routed, the ring sets the die | floorplan check on `6_final.odb` in `clean3` | e1b92b0 |
-| Power, power-virus window | (reported) | 72.98 mW (typical corner, activity of the power-virus window) | `clean3` | e1b92b0 |
-| Static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | sign-off: VSS 0.388% (4.65 mV), VDD 0.387% (4.65 mV), fed from the ten core supply pads; own maps on the extracted wires: VSS 5.43 mV (0.45%), 0.57% at 1.25 times (`doc/power.rst`) | `clean3`; own maps on its database with the scripts of 25ef998 | e1b92b0 |
-| core_clk register skew, slow corner | (reported) | 0.573 ns (clock report; sign-off's figure 0.565 ns); the engine's gated subtree is clocked about 0.35 ns early (`runs/clock_skew.rst`) | `make clock-report` in `clean3` | e1b92b0 |
-| Scan shift, four-state and BIST simulations on the final netlist | pass | all pass: 6 chains, 3,956 flops flushed; no control output unknown after reset; eleven SRAMs pass BIST and a planted stuck cell fails | `tests/netlist/run_*.sh` in `clean3` | e1b92b0 |
+| Slew, capacitance, fanout | within Liberty | met: 0 pins over in every mode; SRAM pins fixed by buffers at the pin (`runs/electrical.rst`) | `release1` | 979897e |
+| Antennas, routing, LVS | clean | 0 antenna nets, 0 router violations, 0 opens and shorts in 41,139 nets; LVS 21 of 21 items | `release1` | 979897e |
+| DRC, with density | clean, no waiver | 0 markers from the kit's 863 rules with density (1,083 inside the kit's pad cells, which the command does not count) | `release1` | 979897e |
+| Core utilization | 53% sizes the die unless the ring is larger | 50.6% routed, the ring sets the die | floorplan check on `6_final.odb` in `release1` | 979897e |
+| Power, power-virus window | (reported) | 72.99 mW (typical corner, activity of the power-virus window) | `release1` | 979897e |
+| Static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | sign-off: VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV), fed from the ten core supply pads; own maps on the extracted wires: VSS 5.42 mV (0.45%), 6.78 mV (0.56%) at 1.25 times (`doc/ir/results.rst`) | `release1` | 979897e |
+| core_clk register skew, slow corner | (reported) | 0.563 ns (clock report; sign-off's figure 0.554 ns); the engine's gated subtree is clocked early (`runs/clock_skew.rst`) | `make clock-report` in `release1` | 979897e |
+| Scan shift, four-state and BIST simulations on the final netlist | pass | all pass: 6 chains, 3,956 flops flushed; no control output unknown after reset; eleven SRAMs pass BIST and a planted stuck cell fails | `tests/netlist/run_*.sh` in `release1` | 979897e |
 
-The runs (`runs/full_signoff.rst`, `runs/release_attempt.rst`): `clean3`
-is `make signoff` at commit e1b92b0 in a fresh clone whose `build` was an
-empty folder, from synthesis to the end, with nothing run by hand. `clean`
-and `clean2` built the same final database in two parts (commits 0897494 and
-feb6151, described in the record). `release` is `make signoff` at commit
-2b7d4bc from a clean checkout, the first with the hot-spot straps; it failed
-sign-off as described under Status.
+The runs (`runs/release.rst`, `runs/full_signoff.rst`,
+`runs/release_attempt.rst`): `release1` is `make signoff` at commit 979897e
+in a fresh clone whose `build` was an empty folder, from synthesis to the
+end, with nothing run by hand. `clean` is the build of commit 0897494 whose
+timer correlation is recorded. `clean3` (commit e1b92b0) was the signed-off
+build before the straps; `release` (commit 2b7d4bc) was the first with the
+straps and failed sign-off on a strap via that the flow now draws
+differently.
 
 ## Using the repository
 
@@ -126,8 +111,8 @@ read-back. Every step runs, and the target fails at the end if
 any step failed. It runs outside CI and takes about four hours on this
 machine: about 2 hours 30 minutes to GDS with other runs beside it, of which
 the four ECO passes take about 75 minutes, and 80 to 110 minutes for
-`signoff run`, most of it DRC (run `clean3`: 4 hours 28 minutes in all, with
-two other long runs beside it).
+`signoff run`, most of it DRC (run `release1`: 4 hours 20 minutes in all,
+with another long run beside it).
 
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, from `flow/hotspots.txt`), `make cts`, `spread` (the
@@ -136,8 +121,8 @@ then the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
 on a fresh extraction of the one before, the closure stage `eco-closure`,
 which times every mode on the extraction and runs a func or shift pass again
-where one misses (up to three rounds), and `finish` and `gds`. Commit e1b92b0,
-the signed-off one, has neither the straps, the spread nor the closure stage. Every stage keeps its
+where one misses (up to three rounds), and `finish` and `gds`. Commit 979897e,
+the signed-off one, has the straps and the closure stage but not the spread. Every stage keeps its
 database in `build/route`, and a stage runs again only when the content of
 its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
@@ -177,8 +162,8 @@ supplies as plain inputs. Their clock-to-output arcs match flat timing, but
 their input setup and hold arcs carry no on-chip variation, so they read up
 to 0.15 ns better.
 
-On the signed-off database (runs `clean2`, commit feb6151, and `clean3`, commit e1b92b0) `make views` wrote
-every view and all 15 read-back checks passed.
+On the signed-off database (run `release1`, commit 979897e) `make views`
+wrote every view and all 15 read-back checks passed.
 
 ## Contents
 
