@@ -33,14 +33,20 @@ $(ROUTE_STAMPS)/%.md5: FORCE
 # a TopMetal1 strap tied to the net's TopMetal2 stripes, with via stacks
 # to the rails. The placement is the same with or without them, and the
 # tree and routing are built over them. An empty list copies the database.
+# flow/hotspots_spread.txt lists the spots that stood in the maps of a
+# final database built with those straps and the clock spread; a second
+# pass straps them on top of the first, as they were found.
 HOTSPOT_LIST ?= flow/hotspots.txt
+HOTSPOT_SPREAD_LIST ?= flow/hotspots_spread.txt
 HOTSPOT_WINDOW ?= virus
-INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST)
+INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST) $(HOTSPOT_SPREAD_LIST)
 $(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
 	@mkdir -p $(ROUTE)/logs $(ROUTE)/reports
-	HOTSPOT_ODB=$< HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
+	HOTSPOT_ODB=$< HOTSPOT_OUT=$(ROUTE)/3_0_straps.odb HOTSPOT_LIST=$(HOTSPOT_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps.log flow/pdn_hotspots.tcl
-	@grep '^pdn_hotspots' $(ROUTE)/logs/3_straps.log | tee $(ROUTE)/reports/3_straps.rpt
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps.odb HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_SPREAD_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_spread.log flow/pdn_hotspots.tcl
+	@grep -h '^pdn_hotspots' $(ROUTE)/logs/3_straps.log $(ROUTE)/logs/3_straps_spread.log | tee $(ROUTE)/reports/3_straps.rpt
 
 # Clock trees
 cts: $(ROUTE)/4_cts.odb
