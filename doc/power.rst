@@ -503,6 +503,40 @@ displacement, worst setup slack 0.07 to 0.06 ns and hold 0.08 to 0.07 ns on
 placement parasitics. The global route after it has no overflow, with
 setup +0.05 ns and hold +0.10 ns after repair, the same as without it.
 
+Strapping the spot that the spread leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first chip built with the spread from a clean checkout (run
+``release3``, commit c231d29) has neither of the two clock-buffer spots. Its
+power-virus VSS map keeps the one that the trial above foresaw: ``VSS1`` at
+(1521, 609) um, 2.93 mV, 0.42 mV over its surroundings, at the end of a rail
+23 um past its last stack, beside the table SRAM and the engine. The logic
+there draws 0.8 times the core average and the clock trees 0.7 times, so the
+finder lists no cause from its table; the rail end is the nearest one.
+
+The fix is a strap, in a second pass of the strap stage: ``make
+spread-list POWER_ODB=...`` copies the finder's list of a final database into
+``flow/hotspots_spread.txt`` (its names prefixed ``s1.``), and the stage lays
+those straps on top of the first pass's, in the order the spots were found.
+For ``VSS1`` it lays one VSS strap on TopMetal1 at x 1521.15 um, from
+y 516.34 to 667.54 um, with 21 stacks (13 within 200 um of a bank) and
+three ties to TopMetal2.
+
+Laid on ``release3``'s final database and solved with its activity and
+extraction (an estimate; the routing is that without the strap), the spot
+clears and no other appears in either window: VDD 4.87 mV and VSS 5.42 to
+5.41 mV at the workload's power, 6.09 and 6.76 mV (0.51% and 0.56%) at 1.25
+times, against 24 mV (run record Strapping the spot that the clock spread
+leaves). The maps share the scale of 0 to 6 mV; the VDD maps do not change.
+
+.. list-table:: Drop in the power-virus window of ``release3`` before and after the strap (estimate)
+   :widths: 50 50
+
+   * - .. image:: ir/spread_strap_before_vdd.png
+     - .. image:: ir/spread_strap_before_vss.png
+   * - .. image:: ir/spread_strap_after_vdd.png
+     - .. image:: ir/spread_strap_after_vss.png
+
 Earlier figures
 ---------------
 

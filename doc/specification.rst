@@ -546,7 +546,9 @@ SRAM straps         Metal5                             2 um stripes, 2 um spacin
 Hot-spot straps     TopMetal1 vertical, TopVia2 to     4 um straps over the power-virus hot spots of the final
                     TopMetal2, stacks to Metal1        drop maps before them, each between two TopMetal2 stripes:
                                                        12 straps and 197 via stacks over 17 spots
-                                                       (``flow/hotspots.txt``)
+                                                       (``flow/hotspots.txt``), then one strap and
+                                                       21 stacks over the spot left after the clock
+                                                       spread (``flow/hotspots_spread.txt``)
 ==================  =================================  ===========================================================
 
 The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are upright Metal4
@@ -576,7 +578,10 @@ clock buffers, which a strap does not reach, the stage after the clock trees
 pads the clock-tree cells of a box listed in ``flow/clock_spread.txt`` apart
 and legalizes the placement again: one box, beside the reciprocal-table
 SRAM, twelve cells, 20 sites of padding (power document, section Spreading
-the clock buffers).
+the clock buffers). The spot that the final maps of a build with the spread
+still showed, at a rail end, is strapped by a second pass of the strap stage
+from ``flow/hotspots_spread.txt`` (power document, section Strapping the
+spot that the spread leaves).
 
 Figures of the routed chip
 --------------------------

@@ -115,7 +115,7 @@ the four ECO passes take about 75 minutes, and 80 to 110 minutes for
 with another long run beside it).
 
 The layout stages after placement are the hot-spot straps (the first step
-of `build/route`, from `flow/hotspots.txt`), `make cts`, `spread` (the
+of `build/route`, from `flow/hotspots.txt` and then `flow/hotspots_spread.txt`), `make cts`, `spread` (the
 clock buffers of the boxes in `flow/clock_spread.txt` padded apart), `grt`, `route`,
 then the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
