@@ -94,6 +94,48 @@ foreach {inst source} $srams {
     [expr {$best_distance / 1000.0}]]
 }
 
+# Give each register on an inner tree net a buffer of its own
+# The tree builder leaves a few registers on nets that also feed clock
+# buffers, 32 of them in the builds of commit c231d29. Such a net can run
+# several hundred um, and a register at its far end gets a slow edge: in
+# run release3 the capture port register q_q[8], on a level-3 net of
+# smp_clk 250 um from its driver, read 167.7 ps at the typical corner,
+# over sign-off's 150 ps. A buffer at the register gives it a leaf's edge
+# and a leaf's depth.
+set lone {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_* $name]} {
+      incr buffers
+    } elseif {![string match clkload* $name]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers > 0} {
+    lappend lone {*}$registers
+  }
+}
+set count 0
+foreach iterm $lone {
+  lassign [$iterm getAvgXY] found x y
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkbuf_lone_$count -net_name clknet_lone_$count
+  incr count
+}
+puts "cts: $count registers on inner tree nets given a buffer of their own"
+
 # Time against the built trees
 # The SDC is read again with the tree built, so that a budget taken from
 # the mean clock arrival counts from the real tree.
