@@ -103,3 +103,63 @@ machine was shut down at about 10:47. The run ended there with no verdict;
 its build folder and log did not survive, so the figures above are those
 read from the log while the run was going, and nothing of it is counted
 as signed off.
+
+``release3``: commit c231d29
+----------------------------
+
+The flow of ``release2`` (with the clock spread stage), run again from a
+clean checkout after the machine's restart, alone on the machine until
+12:28. Started at 10:47, finished at 13:10 (``time``: 2 hours 24 minutes).
+**SIGNOFF FAIL**, on one check: clocks.
+
+=========================  ==========  ===========================================================
+Stage                      Ended       Result
+=========================  ==========  ===========================================================
+Straps                     10:49       12 straps, 197 stacks, as in ``release1``
+Clock trees, spread        10:51       the same twelve cells of the box moved
+Global route and repair    10:58       0 overflow, setup +0.05 ns, hold +0.10 ns, design area
+                                       1,354,907 um2
+Detailed route             11:21       0 violations
+ECO passes                 11:58       func, shift, func again, shift again
+Closure                    12:09       one func round for one pin over its electrical limit; then
+                                       func setup +0.380 ns slow, hold +0.103 ns fast, 0 pins over
+Fill and GDS               12:12
+``signoff run --record``   12:52       **SIGNOFF FAIL**: clocks
+Own steps                  13:10       all thirteen passed
+=========================  ==========  ===========================================================
+
+``signoff run``: 28 checks passed and frozen, rebuilt, levels, faults and
+record had nothing to judge. The one that failed:
+
+* clocks: 24 of 27 items. Slew at the typical corner in func, shift and bist:
+  167.69 ps at ``u_core.u_capture_input.q_q[8]$_DFF_PN0_/CLK``, against at
+  most 150 ps, 1 of 3,956 clock pins over. The register, a capture port
+  register, hangs on ``clknet_3_0_0_smp_clk_p2c``, a level-3 net of the
+  smp_clk tree driven by ``clkbuf_3_0_0_smp_clk_p2c`` at (812, 1117) um,
+  which also feeds five leaf buffers between (390, 856) and (774, 879) um:
+  0.151 pF of wire, with the leaf buffers' inputs at 144 to 187 ps. The
+  tree builder leaves 32 registers on such inner nets in this flow's
+  trees; in ``release1`` the same register stayed under the limit. The fix,
+  a buffer of its own for each of them at the tree stage (commit ab5c123),
+  is in run ``release5``.
+
+The rest, in figures: setup +0.380 ns slow (func and bist, at
+``u_capture_sram3``'s read data), +3.403 typical, +5.079 fast; hold
++0.103 ns fast, +0.199 typical, +0.350 slow; shift setup +22.62 ns
+between registers and +19.665 ns to ``out_i[3]``; 0 pins over their
+electrical limits; routing 0 violations, opens and shorts in 41,121 nets,
+2,795 mm of wire, 280,037 vias; LVS 21 of 21 items, 127,945 instances,
+41,581 nets, 70 ports (1,274 s); DRC 0 markers from 863 rules with
+density (2,304 s); 72.96 mW; drop VSS 0.387% (4.64 mV), VDD 0.384%
+(4.61 mV); cell area 629,328 um2, utilization 50.6%; clock skew figure
+0.554 ns, mean core_clk latency 2.204 ns.
+
+Own steps: clock report at the slow corner, core_clk registers 1.859 to
+2.423 ns (skew 0.563 ns), smp_clk 1.035 to 1.259 ns, brd_clk 0.908 to
+1.067 ns; scan shift 6 chains, 3,956 flops (46 s); four-state (16 s); BIST
+eleven SRAMs pass and the stuck cell fails (34 s); activity (424 s) and
+drop maps (203 s): virus VDD 4.87 mV, VSS 5.42 mV; hot spots: virus VSS 1
+at (1521, 609) um, 0.42 mV above, no other (record Strapping the spot that
+the clock spread leaves); the views and all 15 read-back checks.
+
+The two clock-buffer spots of ``release1`` are gone from these maps.

@@ -31,19 +31,25 @@ final netlist, the power-virus activity, the drop maps of both windows and
 their hot spots, and the hand-off views with all 15 read-back checks. Its
 flow has the hot-spot straps of the power document (`flow/hotspots.txt`)
 and the closure stage. The RTL is unchanged since commit a7be21d.
-`signoff/pending` is empty.
 
 **Open:**
 
-* Two hot spots stand in the final maps of `release1`, both on clock
-  buffers beside the reciprocal-table SRAM: power virus VDD at
-  (1576, 566) um, 0.49 mV above its surroundings, and VSS at (1597, 578) um,
-  0.45 mV above (`doc/ir/hotspots_final.rst`). The worst drop is far inside
-  the limit (VSS 5.42 mV, 0.45%, against 19.2 mV). The clock spread stage
-  (commit d3ce88b) clears both on a trial database (an estimate,
-  `runs/clock_spread.rst`), but no build with it has finished sign-off: its
-  first clean-checkout run, `release2`, was stopped in DRC by the machine's
-  shutdown.
+* `signoff/pending` holds one row. The flow after commit 979897e adds the
+  clock spread stage (commit d3ce88b); its clean-checkout run `release3`
+  (commit c231d29) gave **SIGNOFF FAIL** on clocks alone: 167.69 ps of
+  clock slew at the typical corner, against 150 ps, at one capture port
+  register that the tree builder hung on an inner smp_clk net. Commit
+  ab5c123 gives each of the 32 registers on inner tree nets a buffer of its
+  own; it has not been through a clean-checkout run.
+* Hot spots: `release1`'s maps keep two, both on clock buffers beside the
+  reciprocal-table SRAM (virus VDD at (1576, 566) um, 0.49 mV above its
+  surroundings, VSS at (1597, 578) um, 0.45 mV above,
+  `doc/ir/hotspots_final.rst`). In `release3` the spread cleared both and
+  one VSS spot stood at a rail end, (1521, 609) um, 0.42 mV above; a second
+  strap pass over it (commit 72e6807) clears it on `release3`'s database
+  (an estimate, `runs/spread_strap.rst`). Neither fix is in a signed-off
+  build. The worst drop stays far inside the limit (VSS 5.42 mV, 0.45%,
+  against 19.2 mV).
 * **No release is tagged yet.**
 * The core_clk skew of 0.56 ns from the engine's gated subtree
   (`runs/clock_skew.rst`).
