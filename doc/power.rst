@@ -4,13 +4,15 @@ Power and IR drop
 The core of the chip is fed by five VDD and five VSS pads. Each pad meets the
 core ring on TopMetal1 or TopMetal2, and the ring feeds a mesh of 4 um stripes
 at a 75.6 um pitch, with Metal1 rails under the cells and Metal5 straps over
-the SRAMs (see Floorplan, Power grid). On the signed-off chip (the final
-database of run ``release1``, commit 979897e, with its own extraction), in
-the power-virus window of the workload, the worst static drop is 5.42 mV
-(0.45%) on VSS. The limit is 1.6% of 1.2 V (19.2 mV) at the workload's own
-power, which is 2% at 1.25 times that power. That build has the straps over
-the grid's hot spots (section Straps over the hot spots); the clock spread
-stage after them (section Spreading the clock buffers) is not in it.
+the SRAMs (see Floorplan, Power grid). On the released chip (the final
+database of run ``release5``, commit ab5c123, tagged v1.0, with its own
+extraction), in the power-virus window of the workload, the worst static
+drop is 5.43 mV (0.45%) on VSS, and no hot spot is left on either rail.
+The limit is 1.6% of 1.2 V (19.2 mV) at the workload's own power, which is
+2% at 1.25 times that power. That build has the straps over the grid's hot
+spots (section Straps over the hot spots), the clock spread (section
+Spreading the clock buffers) and the strap over the spot that the spread
+left (section Strapping the spot that the spread leaves).
 
 Windows
 -------
@@ -89,6 +91,9 @@ after a unit (``u_core.u_<unit>``) stay in its group. Synthesis and repair
 name most gates by number, so each of those takes the group that most of its
 loads belong to, or else that of its drivers. The clock trees are the buffers
 and dummy loads of clock tree synthesis, and the lane's clock gate, by clock.
+The row "Clock tree, other" holds the 32 buffers that the clock-tree stage
+gives registers on inner tree nets (``clkbuf_lone_*``): their names carry
+no clock, so the summary does not assign them to one.
 The SRAM wrappers' own registers and multiplexers are listed by wrapper, and
 the macros by kind. The macros' power is an estimate from their typical
 Liberty. Their 480 read-data outputs, and 51 buffers behind them, get no
@@ -218,13 +223,12 @@ the measured drop times 1.25.
 Results
 -------
 
-The results and maps below are those of the signed-off database, the
-final database of run ``release1`` (commit 979897e, ``make signoff`` from a
-clean checkout, with the hot-spot straps and without the clock spread).
-They were solved with that database's nominal extraction
+The results and maps below are those of the released database, the
+final database of run ``release5`` (commit ab5c123, ``make signoff`` from a
+clean checkout). They were solved with that database's nominal extraction
 (``POWER_SPEF=build/route/5_7_eco_closed.spef``) and written by
 ``flow/power/publish.py`` from ``build/power/route_6_final`` as steps of
-``make signoff``. The commit in the table reads ``979897e-dirty`` because
+``make signoff``. The commit in the table reads ``ab5c123-dirty`` because
 ``signoff run --record`` had just written ``runs/signoff.csv`` in that
 checkout; no other file differed.
 
@@ -250,11 +254,11 @@ marks the worst pin.
    VSS in the header window.
 
 The drop rises from the pads towards the middle of the core, where the engine
-and most of the logic sit between the two bank rows. On the signed-off
+and most of the logic sit between the two bank rows. On the released
 database the worst VDD pin lies at (1,065, 1,096) um, in the middle of the
 logic, and the worst VSS pin at (1,539, 1,538) um, at the east side of the
 logic, far from the VSS feed points, four of which are on the south edge and
-its corners. The clock trees draw 27.3 mW of the 67.6 mW on the core grid.
+its corners. The clock trees draw 27.6 mW of the 67.9 mW on the core grid.
 
 Hot spots
 ---------
@@ -529,6 +533,17 @@ clears and no other appears in either window: VDD 4.87 mV and VSS 5.42 to
 times, against 24 mV (run record Strapping the spot that the clock spread
 leaves). The maps share the scale of 0 to 6 mV; the VDD maps do not change.
 
+The clean-checkout builds with the second pass confirm it on their own
+routing and extraction: ``release4`` (commit 72e6807) and ``release5``
+(commit ab5c123, the release) pass sign-off, their global routes have no
+overflow (setup +0.06 ns and hold +0.10 ns after repair, as without the
+strap), and the finder reports no hot spot on either rail in either window
+of their final maps. For ``release5``:
+
+.. include:: ir/hotspots_final.rst
+
+The table is empty because no square stands 0.4 mV over its surroundings.
+
 .. list-table:: Drop in the power-virus window of ``release3`` before and after the strap (estimate)
    :widths: 50 50
 
@@ -557,7 +572,8 @@ Worst VSS drop, header window (mV)             1.69     3.67        3.93
 Sizing
 ------
 
-At its power-virus power the worst rail of the routed chip, VSS, drops
+At its power-virus power the worst rail of the first routed chip (commit
+1fac013), VSS, drops
 5.51 mV, which is 29% of the 19.2 mV limit, and 6.89 mV (0.57%) at 1.25 times
 the power. Because the drop scales with the current, the grid would meet the
 limit with the same spread of load up to
@@ -566,7 +582,9 @@ limit with the same spread of load up to
 
    67.4\ \text{mW} \times \frac{19.2\ \text{mV}}{5.51\ \text{mV}} \approx 235\ \text{mW}
 
-of core power, which is 3.5 times the measured power. The stripe width, pitch
+of core power, which is 3.5 times the measured power. On the release (run
+``release5``: 67.9 mW on the grid, VSS 5.43 mV) the same reckoning gives
+about 240 mW. The stripe width, pitch
 and ring width of the grid stage therefore stay as they are. The top-metal
 layers carry no signals, so a thinner mesh would free no routing.
 

@@ -515,6 +515,13 @@ The clock-tree stage builds the trees as follows:
 * Setup and hold are then repaired at both corners on the built trees, with a
   hold margin of 0.1 ns that covers the step from placement parasitics to
   extraction. Repair may not use the pads or the clock-gate cells.
+* Each register that the tree builder leaves on an inner tree net, a net
+  that also feeds clock buffers, gets a ``sg13g2_buf_8`` of its own at its
+  clock pin (32 registers). On such a net a register at the far end of a
+  long wire got a slow edge: 167.7 ps at the typical corner in one build,
+  against sign-off's 150 ps. With the buffers every register clock pin of
+  the release reads at most 30.5 ps, and the registers are no longer
+  clocked a buffer level early.
 * A stage of its own then pads apart the clock-tree cells of the boxes in
   ``flow/clock_spread.txt``, where a bunch of clock buffers makes a hot spot
   in the drop maps (Power grid, Hot spots), and legalizes the placement
@@ -587,10 +594,9 @@ Figures of the routed chip
 --------------------------
 
 The figures below are kept only here and in the README. Unless a row says
-otherwise, they come from the signed-off build, run ``release1`` at commit
-979897e (``make signoff`` from a clean checkout), recorded in the run record
-Release runs. The build has the hot-spot straps and the closure stage, and
-not the clock spread stage.
+otherwise, they come from the release build, run ``release5`` at commit
+ab5c123 (``make signoff`` from a clean checkout, tagged v1.0), recorded in
+the run record Release runs.
 
 .. list-table::
    :header-rows: 1
@@ -600,38 +606,44 @@ not the clock spread stage.
      - Value
      - Source
    * - Setup slack, func and bist
-     - +0.197 ns at the slow corner, met at every corner
+     - +0.084 ns at the slow corner, met at every corner
      - ``signoff run``
    * - Hold slack, every mode
-     - +0.099 ns at the fast corner, met at every corner
+     - +0.102 ns at the fast corner, met at every corner
      - ``signoff run``
    * - Setup slack, shift
-     - +22.68 ns at the slow corner between registers; +19.625 ns to the
+     - +22.02 ns at the slow corner into registers; +19.675 ns to the
        output port ``out_i[3]``
-     - ``signoff run``; the flow's timing report
+     - ``signoff run``
+   * - Clock slew at register clock pins, typical corner
+     - at most 30.5 ps (limit 150 ps)
+     - ``signoff run``
    * - core_clk insertion, slow corner, pad included
-     - Registers 1.891 to 2.455 ns (skew 0.563 ns), SRAMs 2.354 to
-       2.457 ns; mean latency 2.238 ns and skew figure 0.554 ns in
+     - Registers 1.976 to 2.403 ns (mean 2.251, skew 0.428 ns), SRAMs 2.303
+       to 2.406 ns; mean latency 2.189 ns and skew figure 0.422 ns in
        ``signoff run``
      - clock report
    * - smp_clk and brd_clk insertion, slow corner
-     - 1.045 to 1.256 ns (skew 0.211 ns) and 0.914 to 1.076 ns (skew
-       0.161 ns)
+     - 1.106 to 1.248 ns (skew 0.141 ns) and 1.033 to 1.075 ns (skew
+       0.043 ns)
      - clock report
    * - Skew among port registers, slow corner
-     - 0.077 ns (core_clk), 0.208 ns (smp_clk), 0.031 ns (brd_clk)
+     - 0.079 ns (core_clk), 0.120 ns (smp_clk), 0.033 ns (brd_clk)
      - clock report
    * - Power, power-virus window
-     - 72.99 mW at the typical corner
+     - 73.28 mW at the typical corner
      - ``signoff run``
    * - Static drop, power-virus window
-     - VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV)
+     - VSS 0.388% (4.66 mV), VDD 0.386% (4.63 mV)
      - ``signoff run``
    * - Drop margin
-     - 14.6 mV under the limit of 19.2 mV on the worst rail, 4.1 times
+     - 14.5 mV under the limit of 19.2 mV on the worst rail, 4.1 times
      - from the row above
+   * - Hot spots
+     - none on either rail in either window
+     - own maps (``hotspots.py``)
    * - Cell area and core utilization
-     - 629,655 um2 of cells, 50.6% of the core with the SRAMs
+     - 630,054 um2 of cells, 50.6% of the core with the SRAMs
      - ``signoff run``, floorplan check
 
 RTL freeze

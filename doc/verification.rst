@@ -356,13 +356,31 @@ The rows marked final ran on the final database of run ``clean2`` (commit
 feb6151, ``6_final.odb``, without the hot-spot straps), written by the
 scripts from the database, and passed again as steps of run ``clean3``
 (commit e1b92b0), whose final database is the same bit for bit. On the
-signed-off database of run ``release1`` (commit 979897e, after its four ECO
-passes and the closure stage) the three scripts passed as steps of
-``make signoff``: the scan shift over the same six chains and 3,956 flops in
-138 s; four-state with ID ``ce570001`` and 3,970 core cycles checked in
-68 s; BIST with ``bist_done`` after 5,136 core cycles, ``bist_fail`` 0 on
-eleven good SRAMs, and ``bist_fail`` 1 with tracker SRAM 1, word 300, bit 21
-stuck at 1. A log excerpt of the scan run on ``clean2``'s netlist:
+final, post-ECO database of the release, run ``release5`` (commit ab5c123,
+tagged v1.0, after its four ECO passes and one closure round), the three
+scripts passed as steps of ``make signoff``: the scan shift over the same
+six chains and 3,956 flops in 47 s; four-state in 19 s; BIST with
+``bist_done`` after 5,136 core cycles and ``bist_fail`` 0 on eleven good SRAMs, and ``bist_fail`` 1
+with the planted stuck cell, in 40 s. Its log lines:
+
+.. code-block:: text
+
+   scan_shift_tb: chain 0 ok, 864 flops, 256 bits compared at out_i[0]
+   scan_shift_tb: chain 3 ok, 861 flops, 259 bits compared at out_i[3]
+   scan_shift_tb: chain 4 ok, 243 flops, 877 bits compared at out_i[4]
+   scan_shift_tb: chain 5 ok, 260 flops, 860 bits compared at out_i[5]
+   SCAN PASS: 6 chains, 3956 flops shifted in build/netsim/netlists/route_6_final.v (47 s)
+   four_state_tb: ID reads ce570001
+   four_state_tb: 3970 core cycles checked, out_i and out_q unknown in 0 while out_valid was low
+   FOUR-STATE PASS: no control output unknown after reset in build/netsim/netlists/route_6_final.v (19 s)
+   bist_tb: bist_done after 5136 core cycles, bist_fail 0        (clean.log)
+   bist_tb: bist_done after 5136 core cycles, bist_fail 1        (fault.log, stuck cell planted)
+   BIST PASS: eleven SRAMs pass and a stuck cell fails in build/netsim/netlists/route_6_final.v (40 s)
+
+They passed the same way on the final databases of ``release1`` (commit
+979897e; ID ``ce570001``, 3,970 core cycles checked, ``bist_done`` after
+5,136 core cycles, the stuck cell at tracker SRAM 1, word 300, bit 21),
+``release3`` and ``release4`` (run record Release runs). A log excerpt of the scan run on ``clean2``'s netlist:
 
 .. code-block:: text
 

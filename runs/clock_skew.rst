@@ -58,3 +58,34 @@ after the clock gate, or building the gated nets with the rest by
 ``clock_tree_synthesis -clk_nets``) changes every stage after the tree, and
 there was no time for a second build from the tree onwards. The skew stays
 open for the next pass on the tree, with the figures above as the baseline.
+
+Registers on inner tree nets
+----------------------------
+
+Run ``release3`` (commit c231d29) failed sign-off's clock slew limit at one
+register, which the tree builder had hung on an inner smp_clk net (record
+Release runs). Commit ab5c123 gives each of the 32 registers left on inner
+tree nets a ``sg13g2_buf_8`` of its own at the tree stage. Those registers
+had taken the clock one buffer level early, so the buffers also narrowed
+the spread of arrivals. Clock report, slow corner, extracted final
+databases of the clean-checkout runs:
+
+======================  ==========================  ==========================
+Clock and sinks         ``release4`` (72e6807),     ``release5`` (ab5c123),
+                        without the buffers         with them
+                        min / mean / max, skew      min / mean / max, skew
+======================  ==========================  ==========================
+core_clk registers      1.877 / 2.289 / 2.445,      1.976 / 2.251 / 2.403,
+                        0.568                       0.428
+core_clk SRAMs          2.348 / 2.386 / 2.445,      2.303 / 2.346 / 2.406,
+                        0.097                       0.103
+smp_clk registers       1.015 / 1.150 / 1.210,      1.106 / 1.173 / 1.248,
+                        0.195                       0.141
+brd_clk registers       0.912 / 1.054 / 1.076,      1.033 / 1.053 / 1.075,
+                        0.164                       0.043
+======================  ==========================  ==========================
+
+Sign-off's figures: skew 0.559 and 0.422 ns, mean core_clk latency 2.227
+and 2.189 ns, clock slew at register pins at most 115.7 and 30.5 ps at the
+typical corner. The engine's gated subtree is still the early group; it
+stays open as above.

@@ -60,3 +60,13 @@ clock-tree cell and on a line with four fields.
 Not run here: detailed routing, the ECO passes and the maps of a chip
 rebuilt with the stage. The clean-checkout run of commit d3ce88b builds
 them.
+
+Outcome in the clean-checkout builds
+------------------------------------
+
+Run ``release3`` (commit c231d29, the stage in the flow) had neither of the
+two clock-buffer spots in its final maps; one VSS spot stood at a rail end,
+(1521, 609) um, 0.42 mV above its surroundings, where the trial above had
+put it. A second strap pass clears it (record Strapping the spot that the
+clock spread leaves), and runs ``release4`` and ``release5`` have no hot
+spot left (record Release runs).

@@ -77,3 +77,27 @@ two of them the bank's, and one at 284.1 at (560, 863) um, where
 ``clean2``'s buffer input stood at 275. The spot repeats from build to
 build, so an antenna diode at that input, placed by the flow before global
 routing, is the fix to try; it has not been made.
+
+On the GDS of run ``release3`` (commit c231d29, with straps and the clock
+spread) the same deck took 49 minutes, run by hand with ``klayout -b`` on
+the commands of ``make antenna-strict``, and wrote 60 markers: six gates,
+each reported on every layer from the one where its ratio first passes 200
+upwards, with two markers a layer.
+
+=================================  ========  ===================
+Gate's place (um)                  Ratio     Layers
+=================================  ========  ===================
+(1789, 1012)                       238.9     Metal4 to TopMetal2
+(746, 374)                         236.4     Metal4 to TopMetal2
+(607, 944)                         207.8     Metal3 to TopMetal2
+(1854, 1929), inside bank 3        203.4     Metal2 to TopMetal2
+(1966, 1929), inside bank 3        203.3     Metal2 to TopMetal2
+(618, 805)                         202.5     Metal3 to TopMetal2
+=================================  ========  ===================
+
+The gate at (560, 863) um of the earlier builds is not among them: the
+routing moved, and with it the long nets. Two gates stand over the 220
+that may stand. The sign-off antenna check and the kit's own deck pass the
+GDS. The findings move from build to build, so a fix that holds would be
+an antenna cell beside each input on a long net, placed before global
+routing; it has not been made.

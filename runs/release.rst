@@ -1,11 +1,23 @@
 Release runs
 ============
 
-Two runs of ``make signoff`` from a clean checkout, started on one morning
-and run side by side on this machine: ``release1`` on the flow with the
-hot-spot straps and the closure stage, and ``release2`` on the same flow
-with the clock spread stage added. Each was a fresh clone of the repository
-with ``build`` a link to an empty folder, and nothing was run by hand.
+Runs of ``make signoff`` from a clean checkout, each a fresh clone of the
+repository with ``build`` a link to an empty folder, with nothing run by
+hand: ``release1`` on the flow with the hot-spot straps and the closure
+stage, ``release2`` and ``release3`` with the clock spread stage added,
+``release4`` with a second strap pass, and ``release5`` with a buffer for
+each register on an inner clock-tree net. ``release5`` (commit ab5c123) is
+the release, tagged v1.0.
+
+=========  =======  ==============================================  ====================================
+Run        Commit   Flow                                            Verdict
+=========  =======  ==============================================  ====================================
+release1   979897e  straps, closure stage                           SIGNOFF PASS; two hot spots left
+release2   d3ce88b  + clock spread                                  stopped in DRC by a machine shutdown
+release3   c231d29  + clock spread (spec commit on d3ce88b)         SIGNOFF FAIL: clock slew, one pin
+release4   72e6807  + second strap pass                             SIGNOFF PASS; no hot spot
+release5   ab5c123  + buffers for registers on inner tree nets      SIGNOFF PASS; no hot spot; v1.0
+=========  =======  ==============================================  ====================================
 
 ``release1``: commit 979897e
 ----------------------------
@@ -124,7 +136,7 @@ ECO passes                 11:58       func, shift, func again, shift again
 Closure                    12:09       one func round for one pin over its electrical limit; then
                                        func setup +0.380 ns slow, hold +0.103 ns fast, 0 pins over
 Fill and GDS               12:12
-``signoff run --record``   12:52       **SIGNOFF FAIL**: clocks
+``signoff run --record``   12:51       **SIGNOFF FAIL**: clocks
 Own steps                  13:10       all thirteen passed
 =========================  ==========  ===========================================================
 
@@ -163,3 +175,154 @@ at (1521, 609) um, 0.42 mV above, no other (record Strapping the spot that
 the clock spread leaves); the views and all 15 read-back checks.
 
 The two clock-buffer spots of ``release1`` are gone from these maps.
+
+``release4``: commit 72e6807
+----------------------------
+
+The flow of ``release3`` with the second strap pass over the spot that
+``release3``'s maps kept (``flow/hotspots_spread.txt``, one VSS strap at
+x 1521 um). Started at 12:28, beside the end of ``release3`` and, from
+13:12, beside ``release5``; finished at 14:44 (``time``: 2 hours 16
+minutes). **SIGNOFF PASS**, and all thirteen own steps passed.
+
+=========================  ==========  ===========================================================
+Stage                      Ended       Result
+=========================  ==========  ===========================================================
+Straps, two passes         12:33       12 straps and 197 stacks, then 1 strap and 21 stacks (13
+                                       within 200 um of a bank)
+Clock trees, spread        12:35
+Global route and repair    12:43       0 overflow, setup +0.06 ns, hold +0.10 ns, design area
+                                       1,355,306 um2 (``release3``: +0.05, +0.10, 1,354,907)
+Detailed route             13:05       0 violations
+ECO passes                 13:43       func, shift, func again, shift again
+Closure                    13:44       every mode met on the first reading: func setup +0.402 ns
+                                       slow, hold +0.101 ns fast, 0 pins over
+Fill and GDS               13:47
+``signoff run --record``   14:27       **SIGNOFF PASS**
+Own steps                  14:44       all thirteen passed
+=========================  ==========  ===========================================================
+
+Sign-off: 29 checks passed, and frozen, rebuilt, levels, faults and record
+had nothing to judge.
+
+==========================  ===============================================================
+Check                       Figures
+==========================  ===============================================================
+slack                       60 of 60 items. Func and bist setup +0.402 ns slow (at
+                            ``u_capture_sram3``'s read data), +3.387 typical, +5.048 fast.
+                            Hold +0.101 ns fast, +0.196 typical, +0.354 slow. Shift setup
+                            +22.55 ns into registers and +19.638 ns to ``out_i[3]``, slow.
+clocks                      27 of 27 items; clock slew at most 115.65 ps at the typical
+                            corner, at ``u_core.u_capture_input.q_q[8]`` again (167.69 in
+                            ``release3``, so the figure of that one pin follows its net's
+                            routing); skew figure 0.559 ns, mean core_clk latency 2.227 ns
+electrical                  0 pins over in any mode or corner
+antenna, routing            0 nets over the ratio; 0 violations, opens or shorts in 41,131
+                            signal nets; 2,793 mm of wire, 279,842 vias
+lvs                         21 of 21 items, 127,945 instances, 41,591 nets, 70 ports,
+                            1,283 s
+drc                         863 rules with density, 0 markers, 2,355 s
+power, ir                   72.99 mW; VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV)
+goals                       die 5,484,964 um2; first response 13,557 cycles
+bench, mutants, coverage    17 of 17; 90% and 100%; 98.9% lines, 98.7% branches
+==========================  ===============================================================
+
+Own steps: clock report at the slow corner, core_clk registers 1.877 to
+2.445 ns (skew 0.568 ns), SRAMs 2.348 to 2.445 ns, smp_clk 1.015 to
+1.210 ns, brd_clk 0.912 to 1.076 ns; port registers 0.072 ns (core_clk),
+0.192 ns (smp_clk), 0.034 ns (brd_clk); scan shift 6 chains, 3,956 flops
+(50 s); four-state (18 s); BIST eleven SRAMs pass and the stuck cell fails
+(26 s); activity (385 s) and drop maps (194 s): virus VDD 4.87 mV and VSS
+5.42 mV (6.09 and 6.78 mV at 1.25 times), header VDD 3.23 mV and VSS
+3.94 mV; **no hot spot on either rail in either window**; the views and all
+15 read-back checks.
+
+``release5``: commit ab5c123, the release
+-----------------------------------------
+
+The flow of ``release4`` with one change at the clock-tree stage: each
+register that the tree builder leaves on an inner tree net (a net that also
+feeds clock buffers) gets a ``sg13g2_buf_8`` of its own at its clock pin,
+32 registers in this tree. Started at 13:12, beside ``release4`` until
+14:44; finished at 15:40 (``time``: 2 hours 28 minutes). **SIGNOFF PASS**,
+and all thirteen own steps passed. Commit ab5c123 is tagged v1.0.
+
+=========================  ==========  ===========================================================
+Stage                      Ended       Result
+=========================  ==========  ===========================================================
+Straps, two passes         13:17       as in ``release4``
+Clock trees                13:18       32 registers on inner tree nets given a buffer of their
+                                       own; setup +0.07 ns, hold +0.09 ns on placement parasitics
+Spread                     13:19       13 clock-tree cells of the box padded apart
+Global route and repair    13:27       0 overflow, setup +0.06 ns, hold +0.10 ns, design area
+                                       1,355,807 um2
+Detailed route             13:49       0 violations
+ECO passes                 14:37       func (setup +0.272 ns and hold -0.041 ns before it; 41
+                                       SRAM outputs and 1 input buffered, 79 cells, 156 nets),
+                                       shift, func again, shift again
+Closure                    14:45       func and bist setup -0.324 ns slow (TNS -1.643 ns) after
+                                       the four passes; one func round, then setup +0.084 ns,
+                                       hold +0.102 ns fast, 0 pins over in every mode
+Fill and GDS               14:48
+``signoff run --record``   15:24       **SIGNOFF PASS**
+Own steps                  15:40       all thirteen passed
+=========================  ==========  ===========================================================
+
+Sign-off: 29 checks passed, and frozen, rebuilt, levels, faults and record
+had nothing to judge (record wrote its figures to ``runs/signoff.csv``).
+
+==========================  ===============================================================
+Check                       Figures
+==========================  ===============================================================
+slack                       60 of 60 items. Func and bist setup +0.084 ns slow
+                            (``u_engine.cap_wdata[1]`` to ``noise_sum[21]``), +3.200
+                            typical, +4.925 fast. Hold +0.102 ns fast, +0.196 typical,
+                            +0.340 slow in every mode. Shift setup +22.02 ns into
+                            registers and +19.675 ns to ``out_i[3]``, slow.
+clocks                      27 of 27 items; clock slew at most 30.5 ps at the typical
+                            corner (``release4``: 115.7 ps, ``release3``: 167.7 ps, all
+                            at registers on inner nets); skew figure 0.422 ns, mean
+                            core_clk latency 2.189 ns
+electrical                  0 pins over slew, capacitance or fanout in any mode or corner
+antenna, routing            0 nets over the ratio; 0 violations, opens or shorts in 41,148
+                            signal nets; 2,791 mm of wire, 279,812 vias
+lvs                         21 of 21 items, 127,902 instances, 41,608 nets, 70 ports,
+                            1,204 s
+drc                         863 rules with density, 0 markers, 2,160 s; 1,083 markers
+                            inside the kit's pad cells, not counted by the command
+power, ir                   73.28 mW; VSS 0.388% (4.66 mV), VDD 0.386% (4.63 mV)
+goals                       die 5,484,964 um2; first response 13,557 cycles
+bench, mutants, coverage    17 of 17; 90% and 100%; 98.9% lines, 98.7% branches
+==========================  ===============================================================
+
+The project's own steps, all passed:
+
+* timing report: every mode met at the slow, typical and fast corners,
+  func and bist setup +0.084 ns slow, hold +0.102 ns fast;
+* clock report, slow corner, pad included: core_clk registers 1.976 to
+  2.403 ns (skew 0.428 ns), SRAMs 2.303 to 2.406 ns; smp_clk 1.106 to
+  1.248 ns (0.141 ns); brd_clk 1.033 to 1.075 ns (0.043 ns); port
+  registers 0.079 ns (core_clk), 0.120 ns (smp_clk), 0.033 ns (brd_clk);
+* floorplan check: cells 630,054 um2, utilization 50.6%; die, macros,
+  keep-outs, pad sides, scan chains and routing layers passed;
+* pinout: 84 pads, ``doc/pinout.csv`` unchanged;
+* scan shift on the final netlist: 6 chains, 3,956 flops, 47 s;
+* four-state: no control output unknown after reset, 19 s;
+* BIST: eleven SRAMs pass and the planted stuck cell fails, 40 s;
+* activity (360 s), drop maps on the extracted wires (183 s): virus VDD
+  4.89 mV and VSS 5.43 mV (6.11 and 6.79 mV at 1.25 times), header VDD
+  3.24 mV and VSS 3.94 mV;
+* hot spots: none on either rail in either window;
+* publish, and the hand-off views with all 15 read-back checks.
+
+After the run, ``make routed-picture`` drew ``doc/routed_chip.png`` and
+``make power-summary`` wrote ``doc/ir/activity.rst`` from the same final
+database (73.5 mW in the virus window). The commit that the maps' tables
+name reads ``ab5c123-dirty`` because ``signoff run --record`` had just
+written ``runs/signoff.csv`` in that checkout.
+
+Against ``release4``, the buffers at the inner nets' registers took the
+core_clk register skew at the slow corner from 0.568 to 0.428 ns: those
+registers had been clocked one buffer level early. The closure needed one
+func round more, and the func setup slack at the end is +0.084 ns against
++0.402 ns.

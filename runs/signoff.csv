@@ -3,16 +3,16 @@ channel_estimator,bench_cycles,326729
 channel_estimator,bench_first_response_cycles,13557
 channel_estimator,bench_virus_end_ns,1.55826e+06
 channel_estimator,bench_virus_start_ns,1.49736e+06
-channel_estimator,cell_area_um2,629655
+channel_estimator,cell_area_um2,630054
 channel_estimator,core_area_um2,2.68687e+06
 channel_estimator,die_area_um2,5.48496e+06
 channel_estimator,excepted_endpoints,6614
 channel_estimator,exceptions,114
-channel_estimator,hold_slack_ns,0.099002
+channel_estimator,hold_slack_ns,0.101606
 channel_estimator,max_delays_ns,157.472
 channel_estimator,period_ns,8.267
-channel_estimator,power_mw,72.9885
-channel_estimator,setup_slack_ns,0.197257
+channel_estimator,power_mw,73.2814
+channel_estimator,setup_slack_ns,0.08392
 channel_estimator,synth_cells,39944
 channel_estimator,timed_endpoints,39180
-channel_estimator,wire_length_um,2.79419e+06
+channel_estimator,wire_length_um,2.79106e+06

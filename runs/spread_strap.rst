@@ -70,3 +70,18 @@ on VSS.
 Not run in the trial: global routing with the strap. The clean-checkout
 run of commit 72e6807 (``release4``, record Release runs) routes it, and
 its global route, timing and maps decide the fix.
+
+Outcome
+-------
+
+``release4`` (commit 72e6807) routed the strap: global route 0 overflow,
+setup +0.06 ns and hold +0.10 ns after repair (``release3``: +0.05 and
++0.10 ns), SIGNOFF PASS, and its final maps have no hot spot on either rail
+in either window (virus VDD 4.87 mV, VSS 5.42 mV). ``release5`` (commit
+ab5c123, the release) has the same straps and also no hot spot (VDD
+4.89 mV, VSS 5.43 mV).
+
+Not measured: the Metal5 that the global route uses beside the banks with
+and without the strap. Global routes with guides of both clock-tree
+databases were started for it on a machine loaded with two release runs,
+and their figures were not read into this record.

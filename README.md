@@ -11,7 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of the signed-off build (run `release1`, commit 979897e): the bank rows along the south and north
+The routed chip of the release (run `release5`, commit ab5c123): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
 engine and the rest of the logic between them (`doc/floorplan.rst`). The
@@ -19,76 +19,74 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
 
-**Signed off: commit 979897e.** One `make signoff` from a clean checkout of
-commit 979897e with an empty build folder (run `release1`, 4 hours 20
-minutes, `runs/release.rst`) gave **SIGNOFF PASS**: 29 checks passed in
-every mode at every corner, and five had nothing to judge (frozen, rebuilt,
-levels, faults, and record, which wrote `runs/signoff.csv`). The die-area
-goal of RTL freeze is met. The project's thirteen own steps of that run
-passed too: the flow's timing report, the clock report, the floorplan
-check, the pinout, the scan shift, four-state and BIST simulations on the
-final netlist, the power-virus activity, the drop maps of both windows and
-their hot spots, and the hand-off views with all 15 read-back checks. Its
-flow has the hot-spot straps of the power document (`flow/hotspots.txt`)
-and the closure stage. The RTL is unchanged since commit a7be21d.
+**Release v1.0: commit ab5c123, signed off.** One `make signoff` from a
+clean checkout of commit ab5c123 with an empty build folder (run
+`release5`, 2 hours 28 minutes, `runs/release.rst`) gave **SIGNOFF
+PASS**: 29 checks passed in every mode at every corner, and five had
+nothing to judge (frozen, rebuilt, levels, faults, and record, which wrote
+`runs/signoff.csv`). The die-area goal of RTL freeze is met. The project's
+thirteen own steps of that run passed too: the flow's timing report, the
+clock report, the floorplan check, the pinout, the scan shift, four-state
+and BIST simulations on the final netlist, the power-virus activity, the
+drop maps of both windows with **no hot spot left on either rail**, and
+the hand-off views with all 15 read-back checks. The tag v1.0 is on that
+commit; later commits add only the records and documents of the run. The
+RTL is unchanged since commit a7be21d. `signoff/pending` is empty.
 
-**Open:**
+The layout of the release has the hot-spot straps (17 spots), the clock
+spread beside the reciprocal-table SRAM, a second strap pass over the one
+spot that the spread left, and a buffer of its own for each register that
+the tree builder left on an inner clock-tree net (`doc/power.rst`, sections
+Hot spots to Strapping the spot that the spread leaves; `runs/release.rst`).
 
-* `signoff/pending` holds one row. The flow after commit 979897e adds the
-  clock spread stage (commit d3ce88b); its clean-checkout run `release3`
-  (commit c231d29) gave **SIGNOFF FAIL** on clocks alone: 167.69 ps of
-  clock slew at the typical corner, against 150 ps, at one capture port
-  register that the tree builder hung on an inner smp_clk net. Commit
-  ab5c123 gives each of the 32 registers on inner tree nets a buffer of its
-  own; it has not been through a clean-checkout run.
-* Hot spots: `release1`'s maps keep two, both on clock buffers beside the
-  reciprocal-table SRAM (virus VDD at (1576, 566) um, 0.49 mV above its
-  surroundings, VSS at (1597, 578) um, 0.45 mV above,
-  `doc/ir/hotspots_final.rst`). In `release3` the spread cleared both and
-  one VSS spot stood at a rail end, (1521, 609) um, 0.42 mV above; a second
-  strap pass over it (commit 72e6807) clears it on `release3`'s database
-  (an estimate, `runs/spread_strap.rst`). Neither fix is in a signed-off
-  build. The worst drop stays far inside the limit (VSS 5.42 mV, 0.45%,
-  against 19.2 mV).
-* **No release is tagged yet.**
-* The core_clk skew of 0.56 ns from the engine's gated subtree
-  (`runs/clock_skew.rst`).
+**Open** (none of them is a sign-off item):
+
+* The core_clk register skew at the slow corner is 0.428 ns (sign-off's
+  figure 0.422 ns), most of it the engine's gated subtree
+  (`runs/clock_skew.rst`); it is reported, and within the budgets.
 * Three mutant survivors that change no pin, and the weaknesses that review
   found in the RTL (`doc/verification.rst`, section Weaknesses found by
   review).
-* One net over the ratio of the kit's stricter antenna deck, which is not a
-  sign-off deck (`runs/drc_antenna.rst`).
+* The kit's stricter antenna deck, which is not a sign-off deck, shows six
+  gates over the ratio of 200 on the GDS of run `release3`, two of them
+  over 220 (`runs/drc_antenna.rst`); it has not been run on the release's
+  GDS.
+* The drop maps, the spot finder and the trials of each hot-spot fix are
+  the project's own (`flow/power/`); sign-off's `ir` check gives the drop
+  of each rail (VSS 0.388%, VDD 0.386%) and passes it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Cells at first synthesis (without buffers) | about 31,000 | 31,143 (LANES = 1) | `runs/lanes.rst` | a7be21d |
-| Cells in the synthesized netlist (sign-off's count) | at most 62,000 | 39,944 | `release1` | 979897e |
-| First response of every branch (workload) | at most 16,144 cycles | 13,557 cycles | `release1` | 979897e |
-| Testbench runs | all pass, under 40 s | 12 of 12 runs pass (17 of 17 items); 22.1 s of simulation, 21 to 23 s with the machine loaded | `signoff run --only bench,mutants,coverage` | 6f5da3f |
-| Mutants caught, all modules | at least 85% | 90% (27 of 30); the three survivors change no pin (`doc/verification.rst`) | `release1` | 979897e |
-| Mutants caught, control | at least 70% | 100% (20 of 20) | `release1` | 979897e |
-| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | `release1` | 979897e |
-| Die area (goal at RTL freeze) | at most 5,484,964 um2 | 5,484,964 um2 (2,342 um square) | `release1` | 979897e |
-| Timing, func and bist, slow, typical and fast corners | slack not negative | met: setup +0.197 ns (slow), +3.413 ns (typical), +5.121 ns (fast); hold +0.099 ns (fast), +0.192 ns (typical), +0.346 ns (slow); extracted, 5% OCV | `release1` | 979897e |
-| Timing, shift | slack not negative | met: hold +0.099 ns (fast), +0.192 ns (typical), +0.346 ns (slow); register setup +22.68 ns (slow) | `release1` | 979897e |
+| Cells in the synthesized netlist (sign-off's count) | at most 62,000 | 39,944 | `release5` | ab5c123 |
+| First response of every branch (workload) | at most 16,144 cycles | 13,557 cycles | `release5` | ab5c123 |
+| Testbench runs | all pass, under 40 s | 12 of 12 runs pass (17 of 17 items); 14.6 s of RTL simulation in sign-off's figures | `release5` | ab5c123 |
+| Mutants caught, all modules | at least 85% | 90% (27 of 30); the three survivors change no pin (`doc/verification.rst`) | `release5` | ab5c123 |
+| Mutants caught, control | at least 70% | 100% (20 of 20) | `release5` | ab5c123 |
+| Line and branch coverage | at least 90% | 98.9% lines, 98.7% branches | `release5` | ab5c123 |
+| Die area (goal at RTL freeze) | at most 5,484,964 um2 | 5,484,964 um2 (2,342 um square) | `release5` | ab5c123 |
+| Timing, func and bist, slow, typical and fast corners | slack not negative | met: setup +0.084 ns (slow), +3.200 ns (typical), +4.925 ns (fast); hold +0.102 ns (fast), +0.196 ns (typical), +0.340 ns (slow); extracted, 5% OCV | `release5` | ab5c123 |
+| Timing, shift | slack not negative | met: hold +0.102 ns (fast), +0.196 ns (typical), +0.340 ns (slow); setup +22.02 ns into registers and +19.675 ns to the output port `out_i[3]` (slow) | `release5` | ab5c123 |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 30.5 ps | `release5` | ab5c123 |
 | Flow timer against sign-off | within about 20 ps | equal to the picosecond in every mode and corner (`runs/timer_correlation.rst`) | `clean` | 0897494 |
-| Slew, capacitance, fanout | within Liberty | met: 0 pins over in every mode; SRAM pins fixed by buffers at the pin (`runs/electrical.rst`) | `release1` | 979897e |
-| Antennas, routing, LVS | clean | 0 antenna nets, 0 router violations, 0 opens and shorts in 41,139 nets; LVS 21 of 21 items | `release1` | 979897e |
-| DRC, with density | clean, no waiver | 0 markers from the kit's 863 rules with density (1,083 inside the kit's pad cells, which the command does not count) | `release1` | 979897e |
-| Core utilization | 53% sizes the die unless the ring is larger | 50.6% routed, the ring sets the die | floorplan check on `6_final.odb` in `release1` | 979897e |
-| Power, power-virus window | (reported) | 72.99 mW (typical corner, activity of the power-virus window) | `release1` | 979897e |
-| Static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | sign-off: VSS 0.387% (4.64 mV), VDD 0.384% (4.61 mV), fed from the ten core supply pads; own maps on the extracted wires: VSS 5.42 mV (0.45%), 6.78 mV (0.56%) at 1.25 times (`doc/ir/results.rst`) | `release1` | 979897e |
-| core_clk register skew, slow corner | (reported) | 0.563 ns (clock report; sign-off's figure 0.554 ns); the engine's gated subtree is clocked early (`runs/clock_skew.rst`) | `make clock-report` in `release1` | 979897e |
-| Scan shift, four-state and BIST simulations on the final netlist | pass | all pass: 6 chains, 3,956 flops flushed; no control output unknown after reset; eleven SRAMs pass BIST and a planted stuck cell fails | `tests/netlist/run_*.sh` in `release1` | 979897e |
+| Slew, capacitance, fanout | within Liberty | met: 0 pins over in every mode; SRAM pins fixed by buffers at the pin (`runs/electrical.rst`) | `release5` | ab5c123 |
+| Antennas, routing, LVS | clean | 0 antenna nets, 0 router violations, 0 opens and shorts in 41,148 nets; LVS 21 of 21 items | `release5` | ab5c123 |
+| DRC, with density | clean, no waiver | 0 markers from the kit's 863 rules with density (1,083 inside the kit's pad cells, which the command does not count) | `release5` | ab5c123 |
+| Core utilization | 53% sizes the die unless the ring is larger | 50.6% routed, the ring sets the die | floorplan check on `6_final.odb` in `release5` | ab5c123 |
+| Power, power-virus window | (reported) | 73.28 mW (typical corner, activity of the power-virus window) | `release5` | ab5c123 |
+| Static IR drop per rail | 1.6% at workload power (2% at 1.25 times) | sign-off: VSS 0.388% (4.66 mV), VDD 0.386% (4.63 mV), fed from the ten core supply pads; own maps on the extracted wires: VSS 5.43 mV (0.45%), 6.79 mV (0.57%) at 1.25 times (`doc/ir/results.rst`) | `release5` | ab5c123 |
+| IR hot spots (0.4 mV over their surroundings) | cleared | none on either rail in either window (`doc/ir/hotspots_final.rst`) | `release5` | ab5c123 |
+| core_clk register skew, slow corner | (reported) | 0.428 ns (clock report; sign-off's figure 0.422 ns) (`runs/clock_skew.rst`) | `make clock-report` in `release5` | ab5c123 |
+| Scan shift, four-state and BIST simulations on the final netlist | pass | all pass: 6 chains, 3,956 flops flushed; no control output unknown after reset; eleven SRAMs pass BIST and a planted stuck cell fails | `tests/netlist/run_*.sh` in `release5` | ab5c123 |
 
-The runs (`runs/release.rst`, `runs/full_signoff.rst`,
-`runs/release_attempt.rst`): `release1` is `make signoff` at commit 979897e
-in a fresh clone whose `build` was an empty folder, from synthesis to the
-end, with nothing run by hand. `clean` is the build of commit 0897494 whose
-timer correlation is recorded. `clean3` (commit e1b92b0) was the signed-off
-build before the straps; `release` (commit 2b7d4bc) was the first with the
-straps and failed sign-off on a strap via that the flow now draws
-differently.
+The runs (`runs/release.rst`): `release5` is `make signoff` at commit
+ab5c123 in a fresh clone whose `build` was an empty folder, from synthesis
+to the end, with nothing run by hand. `release1` (979897e) and `release4`
+(72e6807) passed sign-off too, on the flow without the spread and without
+the inner-net buffers respectively; `release3` (c231d29) failed it on the
+clock slew of one register, which led to the buffers; `release2` was
+stopped by a machine shutdown. `clean` is the build of commit 0897494 whose
+timer correlation is recorded.
 
 ## Using the repository
 
@@ -114,11 +112,12 @@ the floorplan check, the pinout, the scan shift, four-state and BIST netlist
 simulations, the power and drop maps of both windows on the extracted wires
 with the hot spots left in them, and the hand-off views with their
 read-back. Every step runs, and the target fails at the end if
-any step failed. It runs outside CI and takes about four hours on this
-machine: about 2 hours 30 minutes to GDS with other runs beside it, of which
-the four ECO passes take about 75 minutes, and 80 to 110 minutes for
-`signoff run`, most of it DRC (run `release1`: 4 hours 20 minutes in all,
-with another long run beside it).
+any step failed. It runs outside CI and takes two and a half to four and a
+half hours on this machine, depending on what runs beside it (run
+`release5`: 2 hours 28 minutes in all, with another release run beside it
+for most of it; 1 hour 36 minutes to GDS, of which the ECO passes and the
+closure stage took 56 minutes, about 35 minutes for `signoff run`, most of it
+DRC, and 18 minutes for the own steps).
 
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, from `flow/hotspots.txt` and then `flow/hotspots_spread.txt`), `make cts`, `spread` (the
@@ -127,8 +126,8 @@ then the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
 on a fresh extraction of the one before, the closure stage `eco-closure`,
 which times every mode on the extraction and runs a func or shift pass again
-where one misses (up to three rounds), and `finish` and `gds`. Commit 979897e,
-the signed-off one, has the straps and the closure stage but not the spread. Every stage keeps its
+where one misses (up to three rounds), and `finish` and `gds`. The clock-tree
+stage gives each register on an inner tree net a buffer of its own. Every stage keeps its
 database in `build/route`, and a stage runs again only when the content of
 its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
@@ -168,7 +167,7 @@ supplies as plain inputs. Their clock-to-output arcs match flat timing, but
 their input setup and hold arcs carry no on-chip variation, so they read up
 to 0.15 ns better.
 
-On the signed-off database (run `release1`, commit 979897e) `make views`
+On the released database (run `release5`, commit ab5c123) `make views`
 wrote every view and all 15 read-back checks passed.
 
 ## Contents
