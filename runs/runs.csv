@@ -58,3 +58,4 @@ spread_strap_trial,2026-12-21,72e6807,one VSS strap at x 1521 um laid on release
 release3,2026-12-21,c231d29,make signoff from a clean checkout with the clock spread stage (SIGNOFF FAIL: clocks; clock slew 167.7 ps at one register at typical; all 13 own steps passed),0.380,0.00,0.103,,0,629328
 release4,2026-12-21,72e6807,make signoff from a clean checkout with the second strap pass (signoff run full: SIGNOFF PASS; all 13 own steps passed; no hot spot left),0.402,0.00,0.101,,0,629531
 release5,2026-12-21,ab5c123,make signoff from a clean checkout with a buffer for each register on an inner clock-tree net (signoff run full: SIGNOFF PASS; all 13 own steps passed; no hot spot; tagged v1.0),0.084,0.00,0.102,,0,630054
+spread_strap_grt,2026-12-21,72e6807,global route with guides of release3 and release4's spread databases: Metal5 near banks 0.450 to 0.452 mm2,0.06,0.00,0.10,0,,1355306

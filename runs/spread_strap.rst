@@ -81,7 +81,21 @@ in either window (virus VDD 4.87 mV, VSS 5.42 mV). ``release5`` (commit
 ab5c123, the release) has the same straps and also no hot spot (VDD
 4.89 mV, VSS 5.43 mV).
 
-Not measured: the Metal5 that the global route uses beside the banks with
-and without the strap. Global routes with guides of both clock-tree
-databases were started for it on a machine loaded with two release runs,
-and their figures were not read into this record.
+Metal5 beside the banks: ``flow/power/grt_guides.tcl`` (the flow's global
+route with its guides written) on the spread databases of ``release3`` and
+``release4``, six threads, then ``flow/power/metal5_use.py`` over the
+guides. Both routes repeat the flow's own reports exactly (setup +0.05 and
++0.06 ns, hold +0.10 ns, design area 1,354,907 and 1,355,306 um2, 0
+overflow).
+
+=========================  ======================  ==========================
+Database                   Metal5 guides, all      Within 200 um of the
+                           (mm2)                   banks' pin edges (mm2)
+=========================  ======================  ==========================
+``release3``, no strap     2.571                   0.450
+``release4``, with it      2.566                   0.452
+=========================  ======================  ==========================
+
+The strap's 13 stacks near the banks move the route's Metal5 beside them
+by 0.002 mm2, within the range of the first strap trial's fixes (0.450 to
+0.461 mm2).
