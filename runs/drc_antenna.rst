@@ -101,3 +101,18 @@ that may stand. The sign-off antenna check and the kit's own deck pass the
 GDS. The findings move from build to build, so a fix that holds would be
 an antenna cell beside each input on a long net, placed before global
 routing; it has not been made.
+
+On the GDS of the release, run ``release5`` (commit ab5c123), the same
+deck, run by hand in the same way, took 42 minutes and wrote 58 markers:
+six gates, every one within the 220 that may stand.
+
+=================================  ========  ===================
+Gate's place (um)                  Ratio     Layers
+=================================  ========  ===================
+(1854, 1929), inside bank 3        203.4     Metal2 to TopMetal2
+(1966, 1929), inside bank 3        203.3     Metal2 to TopMetal2
+(702, 408)                         202.6     Metal4 to TopMetal2
+(936, 711)                         202.1     Metal4 to TopMetal2
+(1092, 594)                        200.4     Metal3 to TopMetal2
+(742, 1796)                        200.2     Metal4 to TopMetal2
+=================================  ========  ===================

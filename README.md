@@ -48,9 +48,10 @@ Hot spots to Strapping the spot that the spread leaves; `runs/release.rst`).
   found in the RTL (`doc/verification.rst`, section Weaknesses found by
   review).
 * The kit's stricter antenna deck, which is not a sign-off deck, shows six
-  gates over the ratio of 200 on the GDS of run `release3`, two of them
-  over 220 (`runs/drc_antenna.rst`); it has not been run on the release's
-  GDS.
+  gates over the ratio of 200 on the release's GDS, all at 203.4 or less,
+  within the 220 that may stand; on run `release3`'s GDS two stood over 220
+  (`runs/drc_antenna.rst`). The findings move with the routing, and no
+  antenna cell has been added for them.
 * The drop maps, the spot finder and the trials of each hot-spot fix are
   the project's own (`flow/power/`); sign-off's `ir` check gives the drop
   of each rail (VSS 0.388%, VDD 0.386%) and passes it.
