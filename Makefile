@@ -156,5 +156,38 @@ routed-picture: build/route/6_final.def
 clean:
 	rm -rf $(BUILD)
 
+# Release 1.1 sources
+# Release 1.0's RTL, bench and tests stay as they are, so that make still
+# rebuilds its database. Release 1.1 changes them by a patch, applied to a
+# copy under build/eco, with a design description that points there.
+ECO := build/eco
+ECO_PATCH := eco/release_1_1.patch
+
+.PHONY: eco-sources
+eco-sources: $(ECO)/design.json
+
+INPUTS_eco_sources := $(ECO_PATCH) design.json scripts/eco_design.py $(shell find rtl tb tests -type f | sort)
+$(ECO)/design.json: $(STAMPS)/eco_sources.md5
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
+	@mkdir -p $(ECO)
+	cp -r rtl tb tests $(ECO)/
+	patch -p1 -s -d $(ECO) < $(ECO_PATCH)
+	python3 scripts/eco_design.py design.json $(ECO) > $@
+
 # Clock tree, routing and hand-off views
 include flow/route.mk
+
+# Ring chaining figures
+# Clock-to-output at ring_out and the arrival window at ring_in and
+# ring_en, from the extracted final database, at the slow and fast corners.
+RING_ODB ?= $(ROUTE)/6_final.odb
+RING_SPEF ?= $(ROUTE)/5_7_eco_closed
+
+.PHONY: ring-budget
+ring-budget:
+	@mkdir -p $(dir $(RING_ODB))logs
+	for corner in slow fast; do \
+	  RING_CORNER=$$corner RING_ODB=$(RING_ODB) RING_SPEF=$(RING_SPEF) \
+	    $(ROUTE_OPENROAD) -log $(dir $(RING_ODB))logs/ring_budget_$$corner.log scripts/ring_budget.tcl > /dev/null || exit 1; \
+	  grep '^ring_budget' $(dir $(RING_ODB))logs/ring_budget_$$corner.log | sort -u; \
+	done

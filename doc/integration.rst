@@ -412,11 +412,34 @@ The sample bus leaves 19.068 ns from the latest data change to the next edge.
 In shift mode every clocked pin has 20 ns in and 20 ns out against its clock
 at 50 ns.
 
-The ring budgets alone do not let two of these chips follow each other on the
-ring. ``ring_out`` is guaranteed only by 40.137 ns after the edge, and
-``ring_in`` expects its data by 26 ns. Such a chain works only if the actual
-delay of ``ring_out`` plus the board run stays within 26 ns, and that delay
-was not reported.
+Chaining chips on the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets alone do not chain two of these chips, because ``ring_out`` is
+bounded only at 40.137 ns after the edge and ``ring_in`` is signed off for
+data up to 26 ns after it. The delays at the pins close the gap. They were
+taken with ``make ring-budget`` from the extracted final database of release
+1.0 (run ``release5``, commit ab5c123):
+
+==============================================  ===========  ===========
+Figure, from the ``brd_clk`` edge at its pad    Slow corner  Fast corner
+==============================================  ===========  ===========
+``ring_out`` change, latest                     8.043 ns     3.398 ns
+``ring_out`` change, earliest                   6.457 ns     2.515 ns
+``ring_in`` latest arrival that meets setup     63.144 ns    64.489 ns
+``ring_in`` hold, data held until               -1.132 ns    -0.399 ns
+``ring_en`` latest arrival that meets setup     60.237 ns    63.450 ns
+``ring_en`` hold, data held until               -0.467 ns    -0.129 ns
+==============================================  ===========  ===========
+
+A link from one chip's ``ring_out`` to the next chip's ``ring_in`` meets the
+signed-off 26 ns when the board run, plus the time by which the receiving
+chip's ``brd_clk`` edge leads the sending chip's, stays within
+26 - 8.043 = 17.96 ns. That is about 2.5 m of FR-4 stripline at 7 ps/mm, so
+any board-level chain fits. For hold, the receiving chip's ``brd_clk`` edge
+may lag the sending chip's by up to 2.515 + 0.399 = 2.91 ns, the earliest
+change at the fast corner against the hold at ``ring_in``. The chip itself
+meets setup at ``ring_in`` up to 63.1 ns, but only 26 ns is signed off.
 
 The routed chip of commit 1fac013 meets these budgets in func and bist at
 every corner. The slack of the individual ports was not recorded, and the

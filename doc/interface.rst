@@ -64,7 +64,8 @@ falls without a move only when ``brd_rst_n`` is asserted. The port can move a
 tap on every edge. A response is 256 taps of one branch, tap 0 first. Taps of
 different responses never interleave. Once tap 0 of a response has moved, 255
 more taps of the same branch follow, unless ``brd_rst_n`` is asserted. After a
-core reset the rest of the response is made of zero taps.
+core reset the rest of the response is made of zero taps, also when
+``out_ready`` was held low through the whole reset.
 
 Within a frame you see the ready responses with the lowest quarter point
 first, and within a quarter point the lowest branch first. ``out_start`` marks
@@ -98,8 +99,8 @@ Address  Register       Access  Fields                                          
                                 valid), [10:2] words written
 0x04     TABLE_DATA     W       [31:16] ``R[k].I``, [15:0] ``R[k].Q`` of the next
                                 bin
-0x05     STATUS         R, W1C  [0] locked, [1] core held in reset, [2] hand-over     0
-                                busy, [3] command dropped (write 1 to clear)
+0x05     STATUS         R, W1C  [0] locked, [1] core reset seen, [2] hand-over busy,  0
+                                [3] command dropped (write 1 to clear)
 0x06     LOCK_LOSSES    R       [15:0] losses of frame lock                           0
 0x07     DROPPED        R       [15:0] responses dropped                              0
 0x08     SKIPPED        R       [15:0] tracker passes skipped                         0
@@ -116,17 +117,20 @@ starts a load, and one with neither bit set does nothing.
 LOCK_LOSSES, DROPPED, SKIPPED, FRAMES, STATUS[0] and the table state and word
 count are kept in the core. The ring reads a copy that follows the core
 continuously and lags it by at most 40 ``brd_clk`` cycles. The copy reads 0
-while the core is held in reset, and after a board reset until the first copy
-arrives a few cycles later. The core's counters are cleared by a core reset
-and by BIST, and PADDED by a board reset. STATUS[1] to STATUS[3] are the
-board side's own and do not lag.
+while STATUS[1] reads 1, and after a board reset until the first copy
+arrives a few cycles later. The copy also carries the configuration that the
+core holds, which the ring takes only after a board reset. The core's
+counters are cleared by a core reset and by BIST, and PADDED by a board
+reset. STATUS[1] to STATUS[3] are the board side's own and do not lag.
 
 The counters count these events:
 
 * DROPPED counts, at each header end, every response of the previous frame
   that had not started, and during a board reset the response in flight and
-  every response of the current frame that had not started. It does not
-  count the responses of a skipped tracker pass.
+  every response of the current frame that had not started. The responses of
+  a branch whose transform or tracker pass was still running at the header
+  end are among them. It does not count the responses of a skipped tracker
+  pass.
 * SKIPPED counts tracker passes left out because the sender was still reading
   the same branch.
 * PADDED counts responses that the board side completed with zero taps.
@@ -161,16 +165,36 @@ Hand-over to the core
 
 Writes to CONFIG, TRACKER, TABLE_CONTROL and TABLE_DATA are handed to the
 core one at a time through a request and acknowledge handshake. A write made
-while the previous hand-over is still busy, or while the core is held in
-reset, is dropped, sets STATUS[3] and leaves the register unchanged. A
-hand-over takes at most 8 ``brd_clk`` cycles, which is less than one 41-cycle
-ring command, so a host that shifts commands back to back never loses one in
-operation.
+while STATUS[2] (hand-over busy) or STATUS[1] (core reset seen) reads 1 is
+dropped, sets STATUS[3] and leaves the register unchanged. A hand-over takes
+at most 8 ``brd_clk`` cycles, which is less than one 41-cycle ring command, so
+a host that shifts commands back to back never loses one in operation.
 
 A write to CONFIG or TRACKER hands over the fields of both registers together.
-The core applies them at its next frame start. The ring also hands both
-registers over without a write, once as the core leaves reset and once as the
-board side leaves reset. After a board reset those are the default values.
+The core applies them at its next frame start. After every core reset the
+ring also hands both registers over without a write, as soon as STATUS[1] has
+fallen.
+
+A board reset does not change the core's configuration, and the ring hands
+nothing over because of it. The core keeps the values last handed over to it,
+applied at a frame start or not yet, and returns them in the status copy.
+CONFIG and TRACKER are loaded from the first copy that the core made after
+the board reset had been released and no hand-over was in flight. The copy
+arrives at the 11th ``brd_clk`` edge after ``brd_rst_n`` rises, or up to the
+16th when synchronizers settle late, so before a command shifted in after the
+release can execute. Until it has arrived, STATUS[2] reads 1, CONFIG and
+TRACKER read their reset values, and a write that needs a hand-over is
+dropped with STATUS[3]. If the core is held in reset at the time, the copy
+waits until it runs and then carries the reset values that the core took. A
+later write to CONFIG or TRACKER changes only the fields that it writes, so a
+TRACKER write hands the core's own ``body_len`` and ``enable`` back unchanged.
+
+A hand-over that the ring has requested is completed with its full kind and
+data even when ``brd_rst_n`` is asserted before the core has taken it. A
+CONFIG or TRACKER write or a table command that executed before the board
+reset therefore takes effect in the core exactly once, and the copy that
+reloads CONFIG and TRACKER includes it. Only a core reset withdraws a
+requested hand-over.
 
 Where requests meet
 -------------------
@@ -195,8 +219,8 @@ Capture SRAM of   Block former,       Block former and any  The block former is 
 branch ``b``      sender, engine,     other                 The words differ: header writes go to the half of
                   tracker                                   the new frame, and tail writes to words 0 to 63 of
                                                             the other half once the previous frame's work on
-                                                            them has ended. Only an early frame mark breaks the
-                                                            second rule (Frame marks).
+                                                            them has ended. An early frame mark breaks neither
+                                                            rule (Frame marks).
                                       Sender and engine,    The sender is granted and the engine waits. The
                                       both on branch ``b``  sender reads the previous frame's half and the
                                                             engine the current frame's, so the data do not
@@ -229,11 +253,19 @@ start                            hand-over lands in the cycle of the frame mark,
 ``enable`` written to 0          From the next frame start no header end is estimated. Responses
                                  already estimated follow the usual rules, and the branch states are
                                  kept.
-TABLE_CONTROL or TABLE_DATA      As in the table states above. A start or word while the core is held
-write                            in reset is dropped.
-Any write while a hand-over is   Dropped. STATUS[3] is set and the register is unchanged.
-busy or the core is held in
-reset
+TABLE_CONTROL or TABLE_DATA      As in the table states above. A start or word while STATUS[1] reads 1
+write                            is dropped.
+Write to CONFIG, TRACKER,        Dropped. STATUS[3] is set and the register is unchanged.
+TABLE_CONTROL or TABLE_DATA
+while STATUS[1] or STATUS[2]
+reads 1
+``brd_rst_n`` during a           The core takes the command whole, exactly once. CONFIG and TRACKER
+hand-over                        then read the values that the core holds, this command's included.
+``core_rst_n`` during a          The request is withdrawn at once. A command that the core had already
+hand-over                        taken is lost with the rest of its state. CONFIG and TRACKER are
+                                 handed over again once STATUS[1] has fallen.
+CONFIG or TRACKER write after a  Only the fields that it writes change. The other register's fields go
+board reset                      to the core as the core holds them.
 STATUS write                     Bit 3 of the data clears STATUS[3]. Other bits are ignored. It is
                                  never dropped.
 Read of a copied counter or      The read returns a value at most 40 ``brd_clk`` cycles old.
@@ -254,8 +286,9 @@ Header end while loading          No branch is estimated. Tails are still writte
 Commit, then the next header end  Every branch with a valid tail is estimated and smoothed against its
                                   kept state.
 Core reset or BIST during a load  The table is invalid (state 0). You must load it again from a start.
-Board reset during a load         The core goes on loading with its word count. The ring's copy reads 0
-                                  until the next copy. A new start restarts the load at bin 0.
+Board reset during a load         The core goes on loading with its word count. A word whose hand-over
+                                  was requested before the reset is still written. The ring's copy
+                                  reads 0 until the next copy. A new start restarts the load at bin 0.
 ================================  ======================================================================
 
 Port back-pressure against the schedule
@@ -271,12 +304,18 @@ previous frame not started
 Header end with a response of     The response is sent to its end. The tails of branch ``b`` are not
 branch ``b`` in flight            written in this frame, so branch ``b`` is not estimated in the next
                                   frame.
+Header end with a transform or    The work finishes undisturbed and sends nothing. Its responses are
+tracker pass of branch ``b`` of   dropped and counted in DROPPED. The tails of branch ``b`` are not
+the previous frame running        written in this frame, so branch ``b`` is not estimated in the next
+                                  frame. Only an early frame mark brings this about (Frame marks).
 Tracker pass of branch ``b`` due  The pass is skipped and counted in SKIPPED. Branch ``b`` sends no
 while the sender reads branch     responses in this frame, which DROPPED does not count, and its state
 ``b``                             is left as it was.
-Header beat of branch ``b``       Happens only when a response is held across two header ends. The
-while the sender reads branch     sample is not written, and that block is never estimated because its
-``b`` from the same half          tail was not written.
+Header beat of branch ``b`` into  Happens only when a response is held across two header ends, or after
+the half that a transform,        two early frame marks. The sample is not written, and that block is
+tracker pass, waiting response    never estimated, because its tail was not written or lock was lost.
+or the sender of branch ``b``
+uses
 Sender and tracker on one         The sender is granted and the tracker waits.
 tracker SRAM
 ================================  =====================================================================
@@ -303,8 +342,8 @@ one SRAM                          two cycles on each side of every change of ``A
                                   notice. If ``bist_mode`` is still high when ``core_rst_n`` rises, the
                                   march starts again from its first element.
 ``bist_mode`` already high when   The march runs as after an entry. The core can leave reset for one
-``core_rst_n`` rises              ``core_clk`` cycle before it is held, makes no SRAM access in it, and
-                                  STATUS[1] can read 0 for one ``brd_clk`` cycle.
+``core_rst_n`` rises              ``core_clk`` cycle before it is held and makes no SRAM access in it.
+                                  STATUS[1] stays 1.
 ``brd_rst_n`` during BIST         The march is not affected.
 ``bist_mode`` high with           Not allowed. In shift mode the core is not held, so the march would
 ``test_mode`` high                meet functional access.
@@ -321,7 +360,9 @@ the middle of traffic.
 Event                             Outcome
 ================================  ======================================================================
 ``core_rst_n`` low while a        The board side completes the response with zero taps of the same
-response is on the port           branch, with ``out_start`` low, and counts it in PADDED. Taps in the
+response is on the port           branch, with ``out_start`` low, and counts it once in PADDED. If
+                                  ``out_ready`` is low, the held tap leaves when it rises and the zero
+                                  taps follow, also when the core has left reset by then. Taps in the
                                   output FIFO are lost. No further tap leaves until the core runs again
                                   and starts a new response.
 ``core_rst_n`` low, the rest of   Capture unlocks without a count. The core's counters read 0, the table
@@ -329,28 +370,37 @@ the chip                          is invalid, and every branch state and tail is
                                   estimate of each branch after the reload is sent unsmoothed. STATUS[1]
                                   reads 1. The ring keeps CONFIG and TRACKER and hands them over again
                                   when the core runs.
-``core_rst_n`` pulse shorter      Not allowed. The board side can miss it. The port then keeps waiting
-than two ``brd_clk`` periods      inside the response until the next tap 0 arrives and pads the rest,
-                                  and the ring hands nothing over, so the core runs with default values
-                                  that the ring does not show.
-First cycles after                STATUS[1] falls at the second to fourth ``brd_clk`` edge after the
-``core_rst_n`` rises              pad. A write that executes before then, or during the hand-over that
-                                  follows, is dropped with STATUS[3]. The capture takes beats from about
-                                  four ``smp_clk`` edges after the pad, and a frame mark before then is
+``core_rst_n`` pulse of any       Every pulse that the core's reset synchronizer takes, however short,
+width                             has the outcomes above. The reset sets a request in the core that
+                                  stays up until the board side has acknowledged it and the core has
+                                  run for 16 ``core_clk`` cycles, and STATUS[1] reads 1 while the
+                                  board side sees the request. Pulses that come closer together than
+                                  that can be seen as one reset, which ends after the last of them.
+First cycles after                STATUS[1] rises at the second ``brd_clk`` edge after the pad falls.
+``core_rst_n`` rises              It falls at the fourth or fifth edge after the pad rises, but not
+                                  before the fifth edge after the pad fell, so the shortest pulse shows
+                                  for three cycles. A synchronizer that settles late adds one edge to
+                                  each figure. A write that executes while STATUS[1] reads 1, such as a
+                                  table start at the first ``brd_clk`` edge after the pad rises, or
+                                  during the hand-over that follows, is dropped with STATUS[3], and the
+                                  table stays invalid (state 0). The capture takes beats from about four
+                                  ``smp_clk`` edges after the pad, and a frame mark before then is
                                   missed.
 ``brd_rst_n`` low while a         ``out_valid`` falls at once and the response is cut. The core drops
 response is on the port           the response in flight, every response of the current frame that has
                                   not started, and every response of a frame whose header end comes
                                   during the reset, and counts each in DROPPED. A response whose last
                                   tap had already entered the output FIFO is lost without a count.
-``brd_rst_n`` low, the rest of    The ring's registers return to their defaults, PADDED and STATUS[3]
-the chip                          are cleared, and a shift in progress is lost. The core's estimation,
-                                  counters and table are not affected.
+``brd_rst_n`` low, the rest of    The ring's own state returns to its reset values, PADDED and
+the chip                          STATUS[3] are cleared, and a shift in progress is lost. A hand-over
+                                  that the ring has requested is completed. The core's configuration,
+                                  estimation, counters and table are not affected.
 First cycles after ``brd_rst_n``  Shift edges up to the third ``brd_clk`` edge after the pad can be
-rises                             lost. A few cycles later the ring hands its default CONFIG and TRACKER
-                                  values to the core, which applies them at its next frame start unless
-                                  you write both registers before then. The port starts again with the
-                                  next response that the core starts, and later frames are intact.
+rises                             lost. CONFIG and TRACKER take the core's values from the status copy
+                                  at the 11th to 16th edge after the pad, and STATUS[2] reads 1 until
+                                  then (Hand-over to the core). Nothing is handed to the core. The port
+                                  starts again with the next response that the core starts, and later
+                                  frames are intact.
 ``test_mode`` high                Every reset synchronizer is bypassed. The capture takes the first beat
                                   after ``core_rst_n`` rises, so a frame mark on that beat locks it.
 ================================  ======================================================================
@@ -369,18 +419,49 @@ locked                            sends no responses, because every tail is inva
                                   the previous frame's unstarted responses are dropped, its branches not
                                   yet transformed are left out, and a transform and tracker pass already
                                   running finish without sending.
-Such a mark less than 7,174       The new header ends while a branch of the previous frame is still in
-cycles after the previous header  its transform or tracker pass, and the new tail writes meet that
-end                               branch's estimate and slope words in its capture SRAM. The tail can be
-                                  overwritten, so that branch's estimate in the frame after the new one
-                                  is wrong and is sent. Or the engine or tracker can read tail samples,
-                                  so the branch's state is wrong. The 7,174 cycles are the end of the
-                                  last tracker pass with one lane, 4 x 2,673 + 578, less the 4,096
-                                  cycles of a header. This outcome is read from the RTL, and no
-                                  testbench run covers it.
+Such a mark while a transform or  The new header ends about 4,096 core cycles after the mark. Each branch
+tracker pass of the previous      whose transform, tracker pass or response in flight is still running
+frame runs                        in the core cycle of that header end finishes its work undisturbed.
+                                  The responses of the previous frame that have not started are dropped
+                                  and counted in DROPPED, the running branches' included, and the
+                                  running branches' tails are not written in the new frame, so they are
+                                  not estimated in the frame after it. The other branches are.
+Second mark before the new        Counted in LOCK_LOSSES and FRAMES, and that frame sends nothing
+header ends                       either. No header ends in between, so the previous frame's ready
+                                  responses go on leaving until the next header end. A header sample of
+                                  branch ``b`` is left out while its half is the one that a transform,
+                                  tracker pass, waiting response or response in flight of branch ``b``
+                                  uses, so those responses stay intact. At the next header end the row
+                                  above applies.
 Mark while the core is held in    Ignored.
 reset
 ================================  ======================================================================
+
+A header end looks at one core cycle, the one in which it is marked, a few
+cycles after the last header beat reaches the pins. A branch counts as
+running from the start of its transform to the end of its tracker pass, and
+while the sender reads one of its responses. With one lane and the port never
+held off, the transform of branch ``b`` starts about 20 + 2,676 ``b`` core
+cycles after its own header end (2 for branch 0), and its tracker pass ends
+about 3,270 + 2,676 ``b`` cycles after it, so the last pass ends about 11,300
+cycles after the header end. Waits for the capture SRAM move these figures by
+a few tens of cycles. A mark less than about 7,200 cycles after a header end
+(11,300 less the 4,096 cycles of the new header) therefore finds at least
+branch 3 at work, or not yet started. A branch whose transform has not started
+is left out and keeps its tails.
+
+Two examples with test frames and the port never held off:
+
+* One mark 4,400 cycles after a header end. The new header ends 8,496 cycles
+  after the first. Branch 0 has sent its first two responses, branch 1's first response
+  is in flight and finishes, branch 2 is in its tracker pass and branch 3 in
+  its transform. The other 13 responses of the frame are counted in DROPPED,
+  and in the frame after the new one only branch 0 is estimated.
+* Two marks, 5,000 cycles after a header end and 1,200 cycles later. The next
+  header ends 10,296 cycles after the first. Branch 0's first two responses, branch 1's first
+  and branch 2's first, which is in flight, are sent, and the other 12 are
+  counted in DROPPED. Branch 3 is in its transform, so in the frame after the
+  second new one branches 0 and 1 are estimated.
 
 Pinout
 ------

@@ -84,7 +84,7 @@ Tap tracker        ``tap_tracker``                         core_clk             
 Output             ``response_sender``, ``async_fifo``,    core_clk, brd_clk    Send order, extrapolation, FIFO into
                    ``output_port``                                              brd_clk, framing, padding, port registers
 Register ring      ``register_ring``                       brd_clk, core_clk    Shift register, registers, hand-over,
-                                                                                status copy
+                                                                                status and configuration copy
 Sequencer          ``sequencer``                           core_clk             Schedule, drops, skips, table state,
                                                                                 branch states, configuration
 Memory BIST        ``memory_bist``                         core_clk             March C-, mode entry and exit
@@ -305,8 +305,11 @@ At each header's end the sequencer does, in this order:
 #. It drops every response of the previous frame that has not started, and
    counts each one. A response that has started is sent to its end.
 #. If a response of branch ``b`` of the previous frame is still being read by
-   the sender, the tail writes of branch ``b`` are suppressed for this frame,
-   so its next frame is not estimated.
+   the sender, or a transform or tracker pass of branch ``b`` of the previous
+   frame still runs, the tail writes of branch ``b`` are suppressed for this
+   frame, so its next frame is not estimated. Such a transform or tracker
+   pass finishes without sending, and its responses are counted with the
+   dropped ones.
 #. It starts the transforms of the estimated branches, in branch order, each as
    soon as the engine is free. Each branch's tracker pass starts when its
    transform has ended, and overlaps the next branch's transform.
@@ -316,10 +319,13 @@ response of branch ``b`` of the previous frame is skipped and counted, and the
 branch sends no responses in this frame. The branch's state is left as it was.
 
 A port held off across two header ends would let the next-but-one header
-overwrite the slopes that a started response still reads. The header samples
-of branch ``b`` are therefore not written while the sender reads a response of
-branch ``b`` from the same half. That block is never estimated, because the
-branch's tail was suppressed at the previous header end.
+overwrite the slopes that a started response still reads, and a second early
+frame mark before the first early frame's header end brings the header back
+to the half that the previous frame's work uses. The header samples of branch
+``b`` are therefore not written while the half being written is the one that
+a transform, a tracker pass, a waiting response or the sender of branch ``b``
+uses. That block is never estimated, because the branch's tail was suppressed
+at the previous header end or lock was lost.
 
 ``LANES`` is 1, the value whose synthesis comes nearest the planned 31,000
 cells. One branch then takes 2,673 cycles in the engine (1,750 with two lanes)
@@ -346,22 +352,27 @@ Event                      Outcome
                            table, every branch state and every tail become invalid, so a
                            table load is needed before any response. The board side
                            finishes a response in flight with zero taps, counts it as
-                           padded, and then sends nothing until the core is out of reset.
+                           padded, also when ``out_ready`` is held low through the whole
+                           reset, and then sends nothing until the core is out of reset.
                            The ring keeps its configuration and hands it to the core again
-                           as the core leaves reset. The board side learns of the reset
-                           through a synchronizer, so ``core_rst_n`` must stay low for at
-                           least two brd_clk periods.
-``brd_rst_n`` alone        Resets the ring to its defaults and both sides of the output
-                           FIFO. The core drops every response of the current frame that has
-                           not fully entered the FIFO and counts each. As the board side
-                           leaves reset, the ring hands its default CONFIG and TRACKER values
-                           to the core, which applies them at its next frame start unless
-                           the host writes both registers before then.
+                           as the core leaves reset. The reset sets a request in core_clk
+                           that stays up until the board side has acknowledged it and the
+                           core has run for 16 cycles, so the board side sees every
+                           reset that the core's synchronizer takes, however short.
+``brd_rst_n`` alone        Resets the ring's own state and both sides of the output FIFO.
+                           The core drops every response of the current frame that has not
+                           fully entered the FIFO, counts each, and keeps its configuration.
+                           The ring reads that configuration back through the status copy
+                           and hands nothing over until it has arrived. A hand-over that the
+                           ring requested before the reset keeps its request, kind and data,
+                           which only a core reset clears, so the core takes it whole.
 Loss of frame lock         Counted. Every tail becomes invalid, the branch states are kept,
                            and the first frame after lock sends no responses. A misplaced
-                           frame mark that comes before the previous frame's last tracker
-                           pass could end, less the 4,096 cycles of a header, lets the new
-                           tails meet that frame's estimate in one capture SRAM (see the
+                           frame mark never lets a header or tail write land in the half of
+                           a capture SRAM that running work still uses. At the next header
+                           end, a branch whose transform, tracker pass or response is still
+                           running sends nothing more for the previous frame, its dropped
+                           responses are counted, and its tails are not written (see the
                            interface description, section Frame marks).
 Reciprocal table load      Requested through the ring. The load starts at the first frame
                            start with no transform running or waiting, or at once when
