@@ -127,9 +127,9 @@ Pad                 Resets                                             Released
 ``core_rst_n``      The core_clk logic, the BIST controller, the       The BIST controller 2 core_clk edges after the
                     ring's core side, the sample domain and both       pad rises, the rest of the core 2 edges later,
                     sides of the output FIFO                           the sample domain 2 smp_clk edges after that
-``brd_rst_n``       The ring (registers to their defaults), the        2 brd_clk edges after the pad rises
-                    output port, PADDED and both sides of the output
-                    FIFO
+``brd_rst_n``       The ring's shift register and status, the output   2 brd_clk edges after the pad rises
+                    port, PADDED and both sides of the output FIFO.
+                    CONFIG and TRACKER reload from the core.
 ``bist_mode`` high  The core apart from the BIST controller, for the   About ten core_clk cycles after the pad falls
                     whole mode
 ``test_mode`` high  Nothing. It bypasses every reset synchronizer, so  With the pad
@@ -149,8 +149,8 @@ Power-up
 #. Shift the first ring command from the fourth ``brd_clk`` edge after
    ``brd_rst_n`` rose. Bits shifted earlier can be lost while the ring leaves
    reset.
-#. Read STATUS until bit 1 is 0. The core is then running, and the ring hands
-   its configuration over before your next command executes.
+#. Read STATUS until bits 1 and 2 are 0. The core is then running, the ring
+   holds the core's configuration, and the next write is handed over.
 #. Write CONFIG and TRACKER, then load and commit the reciprocal table.
 #. Drive the sample bus. The capture takes beats from about four ``smp_clk``
    edges after ``core_rst_n`` rose, so a frame mark before then is missed and
@@ -185,16 +185,16 @@ Resetting one domain
 You can reset either domain while the other runs. The interface description
 gives every outcome. The rules for the host are these:
 
-* Hold ``core_rst_n`` low for at least two ``brd_clk`` periods. The board side
-  learns of a core reset through a synchronizer, and a shorter pulse can reset
-  the core without the board side seeing it. The port then does not pad the
-  response in flight, and the ring does not hand its configuration over again.
+* A core reset of any length is seen by the board side. The port pads a
+  response in flight, also when ``out_ready`` is low through the reset, and
+  the ring hands CONFIG and TRACKER over again once the core runs.
 * After a core reset, read STATUS until bit 1 is 0, then load the table again.
   CONFIG and TRACKER are kept. Estimation resumes from invalid branch states,
   so the first estimate of each branch is sent unsmoothed.
-* After a board reset, write CONFIG and TRACKER again before the core's next
-  frame start. The ring hands its defaults to the core as the board side
-  leaves reset, and the core would apply them at that frame start.
+* A board reset leaves the core's configuration as it is. After it, read
+  STATUS until bit 2 is 0 before the next write. CONFIG and TRACKER then read
+  what the core holds, and you need not write them again. A write that
+  executed before the board reset still reaches the core.
 
 Register ring
 -------------
@@ -482,3 +482,44 @@ much as the largest settled tap error with a silent body. Its effect on the
 figures was not measured, nor was the error of the extrapolated quarter points
 1 to 3 on a changing channel. Taps beyond 64 samples alias into the block and
 are not covered by these figures.
+
+Errata of release 1.0
+---------------------
+
+Release 1.0 (commit ab5c123) has five faults in its reset and frame-mark
+handling, which release 1.1 fixes. This section tells you how each one shows
+on a board with release 1.0 silicon and how to avoid it there.
+
+===============================  =======================================================  ================================================
+Fault                            What the board sees                                      Workaround on release 1.0
+===============================  =======================================================  ================================================
+A board reset rewrites the       A few ``brd_clk`` cycles after ``brd_rst_n`` rises the   After every board reset, write CONFIG and then
+core's configuration             ring hands its defaults (``body_len`` 3,780,             TRACKER before the core's next frame start.
+                                 ``thr_mult`` 32, ``alpha`` 2) to the core, which         Always write both, because a TRACKER write alone
+                                 applies them at its next frame start. With 2,048-sample  hands the ring's ``body_len`` over with it.
+                                 frames every later mark looks misplaced, LOCK_LOSSES
+                                 counts every frame and no response leaves.
+A short core reset is missed by  A ``core_rst_n`` pulse shorter than two ``brd_clk``      Hold ``core_rst_n`` low for at least two
+the board side                   periods can reset the core unseen. The port stops        ``brd_clk`` periods (132.3 ns). After a reset
+                                 inside a response with ``out_valid`` low, PADDED does    that may have been shorter, reset the core
+                                 not count it, and the core runs with default values      again for that long.
+                                 that CONFIG and TRACKER do not show.
+An early frame mark corrupts a   A misplaced ``smp_frame`` less than about 7,174 core     Read LOCK_LOSSES once a frame, and discard every
+branch                           cycles after a header end lets the new header or tail    response that leaves in the two frames after it
+                                 overwrite a running branch's words. A wrong estimate of  has risen.
+                                 that branch leaves in a later frame, and only the
+                                 LOCK_LOSSES count of the mark shows it.
+A board reset during a           ``brd_rst_n`` in the few core cycles in which the core   Do not assert ``brd_rst_n`` while STATUS[2]
+hand-over zeroes the command     takes a hand-over gives the core a command with data 0.  reads 1. After a board reset, write CONFIG and
+                                 A configuration with ``body_len`` 0 loses lock every     TRACKER again and check that TABLE_CONTROL
+                                 frame, and a lost table word leaves the table invalid    reads state 3.
+                                 after the commit.
+A held port never pads after a   With ``out_ready`` low through a core reset and raised   Raise ``out_ready`` at least three ``brd_clk``
+core reset                       only after it, the response in flight stays open with    cycles before you release ``core_rst_n``, or
+                                 ``out_valid`` low, and nothing is padded or counted      reset the board side after the core reset.
+                                 until a later tap 0, which needs a table reload.
+===============================  =======================================================  ================================================
+
+The first four were shown on release 1.0's RTL by the directed testbench
+phases that the verification document lists, and the fifth by the output port
+unit testbench.

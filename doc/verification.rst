@@ -111,6 +111,99 @@ ends. In that window the lane, the tracker and the output run while capture
 carries body beats.
 Every run prints ``FIGURE cycles`` with the core cycles it simulated.
 
+Release 1.1 phases
+------------------
+
+Release 1.1 adds directed phases to four runs. Each phase starts after the
+run's earlier phases, so their checks stay as they were. You can run one phase
+alone after the run's common start (configuration, table load, frame 1) with
+``+phase=NAME``, where ``base`` names the earlier phases of the run. Use this
+to see each phase fail on its own on release 1.0's RTL, because in a full run
+the first failure ends the run.
+
+===========  =====================  ==================================================  ==================================================
+Run          Phase                  What it drives                                      What it checks
+===========  =====================  ==================================================  ==================================================
+core_reset   ``held_port``          ``out_ready`` low at tap 100 of a frame's first     The held tap leaves unchanged, the rest of the
+                                    response, ``core_rst_n`` low for 20 board cycles,   response is zeros within 300 board cycles, and
+                                    ``out_ready`` raised four cycles after the          PADDED counts it once.
+                                    release.
+core_reset   ``short_resets``       ``core_rst_n`` pulses of 5 ns, 15 ns, one core      STATUS[1] reads 1 at the third board edge after
+                                    period, one board period and two board periods,     the release, the response is padded and counted,
+                                    at 2, 1, 30, 45 and 20 ns after a board edge,       CONFIG and TRACKER are kept, no lock loss over
+                                    each during a frame's first response and followed   the frames of the reload, and the next first
+                                    by a reload.                                        response matches the model.
+board_reset  ``keep_config``        ``brd_rst_n`` for three board cycles between two    CONFIG and TRACKER read the core's values once
+                                    frames, with ``body_len`` 2,048 and a TRACKER       STATUS[2] reads 0, the write is not dropped, the
+                                    other than its reset value, then a write of         next two frames against the model and no lock
+                                    TRACKER alone.                                      loss after the write applies.
+board_reset  ``handover``           Twelve writes, alternately CONFIG and TRACKER,      Both registers read the values last written,
+                                    each with ``brd_rst_n`` low for 20 ns from 1 to     which the core holds, after every reset.
+                                    26 ns after its execute edge. The next mark is
+                                    left out and the stream stopped once lock is
+                                    lost, so no frame start applies them.
+table_load   ``table_handover``     A table load whose first twelve words each get      TABLE_CONTROL counts every word, a commit at 256
+                                    ``brd_rst_n`` low for 20 ns at the same offsets.    makes the table valid, and the next first
+                                                                                        response matches the model.
+body_mark    ``early_mark_...``     One mark 1,600 beats after a header end, one 520    Every response that leaves matches the model,
+                                    beats after one, and two marks 400 and 650 beats    the branches whose work still ran are not
+                                    after one.                                          estimated in the frame after the marks, DROPPED
+                                                                                        and LOCK_LOSSES, and a full frame after the
+                                                                                        last marks.
+===========  =====================  ==================================================  ==================================================
+
+The ``core_reset`` run also requires that the table start executed at the
+first board edge after the release is dropped with STATUS[3] and leaves the
+table invalid. It starts the load again only once STATUS[1] and STATUS[2] read
+0. After a board reset, the ``board_reset`` run expects CONFIG and TRACKER to
+read the values that the core holds (``0x00010800`` and ``0x00000128`` in the
+``disturb`` case) instead of the reset values.
+
+The ``core_reset``, ``table_load`` and ``body_mark`` runs need more frames than
+the ``disturb`` case holds. Their new phases play the case again from 1,024
+beats before frame 1's mark, so the expected mark is missing, lock is lost and
+the first frame of each pass sends nothing, as the bench predicts. A jump back
+to an earlier mark also starts a new pass.
+
+At a header end that comes less than 11,452 cycles after the previous one, the
+bench follows the previous frame's work with the one-lane schedule of the
+interface description: the transform of the *b*-th estimated branch starts
+2 + 2,693 *b* cycles after its header end, and its tracker pass ends
+2,693 (*b* + 1) + 580 cycles after it. A branch that has not started keeps its
+state, and a branch still at work gets no tail, so it is not estimated in the
+next frame. Within 100 cycles of either figure the run fails with a message
+that says so.
+
+On one thread the twelve runs simulate 4.42 million core cycles, against 3.14
+million before, and took 10.9 s together at a load average of 1 on 15 cores,
+where release 1.0's bench took 7.0 s.
+
+The release 1.1 bench lives in the release's patch, so release 1.0's bench
+stays as it was. On release 1.0's RTL each new phase fails, run alone, with
+the line below, except the table start of finding 20, which that RTL already
+drops:
+
+=======================  ===================================================================================
+Phase                    Failing line on release 1.0
+=======================  ===================================================================================
+``keep_config``          ``CONFIG after a board reset reads 00010ec4, expected 00010800 under mask ffffffff``
+``short_resets``         ``STATUS reads 00000001 at board edge 3 after a 5.000 ns core reset 2 ns after a
+                         board edge``
+``early_mark_boundary``  ``response of branch 3 in frame 4, which must send none``
+``early_mark_inside``    ``response of branch 2 in frame 4, which must send none``
+``early_marks_two``      ``frame 2 branch 0 quarter 0 tap 0 is I 9 Q 108, expected I 0 Q 0``
+``handover``             ``CONFIG after a board reset 1 ns into a hand-over reads 00010ec4, expected 00010808``
+``table_handover``       ``TABLE_CONTROL after a board reset 1 ns into a table word reads 00000002,
+                         expected 00000006 under mask 000007ff``
+``held_port``            ``response of branch 0 stopped at tap 101, not completed within 300 board cycles
+                         after out_ready rose``
+=======================  ===================================================================================
+
+The ``handover`` phase cannot show the zero command on release 1.0 at the
+pins, because the ring's resend of its defaults (the ``keep_config`` fault)
+overwrites it first. The ``table_handover`` phase shows the lost word. With
+every phase on, all twelve runs pass on release 1.1's RTL.
+
 Running the bench
 -----------------
 
@@ -405,9 +498,9 @@ Tracker group of the BIST compare tied low             The stuck cell leaves ``b
 Weaknesses found by review
 --------------------------
 
-Reading the RTL against the plan and the pin budgets, while the interface
-and integration documents were written, showed the following. No bench
-covers them, the RTL stays frozen, and each is open.
+Reading release 1.0's RTL against the plan and the pin budgets, while the
+interface and integration documents were written, showed the following.
+Release 1.0's bench does not cover them.
 
 =============================================  ===============================================================
 Finding                                        What happens
@@ -434,3 +527,18 @@ The ``core_reset`` run accepts either outcome  The RTL always drops a table star
 for a table start at the first board edge      the release, so the bench's check is looser than the design.
 after the release
 =============================================  ===============================================================
+
+Release 1.1 fixes the first three, and its bench covers them and the last one
+(Release 1.1 phases). The ring chaining figures are now in the integration
+notes, section Chaining chips on the ring. The capture FIFO's pop rate is
+unchanged and stays open. Release 1.1 also fixes two faults of the same kind
+that this table missed: a board reset during a hand-over could give the core a
+zero command, and a port held off through a core reset never padded.
+
+For the three mutant survivors named under Mutants, each change was applied to
+a copy of release 1.1's RTL and all twelve runs of the release 1.1 bench were
+repeated. Every run passed, with logs identical to those on the real RTL, so
+the new phases do not catch them either. The reasons given under Mutants still
+hold: release 1.1 suppresses a tail whole at a header end and never cuts it
+partway, still flushes both sides of the output FIFO on either reset before the
+sender writes again, and does not touch the engine.
