@@ -51,7 +51,7 @@ define check_log
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: FORCE all synth floorplan scan pdn place check-floorplan ring-drc early signoff-ci ci picture routed-picture clean
+.PHONY: FORCE all synth floorplan scan pdn place check-floorplan ring-drc early signoff-ci signoff-ci-eco ci picture routed-picture clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -122,7 +122,12 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	signoff run signoff/channel_estimator.toml --only lock,design,bench,mutants,coverage
 
-ci: signoff-ci place early check-floorplan
+# The release 1.1 sources, with their own folder for the results
+signoff-ci-eco: eco-sources
+	signoff run signoff/channel_estimator_eco.toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/channel_estimator_eco_ci
+
+ci: signoff-ci signoff-ci-eco place early check-floorplan
 
 # Pad ring alone, streamed and run through the kit's DRC deck
 RING := $(BUILD)/ring
@@ -191,3 +196,45 @@ ring-budget:
 	    $(ROUTE_OPENROAD) -log $(dir $(RING_ODB))logs/ring_budget_$$corner.log scripts/ring_budget.tcl > /dev/null || exit 1; \
 	  grep '^ring_budget' $(dir $(RING_ODB))logs/ring_budget_$$corner.log | sort -u; \
 	done
+
+# Functional ECO of release 1.1
+include flow/functional_eco.mk
+
+# Full sign-off of release 1.1
+# Rebuilds release 1.0's database, applies the ECO, then runs signoff in
+# full on the ECO's configuration and the project's own checks on the ECO's
+# final database. Those checks run through the release 1.0 targets with
+# ROUTE pointed at the ECO's folder, and -o keeps make from rebuilding the
+# ECO's databases through the release 1.0 stages there. The hand-off SDC of
+# func and bist mode carries the release 1.1 constraints after release 1.0's.
+# Every step runs, and the target fails at the end if any of them failed.
+ECO_FINAL_ODB := $(ECO_ROUTE)/6_final.odb
+ECO_POWER := build/power/eco_6_final
+ECO_STEPS := $(MAKE) --no-print-directory ROUTE=$(ECO_ROUTE) -o $(ECO_ROUTE)/5_7_eco_closed.odb \
+  -o $(ECO_FINAL_ODB) -o $(ECO_ROUTE)/6_final.def -o $(ECO_ROUTE)/6_final.gds
+
+.PHONY: signoff
+signoff: $(ECO_ROUTE)/6_final.gds
+	@mkdir -p $(ECO_ROUTE)/logs; : > $(ECO_ROUTE)/logs/signoff_steps.txt
+	@step() { name=$$1; shift; echo "== $$name: $$*"; \
+	  if "$$@"; then echo "$$name passed" >> $(ECO_ROUTE)/logs/signoff_steps.txt; \
+	  else echo "$$name FAILED" >> $(ECO_ROUTE)/logs/signoff_steps.txt; fi; }; \
+	step signoff signoff run signoff/channel_estimator_eco.toml --record; \
+	step timing-report $(MAKE) --no-print-directory eco-timing-report; \
+	step clock-report $(ECO_STEPS) clock-report CLOCK_ODB=$(ECO_FINAL_ODB); \
+	step floorplan env CHECK_ODB=$(ECO_FINAL_ODB) $(ROUTE_OPENROAD) scripts/check_floorplan.tcl; \
+	step pinout env PINOUT_ODB=$(ECO_FINAL_ODB) PINOUT_CSV=$(ECO_ROUTE)/pinout.csv \
+	  sh -c '$(ROUTE_OPENROAD) flow/pinout.tcl && cmp $(ECO_ROUTE)/pinout.csv doc/pinout.csv'; \
+	step scan tests/netlist/run_scan.sh $(ECO_FINAL_ODB); \
+	step four-state tests/netlist/run_four_state.sh $(ECO_FINAL_ODB); \
+	step bist tests/netlist/run_bist.sh $(ECO_FINAL_ODB); \
+	step activity flow/power/activity.sh $(ECO_FINAL_ODB) $(ECO_POWER)/activity; \
+	step ir env POWER_SPEF=$(ECO_ROUTE)/5_7_eco_closed.spef POWER_CONFIG=signoff/channel_estimator_eco.toml \
+	  flow/power/ir.sh $(ECO_FINAL_ODB) $(ECO_POWER); \
+	step hotspots python3 flow/power/hotspots.py $(ECO_POWER) --doc doc/ir/eco/hotspots_final.rst; \
+	step publish python3 flow/power/publish.py $(ECO_POWER) --doc doc/ir/eco; \
+	step view-sdc sh -c 'mkdir -p $(ECO_ROUTE)/views && for mode in func bist; do \
+	  cat constraints/$$mode.sdc constraints/release_1_1.sdc > $(ECO_ROUTE)/views/$$mode.sdc; done'; \
+	step views $(ECO_STEPS) views
+	@cat $(ECO_ROUTE)/logs/signoff_steps.txt
+	@! grep -q FAILED $(ECO_ROUTE)/logs/signoff_steps.txt

@@ -114,7 +114,7 @@ Every run prints ``FIGURE cycles`` with the core cycles it simulated.
 Release 1.1 phases
 ------------------
 
-Release 1.1 adds directed phases to four runs. Each phase starts after the
+Release 1.1 adds directed phases to five runs. Each phase starts after the
 run's earlier phases, so their checks stay as they were. You can run one phase
 alone after the run's common start (configuration, table load, frame 1) with
 ``+phase=NAME``, where ``base`` names the earlier phases of the run. Use this
@@ -145,6 +145,10 @@ board_reset  ``handover``           Twelve writes, alternately CONFIG and TRACKE
 table_load   ``table_handover``     A table load whose first twelve words each get      TABLE_CONTROL counts every word, a commit at 256
                                     ``brd_rst_n`` low for 20 ns at the same offsets.    makes the table valid, and the next first
                                                                                         response matches the model.
+holdoff      ``two_headers``        ``out_ready`` low from tap 64 of branch 0's         The rest of the held response tap by tap, the 12
+                                    quarter point 3 response through the next two       responses of branches 1 to 3 in the frame after,
+                                    header ends, raised 1,000 core cycles after the     LOCK_LOSSES, DROPPED, SKIPPED and PADDED.
+                                    second.
 body_mark    ``early_mark_...``     One mark 1,600 beats after a header end, one 520    Every response that leaves matches the model,
                                     beats after one, and two marks 400 and 650 beats    the branches whose work still ran are not
                                     after one.                                          estimated in the frame after the marks, DROPPED
@@ -534,6 +538,35 @@ notes, section Chaining chips on the ring. The capture FIFO's pop rate is
 unchanged and stays open. Release 1.1 also fixes two faults of the same kind
 that this table missed: a board reset during a hand-over could give the core a
 zero command, and a port held off through a core reset never padded.
+
+The sign-off mutant check on release 1.1's sources (``signoff run
+signoff/channel_estimator_eco.toml --only bench,mutants,coverage``) passes
+with 27 of 30 mutants caught over all modules and 19 of 20 in control logic.
+Its bench took 32 s. Besides the three survivors of release 1.0, it drew two
+in the new logic. The ``two_headers`` phase catches the inverted
+``sender_half == parity`` of ``block_former.sv:68``, which failed with ``frame
+2 branch 0 quarter 3 tap 73 is I 67 Q 56, expected I 0 Q 0``. The other two
+change no pin:
+
+==========================  =====================================  ==================================================
+Line                        Change                                 Why no pin shows it
+==========================  =====================================  ==================================================
+``estimator_core.sv:177``   ``!core_ready_brd`` stuck at 0 in      Both terms come from synchronizers on ``brd_clk``
+                            ``core_in_reset_brd``                  that a board reset clears. The core's running flag
+                                                                   is 0 only while its reset request is 1, so the
+                                                                   first term implies the second except at the first
+                                                                   two edges after a board reset, when every reader
+                                                                   is idle (no response, an empty FIFO, no write and
+                                                                   no copy). A probe counted 2 such edges per board
+                                                                   reset over all twelve runs, each at an idle port
+                                                                   and ring.
+``register_ring.sv:258``    ``mirror_req_at_brd`` stuck at 0 in    The flag is read only while the ring waits for its
+                            the set of ``mirror_fresh_q``          first copy. Whenever the mutant sets it with the
+                                                                   request high, the original sets it at the edge
+                                                                   where the request falls, before the next copy is
+                                                                   taken. A shadow of the flag differed at 33 edges of
+                                                                   the twelve runs and the copy taken at none.
+==========================  =====================================  ==================================================
 
 For the three mutant survivors named under Mutants, each change was applied to
 a copy of release 1.1's RTL and all twelve runs of the release 1.1 bench were

@@ -202,7 +202,7 @@ clock-report: $(CLOCK_ODB)
 	  cat $(ROUTE)/reports/clock_$$corner.rpt; \
 	done
 
-# Full sign-off
+# Full sign-off of release 1.0
 # Builds the chip to GDS, then runs signoff in full (every check, mode and
 # corner) and the project's own checks on the final database: the flow's
 # timing of every mode and corner, the clock report, the floorplan check,
@@ -214,8 +214,8 @@ clock-report: $(CLOCK_ODB)
 FINAL_ODB := $(ROUTE)/6_final.odb
 SIGNOFF_LOG := $(ROUTE)/logs/signoff.log
 
-.PHONY: signoff
-signoff: $(ROUTE)/6_final.gds
+.PHONY: signoff-1.0
+signoff-1.0: $(ROUTE)/6_final.gds
 	@mkdir -p $(ROUTE)/logs; : > $(ROUTE)/logs/signoff_steps.txt
 	@step() { name=$$1; shift; echo "== $$name: $$*"; \
 	  if "$$@"; then echo "$$name passed" >> $(ROUTE)/logs/signoff_steps.txt; \
