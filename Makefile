@@ -201,20 +201,25 @@ ring-budget:
 include flow/functional_eco.mk
 
 # Full sign-off of release 1.1
-# Rebuilds release 1.0's database, applies the ECO, then runs signoff in
+# Builds release 1.0's database, applies the ECO, then runs signoff in
 # full on the ECO's configuration and the project's own checks on the ECO's
 # final database. Those checks run through the release 1.0 targets with
 # ROUTE pointed at the ECO's folder, and -o keeps make from rebuilding the
 # ECO's databases through the release 1.0 stages there. The hand-off SDC of
 # func and bist mode carries the release 1.1 constraints after release 1.0's.
 # Every step runs, and the target fails at the end if any of them failed.
+# SKIP_RELEASE_BUILD=1 takes release 1.0's database as the build folder
+# holds it. Its extraction rules go by file dates, so in a new checkout over
+# a kept build folder make would otherwise redo release 1.0's later stages.
 ECO_FINAL_ODB := $(ECO_ROUTE)/6_final.odb
 ECO_POWER := build/power/eco_6_final
 ECO_STEPS := $(MAKE) --no-print-directory ROUTE=$(ECO_ROUTE) -o $(ECO_ROUTE)/5_7_eco_closed.odb \
   -o $(ECO_FINAL_ODB) -o $(ECO_ROUTE)/6_final.def -o $(ECO_ROUTE)/6_final.gds
 
 .PHONY: signoff
-signoff: $(ECO_ROUTE)/6_final.gds
+signoff:
+	$(if $(SKIP_RELEASE_BUILD),,$(MAKE) --no-print-directory $(ROUTE)/6_final.odb)
+	$(MAKE) --no-print-directory eco-sources eco-gds
 	@mkdir -p $(ECO_ROUTE)/logs; : > $(ECO_ROUTE)/logs/signoff_steps.txt
 	@step() { name=$$1; shift; echo "== $$name: $$*"; \
 	  if "$$@"; then echo "$$name passed" >> $(ECO_ROUTE)/logs/signoff_steps.txt; \

@@ -666,3 +666,83 @@ change, because the fixes of that pass were in the floorplan, the power grid
 and the flow. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names it. The die derived under Floorplan was
 fixed at the freeze.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the RTL of release 1.0 as the interface description now
+states (core reset handshake, configuration copy after a board reset,
+hand-over kept through a board reset, padding after a held core reset, and
+capture halves kept from early frame marks). Release 1.0's database is
+frozen, so the change is made as a functional ECO on its final database. The
+RTL and bench changes are the patch ``eco/release_1_1.patch``, which make
+applies to a copy under ``build/eco``. The stages are:
+
+#. Synthesis of the patched RTL with release 1.0's settings. This netlist is
+   the reference of sign-off's ``equiv`` check.
+#. Comparison of the two synthesized netlists. Every register input, macro
+   input and pad input is compared by its function of the register, macro
+   and pad outputs, over 2,048 random vectors a source. A register whose name
+   synthesis changed is matched by its type and next state.
+#. The fan-in cone of each changed input is copied from the new netlist into
+   the database, reusing a database net wherever its function equals the
+   cone's. New registers take their clock from the tree leaf of the nearest
+   register of the same clock, and join the scan chain of that register.
+   Gates that drive nothing are then swept.
+#. Fill is taken out, the new cells are placed in the free sites nearest
+   their connections with every start cell locked, and the spare cells below
+   are placed.
+#. Incremental global and detailed routing of the touched nets, antenna
+   repair, timing closure of every mode at the slow and fast corners on
+   extracted wires with the start cells still locked, fill and GDS.
+
+Patch size
+~~~~~~~~~~
+
+The patch adds 39 registers and removes one (``u_core.u_ring.core_in_reset_q``).
+The comparison finds 550 changed inputs, so the cones add 1,315 cells (1,204
+gates, 72 tie cells and the 39 registers) and the sweep removes 985 gates.
+The cell mix of the cones, without ties and registers, is led by
+``nand2`` (245), ``inv_1`` (238), ``o21ai`` (211), ``a22oi`` (114),
+``nand3`` (101), ``a21oi`` (90) and ``nor2`` (69).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so the ECO places them for later fixes in
+metal only. A likely fix is of the size of one of this patch's units, a flag
+or counter and its decode, with the same kinds of gates. Each spare group
+therefore holds one each of the nine commonest kinds of the mix above and of
+its drivers (``nand2``, ``inv_1``, ``inv_2``, ``o21ai``, ``a22oi``,
+``nand3``, ``a21oi``, ``nor2`` and ``buf_2``), with one ``tielo`` that ties
+every input low, and every fourth group also holds a scan flop. The groups lie
+on an 8 x 8 grid over the core, less the points that fall on a macro, so 48
+groups are placed, about 210 um apart (x from 442 to 1,895 um and y from 457
+to 1,879 um). A fix within one unit then finds two to four groups, 20 to 40
+gates, within 300 um. That makes 480 gates and 12 flops. The spare flops
+shift on the scan chain of their nearest register and take its clock and
+reset, with the data input tied. ``build/eco/route/reports/5_1_spares.rpt``
+lists every spare cell with its place.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets are goals of ``signoff/channel_estimator_eco.toml``,
+measured by sign-off's ``frozen`` check against release 1.0's final database.
+Each bound follows from the patch size above:
+
+=================  ==========================================================  ========
+Figure             Bound                                                       Value
+=================  ==========================================================  ========
+cells_moved        No start cell may move.                                     0
+cells_added        The cones (1,315), the spares (492), a quarter of the       FILL
+                   cones again for the repair buffers and diodes of closure
+                   (329), and new fill at most equal to the fill taken out
+                   where the new cells went.
+cells_removed      The swept gates and the removed register (986), and the     FILL
+                   fill taken out.
+cells_resized      The cells that closure resizes, at most a quarter of the    FILL
+                   cones (329), and fill whose width changed.
+nets_rerouted      The nets that the patch touches (2,559 in the route         FILL
+                   stage), with a quarter more for closure.
+=================  ==========================================================  ========

@@ -38,11 +38,10 @@ print("# when the patch changes, rather than editing it.")
 print("[frozen]")
 print(f'start = "{args.start}"')
 print('keep = ["placement", "pins", "pin_order", "outline"]')
-print('reason = "The fill (FILLER_*) is taken out for the ECO and laid again around its cells. The registers '
-      'listed are those that release 1.1 removes. Every other name is a dead gate of a fan-in cone that the ECO '
-      'replaced, swept after the new cone took over its load."')
+print('reason = "The registers listed are those that release 1.1 removes. Every other name is a dead gate of a '
+      'fan-in cone that the ECO replaced, swept after the new cone took over its load. The check does not count '
+      'fill, which the ECO takes out and lays again around its cells."')
 print("except = [")
-print('  "FILLER_*",')
 for name in registers + gates:
     print(f'  "{name}",')
 print("]")

@@ -1,5 +1,5 @@
 # Channel estimator chip, release 1.1: functional ECO on release 1.0's final database
-include = "signoff/channel_estimator.limits.toml"
+include = ["signoff/channel_estimator.limits.toml", "signoff/channel_estimator_eco.frozen.toml"]
 name = "channel_estimator_eco"
 design = "build/eco/design.json"
 
@@ -161,3 +161,25 @@ sources.VDD = [["TopMetal1", 328.9, 1981.0], ["TopMetal2", 1009.0, 330.04], ["To
                ["TopMetal1", 2013.5, 1981.0], ["TopMetal2", 847.0, 2009.78]]
 sources.VSS = [["TopMetal1", 341.4, 361.0], ["TopMetal2", 1090.0, 342.54], ["TopMetal2", 1657.0, 342.54],
                ["TopMetal1", 2001.0, 361.0], ["TopMetal2", 928.0, 1997.28]]
+
+# ECO targets, derived in the specification (Functional ECO of release 1.1)
+# from the patch: 1,334 cone cells, 492 spares, 986 removed, 2,513 nets touched.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2160
+
+[[goal]]
+figure = "cells_removed"
+max = 986
+
+[[goal]]
+figure = "cells_resized"
+max = 334
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3142
