@@ -10,10 +10,12 @@ register ring on the south edge, and a tester reaches scan and memory BIST
 through pads on the north edge.
 
 The ports, the ring registers and the outcome wherever two requests meet are
-specified in the interface description. Slack, skew, power and drop of the
-routed chip are kept in one table, in the specification, section Figures of
-the routed chip. That chip (commit 1fac013) is not signed off, and the README
-lists what is open.
+specified in the interface description, with the reset rules of release 1.1.
+Slack, skew, power and drop of the routed chip are kept in one table, in the
+specification, section Figures of the routed chip. Release 1.0 is signed
+off, and release 1.1 is a functional ECO on its database. The README says
+which figures come from which run and what is open. The section Errata of
+release 1.0 at the end tells you how to work with release 1.0 silicon.
 
 Pads
 ----

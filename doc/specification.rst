@@ -700,8 +700,9 @@ Patch size
 ~~~~~~~~~~
 
 The patch adds 39 registers and removes one (``u_core.u_ring.core_in_reset_q``).
-The comparison finds 550 changed inputs, so the cones add 1,315 cells (1,204
-gates, 72 tie cells and the 39 registers) and the sweep removes 985 gates.
+The comparison finds 508 changed inputs, so the cones add 1,334 cells (1,204
+gates, 72 tie cells, the 39 registers and 19 cells on their scan paths), touch
+2,513 nets, and the sweep removes 985 gates.
 The cell mix of the cones, without ties and registers, is led by
 ``nand2`` (245), ``inv_1`` (238), ``o21ai`` (211), ``a22oi`` (114),
 ``nand3`` (101), ``a21oi`` (90) and ``nor2`` (69).
@@ -718,8 +719,9 @@ its drivers (``nand2``, ``inv_1``, ``inv_2``, ``o21ai``, ``a22oi``,
 every input low, and every fourth group also holds a scan flop. The groups lie
 on an 8 x 8 grid over the core, less the points that fall on a macro, so 48
 groups are placed, about 210 um apart (x from 442 to 1,895 um and y from 457
-to 1,879 um). A fix within one unit then finds two to four groups, 20 to 40
-gates, within 300 um. That makes 480 gates and 12 flops. The spare flops
+to 1,879 um). A fix within one unit then finds two to four groups, 18 to 36
+gates, within 300 um. That makes 432 gates, 48 tie cells and 12 flops, 492
+cells in all. The spare flops
 shift on the scan chain of their nearest register and take its clock and
 reset, with the data input tied. ``build/eco/route/reports/5_1_spares.rpt``
 lists every spare cell with its place.
@@ -734,15 +736,16 @@ Each bound follows from the patch size above:
 =================  ==========================================================  ========
 Figure             Bound                                                       Value
 =================  ==========================================================  ========
-cells_moved        No start cell may move.                                     0
-cells_added        The cones (1,315), the spares (492), a quarter of the       FILL
-                   cones again for the repair buffers and diodes of closure
-                   (329), and new fill at most equal to the fill taken out
-                   where the new cells went.
-cells_removed      The swept gates and the removed register (986), and the     FILL
-                   fill taken out.
-cells_resized      The cells that closure resizes, at most a quarter of the    FILL
-                   cones (329), and fill whose width changed.
-nets_rerouted      The nets that the patch touches (2,559 in the route         FILL
-                   stage), with a quarter more for closure.
+cells_moved        No start cell may move, and the flow locks every one.       0
+cells_added        The cones (1,334) and the spares (492), with a quarter of   2,160
+                   the cones again (334) for the buffers and diodes of
+                   routing and closure.
+cells_removed      The swept gates and the removed register (986). Closure     986
+                   keeps every start cell, so it removes none.
+cells_resized      Closure may resize start cells on the new paths, at most    334
+                   as many as a quarter of the cones.
+nets_rerouted      The nets that the patch touches (2,513), with a quarter     3,142
+                   more for closure.
 =================  ==========================================================  ========
+
+The check leaves fill out of every figure.

@@ -479,6 +479,10 @@ foreach inst $spares {
 }
 legalize
 
+# Tie the supply pins before the spares are held
+# global_connect leaves a dont_touch instance alone.
+global_connect
+
 set spare_mix [dict create]
 set channel [open $reports/5_1_spares.rpt w]
 puts $channel "spare groups $group, grid $spare_grid x $spare_grid less the points on macros"
