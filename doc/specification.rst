@@ -700,17 +700,25 @@ Patch size
 ~~~~~~~~~~
 
 The patch adds 39 registers and removes one (``u_core.u_ring.core_in_reset_q``).
-The comparison finds 508 changed inputs, so the cones add 1,334 cells (1,204
-gates, 72 tie cells, the 39 registers and 19 cells on their scan paths), touch
-2,513 nets, and the sweep removes 985 gates.
-The cell mix of the cones, without ties and registers, is led by
+In run ``eco1`` the comparison found 508 changed inputs, so the cones added
+1,334 cells (1,204 gates, 72 tie cells, the 39 registers and 19 cells on
+their scan paths), touched 2,513 nets, and the sweep removed 985 gates.
+The cell mix of those cones, without ties and registers, is led by
 ``nand2`` (245), ``inv_1`` (238), ``o21ai`` (211), ``a22oi`` (114),
 ``nand3`` (101), ``a21oi`` (90) and ``nor2`` (69).
+
+Equal signatures do not prove an input unchanged, and the database of run
+``eco1`` was not equivalent to the patched netlist (the run record Functional
+ECO of release 1.1). The flow therefore now copies the cone of every register
+of a patched module as well, which in run ``eco4`` came to 1,043 inputs, 5,069
+cells and 4,947 swept gates. That exceeds the bounds below, which are to be
+derived again once the flow gives an equivalent database.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.0 has no spare cells, so the ECO places them for later fixes in
+The figures in this section are those of run ``eco1``. Release 1.0 has no
+spare cells, so the ECO places them for later fixes in
 metal only. A likely fix is of the size of one of this patch's units, a flag
 or counter and its decode, with the same kinds of gates. Each spare group
 therefore holds one each of the nine commonest kinds of the mix above and of

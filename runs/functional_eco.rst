@@ -3,7 +3,9 @@ Functional ECO of release 1.1
 
 The release 1.1 patch was applied as a functional ECO to the final database
 of run ``release5`` (commit ab5c123, release 1.0), kept in a build folder of
-that run. Three runs of the ECO flow decided something.
+that run. No run has yet given a database that sign-off can pass: the last
+full one, ``eco1``, routed and closed timing but left the new nets without
+wires and the patched registers unequal to the patched RTL.
 
 ==========  ===============================  ==================================================
 Run         Flow                             Outcome
@@ -12,8 +14,16 @@ Run         Flow                             Outcome
                                              them false, stopped in detailed routing
 ``ecob``    corrected comparison             550 changed inputs, routed and closed, but 48 spare
                                              tie cells shared their names with their nets
-``eco1``    spare tie nets renamed           routed, closed in every mode, GDS written
-                                             (commit 9fb1e51)
+``eco1``    spare tie nets renamed           routed and closed in every mode, GDS written;
+            (commit 9fb1e51)                 sign-off found 1,371 nets without wires and 252
+                                             registers unequal to the patched netlist
+``eco2``    global route in the patch        the incremental global router crashed
+            session
+``eco3``    no gate reuse, no ties by        252 unequal registers down to 17 (``equiv`` on the
+            signature                        patch stage alone)
+``eco4``    every register of a patched      13 unequal registers; the full global route of the
+            module copied (commit of this    route stage stopped on congestion
+            record)
 ==========  ===============================  ==================================================
 
 ``ecoa``: equal logic compared unequal
@@ -62,36 +72,73 @@ the only names shared by a cell and a net.
 ------------------------
 
 ``make eco-gds`` on the build folder of ``release5`` took 39 minutes at
-``ECO_THREADS`` 8. The closure passed in its fourth timing round:
+``ECO_THREADS`` 8. The plan changed 508 inputs with 1,334 cells and swept 985
+gates. The closure passed in its fourth timing round (func setup +0.055 ns at
+the slow corner, hold +0.101 ns at the fast corner, shift met), and the
+frozen figures met every goal (cells_added 1,986, cells_removed 986,
+cells_resized 1, cells_moved 0, nets_rerouted 2,668). ``signoff run`` on it,
+stopped after 19 checks, found:
 
-==================  =============================  =============================
-Round               Slow corner                    Fast corner
-==================  =============================  =============================
-1, after routing    func setup +0.058, shift hold  func hold -0.029, shift hold
-                    -0.629, 99 pins over limits    -0.274
-2, after a func     func setup -0.013              met
-pass
-3, after a func     shift hold -0.629              shift hold -0.277
-pass
-4, after a shift    every mode met, func setup     every mode met, hold +0.101
-pass                +0.055, hold +0.340
-==================  =============================  =============================
+=============  ======================================================================
+Check          Finding
+=============  ======================================================================
+grid           960 spare supply pins on no net, because ``global_connect`` skips
+               dont_touch cells (fixed: the spares are tied before they are held)
+parasitics,    1,371 of 41,716 signal nets without wires, all of them made by the
+routing        patch (1,186 cone nets, 72 tie nets, 48 spare tie nets, 24 new
+               mirror bits, 19 scan-enable nets)
+equiv          252 of 3,994 registers' next states differ from the patched netlist
+rtl            717 registers and 15 macro inputs differ from the patched RTL
+gatesim,       the final netlist reads CONFIG as ``0x00010c04`` after a write of
+power, ir      ``0x00010800``, so every run that writes CONFIG fails
+clocks         clock slew 364 ps at ``spare_1_10_sdfrbpq_1/CLK`` at the typical corner
+electrical     fanout 24 on ``clkbuf_leaf_212_core_clk_p2c_regs/X`` (at most 8): the
+               new registers were hung on tree leaves that were full
+=============  ======================================================================
 
-The shift hold misses of the first rounds were on the scan paths of the new
-registers, which only the shift pass repairs. The ECO passes rerouted 217, 5
-and 7 nets, each with no router violation, and left no net over the antenna
-ratio. No start cell moved.
+Passed: lock, design, size, structure, placement, bench, antenna, crossings,
+corners, slack, constrained, sdc, exceptions, coverage, frozen, macros and
+mutants. DRC, LVS and the own steps did not run.
 
-=====================  ======  ==========================================
-Figure (frozen check)  Value   Bound
-=====================  ======  ==========================================
-cells_added            1,986   2,160
-cells_removed          986     986
-cells_resized          1       334
-cells_moved            0       0
-nets_rerouted          2,668   3,142
-=====================  ======  ==========================================
+Why the nets had no wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scan chains hold 875, 866, 890 and 863 flops on core_clk, 244 on smp_clk
-and 268 on brd_clk, 4,006 in all: release 1.0's 3,956, the 39 new registers
-and 12 spare flops, less the removed register.
+The patch made its nets in one OpenROAD session and the route stage started
+``global_route -start_incremental`` in the next, with one pin of each net
+disconnected and connected again. The detailed router read 338,628 guides,
+those of release 1.0, and the new nets had none, so it left them unrouted
+without a warning. The route stage now fails when any net with two pins or
+more has no wires. Starting the incremental route inside the patch session
+(``eco2``) crashed in ``GlobalRouter::updateDirtyRoutes`` after the sweep had
+deleted nets. A full global route in the route stage (``eco4``) stopped with
+``GRT-0116`` (congestion), with release 1.0's wires in place. Not solved.
+
+Why the logic differed
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signatures over random vectors decided three things: which inputs changed,
+which database net could stand for a gate of the new netlist, and which net
+was a constant. The last two are unsound. A wide decode that is true for few
+inputs (a 12-bit compare is true for one vector in 4,096) matches a constant,
+or another gate, on every vector, and the copy then ties the pin or takes the
+wrong net. ``patch.py`` now ties only literal constants and tie cells, reuses
+only register, macro and pad outputs, and uses 8,192 vectors. For the first
+decision, every register of a patched module (``flow/functional_eco/scopes.py``
+lists them) now takes its new cone whatever its signature. On the patch stage
+alone sign-off's ``equiv`` then gave:
+
+==========================  ==================  ===============
+Plan                        Unequal registers   Cells added
+==========================  ==================  ===============
+``eco1``                    252                 1,334
+``eco3``, sound copy        17                  2,751
+``eco4``, patched modules   13                  5,069
+==========================  ==================  ===============
+
+The 13 left are ``u_core.u_ring.thr_mult_q[2]``, ``shift_q[2]``,
+``mirror_bundle_q[25,26,29,30]`` and ``u_core.u_sequencer.skipped[9]`` to
+``[15]``. For ``skipped[9]`` the copied cone and the new netlist's have the
+same 19 sources and, evaluated over all 524,288 source values through the
+Liberty functions as ``patch.py`` reads them, the same function, so the
+difference lies outside the cone as the script sees it. The cause was not
+found.

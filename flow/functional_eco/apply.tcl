@@ -41,10 +41,11 @@ foreach inst [$block getInsts] {
 close $channel
 
 # Plan the patch
+exec python3 $::env(ECO_SCRIPTS)/scopes.py rtl $::env(ECO_RTL) channel_estimator > $work/scopes.txt
 exec python3 $::env(ECO_SCRIPTS)/patch.py plan --liberty {*}$::env(SLOW_LIBS) \
   --old $::env(ECO_START_NETLIST) --new $::env(ECO_NETLIST) --database $work/start.v \
   --locations $work/locations.txt --commands $work/edits.tcl --report $reports/5_1_endpoints.rpt \
-  >@ stdout 2>@ stderr
+  --scopes $work/scopes.txt >@ stdout 2>@ stderr
 
 # Edit commands of the plan
 set added {}

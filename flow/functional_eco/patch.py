@@ -2,6 +2,7 @@
 # Functional patch from two synthesized netlists
 
 import argparse
+from pathlib import Path
 import hashlib
 import re
 import sys
@@ -9,8 +10,8 @@ import time
 from collections import Counter, defaultdict
 
 start = time.time()
-WORDS_UNIFORM = 16
-WORDS_BIASED = 8
+WORDS_UNIFORM = 64
+WORDS_BIASED = 32
 WIDTH = 64 * (WORDS_UNIFORM + 2 * WORDS_BIASED)
 MASK = (1 << WIDTH) - 1
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9]+_$")
@@ -321,6 +322,16 @@ def registers(netlist):
     return found
 
 
+def in_scopes(owner, scopes):
+    """A register of a patched module itself, not of an instance inside it."""
+    for scope in scopes:
+        if owner.startswith(scope + "."):
+            rest = owner[len(scope) + 1:].split(".")
+            if not any(part.startswith("u_") for part in rest[:-1]) and not rest[0].startswith("u_"):
+                return True
+    return False
+
+
 def describe(value):
     if value == 0:
         return "constant 0"
@@ -419,6 +430,8 @@ class Plan:
                 self.changed.append((key, "register type changed"))
             elif self.new_signature[net] != self.old_signature[old_points[key][2]]:
                 self.changed.append((key, "signature differs"))
+            elif pin == "D" and in_scopes(owner, self.scopes):
+                self.changed.append((key, "register of a patched module"))
             else:
                 unchanged += 1
         say(f"{len(new_points)} endpoints, {len(self.changed)} changed, {unchanged} equal by signature, "
@@ -515,8 +528,11 @@ class Plan:
         if net in self.realized:
             return self.realized[net]
         value = self.new_signature[net]
-        if value in (0, MASK):
-            return ("tie", 1 if value else 0)
+        if net in ("1'b0", "1'b1"):
+            return ("tie", 1 if net == "1'b1" else 0)
+        driver = self.new.driver.get(net)
+        if driver and self.new.insts[driver[0]][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            return ("tie", 1 if self.new.insts[driver[0]][0] == "sg13g2_tiehi" else 0)
         source = self.new_signature.source_of.get(net)
         if source:
             owner, pin = source.rsplit("/", 1)
@@ -524,22 +540,18 @@ class Plan:
                 result = self.new_register_net(owner)
                 self.realized[net] = result
                 return result
-        choice = self.closest_net(value, anchor)
-        if choice:
+        # Reuse a database net only for a register, macro or pad output
+        # Equal signatures prove nothing for a gate: a wide decode that is
+        # true for few inputs can match another gate, or a constant, on every
+        # random vector. A source's value is keyed by its name, so its match
+        # is that source or a buffered copy of it.
+        if source:
+            choice = self.closest_net(value, anchor)
+            if not choice:
+                raise SystemExit(f"patch: no net in the database carries {source}")
             self.count["nets reused"] += 1
             result = ("net", choice)
             self.realized[net] = result
-            return result
-        if source:
-            raise SystemExit(f"patch: no net in the database carries {source}")
-
-        # Take the complement of a database net through an inverter
-        choice = self.closest_net(value ^ MASK, anchor)
-        if choice:
-            cell, result = self.add_cell(net, "sg13g2_inv_1", "Y")
-            self.commands.append(f"eco_connect {cell} A {{{choice}}}")
-            self.cell_nets[cell].append(choice)
-            self.count["nets reused through an inverter"] += 1
             return result
 
         name, pin = self.new.driver[net]
@@ -737,6 +749,7 @@ def main():
     parser.add_argument("--commands")
     parser.add_argument("--report", required=True)
     parser.add_argument("--allowed", help="endpoints that differed already in the start database")
+    parser.add_argument("--scopes", type=Path, help="instances of the patched modules, one a line")
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -766,6 +779,10 @@ def main():
 
     old = Netlist(args.old, library)
     plan = Plan(library, old, new, database, read_locations(args.locations))
+    # Equal signatures do not prove a register unchanged: a change that shows
+    # only for few inputs, such as a wide decode, can miss every vector. So
+    # every register of a patched module takes its new cone.
+    plan.scopes = args.scopes.read_text().split() if args.scopes else []
     plan.compare()
     plan.build()
     with open(args.commands, "w") as handle:

@@ -9,42 +9,31 @@ read_db $route_dir/5_1_eco_apply.odb
 set block [ord::get_db_block]
 set ::start_cells [read_start_cells $route_dir/start_cells.txt]
 
-# Set the release's routing resources
+# Route every net globally
+# New nets have no guides, and the incremental router neither gives them
+# any when they were made in an earlier session nor survives the sweep's
+# deleted nets in the same one. A full global route gives every net a
+# guide. The detailed router keeps the wires of the nets that have them,
+# so only the patched nets, whose old wires the patch removed, are routed.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Route the patched nets globally
-# The nets were edited in the patch session, so each one has its wire
-# destroyed and one pin disconnected and connected again here, which the
-# incremental router takes as a change of that net.
 set channel [open $route_dir/5_1_eco_apply_nets.txt]
 set names [lsort -unique [split [string trim [read $channel]] "\n"]]
 close $channel
-global_route -start_incremental
 set nets 0
 foreach name $names {
   set net [$block findNet $name]
-  if {$net == "NULL" || [$net isSpecial]} {
-    continue
+  if {$net != "NULL" && ![$net isSpecial]} {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr nets
   }
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held
-  }
-  incr nets
 }
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
-puts "eco-route: $nets nets routed globally in [expr {([clock seconds] - $start) / 60}] minutes"
+global_route -congestion_report_file $reports/5_2_congestion.rpt
+puts "eco-route: $nets nets to route, global route in [expr {([clock seconds] - $start) / 60}] minutes"
 
 # Route in detail
 set drc $reports/5_2_route_drc.rpt
@@ -63,6 +52,17 @@ while {$rounds < 3 && [check_antennas -report_file $reports/5_2_antennas.rpt]} {
   puts "eco-route: antenna round $rounds in [expr {([clock seconds] - $start) / 60}] minutes"
 }
 set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]
+
+# Fail on a net left without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco-route: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
+}
 set moved [count_moved $route_dir/start_cells.txt]
 if {$moved > 0} {
   error "eco-route: $moved start cells moved"

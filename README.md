@@ -19,6 +19,54 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
 
+### Release 1.1, in progress: not signed off
+
+Release 1.1 fixes five faults of release 1.0 in its reset and frame-mark
+handling, as a functional ECO on release 1.0's final database. The RTL and
+bench changes are the patch `eco/release_1_1.patch`, which make applies to a
+copy under `build/eco`; release 1.0's RTL, bench and scripts are unchanged,
+and `make signoff-1.0` still rebuilds and signs off release 1.0.
+
+| Fault of release 1.0 | Fix in release 1.1 | Bench phase that fails on 1.0 and passes on 1.1 |
+|---|---|---|
+| A board reset hands the ring's default configuration to the core | The core keeps its configuration, and the ring reads it back through the status copy | `board_reset`, `keep_config` |
+| A core reset shorter than two board periods can go unseen by the board side | A core reset request held until the board side acknowledges it | `core_reset`, `short_resets` |
+| An early frame mark lets header or tail writes overwrite running work | Header writes and tails of a branch whose work still runs are held off, and its responses are dropped and counted | `body_mark`, `early_mark_boundary`, `early_mark_inside`, `early_marks_two` |
+| A board reset during a hand-over gives the core a zero command | The hand-over is reset only by a core reset | `board_reset`, `handover`; `table_load`, `table_handover` |
+| A port held off through a core reset never pads | The port remembers the reset until it pads | `core_reset`, `held_port` |
+
+The core-reset run also requires the drop of a table start at the first
+board edge after the release, which release 1.0's RTL already makes. The
+integration notes give each fault's workaround on release 1.0 silicon
+(section Errata of release 1.0), and the verification document gives each
+phase's failing line on release 1.0.
+
+On the patched sources, `signoff run signoff/channel_estimator_eco.toml
+--only lock,design,bench,mutants,coverage` passes: all twelve runs in 32 s,
+27 of 30 mutants caught over all modules and 19 of 20 in control logic (two
+new survivors, argued in the verification document), and coverage above 90%.
+
+The ECO flow (`make eco-gds`, `flow/functional_eco/`) synthesizes the patched
+RTL, copies the changed cones into release 1.0's database, sweeps the dead
+gates, places 48 groups of spare cells, routes and closes timing with every
+start cell locked. Its last full run, `eco1`, closed timing in every mode
+(func setup +0.055 ns, hold +0.101 ns), moved no start cell and met every ECO
+goal, but sign-off found the patch's 1,371 new nets without wires and 252
+registers unequal to the patched netlist, so its final netlist misreads
+CONFIG. The causes found so far are fixed in the flow (the comparison ties and
+reuses no gate by signature any more, and the spares' supplies are tied), but
+13 registers still differ and a route stage that gives the new nets wires is
+not working yet (`runs/functional_eco.rst`). `signoff/pending` lists every
+open item of `channel_estimator_eco`. No `make signoff` of release 1.1 has
+run, and there is no tag v1.1.
+
+The ring chaining figures of release 1.0 are in the integration notes
+(section Chaining chips on the ring): `ring_out` changes at most 8.043 ns
+after the board edge at the slow corner, so a link leaves 17.96 ns of the
+26 ns budget for the board run.
+
+### Release 1.0
+
 **Release v1.0: commit ab5c123, signed off.** One `make signoff` from a
 clean checkout of commit ab5c123 with an empty build folder (run
 `release5`, 2 hours 28 minutes, `runs/release.rst`) gave **SIGNOFF
@@ -30,8 +78,10 @@ clock report, the floorplan check, the pinout, the scan shift, four-state
 and BIST simulations on the final netlist, the power-virus activity, the
 drop maps of both windows with **no hot spot left on either rail**, and
 the hand-off views with all 15 read-back checks. The tag v1.0 is on that
-commit; later commits add only the records and documents of the run. The
-RTL is unchanged since commit a7be21d. `signoff/pending` is empty.
+commit. Later commits leave release 1.0's RTL, bench, constraints and flow
+scripts as they are, and add release 1.1's patch, flow and documents. The
+RTL is unchanged since commit a7be21d. `signoff/pending` holds no row of
+`channel_estimator`.
 
 The layout of the release has the hot-spot straps (17 spots), the clock
 spread beside the reciprocal-table SRAM, a second strap pass over the one
@@ -101,24 +151,46 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/channel_estimator.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and the floorplan check.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+configurations, release 1.0's `signoff/channel_estimator.toml` and release
+1.1's `signoff/channel_estimator_eco.toml` (on the patched sources that
+`make eco-sources` writes to `build/eco`), the flow through global placement
+(which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), `signoff run --early` on the
+placed database, and the floorplan check.
 
-`make signoff` rebuilds the chip from a clean checkout to GDS and runs
-`signoff run --record` in full, then the project's own checks on the final
-database: the flow's timing of every mode at every corner, the clock report,
-the floorplan check, the pinout, the scan shift, four-state and BIST netlist
-simulations, the power and drop maps of both windows on the extracted wires
-with the hot spots left in them, and the hand-off views with their
-read-back. Every step runs, and the target fails at the end if
-any step failed. It runs outside CI and takes two and a half to four and a
-half hours on this machine, depending on what runs beside it (run
-`release5`: 2 hours 28 minutes in all, with another release run beside it
-for most of it; 1 hour 36 minutes to GDS, of which the ECO passes and the
-closure stage took 56 minutes, about 35 minutes for `signoff run`, most of it
-DRC, and 18 minutes for the own steps).
+`make signoff` signs off release 1.1. At this commit its ECO stops in the
+route stage, as the Status section says. It builds release 1.0's database from a
+clean checkout, applies the functional ECO (`make eco-gds`), runs `signoff
+run --record` in full on `signoff/channel_estimator_eco.toml`, and then the
+project's own checks on the ECO's final database: the flow's timing of every
+mode at every corner, the clock report, the floorplan check, the pinout
+(which must equal `doc/pinout.csv`), the scan shift, four-state and BIST
+netlist simulations, the power and drop maps of both windows with the hot
+spots left in them (written to `doc/ir/eco/`), and the hand-off views with
+their read-back. Every step runs, and the target fails at the end if any step
+failed. Release 1.0's database alone took 3 hours to GDS on this machine at
+`NUM_CORES=4`, and the ECO 39 minutes at `ECO_THREADS=8` (run `eco1`,
+`runs/functional_eco.rst`), so plan for five to six hours. `SKIP_RELEASE_BUILD=1`
+takes release 1.0's database as the build folder holds it, because in a new
+checkout over a kept build folder its extraction rules, which go by file
+dates, would otherwise redo its later stages. `make signoff-1.0` is release
+1.0's own sign-off, as it ran for the release: it builds to GDS and runs
+`signoff run --record` on `signoff/channel_estimator.toml` and the same own
+checks on `build/route`. It took 2 hours 28 minutes in run `release5` with
+another run beside it, and 4 hours 36 minutes alone at `NUM_CORES=4`, 3 hours
+of it to GDS and 70 minutes of DRC.
+
+The ECO's stages, each stamped by the content of its inputs, are
+`eco-sources` (the patched copy of the RTL, bench and tests with its own
+`design.json`), `eco-synth` (release 1.0's synthesis settings),
+`eco-apply` (cone comparison and copy, sweep, spares and placement, from
+`flow/functional_eco/patch.py` and `apply.tcl`), `eco-route` (incremental
+routing of the touched nets), `eco-close` (release 1.0's closure script with
+the start cells locked and the release 1.1 constraints read after release
+1.0's), `eco-finish` (fill and the comparison with the start) and `eco-gds`,
+all in `build/eco/route`. The specification derives the spare cells and the
+ECO's targets (section Functional ECO of release 1.1).
 
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, from `flow/hotspots.txt` and then `flow/hotspots_spread.txt`), `make cts`, `spread` (the
@@ -136,7 +208,7 @@ typical and fast corners on the final extraction.
 Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make check-floorplan`, `make ring-drc`, `make picture`,
 `gds-density`, `views`, `views-check`, `pinout`, `clock-report`,
-`routed-picture`, `antenna-strict`, and the power targets `power-activity`, `power-summary`,
+`routed-picture`, `antenna-strict`, `ring-budget`, and the power targets `power-activity`, `power-summary`,
 `power-ir`, `hotspots` and `strap-trial`. The model test is
 `python3 tests/model/test_model.py`, and the netlist simulations are
 `tests/netlist/run_scan.sh`, `run_four_state.sh` and `run_bist.sh`.
@@ -176,11 +248,12 @@ wrote every view and all 15 read-back checks passed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file. The chip top is `channel_estimator.sv`. |
+| `eco/` | The release 1.1 patch of the RTL, the unit benches and the top-level bench. |
 | `tb/` | Self-checking top-level testbench, and unit benches under `tb/unit/`. |
 | `model/` | Bit-exact reference model and the vector generator. |
 | `tests/` | Generated vectors (`tests/cases/`), model test, unit and netlist runners. |
 | `constraints/` | SDC for the func, shift and bist modes. |
-| `flow/` | Synthesis set-up and the Tcl stages of the layout. |
+| `flow/` | Synthesis set-up and the Tcl stages of the layout; the release 1.1 ECO in `flow/functional_eco/`. |
 | `scripts/` | The project's own floorplan check. |
 | `signoff/` | Sign-off configuration, locked limits and the pending list. |
 | `doc/` | Specification, interface, floorplan, constraints, verification, review. |
