@@ -60,5 +60,5 @@ release4,2026-12-21,72e6807,make signoff from a clean checkout with the second s
 release5,2026-12-21,ab5c123,make signoff from a clean checkout with a buffer for each register on an inner clock-tree net (signoff run full: SIGNOFF PASS; all 13 own steps passed; no hot spot; tagged v1.0),0.084,0.00,0.102,,0,630054
 spread_strap_grt,2026-12-21,72e6807,global route with guides of release3 and release4's spread databases: Metal5 near banks 0.450 to 0.452 mm2,0.06,0.00,0.10,0,,1355306
 eco1,2026-12-22,9fb1e51,functional ECO of release 1.1 to GDS on release5's database; signoff run stopped after 19 checks: 1371 nets without wires and 252 unequal registers,0.055,0.00,0.101,,,
-eco3,2026-12-22,44df059,functional ECO patch stage without gate reuse or ties by signature: equiv 17 unequal registers,,,,,,
-eco4,2026-12-22,HEAD,functional ECO patch stage copying every register of a patched module: equiv 13 unequal registers; route stage stopped on GRT-0116 congestion,,,,,,
+eco3,2026-12-22,dde2c03,functional ECO patch stage without gate reuse or ties by signature and without the patched-module scope: equiv 17 unequal registers,,,,,,
+eco4,2026-12-22,dde2c03,functional ECO patch stage copying every register of a patched module: equiv 13 unequal registers; route stage stopped on GRT-0116 congestion,,,,,,
