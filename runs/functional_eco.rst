@@ -22,8 +22,9 @@ Run         Flow                             Outcome
 ``eco3``    no gate reuse, no ties by        252 unequal registers down to 17 (``equiv`` on the
             signature                        patch stage alone)
 ``eco4``    every register of a patched      13 unequal registers; the full global route of the
-            module copied (commit of this    route stage stopped on congestion
-            record)
+            module copied (commit dde2c03)   route stage stopped on congestion
+``eco5``    ``eco4`` with the global route   guides that miss pins (``DRT-0222`` at
+            allowed to leave congestion      ``hold17327/X``), so detailed routing stopped
 ==========  ===============================  ==================================================
 
 ``ecoa``: equal logic compared unequal
@@ -111,7 +112,12 @@ without a warning. The route stage now fails when any net with two pins or
 more has no wires. Starting the incremental route inside the patch session
 (``eco2``) crashed in ``GlobalRouter::updateDirtyRoutes`` after the sweep had
 deleted nets. A full global route in the route stage (``eco4``) stopped with
-``GRT-0116`` (congestion), with release 1.0's wires in place. Not solved.
+``GRT-0116`` (congestion) after 13 minutes, with release 1.0's wires in place,
+and with ``-allow_congestion`` (``eco5``) its guides missed pins of release
+1.0's hold buffers, so the detailed router stopped with ``DRT-0222``. Not
+solved. A next attempt can make the edits inside one incremental session, as
+release 1.0's timing ECO does with its repairs, and leave the cell deletions
+of the sweep until after ``global_route -end_incremental``.
 
 Why the logic differed
 ~~~~~~~~~~~~~~~~~~~~~~

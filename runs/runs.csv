@@ -62,3 +62,4 @@ spread_strap_grt,2026-12-21,72e6807,global route with guides of release3 and rel
 eco1,2026-12-22,9fb1e51,functional ECO of release 1.1 to GDS on release5's database; signoff run stopped after 19 checks: 1371 nets without wires and 252 unequal registers,0.055,0.00,0.101,,,
 eco3,2026-12-22,dde2c03,functional ECO patch stage without gate reuse or ties by signature and without the patched-module scope: equiv 17 unequal registers,,,,,,
 eco4,2026-12-22,dde2c03,functional ECO patch stage copying every register of a patched module: equiv 13 unequal registers; route stage stopped on GRT-0116 congestion,,,,,,
+eco5,2026-12-22,dde2c03,functional ECO route stage with global_route -allow_congestion (not committed): guides miss pins (DRT-0222),,,,,,
