@@ -25,6 +25,9 @@ Run         Flow                             Outcome
             module copied (commit dde2c03)   route stage stopped on congestion
 ``eco5``    ``eco4`` with the global route   guides that miss pins (``DRT-0222`` at
             allowed to leave congestion      ``hold17327/X``), so detailed routing stopped
+``eco6``    edits inside one incremental     the incremental global route was still maze
+            session, sweep after it          routing on one thread after 25 minutes, and was
+                                             stopped unfinished
 ==========  ===============================  ==================================================
 
 ``ecoa``: equal logic compared unequal
@@ -115,9 +118,12 @@ deleted nets. A full global route in the route stage (``eco4``) stopped with
 ``GRT-0116`` (congestion) after 13 minutes, with release 1.0's wires in place,
 and with ``-allow_congestion`` (``eco5``) its guides missed pins of release
 1.0's hold buffers, so the detailed router stopped with ``DRT-0222``. Not
-solved. A next attempt can make the edits inside one incremental session, as
-release 1.0's timing ECO does with its repairs, and leave the cell deletions
-of the sweep until after ``global_route -end_incremental``.
+solved. Making the edits inside one incremental session, as release 1.0's
+timing ECO does with its repairs, with the sweep's deletions after
+``global_route -end_incremental`` (``eco6``, not committed) did not crash, but
+its incremental route of 7,402 touched nets was still maze routing on one
+thread after 25 minutes and was stopped. A smaller patch, which the
+equivalence problem above blocks, would give it far fewer nets.
 
 Why the logic differed
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -63,3 +63,4 @@ eco1,2026-12-22,9fb1e51,functional ECO of release 1.1 to GDS on release5's datab
 eco3,2026-12-22,dde2c03,functional ECO patch stage without gate reuse or ties by signature and without the patched-module scope: equiv 17 unequal registers,,,,,,
 eco4,2026-12-22,dde2c03,functional ECO patch stage copying every register of a patched module: equiv 13 unequal registers; route stage stopped on GRT-0116 congestion,,,,,,
 eco5,2026-12-22,dde2c03,functional ECO route stage with global_route -allow_congestion (not committed): guides miss pins (DRT-0222),,,,,,
+eco6,2026-12-22,ba1d790,functional ECO patch stage with the edits inside one incremental global-route session (not committed): still maze routing after 25 minutes and stopped,,,,,,
