@@ -207,11 +207,6 @@ include flow/functional_eco.mk
 # ROUTE pointed at the ECO's folder, and -o keeps make from rebuilding the
 # ECO's databases through the release 1.0 stages there. The hand-off SDC of
 # func and bist mode carries the release 1.1 constraints after release 1.0's.
-# The continuity step extracts the final database as the flow does and
-# checks, in the database's own wire shapes, every net whose extracted
-# resistors leave a pin apart (scripts/net_continuity.py): it stands in for
-# sign-off's parasitics item on such a net, which the extractor splits
-# while LVS joins it.
 # Every step runs, and the target fails at the end if any of them failed.
 # SKIP_RELEASE_BUILD=1 takes release 1.0's database as the build folder
 # holds it. Its extraction rules go by file dates, so in a new checkout over
@@ -245,9 +240,6 @@ signoff:
 	step publish python3 flow/power/publish.py $(ECO_POWER) --doc doc/ir/eco; \
 	step view-sdc sh -c 'mkdir -p $(ECO_ROUTE)/views && for mode in func bist; do \
 	  cat constraints/$$mode.sdc constraints/release_1_1.sdc > $(ECO_ROUTE)/views/$$mode.sdc; done'; \
-	step views $(ECO_STEPS) views; \
-	step continuity sh -c 'EXTRACT_ODB=$(ECO_FINAL_ODB) EXTRACT_SPEF=$(ECO_ROUTE)/6_final_extracted \
-	  $(ROUTE_OPENROAD) -log $(ECO_ROUTE)/logs/6_final_extract.log flow/extract.tcl > /dev/null && \
-	  openroad -python -no_splash -exit scripts/net_continuity.py $(ECO_FINAL_ODB) --spef $(ECO_ROUTE)/6_final_extracted.spef'
+	step views $(ECO_STEPS) views
 	@cat $(ECO_ROUTE)/logs/signoff_steps.txt
 	@! grep -q FAILED $(ECO_ROUTE)/logs/signoff_steps.txt

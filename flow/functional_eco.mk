@@ -121,10 +121,14 @@ eco-timing-report: $(ECO_ROUTE)/5_7_eco_closed.odb
 # Fill cells and the final database, DEF and netlist
 eco-finish: $(ECO_ROUTE)/6_final.odb
 
-INPUTS_eco_finish := flow/finish.tcl $(ECO_SCRIPTS)/hold.tcl
+INPUTS_eco_finish := flow/finish.tcl $(ECO_SCRIPTS)/hold.tcl $(ECO_SCRIPTS)/wire_order.py
 $(ECO_ROUTE)/6_final.odb: $(ECO_ROUTE)/5_7_eco_closed.odb $(ECO_STAMPS)/eco_finish.md5
 	ROUTE_DIR=$(ECO_ROUTE) FLOW_SDC=$(ECO_CONSTRAINTS)/func.sdc \
 	  $(ECO_OPENROAD) -log $(ECO_ROUTE)/logs/6_final.log flow/finish.tcl
+	$(ECO_OPENROAD) -python $(ECO_SCRIPTS)/wire_order.py $(ECO_ROUTE)/6_final.odb \
+	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(ECO_ROUTE)/6_final.def $(ECO_ROUTE)/reports/6_wire_order.rpt \
+	  > $(ECO_ROUTE)/logs/6_wire_order.log 2>&1 || { tail $(ECO_ROUTE)/logs/6_wire_order.log; exit 1; }
+	@grep '^wire_order:' $(ECO_ROUTE)/logs/6_wire_order.log
 	ROUTE_DIR=$(ECO_ROUTE) ECO_START=$(ECO_START) ECO_SCRIPTS=$(ECO_SCRIPTS) \
 	  $(ECO_OPENROAD) -log $(ECO_ROUTE)/logs/6_frozen.log $(ECO_SCRIPTS)/compare.tcl
 	@cat $(ECO_ROUTE)/reports/6_frozen.rpt

@@ -1,24 +1,24 @@
-"""A bad input for scripts/net_continuity.py: a two-pin net split in two.
+"""A bad input for flow/functional_eco/wire_order.py: a two-pin net split in two.
 
 Reads a routed database, gives the net named on the command line a new
 wire of two Metal1 pieces, one across each pin's first shape and apart from
-each other, and writes the database to the given path. The check must then
-report the net as split. Run as:
+each other, and writes the database and its DEF. No order of the paths
+joins that net, so the wire order stage must report it and exit 1. Run as:
 
-    openroad -python -no_splash -exit tests/cases/net_continuity_split.py IN.odb NET OUT.odb
+    openroad -python -no_splash -exit tests/cases/split_wire.py IN.odb NET OUT.odb OUT.def
 """
 
 import sys
 
 import odb
 
-source, name, target = sys.argv[1:4]
+source, name, target, target_def = sys.argv[1:5]
 database = odb.dbDatabase.create()
 odb.read_db(database, source)
 block = database.getChip().getBlock()
 net = block.findNet(name)
 if net is None or len(net.getITerms()) != 2:
-    sys.exit(f"net_continuity_split: {name} is not a two-pin net")
+    sys.exit(f"split_wire: {name} is not a two-pin net")
 metal1 = database.getTech().findLayer("Metal1")
 odb.dbWire_destroy(net.getWire())
 wire = odb.dbWire_create(net)
@@ -33,4 +33,5 @@ for iterm in net.getITerms():
     encoder.addPoint(rect.xMax() - rect.xMax() % 5, y)
 encoder.end()
 odb.write_db(database, target)
-print(f"net_continuity_split: wrote {target} with {name} in two pieces")
+odb.write_def(block, target_def)
+print(f"split_wire: wrote {target} and {target_def} with {name} in two pieces")
