@@ -206,7 +206,8 @@ include flow/functional_eco.mk
 # final database. Those checks run through the release 1.0 targets with
 # ROUTE pointed at the ECO's folder, and -o keeps make from rebuilding the
 # ECO's databases through the release 1.0 stages there. The hand-off SDC of
-# func and bist mode carries the release 1.1 constraints after release 1.0's.
+# func and bist mode carries the release 1.1 constraints after release 1.0's,
+# and the timing models are written from it.
 # Every step runs, and the target fails at the end if any of them failed.
 # SKIP_RELEASE_BUILD=1 takes release 1.0's database as the build folder
 # holds it. Its extraction rules go by file dates, so in a new checkout over
@@ -236,10 +237,10 @@ signoff:
 	step activity flow/power/activity.sh $(ECO_FINAL_ODB) $(ECO_POWER)/activity; \
 	step ir env POWER_SPEF=$(ECO_ROUTE)/5_7_eco_closed.spef POWER_CONFIG=signoff/channel_estimator_eco.toml \
 	  flow/power/ir.sh $(ECO_FINAL_ODB) $(ECO_POWER); \
-	step hotspots python3 flow/power/hotspots.py $(ECO_POWER) --doc doc/ir/eco/hotspots_final.rst; \
+	step hotspots sh -c 'mkdir -p doc/ir/eco && python3 flow/power/hotspots.py $(ECO_POWER) --doc doc/ir/eco/hotspots_final.rst'; \
 	step publish python3 flow/power/publish.py $(ECO_POWER) --doc doc/ir/eco; \
 	step view-sdc sh -c 'mkdir -p $(ECO_ROUTE)/views && for mode in func bist; do \
 	  cat constraints/$$mode.sdc constraints/release_1_1.sdc > $(ECO_ROUTE)/views/$$mode.sdc; done'; \
-	step views $(ECO_STEPS) views
+	step views $(ECO_STEPS) views VIEW_SDC=$(ECO_ROUTE)/views/func.sdc
 	@cat $(ECO_ROUTE)/logs/signoff_steps.txt
 	@! grep -q FAILED $(ECO_ROUTE)/logs/signoff_steps.txt

@@ -46,7 +46,8 @@ checked spef {
 # Account for every driver without parasitics
 # A pad net joins the port to the pad through the bond pad, which is placed
 # over the pad's pin, so it has no wire to extract. An output that drives
-# nothing (the clock tree's dummy loads) has no net. Any other driver fails.
+# nothing (the clock tree's dummy loads) has no net, or a net with nothing
+# else on it. Any other driver fails.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -67,7 +68,8 @@ foreach line [split [string trim $annotation] \n] {
       set net [get_nets -quiet $name]
     } elseif {[get_pins -quiet $name] ne ""} {
       set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {$net in {"" NULL}} {
+      if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
+                                && [get_ports -quiet -of_objects $net] eq "")} {
         incr open_outputs
         continue
       }
@@ -97,7 +99,7 @@ foreach line [split [string trim $annotation] \n] {
     incr errors
   }
 }
-puts "read_back: timing $mode $corner: without parasitics by design: $pad_nets pad nets, $open_outputs unconnected outputs"
+puts "read_back: timing $mode $corner: without parasitics by design: $pad_nets pad nets, $open_outputs outputs without a load"
 
 # Report the worst slack
 set setup [sta::worst_slack -max]
