@@ -425,3 +425,67 @@ These are the flow's own timing reports on the closed database
 (``flow/timing_report.tcl``, each mode and corner in a session of its own).
 Sign-off's verdict and figures for ``eco21`` are in the README and in
 ``runs/signoff.csv``.
+
+The split tie net and ``eco22``
+-------------------------------
+
+``signoff 1.6d`` still left ``spare_40_tie_net`` in two pieces on
+``eco21``'s final database::
+
+    OPEN  parasitics   0 of 3 items passed, 92 s
+            fail slow_1p08V_125C: 1 of 41755 loaded nets have no or partial parasitics (unrouted or open?): spare_40_tie_net
+
+The extractor orders each net's wire before it builds resistors, joining the
+paths in the order the router wrote them. On this net the ordering joined
+the tie cell and 11 inputs, then started a second tree at a buffer's input
+for the other 9, and ended that tree on Metal2 at (1889.76, 1680.42)
+without joining it to the first tree's via stack at the same point. Written
+again in the same 62 paths, the wire split the same way; in reversed or
+sorted order, the ordering joined all 21 pins. The shapes are the same in
+every order.
+
+The finish stage of the ECO now runs ``flow/functional_eco/wire_order.py``
+after the fill. It orders a scratch copy of the final database as the
+extractor does, and for every net left with more than one tree it writes
+the net's paths again, sorted, then reversed, until the ordering joins the
+net. It compares the net's DEF statements before and after as sets, and the
+rest of the DEF line by line, and fails if any net stays in pieces
+(``tests/cases/split_wire.py`` gives it such a net, and it exits 1).
+
+``eco22`` is ``eco21``'s closed database with the finish stage and GDS run
+again at commit 9bc0f23 (``make signoff SKIP_RELEASE_BUILD=1``)::
+
+    wire_order: 1 of 41827 nets left in pieces by the extractor's wire order
+    wire_order: spare_40_tie_net: 62 paths, written sorted
+    compare: 0 start cells moved
+    PASS  parasitics   3 of 3 items passed, 82 s
+    PASS  drc          3 of 3 items passed, 1593 s
+    SIGNOFF PASS channel_estimator_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote equals ``eco21``'s (setup +0.081 ns,
+hold +0.099 ns, 73.75 mW), so ``runs/signoff.csv`` is unchanged. The
+continuity step, which stood in for the parasitics item while it was open,
+is no longer part of ``make signoff``.
+
+The rest of ``make signoff SKIP_RELEASE_BUILD=1`` on ``eco22`` passed every
+own step but two: the timing report, clock report, floorplan check, pinout,
+scan, four-state, BIST, activity, drop maps and the hand-off SDC. The
+hot-spot step stopped because ``doc/ir/eco`` did not exist yet, and the
+views' read-back failed in every mode and corner for two reasons:
+
+- ``driver hold17327/X has no parasitics``, and the same for ``hold17584``.
+  These are release 1.0 hold buffers whose only loads the patch swept as
+  dead gates. The sweep keeps them because its latch pattern (``sg13g2_dl``)
+  also matches the delay cells, so they stay with an output net that holds
+  nothing else. The read-back now counts such a driver as an output without
+  a load. The sweep is left as it is for this release (two hold buffers and
+  the gate ahead of ``hold17584``, no function).
+- ``the database gave setup -2.2847`` in func mode at the slow corner: the
+  timing models were written from release 1.0's func SDC alone, without the
+  reset handshake's bounds of release 1.1, while the read-back timed the
+  views with both. The ECO's views are now written from the combined SDC.
+
+With those fixes (commit 14d2252) the hot-spot step (no hot spot in either
+window on either rail) and the views with their read-back (all 15 checks,
+func setup +0.081 ns at the slow corner) passed when run again by hand on the
+same database.
