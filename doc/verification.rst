@@ -260,22 +260,23 @@ The three survivors below change no pin of the chip under any sequence that
 the specification allows, so no run of the top-level bench can catch them.
 For each, the runs that come closest pass with logs identical to those on the
 real RTL, tap for tap and cycle for cycle. Two are caught by a unit bench,
-which the sign-off check does not run. The draw numbers change when the RTL
-changes, so each survivor is named by its line and change.
+which the sign-off check does not run, and a proof shows that the third
+changes no signal. The draw numbers change when the RTL changes, so each
+survivor is named by its line and change.
 
-===========================  ====================================  ========================================================  =====================
+===========================  ====================================  ========================================================  ================================
 Line                         Change                                Why no pin shows it                                       Caught by
-===========================  ====================================  ========================================================  =====================
-``block_former.sv:43``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first tail       ``tb_capture_path``
-                             in ``last_tail``                      write instead of its 64th. The flag is read only at a
+===========================  ====================================  ========================================================  ================================
+``block_former.sv:43``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first tail       ``tb_capture_path``, with 19
+                             in ``last_tail``                      write instead of its 64th. The flag is read only at a     errors on releases 1.0 and 1.1
                                                                    header end. The body is at least 2,048 samples, so a
                                                                    tail ends before its frame does, and every event that
                                                                    stops a tail early (a misplaced or missing mark, a core
                                                                    reset, BIST) also clears the flag. ``lock_loss`` cuts a
                                                                    tail at sample 10.
-``output_port.sv:56``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0 instead of  ``tb_output_port``
-                             ``discard_head``                      discarding it. Such an entry needs the sender to write
-                                                                   after the FIFO write side has left reset. In func and
+``output_port.sv:56``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0 instead of  ``tb_output_port``, both runs
+                             ``discard_head``                      discarding it. Such an entry needs the sender to write    at the 50 ms time-out on
+                                                                   after the FIFO write side has left reset. In func and     releases 1.0 and 1.1
                                                                    bist modes the sender sees a board reset two core
                                                                    cycles after the pad, while the FIFO is held, and stays
                                                                    held until the FIFO write side has left reset, because
@@ -286,9 +287,9 @@ Line                         Change                                Why no pin sh
                                                                    cycle, so lock is lost in every frame and no branch is
                                                                    estimated. ``board_reset`` pulses ``brd_rst_n`` for
                                                                    10 ns.
-``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    The mutant changes no signal. While reciprocal reads      none
-                             at 1                                  remain, the compare is never false: the bank read of
-                                                                   group *g* + 1 may issue once bin 4\ *g* is granted and
+``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    The mutant changes no signal. While reciprocal reads      No test. A proof shows that the
+                             at 1                                  remain, the compare is never false: the bank read of      compare is true in every
+                                                                   group *g* + 1 may issue once bin 4\ *g* is granted and    reachable cycle
                                                                    is due when bin 4\ *g* + 4 is requested, at least four
                                                                    cycles later, and multiply-pass writes follow every
                                                                    second granted bin, so they never take two consecutive
@@ -297,7 +298,69 @@ Line                         Change                                Why no pin sh
                                                                    engine unit bench, with 30% or 90% of grants refused,
                                                                    nor of the ``workload``, ``table_load``, ``bist`` and
                                                                    ``lock_loss`` runs.
-===========================  ====================================  ========================================================  =====================
+===========================  ====================================  ========================================================  ================================
+
+``tests/unit/run_survivors.py`` checks the three survivors on two source sets:
+release 1.0 as checked in, and release 1.1, which it makes by applying the
+release's patch to its own copy under ``build/survivors/``. It first requires
+each unit bench to pass on the unchanged RTL. It then writes each change into
+a copy of the RTL, finding the line by its release 1.0 text because the patch
+moves some lines, and runs the unit bench through the runner's ``RTL_DIR`` or
+``--rtl`` option. A change is caught only when the bench reports its own
+failure or time-out. A bench that does not build, or ends without a verdict
+of its own, is an error. For the engine survivor the script also runs the
+proof in ``tests/formal/`` for one and for two lanes. It ends with a
+``SURVIVORS PASS`` or ``SURVIVORS FAIL`` line and exits with status 1 if any
+change survives or any run gives no verdict::
+
+    python3 tests/unit/run_survivors.py
+
+The whole check took 178 s on one or two threads. The times below include the
+build of each bench.
+
+=======  ===========================  ========  ===================================================  ======
+Release  Survivor                     Line      Result                                               Time
+=======  ===========================  ========  ===================================================  ======
+1.0      ``block_former.sv:43``       43        Caught, ``FAIL tb_capture_path: 19 errors``          10.3 s
+1.0      ``output_port.sv:56``        56        Caught, ``FAIL tb_output_port: timeout`` in both     15.6 s
+                                                runs
+1.0      ``transform_engine.sv:479``  479       Bench passes, compare proved for 1 and 2 lanes       22.2 s
+1.1      ``block_former.sv:43``       46        Caught, ``FAIL tb_capture_path: 19 errors``          8.9 s
+1.1      ``output_port.sv:56``        57        Caught by the patched bench, timeout in both runs    16.1 s
+1.1      ``transform_engine.sv:479``  479       Bench passes, compare proved for 1 and 2 lanes       22.6 s
+=======  ===========================  ========  ===================================================  ======
+
+On the unchanged RTL the three benches passed on both source sets in 8 to
+24 s each. The patch does not touch the engine, so both source sets prove the
+same file.
+
+The proof runs SymbiYosys on ``transform_engine`` alone. Every input is free
+(start, grants, read data, test enable, and the reset after the first step),
+and the gated pipeline clock runs through the latch of the clock-gate cell
+model, which SymbiYosys models with ``multiclock on``. Besides the compare,
+the checker asserts the invariants that make it inductive: the request
+register follows the granted bins and read groups, no bin is requested before
+the bank read of its group, grants alternate between even and odd bins so
+that multiply-pass writes never come in consecutive cycles, a pending group
+read waits behind at most one write, and no pipeline stage holds an odd-bin
+entry outside the pass. Entries left from the last forward pass are allowed
+for the first cycles of the pass. k-induction with yices proves all of them at
+depth 4 (two core cycles, since each clock edge is a step) in about 1 s for
+each lane count, and the property already holds at depth 2. The compare is
+therefore true in every reachable cycle in which it is evaluated, so the
+mutant changes no signal and no test can catch it.
+
+The checker was also bound into the engine unit bench by hand. Its assertions
+held over ten blocks with 30% and with 90% of grants refused, for one and two
+lanes. In a copy of the engine whose multiply pass reads each group one group
+later, the compare assertion failed in simulation and the k-induction did not
+close. To see the script fail, you can add a change that alters nothing with
+``--extra-mutant FILE:LINE:OLD:NEW`` (a file in ``rtl/``, its release 1.0
+line, and texts without a colon). With ``output_port.sv:57:== 8'd255:>= 8'd255``
+on the 8-bit tap counter, ``tb_output_port`` passed on both source sets, and
+the script reported the change as survived and ended with
+``SURVIVORS FAIL: 8 mutant runs: 4 caught, 2 proved to change no signal, 2
+survived, 0 errors, in 215 s`` and status 1.
 
 Unit benches
 ------------
@@ -331,6 +394,17 @@ taps, so that a response stalled at tap 64 or later is still being read by the
 sender. It reads FRAMES as the number of frame starts in lock, the start that
 gains lock included. It takes a BIST entry to clear the core's counters,
 because BIST holds the core in reset.
+
+The unit benches have gaps of their own. On release 1.1's sources
+``tb_capture_path`` leaves the new ``block_former`` inputs ``work_halves`` and
+``pending_halves`` unconnected, so Verilator ties them to 0 and the bench
+never exercises the new header gating or tail suppression. The top-level
+bench's release 1.1 phases cover them. ``run_core_units.py`` and
+``run_transform_engine.py`` import the reference model from their own root,
+and ``run_core_units.py`` needs an absolute ``BUILD_DIR``. The engine proof
+allows entries of the last forward pass in the pipeline at the start of the
+multiply pass and shows that they do not disturb the pacing, but it does not
+show that no such entry reaches a bank write.
 
 Netlist simulations
 -------------------
@@ -574,4 +648,7 @@ repeated. Every run passed, with logs identical to those on the real RTL, so
 the new phases do not catch them either. The reasons given under Mutants still
 hold: release 1.1 suppresses a tail whole at a header end and never cuts it
 partway, still flushes both sides of the output FIFO on either reset before the
-sender writes again, and does not touch the engine.
+sender writes again, and does not touch the engine. On release 1.1's
+sources the unit benches catch the first two changes, ``tb_capture_path``
+with 19 errors and the patched ``tb_output_port`` at its time-out in both
+runs, and the engine's compare is proved as on release 1.0 (Mutants).
