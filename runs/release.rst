@@ -17,6 +17,7 @@ release2   d3ce88b  + clock spread                                  stopped in D
 release3   c231d29  + clock spread (spec commit on d3ce88b)         SIGNOFF FAIL: clock slew, one pin
 release4   72e6807  + second strap pass                             SIGNOFF PASS; no hot spot
 release5   ab5c123  + buffers for registers on inner tree nets      SIGNOFF PASS; no hot spot; v1.0
+release11  14d2252  release 1.0, then the functional ECO            SIGNOFF PASS; no hot spot; v1.1
 =========  =======  ==============================================  ====================================
 
 ``release1``: commit 979897e
@@ -326,3 +327,52 @@ core_clk register skew at the slow corner from 0.568 to 0.428 ns: those
 registers had been clocked one buffer level early. The closure needed one
 func round more, and the func setup slack at the end is +0.084 ns against
 +0.402 ns.
+
+``release11``: commit 14d2252, release 1.1
+------------------------------------------
+
+``make signoff NUM_CORES=4`` in a fresh clone of commit 14d2252, with
+``build`` a link to an empty folder and an empty ``HOME``. It built release
+1.0's database, applied the functional ECO and signed off
+``signoff/channel_estimator_eco.toml``. Started at 20:32 and finished at
+22:44, 2 hours 12 minutes, with the hand-off views of ``eco22``, the
+survivor benches and one CI run beside it for part of the time. Release 1.0's final DEF and the ECO's final DEF are equal,
+byte for byte, to those that runs in the working build folder had made
+(``eco22`` for the ECO).
+
+The ECO's closure took two func passes, and the wire order wrote one net
+again::
+
+    closure: round 2 runs a func pass into 5_7_eco_closed_2
+    wire_order: 1 of 41827 nets left in pieces by the extractor's wire order
+    wire_order: spare_40_tie_net: 62 paths, written sorted
+    compare: 0 start cells moved
+    SIGNOFF PASS channel_estimator_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --record`` wrote the same 17 figures as ``eco21`` and
+``eco22``, so ``runs/signoff.csv`` did not change. All 13 own steps passed:
+
+* timing report: every mode met at the slow, typical and fast corners,
+  func and bist setup +0.081 ns slow, hold +0.099 ns in shift fast;
+* clock report, slow corner, pad included: core_clk registers 1.976 to
+  2.418 ns (skew 0.442 ns), SRAMs 2.302 to 2.409 ns; smp_clk 1.095 to
+  1.244 ns (0.149 ns); brd_clk 1.033 to 1.420 ns (0.387 ns); port
+  registers 0.077 ns (core_clk), 0.128 ns (smp_clk), 0.169 ns (brd_clk);
+* floorplan check: cells 642,049 um2, utilization 51.1%; die, macros,
+  keep-outs, pad sides, scan chains and routing layers passed;
+* pinout: 84 pads, equal to ``doc/pinout.csv``;
+* scan shift on the final netlist: 6 chains, 4,006 flops, 38 s;
+* four-state: no control output unknown after reset, 12 s;
+* BIST: eleven SRAMs pass and the planted stuck cell fails, 23 s;
+* activity (302 s), drop maps on the extracted wires (136 s): virus VDD
+  4.92 mV and VSS 5.45 mV, header VDD 3.30 mV and VSS 3.92 mV, all within
+  1.6%;
+* hot spots: none on either rail in either window;
+* publish (``doc/ir/eco/``, copied from that checkout), and the hand-off
+  views with all 15 read-back checks.
+
+Against release 1.0 (``release5``), the brd_clk register skew rose from
+0.043 to 0.387 ns at the slow corner. The registers at the extremes were not
+traced; the ECO's new board-side registers, which hang on leaf buffers of
+their own, are the likely cause. Sign-off's ``clocks`` check, which judges
+the port registers' spread and the slew, passed.

@@ -19,13 +19,26 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
 
-### Release 1.1, in progress: not signed off
+### Release 1.1
+
+**Release v1.1: signed off, tag v1.1.** One `make signoff` from a clean
+checkout of commit 14d2252 with an empty build folder (run `release11`,
+2 hours 12 minutes, `runs/release.rst`) rebuilt release 1.0's database, applied
+the functional ECO and gave **SIGNOFF PASS** on
+`signoff/channel_estimator_eco.toml`: 30 checks passed, among them `frozen`,
+`equiv`, `rtl`, `parasitics`, `slack`, `clocks`, `ir`, `drc`, `lvs` and
+`goals`, and four had nothing to judge (rebuilt, levels, faults, and record,
+which wrote figures equal to those in `runs/signoff.csv`). All 13 own steps
+of that run passed too. `signoff/pending` holds no row. Later commits change
+only documents, run records and tests that the database does not depend on.
 
 Release 1.1 fixes five faults of release 1.0 in its reset and frame-mark
 handling, as a functional ECO on release 1.0's final database. The RTL and
 bench changes are the patch `eco/release_1_1.patch`, which make applies to a
-copy under `build/eco`; release 1.0's RTL, bench and scripts are unchanged,
-and `make signoff-1.0` still rebuilds and signs off release 1.0.
+copy under `build/eco`. Release 1.0's RTL, bench, constraints and flow
+scripts are unchanged, and `make signoff-1.0` still rebuilds and signs off
+release 1.0. Of its check scripts, only the views' read-back changed: it
+counts a driver whose net holds nothing else as an output without a load.
 
 | Fault of release 1.0 | Fix in release 1.1 | Bench phase that fails on 1.0 and passes on 1.1 |
 |---|---|---|
@@ -45,6 +58,11 @@ On the patched sources, `signoff run signoff/channel_estimator_eco.toml
 --only lock,design,bench,mutants,coverage` passes: all twelve runs in 32 s,
 27 of 30 mutants caught over all modules and 19 of 20 in control logic (two
 new survivors, argued in the verification document), and coverage above 90%.
+The three survivors of release 1.0 are checked by
+`tests/unit/run_survivors.py` on both releases: the unit benches catch the
+`block_former` and `output_port` changes, and a k-induction proof
+(`tests/formal/`) shows that the engine's pacing compare is true in every
+reachable cycle, so its change alters no signal and no test can catch it.
 
 The ECO flow (`make eco-gds`, `flow/functional_eco/`) synthesizes the patched
 RTL, compares it with release 1.0's netlist (random values first, then a
@@ -53,33 +71,28 @@ cones into release 1.0's database, reusing only database nets that carry the
 same source, or gates that ABC proves equal and that stand within 100 um of
 the endpoint, sweeps the dead gates, places 48 groups of spare cells, routes
 the patched nets and closes timing with every start cell locked
-(`runs/functional_eco.rst`).
+(`runs/functional_eco.rst`). The finish stage writes again, in an order that
+the extractor joins, the paths of any net that the extractor's wire order
+leaves in pieces, with the same shapes (one spare group's tie net).
 
-ECO figures of run `eco21` (commit d6250ce, `doc/eco_routed_chip.png`: new
-cells red, spares blue): 543 changed inputs; 1,849 cells added by the patch
-(39 registers, 4 clock leaf buffers) and 492 spare cells; 1,480 dead gates
-and one diode swept; 3,221 nets touched; 4,272 nets routed by the route
-stage with 0 router violations and 14 antenna diodes; two closure passes
-(244 buffers, 15 cells resized, 3 hold buffers); no start cell moved. The
-spares are listed with their places in `build/eco/route/reports/5_1_spares.rpt`
-(48 groups on an 8 x 8 grid, the specification's section Spare cells).
+ECO figures of run `release11` (equal to those of runs `eco21` and `eco22`,
+`doc/eco_routed_chip.png`: new cells red, spares blue): 543 changed inputs;
+1,849 cells added by the patch (39 registers, 4 clock leaf buffers) and 492
+spare cells; 1,480 dead gates and one diode swept; 3,221 nets touched; 4,272
+nets routed by the route stage with 0 router violations and 14 antenna
+diodes; two closure passes (244 buffers, 15 cells resized, 3 hold buffers);
+no start cell moved. The spares are listed with their places in
+`build/eco/route/reports/5_1_spares.rpt` (48 groups on an 8 x 8 grid, the
+specification's section Spare cells).
 
-Sign-off of run `eco21`: `signoff run signoff/channel_estimator_eco.toml
---record` on commit d6250ce gave **SIGNOFF OPEN**: 29 checks passed, among them `frozen`, `equiv`,
-`rtl`, `gatesim`, `slack`, `clocks`, `electrical`, `power`, `ir`, `drc`,
-`lvs` and `goals`. The only item left is
-`parasitics`, a pending row beginning `tool:`: the extractor leaves 9 of the
-21 pins of one spare group's tie net apart, while sign-off's LVS passes and
-the database's own wire shapes join every pin; the continuity step
-(`scripts/net_continuity.py`) stands in for it and passes. Release 1.1 is
-therefore not signed off, and there is no tag v1.1.
-
-| Target (run `eco21`, commit d6250ce) | Figure | Bound |
+| Target (run `release11`, commit 14d2252) | Figure | Bound |
 |---|---|---|
-| Setup slack, worst mode and corner | +0.081 ns (func, slow) | 0 |
+| Setup slack, worst mode and corner | +0.081 ns (func and bist, slow) | 0 |
 | Hold slack, worst mode and corner | +0.099 ns (shift, fast) | 0 |
 | Power-virus power | 73.75 mW | (measured) |
-| Static IR drop | 0.39% (4.70 mV) | 1.6% |
+| Static IR drop (sign-off) | 0.39% (4.70 mV) | 1.6% |
+| Static IR drop, own drop maps, power virus | 0.45% (5.45 mV, VSS) | 1.6% |
+| Hot spots left | none on either rail in either window | |
 | Die area | 5,484,964 um2 | 5,484,964 um2 |
 | Cells added | 2,588 | 2,801 |
 | Cells removed | 1,481 | 1,482 |
@@ -87,18 +100,28 @@ therefore not signed off, and there is no tag v1.1.
 | Cells moved | 0 | 0 |
 | Nets rerouted | 6,074 | 6,411 |
 
-The project's own steps ran on `eco21`'s final database by hand, not yet as
-one `make signoff`: scan (6 chains, 4,006 flops shifted), the floorplan
-check (6 passed), the pinout (equal to `doc/pinout.csv`) and continuity
-passed, and so did four-state (no control output unknown after reset) and
-BIST (the eleven SRAMs pass and a stuck cell fails), and the flow's timing
-of every mode at the slow, typical and fast corners on the closed database
-(worst setup +0.081 ns in func and bist at the slow corner, worst hold
-+0.099 ns in shift at the fast corner, no pin over its limits). The clock
-report, the power-virus activity, the drop maps and hot spots
-(`doc/ir/eco/`) and the hand-off views with their read-back have not run on
-it. Still open for release 1.1: one `make signoff` from a clean checkout
-that runs all of it, and the tag.
+The own steps of `release11` on the ECO's final database: the flow's timing
+of every mode at the slow, typical and fast corners (worst setup +0.081 ns,
+worst hold +0.099 ns, no pin over its limits), the clock report, the
+floorplan check (utilization 51.1%), the pinout (equal to `doc/pinout.csv`),
+the scan shift (6 chains, 4,006 flops), four-state (no control output
+unknown after reset), BIST (the eleven SRAMs pass and a stuck cell fails),
+the power-virus activity, the drop maps and hot spots (`doc/ir/eco/`), and
+the hand-off views with all 15 read-back checks.
+
+Known weaknesses of release 1.1, none of which fails a check:
+
+- The patch's sweep keeps delay cells, because its latch pattern
+  (`sg13g2_dl`) also matches them. Two release 1.0 hold buffers
+  (`hold17327`, `hold17584`) whose loads were swept, and the gate ahead of
+  `hold17584`, stay in the layout with nothing to drive.
+- `tb_capture_path` leaves release 1.1's new `block_former` inputs
+  unconnected, so only the top-level bench covers the new header gating.
+- The engine proof does not show that no entry of the last forward pass
+  reaches a bank write at the start of the multiply pass
+  (`doc/verification.rst`, section Limits).
+- The brd_clk register skew at the slow corner is 0.387 ns, against 0.043 ns
+  in release 1.0 (`runs/release.rst`, release11).
 
 The ring chaining figures of release 1.0 are in the integration notes
 (section Chaining chips on the ring): `ring_out` changes at most 8.043 ns
@@ -119,7 +142,8 @@ and BIST simulations on the final netlist, the power-virus activity, the
 drop maps of both windows with **no hot spot left on either rail**, and
 the hand-off views with all 15 read-back checks. The tag v1.0 is on that
 commit. Later commits leave release 1.0's RTL, bench, constraints and flow
-scripts as they are, and add release 1.1's patch, flow and documents. The
+scripts as they are, and add release 1.1's patch, flow and documents; of
+the check scripts only the views' read-back changed (section Release 1.1). The
 RTL is unchanged since commit a7be21d. `signoff/pending` holds no row of
 `channel_estimator`.
 
@@ -208,12 +232,13 @@ mode at every corner, the clock report, the floorplan check, the pinout
 netlist simulations, the power and drop maps of both windows with the hot
 spots left in them (written to `doc/ir/eco/`), and the hand-off views with
 their read-back. Every step runs, and the target fails at the end if any step
-failed. Release 1.0's database took 3 hours to GDS on this machine at
-`NUM_CORES=4` in one session and 65 minutes in the session of runs `eco17`
-to `eco21`; the ECO took about 45 minutes to GDS at `ECO_THREADS=8` (run
-`eco21`) and `signoff run` about 35 (DRC 32 of them), so plan for two and a
-half to five hours. The continuity step extracts the final database again
-(about a minute). `SKIP_RELEASE_BUILD=1`
+failed. Run `release11` took 2 hours 12 minutes in all at `NUM_CORES=4`
+and `ECO_THREADS=8`: 62 minutes to release 1.0's database, 27 to the ECO's
+GDS, 29 for `signoff run` (DRC ran 29 minutes beside the other checks) and
+13 for the own steps.
+The same machine has taken 3 hours for release 1.0's database alone in
+another session, so plan for two to four and a half hours.
+`SKIP_RELEASE_BUILD=1`
 takes release 1.0's database as the build folder holds it, because in a new
 checkout over a kept build folder its extraction rules, which go by file
 dates, would otherwise redo its later stages. `make signoff-1.0` is release
@@ -230,7 +255,8 @@ The ECO's stages, each stamped by the content of its inputs, are
 `flow/functional_eco/patch.py` and `apply.tcl`), `eco-route` (incremental
 routing of the touched nets), `eco-close` (release 1.0's closure script with
 the start cells locked and the release 1.1 constraints read after release
-1.0's), `eco-finish` (fill and the comparison with the start) and `eco-gds`,
+1.0's), `eco-finish` (fill, the wire order for extraction and the
+comparison with the start) and `eco-gds`,
 all in `build/eco/route`. The specification derives the spare cells and the
 ECO's targets (section Functional ECO of release 1.1).
 
