@@ -300,7 +300,8 @@ reads every view back in a fresh session:
   the GDS.
 
 The timing check fails on any driver without parasitics except the 66 pad
-nets, which have no wire because the bond pad is placed over the pad's pin.
+nets, which have no wire because the bond pad is placed over the pad's pin,
+and outputs without a load.
 Not read back: the GDS beyond its pads (DRC and LVS are sign-off's), the
 LEF's shapes, and the supply-pin netlist beyond its ports. The Liberty
 models cover the func mode only, have no power data and list the four
@@ -309,7 +310,10 @@ their input setup and hold arcs carry no on-chip variation, so they read up
 to 0.15 ns better.
 
 On the released database (run `release5`, commit ab5c123) `make views`
-wrote every view and all 15 read-back checks passed.
+wrote every view and all 15 read-back checks passed. Release 1.1's views go to `build/eco/route/views`, written by
+`make signoff` with the func SDC of release 1.1 (release 1.0's followed by
+`constraints/release_1_1.sdc`); in run `release11` all 15 read-back checks
+passed on them.
 
 ## Contents
 
