@@ -13,8 +13,9 @@ The ports, the ring registers and the outcome wherever two requests meet are
 specified in the interface description, with the reset rules of release 1.1.
 Slack, skew, power and drop of the routed chip are kept in one table, in the
 specification, section Figures of the routed chip. Release 1.0 is signed
-off, and release 1.1 is a functional ECO on its database. The README says
-which figures come from which run and what is open. The section Errata of
+off, and release 1.1, a functional ECO on its database, is signed off too.
+The README gives release 1.1's figures, says which figures come from which
+run, and lists what is open. The section Errata of
 release 1.0 at the end tells you how to work with release 1.0 silicon.
 
 Pads
