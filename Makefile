@@ -51,7 +51,7 @@ define check_log
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: FORCE all synth floorplan scan pdn place check-floorplan ring-drc early signoff-ci signoff-ci-eco ci picture routed-picture clean
+.PHONY: FORCE all synth floorplan scan pdn place check-floorplan ring-drc early signoff-ci ci picture routed-picture clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -116,18 +116,15 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(STAMPS)/place.md5
 check-floorplan: $(RESULTS)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+SIGNOFF_CONFIG := signoff/channel_estimator_lp.toml
+
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/channel_estimator.toml --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 signoff-ci:
-	signoff run signoff/channel_estimator.toml --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The release 1.1 sources, with their own folder for the results
-signoff-ci-eco: eco-sources
-	signoff run signoff/channel_estimator_eco.toml --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/channel_estimator_eco_ci
-
-ci: signoff-ci signoff-ci-eco place early check-floorplan
+ci: signoff-ci place early check-floorplan
 
 # Pad ring alone, streamed and run through the kit's DRC deck
 RING := $(BUILD)/ring
@@ -161,24 +158,6 @@ routed-picture: build/route/6_final.def
 clean:
 	rm -rf $(BUILD)
 
-# Release 1.1 sources
-# Release 1.0's RTL, bench and tests stay as they are, so that make still
-# rebuilds its database. Release 1.1 changes them by a patch, applied to a
-# copy under build/eco, with a design description that points there.
-ECO := build/eco
-ECO_PATCH := eco/release_1_1.patch
-
-.PHONY: eco-sources
-eco-sources: $(ECO)/design.json
-
-INPUTS_eco_sources := $(ECO_PATCH) design.json scripts/eco_design.py $(shell find rtl tb tests -type f | sort)
-$(ECO)/design.json: $(STAMPS)/eco_sources.md5
-	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
-	@mkdir -p $(ECO)
-	cp -r rtl tb tests $(ECO)/
-	patch -p1 -s -d $(ECO) < $(ECO_PATCH)
-	python3 scripts/eco_design.py design.json $(ECO) > $@
-
 # Clock tree, routing and hand-off views
 include flow/route.mk
 
@@ -197,50 +176,16 @@ ring-budget:
 	  grep '^ring_budget' $(dir $(RING_ODB))logs/ring_budget_$$corner.log | sort -u; \
 	done
 
-# Functional ECO of release 1.1
-include flow/functional_eco.mk
+# Earlier releases
+# Each release is rebuilt and signed off by its own commit's make signoff, in
+# an export of that commit under build/, so that its flow, RTL and bench are
+# exactly those of the release.
+RELEASE_1.0 := ab5c123
+RELEASE_1.1 := 6308378
 
-# Full sign-off of release 1.1
-# Builds release 1.0's database, applies the ECO, then runs signoff in
-# full on the ECO's configuration and the project's own checks on the ECO's
-# final database. Those checks run through the release 1.0 targets with
-# ROUTE pointed at the ECO's folder, and -o keeps make from rebuilding the
-# ECO's databases through the release 1.0 stages there. The hand-off SDC of
-# func and bist mode carries the release 1.1 constraints after release 1.0's,
-# and the timing models are written from it.
-# Every step runs, and the target fails at the end if any of them failed.
-# SKIP_RELEASE_BUILD=1 takes release 1.0's database as the build folder
-# holds it. Its extraction rules go by file dates, so in a new checkout over
-# a kept build folder make would otherwise redo release 1.0's later stages.
-ECO_FINAL_ODB := $(ECO_ROUTE)/6_final.odb
-ECO_POWER := build/power/eco_6_final
-ECO_STEPS := $(MAKE) --no-print-directory ROUTE=$(ECO_ROUTE) -o $(ECO_ROUTE)/5_7_eco_closed.odb \
-  -o $(ECO_FINAL_ODB) -o $(ECO_ROUTE)/6_final.def -o $(ECO_ROUTE)/6_final.gds
-
-.PHONY: signoff
-signoff:
-	$(if $(SKIP_RELEASE_BUILD),,$(MAKE) --no-print-directory $(ROUTE)/6_final.odb)
-	$(MAKE) --no-print-directory eco-sources eco-gds
-	@mkdir -p $(ECO_ROUTE)/logs; : > $(ECO_ROUTE)/logs/signoff_steps.txt
-	@step() { name=$$1; shift; echo "== $$name: $$*"; \
-	  if "$$@"; then echo "$$name passed" >> $(ECO_ROUTE)/logs/signoff_steps.txt; \
-	  else echo "$$name FAILED" >> $(ECO_ROUTE)/logs/signoff_steps.txt; fi; }; \
-	step signoff signoff run signoff/channel_estimator_eco.toml --record; \
-	step timing-report $(MAKE) --no-print-directory eco-timing-report; \
-	step clock-report $(ECO_STEPS) clock-report CLOCK_ODB=$(ECO_FINAL_ODB); \
-	step floorplan env CHECK_ODB=$(ECO_FINAL_ODB) $(ROUTE_OPENROAD) scripts/check_floorplan.tcl; \
-	step pinout env PINOUT_ODB=$(ECO_FINAL_ODB) PINOUT_CSV=$(ECO_ROUTE)/pinout.csv \
-	  sh -c '$(ROUTE_OPENROAD) flow/pinout.tcl && cmp $(ECO_ROUTE)/pinout.csv doc/pinout.csv'; \
-	step scan tests/netlist/run_scan.sh $(ECO_FINAL_ODB); \
-	step four-state tests/netlist/run_four_state.sh $(ECO_FINAL_ODB); \
-	step bist tests/netlist/run_bist.sh $(ECO_FINAL_ODB); \
-	step activity flow/power/activity.sh $(ECO_FINAL_ODB) $(ECO_POWER)/activity; \
-	step ir env POWER_SPEF=$(ECO_ROUTE)/5_7_eco_closed.spef POWER_CONFIG=signoff/channel_estimator_eco.toml \
-	  flow/power/ir.sh $(ECO_FINAL_ODB) $(ECO_POWER); \
-	step hotspots sh -c 'mkdir -p doc/ir/eco && python3 flow/power/hotspots.py $(ECO_POWER) --doc doc/ir/eco/hotspots_final.rst'; \
-	step publish python3 flow/power/publish.py $(ECO_POWER) --doc doc/ir/eco; \
-	step view-sdc sh -c 'mkdir -p $(ECO_ROUTE)/views && for mode in func bist; do \
-	  cat constraints/$$mode.sdc constraints/release_1_1.sdc > $(ECO_ROUTE)/views/$$mode.sdc; done'; \
-	step views $(ECO_STEPS) views VIEW_SDC=$(ECO_ROUTE)/views/func.sdc
-	@cat $(ECO_ROUTE)/logs/signoff_steps.txt
-	@! grep -q FAILED $(ECO_ROUTE)/logs/signoff_steps.txt
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0 signoff-1.1: signoff-%:
+	rm -rf build/release-$*
+	@mkdir -p build/release-$*
+	git archive $(RELEASE_$*) | tar -x -C build/release-$*
+	$(MAKE) -C build/release-$* signoff NUM_CORES=$(NUM_CORES)

@@ -202,36 +202,38 @@ clock-report: $(CLOCK_ODB)
 	  cat $(ROUTE)/reports/clock_$$corner.rpt; \
 	done
 
-# Full sign-off of release 1.0
+# Full sign-off
 # Builds the chip to GDS, then runs signoff in full (every check, mode and
 # corner) and the project's own checks on the final database: the flow's
-# timing of every mode and corner, the clock report, the floorplan check,
-# the pinout, the three netlist simulations, the power and drop maps of
-# both windows on the extracted wires with the hot spots left in them, and
-# the hand-off views with their read-back. Every step
-# runs, and the target fails at the end if any of them failed. Only
-# signoff's own verdict line signs the chip off.
+# timing of every mode and corner, the clock report against its targets, the
+# floorplan check, the pinout, the three netlist simulations, the power of
+# both windows by group, the drop maps of both windows on the extracted wires
+# with the hot spots left in them, and the hand-off views with their
+# read-back. Every step runs, and the target fails at the end if any of them
+# failed. Only signoff's own verdict line signs the chip off.
 FINAL_ODB := $(ROUTE)/6_final.odb
-SIGNOFF_LOG := $(ROUTE)/logs/signoff.log
+FINAL_POWER := build/power/route_6_final
 
-.PHONY: signoff-1.0
-signoff-1.0: $(ROUTE)/6_final.gds
+.PHONY: signoff
+signoff: $(ROUTE)/6_final.gds
 	@mkdir -p $(ROUTE)/logs; : > $(ROUTE)/logs/signoff_steps.txt
 	@step() { name=$$1; shift; echo "== $$name: $$*"; \
 	  if "$$@"; then echo "$$name passed" >> $(ROUTE)/logs/signoff_steps.txt; \
 	  else echo "$$name FAILED" >> $(ROUTE)/logs/signoff_steps.txt; fi; }; \
-	step signoff signoff run signoff/channel_estimator.toml -D route=$(ROUTE) --record; \
+	step signoff signoff run $(SIGNOFF_CONFIG) -D route=$(ROUTE) --record; \
 	step timing-report $(MAKE) --no-print-directory timing-report; \
 	step clock-report $(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB); \
 	step floorplan env CHECK_ODB=$(FINAL_ODB) $(ROUTE_OPENROAD) scripts/check_floorplan.tcl; \
-	step pinout $(MAKE) --no-print-directory pinout; \
+	step pinout env PINOUT_ODB=$(FINAL_ODB) PINOUT_CSV=$(ROUTE)/pinout.csv \
+	  sh -c '$(ROUTE_OPENROAD) flow/pinout.tcl && cmp $(ROUTE)/pinout.csv doc/pinout.csv'; \
 	step scan tests/netlist/run_scan.sh $(FINAL_ODB); \
 	step four-state tests/netlist/run_four_state.sh $(FINAL_ODB); \
 	step bist tests/netlist/run_bist.sh $(FINAL_ODB); \
 	step activity flow/power/activity.sh $(FINAL_ODB); \
-	step ir env POWER_SPEF=$(ROUTE)/5_7_eco_closed.spef flow/power/ir.sh $(FINAL_ODB); \
-	step hotspots python3 flow/power/hotspots.py build/power/route_6_final --doc doc/ir/hotspots_final.rst; \
-	step publish python3 flow/power/publish.py build/power/route_6_final; \
+	step power-summary $(MAKE) --no-print-directory power-summary POWER_ODB=$(FINAL_ODB); \
+	step ir env POWER_SPEF=$(ROUTE)/5_7_eco_closed.spef POWER_CONFIG=$(SIGNOFF_CONFIG) flow/power/ir.sh $(FINAL_ODB); \
+	step hotspots python3 flow/power/hotspots.py $(FINAL_POWER) --doc doc/ir/hotspots_final.rst; \
+	step publish python3 flow/power/publish.py $(FINAL_POWER); \
 	step views $(MAKE) --no-print-directory views
 	@cat $(ROUTE)/logs/signoff_steps.txt
 	@! grep -q FAILED $(ROUTE)/logs/signoff_steps.txt

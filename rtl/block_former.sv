@@ -18,6 +18,8 @@ module block_former #(
 
   input  logic [3:0]   sender_busy,
   input  logic         sender_half,
+  input  logic [7:0]   work_halves,
+  input  logic [7:0]   pending_halves,
 
   output logic [3:0]   cap_req,
   output logic [3:0]   cap_we,
@@ -36,6 +38,7 @@ module block_former #(
   logic        header_read;
   logic        last_tail;
   logic [3:0]  suppress_q;
+  logic [3:0]  work_busy;
 
   assign sample_i = {{4{beat_data[23]}}, beat_data[23:12]};
   assign sample_q = {{4{beat_data[11]}}, beat_data[11:0]};
@@ -47,6 +50,7 @@ module block_former #(
   // same register, since the next sample of that branch is eight cycles away.
   for (genvar branch = 0; branch < 4; branch++) begin : g_branch
     logic                mine;
+    logic                half_in_use;
     logic                write_header;
     logic                write_tail;
     logic [STAGES-1:0]   pending_q;
@@ -57,11 +61,13 @@ module block_former #(
 
     assign mine = beat_valid && beat_branch == branch;
 
-    // Leave the header out while the sender reads slopes from its half
-    // This happens only when a hold-off keeps a response in flight across two
-    // header ends. The previous tail of the branch was suppressed then, so this
-    // block is not estimated and nothing is lost.
-    assign write_header = mine && beat_header && !(sender_busy[branch] && sender_half == parity);
+    // Leave the header out of a half that running or waiting work still reads
+    // A hold-off that keeps a response in flight across two header ends, or two
+    // early frame marks, can bring the header to that half. The block is never
+    // estimated then, because its tail was suppressed or lock was lost.
+    assign half_in_use = (sender_busy[branch] && sender_half == parity) ||
+                         work_halves[{parity, 2'(branch)}] || pending_halves[{parity, 2'(branch)}];
+    assign write_header = mine && beat_header && !half_in_use;
     assign write_tail = mine && beat_tail && !suppress_q[branch];
     assign stored = cap_rdata[branch*32 +: 32];
     assign held = cap_wdata[branch*32 +: 32];
@@ -118,7 +124,11 @@ module block_former #(
 
   // Mark the header end
   // The pulse comes with the request for the last header sample, so the
-  // suppression mask is in place before the first tail beat.
+  // suppression mask is in place before the first tail beat. A branch whose
+  // transform or tracker pass still runs gets no tail either, because after an
+  // early frame mark the tail can go to the half that the pass uses.
+  assign work_busy = work_halves[3:0] | work_halves[7:4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_end <= 1'b0;
@@ -126,7 +136,7 @@ module block_former #(
     end else begin
       header_end <= beat_valid && beat_last_header;
       if (header_end) begin
-        suppress_q <= sender_busy;
+        suppress_q <= sender_busy | work_busy;
       end
     end
   end

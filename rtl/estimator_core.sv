@@ -52,6 +52,7 @@ module estimator_core #(
   logic board_ready;
   logic core_ready_brd;
   logic core_in_reset_brd;
+  logic handover_rst_n;
   logic output_request_n;
   logic output_write_rst_n;
   logic output_read_rst_n;
@@ -125,7 +126,63 @@ module estimator_core #(
     .q     (core_ready_brd)
   );
 
-  assign core_in_reset_brd = !core_ready_brd;
+  // Hold every core reset until the board side has seen it
+  // The request is set by the reset itself, however short, and falls only
+  // after the board side has acknowledged it and the core has run for 16
+  // cycles. A second reset right after an acknowledge then still reaches the
+  // board side, and the ring's hand-over reset is released at least one board
+  // edge before the ring sees the request fall and resends its configuration.
+  logic       core_reset_req_q;
+  logic [3:0] core_reset_hold_q;
+  logic       core_reset_ack_q;
+  logic       core_reset_req_brd;
+  logic       core_reset_ack_core;
+
+  always_ff @(posedge core_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      core_reset_req_q <= 1'b1;
+      core_reset_hold_q <= '0;
+    end else begin
+      if (core_reset_hold_q != 4'd15) begin
+        core_reset_hold_q <= core_reset_hold_q + 4'd1;
+      end
+      if (core_reset_hold_q == 4'd15 && core_reset_ack_core) begin
+        core_reset_req_q <= 1'b0;
+      end
+    end
+  end
+
+  sync_cell u_core_reset_req_sync (
+    .clk   (brd_clk),
+    .rst_n (brd_sync_rst_n),
+    .d     (core_reset_req_q),
+    .q     (core_reset_req_brd)
+  );
+
+  always_ff @(posedge brd_clk or negedge brd_sync_rst_n) begin
+    if (!brd_sync_rst_n) begin
+      core_reset_ack_q <= 1'b0;
+    end else begin
+      core_reset_ack_q <= core_reset_req_brd;
+    end
+  end
+
+  sync_cell u_core_reset_ack_sync (
+    .clk   (core_clk),
+    .rst_n (run_rst_n),
+    .d     (core_reset_ack_q),
+    .q     (core_reset_ack_core)
+  );
+
+  assign core_in_reset_brd = !core_ready_brd || core_reset_req_brd;
+
+  // Reset the ring's hand-over request with the core alone
+  reset_sync u_handover_reset_sync (
+    .clk       (brd_clk),
+    .rst_n_in  (run_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (handover_rst_n)
+  );
 
   // Reset both sides of the output FIFO with either domain
   // Either reset is asserted on both sides at once and released by each
@@ -231,6 +288,8 @@ module estimator_core #(
   logic [3:0]   tail_valid;
   logic [3:0]   sender_busy;
   logic         sender_half;
+  logic [7:0]   work_halves;
+  logic [7:0]   pending_halves;
 
   logic [127:0] capture_rdata;
 
@@ -248,6 +307,8 @@ module estimator_core #(
     .lock_lost        (lock_lost),
     .sender_busy      (sender_busy),
     .sender_half      (sender_half),
+    .work_halves      (work_halves),
+    .pending_halves   (pending_halves),
     .cap_req          (former_req),
     .cap_we           (former_we),
     .cap_addr         (former_addr),
@@ -266,6 +327,9 @@ module estimator_core #(
   logic [15:0] dropped;
   logic [15:0] skipped;
   logic [15:0] padded_count;
+  logic        config_enable;
+  logic [7:0]  config_thr_mult;
+  logic [2:0]  config_alpha;
 
   register_ring u_ring (
     .brd_clk            (brd_clk),
@@ -276,6 +340,8 @@ module estimator_core #(
     .core_clk           (core_clk),
     .core_rst_n         (run_rst_n),
     .core_in_reset_brd  (core_in_reset_brd),
+    .core_reset_seen    (core_reset_req_brd),
+    .handover_rst_n     (handover_rst_n),
     .cmd_valid          (cmd_valid),
     .cmd_kind           (cmd_kind),
     .cmd_data           (cmd_data),
@@ -286,6 +352,10 @@ module estimator_core #(
     .status_dropped     (dropped),
     .status_skipped     (skipped),
     .status_frames      (frames),
+    .status_body_len    (body_len),
+    .status_enable      (config_enable),
+    .status_thr_mult    (config_thr_mult),
+    .status_alpha       (config_alpha),
     .padded_count       (padded_count)
   );
 
@@ -327,6 +397,9 @@ module estimator_core #(
     .locked                  (locked),
     .parity                  (parity),
     .body_len                (body_len),
+    .config_enable           (config_enable),
+    .config_thr_mult         (config_thr_mult),
+    .config_alpha            (config_alpha),
     .header_end              (header_end),
     .tail_valid              (tail_valid),
     .estimate_mask           (estimate_mask),
@@ -346,6 +419,7 @@ module estimator_core #(
     .tracker_state_valid     (tracker_state_valid),
     .tracker_busy            (tracker_busy),
     .tracker_done            (tracker_done),
+    .work_halves             (work_halves),
     .responses_ready         (responses_ready),
     .responses_ready_branch  (responses_ready_branch),
     .responses_cancel        (responses_cancel),
@@ -460,31 +534,32 @@ module estimator_core #(
   logic        output_full;
 
   response_sender u_sender (
-    .clk           (core_clk),
-    .rst_n         (run_rst_n),
-    .frame_new     (header_end),
-    .frame_mask    (estimate_mask),
-    .frame_half    (parity),
-    .ready_set     (responses_ready),
-    .ready_branch  (responses_ready_branch),
-    .cancel        (responses_cancel),
-    .cancel_branch (responses_cancel_branch),
-    .board_reset   (!board_ready),
-    .busy_mask     (sender_busy),
-    .drops         (sender_drops),
-    .branch        (sender_branch),
-    .half          (sender_half),
-    .cap_req       (sender_cap_req),
-    .cap_addr      (sender_cap_addr),
-    .cap_gnt       (sender_cap_gnt),
-    .cap_rdata     (capture_rdata[sender_branch*32 +: 32]),
-    .trk_req       (sender_trk_req),
-    .trk_addr      (sender_trk_addr),
-    .trk_gnt       (sender_trk_gnt),
-    .trk_rdata     (state_rdata[sender_branch[0]*32 +: 32]),
-    .fifo_write    (output_write),
-    .fifo_data     (output_write_data),
-    .fifo_full     (output_full)
+    .clk            (core_clk),
+    .rst_n          (run_rst_n),
+    .frame_new      (header_end),
+    .frame_mask     (estimate_mask),
+    .frame_half     (parity),
+    .ready_set      (responses_ready),
+    .ready_branch   (responses_ready_branch),
+    .cancel         (responses_cancel),
+    .cancel_branch  (responses_cancel_branch),
+    .board_reset    (!board_ready),
+    .busy_mask      (sender_busy),
+    .drops          (sender_drops),
+    .branch         (sender_branch),
+    .half           (sender_half),
+    .pending_halves (pending_halves),
+    .cap_req        (sender_cap_req),
+    .cap_addr       (sender_cap_addr),
+    .cap_gnt        (sender_cap_gnt),
+    .cap_rdata      (capture_rdata[sender_branch*32 +: 32]),
+    .trk_req        (sender_trk_req),
+    .trk_addr       (sender_trk_addr),
+    .trk_gnt        (sender_trk_gnt),
+    .trk_rdata      (state_rdata[sender_branch[0]*32 +: 32]),
+    .fifo_write     (output_write),
+    .fifo_data      (output_write_data),
+    .fifo_full      (output_full)
   );
 
   // Output

@@ -29,6 +29,7 @@ module output_port (
   logic        start_q;
   logic        in_response_q;
   logic        padding_q;
+  logic        pad_pending_q;
   logic [7:0]  tap_count_q;
   logic [15:0] padded_count_q;
 
@@ -50,7 +51,7 @@ module output_port (
   // A tap 0 in the middle of a response means its rest was lost upstream, so pad it as after a core reset.
   assign advance = ~valid_q | out_ready;
   assign head_ready = ~fifo_empty & ~core_in_reset_brd;
-  assign pad_now = in_response_q & (padding_q | core_in_reset_brd | (head_ready & head_sop));
+  assign pad_now = in_response_q & (padding_q | pad_pending_q | core_in_reset_brd | (head_ready & head_sop));
   assign take_head = advance & ~pad_now & head_ready & (in_response_q | head_sop);
   assign take_pad = advance & pad_now;
   assign discard_head = ~in_response_q & head_ready & ~head_sop;
@@ -99,6 +100,19 @@ module output_port (
       end else begin
         padding_q <= take_pad;
       end
+    end
+  end
+
+  // Remember a core reset seen while the port was held
+  // With out_ready low the pad cannot start yet, and the core may leave reset
+  // before out_ready rises.
+  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+    if (!brd_rst_n) begin
+      pad_pending_q <= 1'b0;
+    end else if (take_pad) begin
+      pad_pending_q <= 1'b0;
+    end else if (in_response_q && core_in_reset_brd) begin
+      pad_pending_q <= 1'b1;
     end
   end
 

@@ -9,6 +9,8 @@ module register_ring (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_in_reset_brd,
+  input  logic        core_reset_seen,
+  input  logic        handover_rst_n,
   output logic        cmd_valid,
   output logic [1:0]  cmd_kind,
   output logic [31:0] cmd_data,
@@ -19,6 +21,10 @@ module register_ring (
   input  logic [15:0] status_dropped,
   input  logic [15:0] status_skipped,
   input  logic [15:0] status_frames,
+  input  logic [11:0] status_body_len,
+  input  logic        status_enable,
+  input  logic [7:0]  status_thr_mult,
+  input  logic [2:0]  status_alpha,
   input  logic [15:0] padded_count
 );
 
@@ -45,7 +51,8 @@ module register_ring (
   localparam logic [1:0] KIND_TABLE_COMMIT = 2'd2;
   localparam logic [1:0] KIND_TABLE_WORD   = 2'd3;
 
-  localparam int MIRROR_WIDTH = 1 + 2 + 9 + 4 * 16;
+  localparam int STATUS_WIDTH = 1 + 2 + 9 + 4 * 16;
+  localparam int MIRROR_WIDTH = 12 + 1 + 8 + 3 + STATUS_WIDTH;
 
   // Shift register and configuration
   logic [39:0] shift_q;
@@ -55,14 +62,16 @@ module register_ring (
   logic [7:0]  thr_mult_q;
   logic [2:0]  alpha_q;
   logic        dropped_q;
-  logic        core_in_reset_q;
   logic        resend_q;
+  logic        snapshot_wait_q;
+  logic        mirror_fresh_q;
 
   // Hand-over, brd_clk side
   logic        handover_req_q;
   logic [1:0]  handover_kind_q;
   logic [31:0] handover_data_q;
   logic        handover_ack_at_brd;
+  logic        handover_pending;
   logic        handover_busy;
   logic        handover_blocked;
 
@@ -86,6 +95,8 @@ module register_ring (
   logic [15:0]             dropped_count_q;
   logic [15:0]             skipped_count_q;
   logic [15:0]             frames_q;
+  logic                    mirror_take;
+  logic                    snapshot_take;
 
   // Command decode
   logic        execute;
@@ -111,7 +122,8 @@ module register_ring (
   assign cmd_address = shift_q[38:32];
   assign cmd_value = shift_q[31:0];
 
-  assign handover_busy = handover_req_q | handover_ack_at_brd;
+  assign handover_pending = handover_req_q | handover_ack_at_brd;
+  assign handover_busy = handover_pending | snapshot_wait_q;
   assign handover_blocked = handover_busy | core_in_reset_brd;
 
   // Decide whether the write goes to the core
@@ -211,21 +223,43 @@ module register_ring (
       thr_mult_q <= thr_mult_next;
       alpha_q <= alpha_next;
       dropped_q <= dropped_next;
+    end else if (snapshot_take) begin
+      {body_len_q, enable_q, thr_mult_q, alpha_q} <= mirror_bundle_q[MIRROR_WIDTH-1:STATUS_WIDTH];
     end
   end
 
   // Resend the configuration after a core reset
-  // Start with the core assumed running, so a board reset alone sends nothing.
+  // Only a reset that the core itself reports sets it, so a board reset alone
+  // sends nothing. The send waits until the core has left reset.
   always_ff @(posedge brd_clk or negedge brd_rst_n) begin
     if (!brd_rst_n) begin
-      core_in_reset_q <= 1'b0;
       resend_q <= 1'b0;
     end else begin
-      core_in_reset_q <= core_in_reset_brd;
-      if (core_in_reset_q && !core_in_reset_brd) begin
+      if (core_reset_seen) begin
         resend_q <= 1'b1;
       end else if (send_resend || (send_ring && send_kind == KIND_CONFIG)) begin
         resend_q <= 1'b0;
+      end
+    end
+  end
+
+  // Wait for the core's configuration after a board reset
+  // Only a snapshot taken after an acknowledge that fell with no hand-over in
+  // flight is used, so that a hand-over completing across the board reset is
+  // already in it.
+  assign mirror_take = mirror_req_at_brd & ~mirror_ack_q;
+  assign snapshot_take = mirror_take & mirror_fresh_q & snapshot_wait_q & ~execute;
+
+  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+    if (!brd_rst_n) begin
+      snapshot_wait_q <= 1'b1;
+      mirror_fresh_q <= 1'b0;
+    end else begin
+      if (mirror_ack_q && !mirror_req_at_brd && !handover_pending) begin
+        mirror_fresh_q <= 1'b1;
+      end
+      if (snapshot_take) begin
+        snapshot_wait_q <= 1'b0;
       end
     end
   end
@@ -242,14 +276,13 @@ module register_ring (
   end
 
   // Request a hand-over
-  // Withdraw the request while the core is in reset because it can never be acknowledged.
-  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
-    if (!brd_rst_n) begin
+  // A core reset withdraws the request because it can never be acknowledged.
+  // A board reset leaves it up, so that the core takes the whole command.
+  always_ff @(posedge brd_clk or negedge handover_rst_n) begin
+    if (!handover_rst_n) begin
       handover_req_q <= 1'b0;
       handover_kind_q <= KIND_CONFIG;
       handover_data_q <= '0;
-    end else if (core_in_reset_brd) begin
-      handover_req_q <= 1'b0;
     end else if (send_ring || send_resend) begin
       handover_req_q <= 1'b1;
       handover_kind_q <= send_ring ? send_kind : KIND_CONFIG;
@@ -310,8 +343,9 @@ module register_ring (
       mirror_bundle_q <= '0;
     end else if (!mirror_req_q && !mirror_ack_at_core) begin
       mirror_req_q <= 1'b1;
-      mirror_bundle_q <= {status_locked, status_table_state, status_table_words, status_lock_losses,
-                          status_dropped, status_skipped, status_frames};
+      mirror_bundle_q <= {status_body_len, status_enable, status_thr_mult, status_alpha, status_locked,
+                          status_table_state, status_table_words, status_lock_losses, status_dropped,
+                          status_skipped, status_frames};
     end else if (mirror_req_q && mirror_ack_at_core) begin
       mirror_req_q <= 1'b0;
     end
@@ -353,9 +387,9 @@ module register_ring (
       dropped_count_q <= '0;
       skipped_count_q <= '0;
       frames_q <= '0;
-    end else if (mirror_req_at_brd && !mirror_ack_q) begin
+    end else if (mirror_take) begin
       {locked_q, table_state_q, table_words_q, lock_losses_q, dropped_count_q, skipped_count_q,
-       frames_q} <= mirror_bundle_q;
+       frames_q} <= mirror_bundle_q[STATUS_WIDTH-1:0];
     end
   end
 

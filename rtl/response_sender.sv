@@ -19,6 +19,7 @@ module response_sender #(
   output logic [5:0]  drops,
   output logic [1:0]  branch,
   output logic        half,
+  output logic [7:0]  pending_halves,
 
   output logic        cap_req,
   output logic [8:0]  cap_addr,
@@ -118,6 +119,15 @@ module response_sender #(
       end else if (ready_set) begin
         ready_q[ready_branch] <= 1'b1;
       end
+    end
+  end
+
+  // Report the half that waiting responses will read
+  always_comb begin
+    pending_halves = '0;
+    for (int index = 0; index < 4; index++) begin
+      pending_halves[{frame_half_q, 2'(index)}] = pending_q[index] | pending_q[4 + index] |
+                                                  pending_q[8 + index] | pending_q[12 + index];
     end
   end
 

@@ -12,6 +12,9 @@ module sequencer (
   input  logic        locked,
   input  logic        parity,
   output logic [11:0] body_len,
+  output logic        config_enable,
+  output logic [7:0]  config_thr_mult,
+  output logic [2:0]  config_alpha,
 
   input  logic        header_end,
   input  logic [3:0]  tail_valid,
@@ -34,6 +37,7 @@ module sequencer (
   output logic        tracker_state_valid,
   input  logic        tracker_busy,
   input  logic        tracker_done,
+  output logic [7:0]  work_halves,
 
   output logic        responses_ready,
   output logic [1:0]  responses_ready_branch,
@@ -103,6 +107,10 @@ module sequencer (
       alpha_next_q <= cmd_data[23:21];
     end
   end
+
+  assign config_enable = enable_next_q;
+  assign config_thr_mult = thr_mult_next_q;
+  assign config_alpha = alpha_next_q;
 
   // Apply it at the frame start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,6 +209,22 @@ module sequencer (
   end
 
   assign tracker_state_valid = state_valid_q[tracker_branch];
+
+  // Report the capture halves that running work uses
+  // Bit 4 x half + branch is set from the transform's start to the end of its
+  // tracker pass, so that the block former keeps header and tail writes out.
+  always_comb begin
+    work_halves = '0;
+    if (engine_start || engine_busy || engine_done) begin
+      work_halves[{running_half_q, engine_branch}] = 1'b1;
+    end
+    if (track_pending_q) begin
+      work_halves[{track_half_q, track_branch_q}] = 1'b1;
+    end
+    if (tracker_start || tracker_busy) begin
+      work_halves[{tracker_half, tracker_branch}] = 1'b1;
+    end
+  end
 
   // Release the responses of a finished pass
   always_ff @(posedge clk or negedge rst_n) begin

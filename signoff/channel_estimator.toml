@@ -1,4 +1,6 @@
-# Channel estimator chip, flat with its pad ring
+# Channel estimator chip, release 1.0, flat with its pad ring
+# The record of release 1.0 (commit ab5c123). make signoff-1.0 runs it in an
+# export of that commit, never at a later commit.
 include = "signoff/channel_estimator.limits.toml"
 design = "design.json"
 

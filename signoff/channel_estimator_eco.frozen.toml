@@ -1,6 +1,5 @@
 # Frozen start of the release 1.1 ECO
-# Written by scripts/eco_frozen.py from the ECO's 6_frozen.rpt. Write it again
-# when the patch changes, rather than editing it.
+# Written by scripts/eco_frozen.py of commit 6308378 from the ECO's 6_frozen.rpt.
 [frozen]
 start = "build/route/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]

@@ -1,4 +1,6 @@
 # Channel estimator chip, release 1.1: functional ECO on release 1.0's final database
+# The record of release 1.1 (commit 6308378). make signoff-1.1 runs it in an
+# export of that commit, never at a later commit.
 include = ["signoff/channel_estimator.limits.toml", "signoff/channel_estimator_eco.frozen.toml"]
 name = "channel_estimator_eco"
 design = "build/eco/design.json"

@@ -12,7 +12,10 @@ module channel_estimator_tb;
 
   localparam int MAX_BEATS = 131072;
   localparam int MAX_FRAMES = 16;
-  localparam int MAX_HEADERS = 64;
+  localparam int MAX_HEADERS = 128;
+
+  // Frames of a run, counted over repeated passes through the case
+  localparam int MAX_RUN_FRAMES = 64;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CONFIG = 7'h01;
@@ -39,6 +42,25 @@ module channel_estimator_tb;
 
   // Beats into frame 8's tail at which the lock-loss run jumps to frame 9 (sample 10 of each branch)
   localparam int TAIL_CUT_BEATS = 40;
+
+  // One-lane schedule after a header end with the port never held off
+  localparam int ENGINE_START_CYCLES = 2;
+  localparam int ENGINE_CYCLES = 2693;
+  localparam int TRACKER_CYCLES = 580;
+  localparam int SCHEDULE_MARGIN = 100;
+
+  // A repeated pass through the case starts this many beats before frame 1's mark, so the
+  // missing mark unlocks the capture and the first frame of the pass sends nothing.
+  localparam int WRAP_BEATS = 1024;
+
+  // Board cycles within which a padded response must end
+  localparam int PAD_LIMIT = 300;
+
+  // Board edge after a short core reset at which STATUS[1] is sampled
+  localparam int STATUS_EDGE = 3;
+
+  // Board reset offsets after the execute edge of a handed-over write, in ns
+  localparam int SWEEP_POINTS = 12;
 
   // Scan shift drives all three clock pads from one tester source.
   localparam real SHIFT_PERIOD = 50.0;
@@ -124,6 +146,7 @@ module channel_estimator_tb;
   // Case data
 
   string test_name = "workload";
+  string only_phase = "";
   string case_root = "tests/cases";
   string case_name = "workload";
 
@@ -175,16 +198,24 @@ module channel_estimator_tb;
   int close_frame_pending = -1;
   realtime close_time = 0.0;
 
-  bit expected_branch [MAX_FRAMES][4];
-  int expected_count [MAX_FRAMES];
-  logic [23:0] expected_taps [MAX_FRAMES][4][4][256];
-  int sent_count [MAX_FRAMES][4];
-  int started_count [MAX_FRAMES];
-  realtime first_tap_time [MAX_FRAMES];
-  int done_count [MAX_FRAMES];
-  bit frame_cut [MAX_FRAMES];
-  bit drops_allowed [MAX_FRAMES];
-  bit drops_counted [MAX_FRAMES];
+  bit expected_branch [MAX_RUN_FRAMES][4];
+  int expected_count [MAX_RUN_FRAMES];
+  logic [23:0] expected_taps [MAX_RUN_FRAMES][4][4][256];
+  int sent_count [MAX_RUN_FRAMES][4];
+  int started_count [MAX_RUN_FRAMES];
+  realtime first_tap_time [MAX_RUN_FRAMES];
+  int done_count [MAX_RUN_FRAMES];
+  bit frame_cut [MAX_RUN_FRAMES];
+  bit drops_allowed [MAX_RUN_FRAMES];
+  bit drops_counted [MAX_RUN_FRAMES];
+
+  // Work of the previous frame still running at an early header end
+  bit work_running [4];
+
+  // Branch states before the latest header end
+  int saved_i [4][256];
+  int saved_q [4][256];
+  bit saved_valid [4];
 
   int expected_lock_losses = 0;
   int expected_dropped = 0;
@@ -200,6 +231,8 @@ module channel_estimator_tb;
   int jump_from_beat = -1;
   int jump_to_beat = -1;
   bit single_mark = 1'b0;
+  bit stream_loop = 1'b0;
+  int lap = 0;
 
   // Port control and scoreboard
 
@@ -360,7 +393,7 @@ module channel_estimator_tb;
     int slope_i;
     int slope_q;
 
-    line = estimate_line[frame][branch];
+    line = estimate_line[frame % frame_count][branch];
     if (line < 0) begin
       fail($sformatf("the model has no estimate for frame %0d branch %0d", frame, branch));
     end
@@ -439,7 +472,7 @@ module channel_estimator_tb;
       tail_valid[b] = 1'b0;
       state_valid[0][b] = 1'b0;
     end
-    for (int f = 0; f < MAX_FRAMES; f++) begin
+    for (int f = 0; f < MAX_RUN_FRAMES; f++) begin
       frame_cut[f] = 1'b1;
     end
     open_frame = -1;
@@ -467,6 +500,9 @@ module channel_estimator_tb;
 
     // The core drops the rest of the current frame at once, the cut response included
     dropped = 0;
+    if (response_active && response_tap >= 192) begin
+      fail("a board reset this close to the end of a response may find its last tap in the output FIFO");
+    end
     if (response_active) begin
       note($sformatf("response of branch %0d cut at tap %0d", response_branch, response_tap));
       if (response_frame != open_frame) begin
@@ -475,7 +511,7 @@ module channel_estimator_tb;
       dropped++;
       response_active = 1'b0;
     end
-    if (open_frame >= 0) begin
+    if (open_frame >= 0 && !drops_counted[open_frame]) begin
       for (int b = 0; b < 4; b++) begin
         if (expected_branch[open_frame][b]) begin
           dropped += 4 - sent_count[open_frame][b];
@@ -519,7 +555,13 @@ module channel_estimator_tb;
         frame = f;
       end
     end
-    return frame;
+    if (frame < 0) begin
+      return frame;
+    end
+    if (frame + lap * frame_count >= MAX_RUN_FRAMES) begin
+      fail("run is longer than the bench's frame memories");
+    end
+    return frame + lap * frame_count;
   endfunction
 
   function automatic void close_frame(int frame);
@@ -543,6 +585,54 @@ module channel_estimator_tb;
     expected_dropped += dropped;
   endfunction
 
+  function automatic void restore_state(int branch, string reason);
+    state_valid[0][branch] = saved_valid[branch];
+    for (int n = 0; n < 256; n++) begin
+      state_i[0][branch][n] = saved_i[branch][n];
+      state_q[0][branch][n] = saved_q[branch][n];
+    end
+    note($sformatf("branch %0d keeps its state from before frame %0d: %s", branch, open_frame, reason));
+  endfunction
+
+  // Follow the previous frame's work at a header end that comes early.
+  // A branch whose transform has not started is left out and keeps its state.
+  // A branch whose transform or tracker pass still runs keeps its capture half,
+  // so its new tail is not written and it is not estimated in the next frame.
+  function automatic void settle_previous_frame();
+    int elapsed;
+    int order;
+    int start;
+    int finish;
+    for (int b = 0; b < 4; b++) begin
+      work_running[b] = 1'b0;
+    end
+    if (open_frame < 0 || expected_count[open_frame] == 0) begin
+      return;
+    end
+    elapsed = cycles_since(header_time_of(open_frame));
+    if (elapsed >= 4 * ENGINE_CYCLES + TRACKER_CYCLES + SCHEDULE_MARGIN) begin
+      return;
+    end
+    order = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (expected_branch[open_frame][b]) begin
+        start = ENGINE_START_CYCLES + order * ENGINE_CYCLES;
+        finish = (order + 1) * ENGINE_CYCLES + TRACKER_CYCLES;
+        order++;
+        if ((elapsed > start - SCHEDULE_MARGIN && elapsed < start + SCHEDULE_MARGIN) ||
+            (elapsed > finish - SCHEDULE_MARGIN && elapsed < finish + SCHEDULE_MARGIN)) begin
+          fail($sformatf("whether branch %0d's work runs at an early header end depends on timing", b));
+        end
+        if (elapsed < start) begin
+          restore_state(b, "left out at an early header end");
+        end else if (elapsed < finish) begin
+          work_running[b] = 1'b1;
+          note($sformatf("branch %0d's work of frame %0d still runs, so its new tail is not written", b, open_frame));
+        end
+      end
+    end
+  endfunction
+
   function automatic void header_end(int frame);
     bit in_flight [4];
     bit estimated;
@@ -554,6 +644,7 @@ module channel_estimator_tb;
     if (header_count >= MAX_HEADERS || frame < 0) begin
       fail("header end outside the case");
     end
+    settle_previous_frame();
     header_time[header_count] = $realtime;
     header_frame[header_count] = frame;
     header_count++;
@@ -582,6 +673,15 @@ module channel_estimator_tb;
     end
     held_long = ready_hold && holdoff_release_time > $realtime + TRACKER_HORIZON_CYCLES * CORE_PERIOD;
 
+    // Keep the states from before this header end
+    for (int b = 0; b < 4; b++) begin
+      saved_valid[b] = state_valid[0][b];
+      for (int n = 0; n < 256; n++) begin
+        saved_i[b][n] = state_i[0][b][n];
+        saved_q[b][n] = state_q[0][b][n];
+      end
+    end
+
     // Decide each branch
     if (table_valid && $realtime - table_commit_time < 16 * BRD_PERIOD) begin
       fail("table commit too close to a header end");
@@ -595,7 +695,7 @@ module channel_estimator_tb;
       if (skip && !held_long) begin
         fail($sformatf("whether the tracker pass of branch %0d is skipped depends on timing", b));
       end
-      tail_valid[b] = !in_flight[b];
+      tail_valid[b] = !in_flight[b] && !work_running[b];
       if (skip) begin
         expected_skipped++;
         branches = {branches, $sformatf(" %0d(skipped)", b)};
@@ -668,9 +768,17 @@ module channel_estimator_tb;
     #5;
     word = '0;
     beat = -1;
+    if (stream_on && stream_loop && stream_beat == beat_count) begin
+      note("stream starts again before frame 1, with the expected mark left out");
+      stream_beat = frame_start_beat[1] - WRAP_BEATS;
+      lap++;
+    end
     if (stream_on && stream_beat < beat_count) begin
       if (stream_beat == jump_from_beat) begin
         note("stream jumps to a later frame mark");
+        if (jump_to_beat < stream_beat) begin
+          lap++;
+        end
         stream_beat = jump_to_beat;
         jump_from_beat = -1;
       end
@@ -1043,7 +1151,7 @@ module channel_estimator_tb;
   endtask
 
   task automatic wait_header(int frame);
-    if (frame >= frame_count) begin
+    if (frame >= (stream_loop ? MAX_RUN_FRAMES : frame_count)) begin
       fail($sformatf("case has no frame %0d", frame));
     end
     while (last_header_frame < frame) begin
@@ -1204,13 +1312,26 @@ module channel_estimator_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [39:0] previous;
-    logic [31:0] value;
-
     configure(body_len);
 
     load_table(stream_start_word());
     wait_frame_done(1);
+
+    if (phase_on("base")) begin
+      core_reset_base();
+    end
+    if (phase_on("held_port")) begin
+      phase_held_port();
+    end
+    if (phase_on("short_resets")) begin
+      phase_short_resets();
+    end
+    finish_run();
+  endtask
+
+  task automatic core_reset_base();
+    logic [39:0] previous;
+    logic [31:0] value;
 
     // Reset the core in the middle of a response
     wait_response(2, 2, 100);
@@ -1232,14 +1353,16 @@ module channel_estimator_tb;
     note("core_rst_n released; table start executes at the next board edge");
     ring_execute();
     ring_read(ADDR_STATUS, value);
-    if (value[3]) begin
-      note("table start was dropped as the core left reset");
-      expect_register(ADDR_TABLE_CONTROL, 32'h0000_0003, 32'h0000_0000, "TABLE_CONTROL");
-      ring_write(ADDR_STATUS, 32'h0000_0008);
-      ring_write(ADDR_TABLE_CONTROL, 32'd1);
-    end else begin
-      note("table start was taken as the core left reset");
+    if (!value[3]) begin
+      fail($sformatf("table start at the first board edge after the release was not dropped, STATUS %08x", value));
     end
+    note("table start was dropped as the core left reset");
+    expect_register(ADDR_TABLE_CONTROL, 32'h0000_0003, 32'h0000_0000, "TABLE_CONTROL");
+
+    // Start again once the reset is acknowledged and the configuration handed over
+    wait_status_clear(32'h0000_0006, "after the core reset");
+    ring_write(ADDR_STATUS, 32'h0000_0008);
+    ring_write(ADDR_TABLE_CONTROL, 32'd1);
     request_load();
     wait_response_end();
     check_counters();
@@ -1249,7 +1372,6 @@ module channel_estimator_tb;
     wait_loading();
     send_table(-1);
     wait_estimates_after(2);
-    finish_run();
   endtask
 
   // Wait for the given number of frames with estimates after now
@@ -1258,7 +1380,7 @@ module channel_estimator_tb;
     int seen;
     first = last_header_frame + 1;
     seen = 0;
-    for (int f = first; f < frame_count && seen < frames; f++) begin
+    for (int f = first; f < (stream_loop ? MAX_RUN_FRAMES : frame_count) && seen < frames; f++) begin
       wait_header(f);
       if (expected_count[f] > 0) begin
         wait_frame_done(f);
@@ -1276,6 +1398,19 @@ module channel_estimator_tb;
     load_table(stream_start_word());
     wait_frame_done(1);
 
+    if (phase_on("base")) begin
+      board_reset_base();
+    end
+    if (phase_on("keep_config")) begin
+      phase_keep_config();
+    end
+    if (phase_on("handover")) begin
+      phase_handover();
+    end
+    finish_run();
+  endtask
+
+  task automatic board_reset_base();
     // Reset the board side in the middle of a response
     wait_response(2, 2, 100);
     @(posedge brd_clk);
@@ -1302,7 +1437,6 @@ module channel_estimator_tb;
     note("brd_rst_n pulsed for 10 ns; ring command starts at the next board edge");
     ring_after_board_reset();
     wait_frame_done(6);
-    finish_run();
   endtask
 
   // Shift a read of ID from the first edge after a board reset. The command is all zeros, so it
@@ -1316,8 +1450,8 @@ module channel_estimator_tb;
     if (previous[31:0] !== 32'hCE57_0001) begin
       fail($sformatf("ID read after board reset returned %08x", previous[31:0]));
     end
-    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h0001_0EC4, "CONFIG after board reset");
-    expect_register(ADDR_TRACKER, 32'hFFFF_FFFF, 32'h0000_0220, "TRACKER after board reset");
+    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, (32'd1 << 16) | 32'(body_len), "CONFIG after board reset");
+    expect_register(ADDR_TRACKER, 32'hFFFF_FFFF, (32'(alpha) << 8) | 32'(thr_mult), "TRACKER after board reset");
     configure(body_len);
     check_counters();
   endtask
@@ -1359,6 +1493,16 @@ module channel_estimator_tb;
     load_table(stream_start_word());
     wait_frame_done(1);
 
+    if (phase_on("base")) begin
+      holdoff_base();
+    end
+    if (phase_on("two_headers")) begin
+      phase_two_headers();
+    end
+    finish_run();
+  endtask
+
+  task automatic holdoff_base();
     // Hold the port off from the middle of frame 2 until after frame 4's header end
     wait_response(2, 5, 64);
     note("out_ready held low");
@@ -1378,12 +1522,23 @@ module channel_estimator_tb;
     if (expected_skipped != 1 || expected_count[6] != 16) begin
       fail("hold-off schedule did not run as planned");
     end
-    finish_run();
   endtask
 
   task automatic run_table_load();
     configure(body_len);
+    if (phase_on("base")) begin
+      table_load_base();
+    end else begin
+      load_table(stream_start_word());
+      wait_frame_done(1);
+    end
+    if (phase_on("table_handover")) begin
+      phase_table_handover();
+    end
+    finish_run();
+  endtask
 
+  task automatic table_load_base();
     // Failed and stray table commands before the stream
     ring_write(ADDR_TABLE_CONTROL, 32'd1);
     request_load();
@@ -1431,7 +1586,6 @@ module channel_estimator_tb;
     expect_register(ADDR_TABLE_CONTROL, 32'h0000_0003, 32'h0000_0000, "TABLE_CONTROL after reset");
     wait_header(last_header_frame + 1);
     wait_cycles(12000);
-    finish_run();
   endtask
 
   task automatic run_bist();
@@ -1482,12 +1636,18 @@ module channel_estimator_tb;
   endtask
 
   task automatic run_body_mark();
-    int frame;
-
     configure(body_len);
     load_table(stream_start_word());
-
     wait_frame_done(1);
+    if (phase_on("base")) begin
+      body_mark_base();
+    end
+    phase_early_marks();
+    finish_run();
+  endtask
+
+  task automatic body_mark_base();
+    int frame;
 
     // Jump to frame 3's mark at tap 100 of branch 2's first response of frame 2.
     // Frame 3's header is then written while the tracker runs branch 3, and its
@@ -1515,7 +1675,6 @@ module channel_estimator_tb;
     if (expected_count[3] != 0 || expected_count[4] != 12 || expected_count[5] != 16 || expected_lock_losses != 1) begin
       fail("body mark schedule did not run as planned");
     end
-    finish_run();
   endtask
 
   task automatic run_shift_reset();
@@ -1542,10 +1701,381 @@ module channel_estimator_tb;
     finish_run();
   endtask
 
+  // Phases
+  // +phase=NAME runs only that phase after the run's common start.
+
+  function automatic bit phase_on(string name);
+    return only_phase == "" || only_phase == name;
+  endfunction
+
+  task automatic wait_first_response(int tap);
+    while (!(response_active && response_ordinal == 0 && response_tap >= tap)) begin
+      @(progress);
+    end
+  endtask
+
+  task automatic wait_response_end_within(int cycles, string context_text);
+    realtime limit;
+    limit = $realtime + cycles * BRD_PERIOD;
+    while (response_active && $realtime < limit) begin
+      @(progress);
+    end
+    if (response_active) begin
+      fail($sformatf("response of branch %0d stopped at tap %0d, not completed within %0d board cycles %s",
+                     response_branch, response_tap, cycles, context_text));
+    end
+  endtask
+
+  // Poll STATUS until the given bits read 0
+  task automatic wait_status_clear(logic [31:0] mask, string context_text);
+    logic [31:0] value;
+    value = mask;
+    for (int poll = 0; poll < 20 && (value & mask) != 32'd0; poll++) begin
+      ring_read(ADDR_STATUS, value);
+    end
+    if ((value & mask) != 32'd0) begin
+      fail($sformatf("STATUS still reads %08x after 20 reads %s", value, context_text));
+    end
+  endtask
+
+  task automatic expect_configuration(logic [31:0] config_value, logic [31:0] tracker_value, string context_text);
+    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, config_value, {"CONFIG ", context_text});
+    expect_register(ADDR_TRACKER, 32'hFFFF_FFFF, tracker_value, {"TRACKER ", context_text});
+  endtask
+
+  task automatic reload_table();
+    wait_status_clear(32'h0000_0006, "before a table reload");
+    ring_write(ADDR_TABLE_CONTROL, 32'd1);
+    request_load();
+    wait_loading();
+    send_table(-1);
+  endtask
+
+  // Pulse brd_rst_n for 20 ns at the given time after the execute edge of a handed-over write
+  task automatic write_with_board_reset(logic [6:0] address, logic [31:0] data, realtime offset);
+    logic [39:0] previous;
+    ring_align();
+    ring_shift({1'b1, address, data}, previous);
+    @(posedge brd_clk);
+    #(offset);
+    brd_rst_n = 1'b0;
+    board_reset_effects();
+    #20;
+    brd_rst_n = 1'b1;
+    note($sformatf("brd_rst_n pulsed %.0f ns after the write of %08x to address %02x executed", offset, data, address));
+
+    // Leave out the shift edges that a board reset can lose
+    repeat (4) @(posedge brd_clk);
+    #5;
+    last_ring_time = $realtime;
+  endtask
+
+  // Board reset between frames, then a TRACKER-only write
+  task automatic phase_keep_config();
+    int frame;
+    logic [31:0] config_value;
+    logic [31:0] tracker_value;
+    note("phase keep_config: board reset with body_len 2,048 and a non-default TRACKER");
+    config_value = (32'd1 << 16) | 32'(body_len);
+    tracker_value = (32'(alpha) << 8) | 32'(thr_mult);
+    frame = last_header_frame;
+    wait_frame_done(frame);
+
+    // Pulse brd_rst_n for three board cycles
+    @(posedge brd_clk);
+    #5;
+    brd_rst_n = 1'b0;
+    board_reset_effects();
+    repeat (3) @(posedge brd_clk);
+    #5;
+    brd_rst_n = 1'b1;
+    repeat (4) @(posedge brd_clk);
+    #5;
+    last_ring_time = $realtime;
+
+    // The ring reads back what the core holds
+    wait_status_clear(32'h0000_0004, "after a board reset");
+    expect_configuration(config_value, tracker_value, "after a board reset");
+
+    // A TRACKER write sends the core's own body length back
+    ring_write(ADDR_TRACKER, tracker_value);
+    expect_register(ADDR_STATUS, 32'h0000_0008, 32'h0000_0000, "STATUS after the TRACKER write");
+    expect_configuration(config_value, tracker_value, "after a TRACKER-only write");
+
+    // Frames stay locked to 2,048 and keep sending
+    wait_frame_done(frame + 1);
+    wait_frame_done(frame + 2);
+    wait_header(frame + 3);
+    check_counters();
+    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after the TRACKER write");
+  endtask
+
+  // Board resets swept across CONFIG and TRACKER hand-overs
+  task automatic phase_handover();
+    realtime offsets [SWEEP_POINTS];
+    logic [31:0] config_value;
+    logic [31:0] tracker_value;
+    offsets = '{1.0, 3.0, 5.0, 7.0, 9.0, 11.0, 13.0, 15.0, 17.0, 19.0, 22.0, 26.0};
+    note("phase handover: board resets swept across CONFIG and TRACKER hand-overs");
+    config_value = (32'd1 << 16) | 32'(body_len);
+    tracker_value = (32'(alpha) << 8) | 32'(thr_mult);
+
+    // Leave out the next mark and stop the stream, so that no frame start applies the swept values
+    if (locked) begin
+      missing_mark_beat = frame_start_beat[next_case_frame(current_frame)];
+    end
+    while (locked) begin
+      @(progress);
+    end
+    stream_on = 1'b0;
+    wait_frame_done(last_header_frame);
+
+    for (int k = 0; k < SWEEP_POINTS; k++) begin
+      if (k % 2 == 0) begin
+        config_value = (32'd1 << 16) | 32'(2048 + 8 * (k + 1));
+        write_with_board_reset(ADDR_CONFIG, config_value, offsets[k]);
+      end else begin
+        tracker_value = (32'(k % 8) << 8) | 32'(40 + k);
+        write_with_board_reset(ADDR_TRACKER, tracker_value, offsets[k]);
+      end
+      wait_status_clear(32'h0000_0004, "after a board reset during a hand-over");
+      expect_configuration(config_value, tracker_value, $sformatf("after a board reset %.0f ns into a hand-over", offsets[k]));
+    end
+  endtask
+
+  // Board resets swept across table word hand-overs
+  task automatic phase_table_handover();
+    realtime offsets [SWEEP_POINTS];
+    offsets = '{1.0, 3.0, 5.0, 7.0, 9.0, 11.0, 13.0, 15.0, 17.0, 19.0, 22.0, 26.0};
+    note("phase table_handover: board resets swept across table word hand-overs");
+    stream_loop = 1'b1;
+    ring_write(ADDR_TABLE_CONTROL, 32'd1);
+    request_load();
+    wait_loading();
+
+    // Keep the board resets away from responses
+    wait_frame_done(last_header_frame);
+    for (int k = 0; k < 256; k++) begin
+      if (k < SWEEP_POINTS) begin
+        write_with_board_reset(ADDR_TABLE_DATA, table_words[k], offsets[k]);
+        wait_status_clear(32'h0000_0004, "after a board reset during a table word");
+        expect_register(ADDR_TABLE_CONTROL, 32'h0000_07FF, (32'(k + 1) << 2) | 32'd2,
+                        $sformatf("TABLE_CONTROL after a board reset %.0f ns into a table word", offsets[k]));
+      end else begin
+        ring_write(ADDR_TABLE_DATA, table_words[k]);
+      end
+    end
+    ring_write(ADDR_TABLE_CONTROL, 32'd2);
+    table_valid = 1'b1;
+    table_commit_time = $realtime;
+    expect_register(ADDR_TABLE_CONTROL, 32'h0000_07FF, (32'd256 << 2) | 32'd3, "TABLE_CONTROL after the swept load");
+
+    // The table must hold every word
+    check_counters();
+    wait_first_response(0);
+    wait_response_end();
+  endtask
+
+  // Hold a response of branch 0 across two header ends
+  // The second header comes into the capture half that the held response still
+  // reads its slopes from, so those beats must be left out. Quarter point 3 is
+  // held because quarter point 0 does not read the slopes.
+  task automatic phase_two_headers();
+    int frame;
+    int skipped;
+    note("phase two_headers: branch 0's quarter point 3 response held across two header ends");
+
+    // Stop the port inside the response
+    while (!(response_active && response_branch == 0 && response_quarter == 3 && response_tap >= 64 &&
+             expected_count[response_frame] == 16)) begin
+      @(progress);
+    end
+    frame = response_frame;
+    drops_allowed[frame] = 1'b1;
+    drops_allowed[frame + 1] = 1'b1;
+    skipped = expected_skipped;
+    note($sformatf("out_ready held low at tap %0d of frame %0d branch 0 quarter point 3", response_tap, frame));
+    ready_hold = 1'b1;
+    holdoff_release_time = 1.0e15;
+
+    // Release after the second header end
+    wait_header(frame + 2);
+    wait_cycles(1000);
+    holdoff_release_time = $realtime;
+    ready_hold = 1'b0;
+    note("out_ready released");
+
+    // Check the rest of the held response and the next frame
+    wait_frame_done(frame + 2);
+    if (done_count[frame] != expected_count[frame] - 3 || expected_count[frame + 1] != 12 ||
+        expected_count[frame + 2] != 12 || expected_skipped != skipped + 1) begin
+      fail("two-header hold did not run as planned");
+    end
+    check_counters();
+  endtask
+
+  // Hold a tap through a core reset
+  task automatic phase_held_port();
+    note("phase held_port: out_ready low with a tap held through a core reset");
+    wait_first_response(100);
+    ready_hold = 1'b1;
+    holdoff_release_time = $realtime + 64 * BRD_PERIOD;
+    repeat (3) @(posedge brd_clk);
+    if (!stalled) begin
+      fail("no tap is held before the core reset");
+    end
+    #1;
+    core_rst_n = 1'b0;
+    core_reset_effects("core_rst_n with out_ready low");
+    repeat (20) @(posedge brd_clk);
+    #1;
+    core_rst_n = 1'b1;
+    core_release();
+    repeat (4) @(posedge brd_clk);
+    #5;
+    ready_hold = 1'b0;
+    note("out_ready raised after the reset");
+    wait_response_end_within(PAD_LIMIT, "after out_ready rose");
+    wait_status_clear(32'h0000_0006, "after the core reset");
+    check_counters();
+  endtask
+
+  task automatic pulse_core_reset(realtime width, realtime phase);
+    #(phase);
+    core_rst_n = 1'b0;
+    core_reset_effects($sformatf("%.3f ns core_rst_n pulse %.0f ns after a board edge", width, phase));
+    #(width);
+    core_rst_n = 1'b1;
+    core_release();
+  endtask
+
+  // Pulse core_rst_n during a STATUS read that executes STATUS_EDGE board edges after the release
+  task automatic short_core_reset(realtime width, realtime phase);
+    logic [39:0] command;
+    logic [39:0] result;
+    int shift_index;
+    command = {1'b0, ADDR_STATUS, 32'd0};
+    shift_index = int'($floor((phase + width) / BRD_PERIOD)) + STATUS_EDGE - 1;
+    ring_align();
+    for (int index = 39; index >= 0; index--) begin
+      ring_en = 1'b1;
+      ring_in = command[index];
+      @(posedge brd_clk);
+      if (index == shift_index) begin
+        fork
+          pulse_core_reset(width, phase);
+        join_none
+      end
+      #5;
+    end
+    ring_en = 1'b0;
+    ring_in = 1'b0;
+    ring_execute();
+    ring_access(1'b0, ADDR_ID, 32'd0, result);
+    check_result(result, ADDR_STATUS);
+    if (result[1] !== 1'b1) begin
+      fail($sformatf("STATUS reads %08x at board edge %0d after a %.3f ns core reset %.0f ns after a board edge",
+                     result[31:0], STATUS_EDGE, width, phase));
+    end
+    note($sformatf("STATUS reads %08x at board edge %0d after the reset", result[31:0], STATUS_EDGE));
+  endtask
+
+  // Core resets from 5 ns to two board periods, each during a response
+  task automatic phase_short_resets();
+    realtime widths [5];
+    realtime phases [5];
+    widths = '{5.0, 15.0, CORE_PERIOD, BRD_PERIOD, 2.0 * BRD_PERIOD};
+    phases = '{2.0, 1.0, 30.0, 45.0, 20.0};
+    note("phase short_resets: core resets from 5 ns to two board periods");
+    stream_loop = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      if (!table_valid) begin
+        reload_table();
+        check_counters();
+      end
+      wait_first_response(20);
+      short_core_reset(widths[k], phases[k]);
+      wait_response_end_within(PAD_LIMIT, $sformatf("after a %.3f ns core reset", widths[k]));
+      wait_status_clear(32'h0000_0006, "after a short core reset");
+      expect_configuration((32'd1 << 16) | 32'(body_len), (32'(alpha) << 8) | 32'(thr_mult), "after a short core reset");
+    end
+
+    // Later frames use the settings handed over again
+    reload_table();
+    check_counters();
+    wait_first_response(0);
+    wait_response_end();
+  endtask
+
+  function automatic int next_case_frame(int frame);
+    return (frame % frame_count + 1) % frame_count;
+  endfunction
+
+  // Jump to the next frame's mark the given beats after a header end, and for two marks
+  // jump again before the new header ends
+  task automatic early_marks(int marks, int first_beats, int second_beats, string name);
+    int frame;
+    int first_case;
+    int second_case;
+    int followed;
+    note($sformatf("phase %s: %0d early mark(s), %0d beats after a header end", name, marks, first_beats));
+    stream_loop = 1'b1;
+
+    // Pick a frame that sends all 16 responses and whose jump point lies ahead
+    frame = -1;
+    while (frame < 0) begin
+      first_case = next_case_frame(open_frame);
+      second_case = next_case_frame(first_case);
+      if (open_frame >= 0 && expected_count[open_frame] == 16 && cycles_since(header_time_of(open_frame)) < 4 * first_beats - 400 &&
+          estimate_line[marks == 2 ? next_case_frame(second_case) : second_case][0] >= 0) begin
+        frame = open_frame;
+      end else begin
+        wait_header(last_header_frame + 1);
+      end
+    end
+    followed = frame + marks + 1;
+    for (int f = frame; f <= followed; f++) begin
+      drops_allowed[f] = 1'b1;
+    end
+
+    jump_from_beat = frame_start_beat[frame % frame_count] + 1024 + first_beats;
+    jump_to_beat = frame_start_beat[first_case];
+    while (jump_from_beat >= 0) begin
+      @(progress);
+    end
+    if (marks == 2) begin
+      jump_from_beat = frame_start_beat[first_case] + second_beats;
+      jump_to_beat = frame_start_beat[second_case];
+      while (jump_from_beat >= 0) begin
+        @(progress);
+      end
+    end
+
+    // The next header end closes the frame after the marks, and the counters are read at the end of the run
+    wait_header(followed + 1);
+    note($sformatf("frames %0d to %0d sent %0d, %0d and %0d responses", frame, followed, done_count[frame],
+                   done_count[frame + 1], done_count[followed]));
+  endtask
+
+  task automatic phase_early_marks();
+    if (phase_on("early_mark_boundary")) begin
+      early_marks(1, 1600, 0, "early_mark_boundary");
+    end
+    if (phase_on("early_mark_inside")) begin
+      early_marks(1, 520, 0, "early_mark_inside");
+    end
+    if (phase_on("early_marks_two")) begin
+      early_marks(2, 400, 250, "early_marks_two");
+    end
+
+    // Branch states after the marks
+    wait_frame_done(last_header_frame);
+  endtask
+
   // Watchdog
 
   initial begin
-    #8ms;
+    #20ms;
     fail("watchdog expired");
   end
 
@@ -1557,22 +2087,25 @@ module channel_estimator_tb;
       state_valid[0][b] = 1'b0;
       state_valid[1][b] = 1'b0;
     end
-    for (int f = 0; f < MAX_FRAMES; f++) begin
+    for (int f = 0; f < MAX_RUN_FRAMES; f++) begin
       expected_count[f] = 0;
       started_count[f] = 0;
       done_count[f] = 0;
       frame_cut[f] = 1'b0;
       drops_allowed[f] = 1'b0;
       drops_counted[f] = 1'b0;
-      frame_start_beat[f] = 0;
       for (int b = 0; b < 4; b++) begin
         expected_branch[f][b] = 1'b0;
         sent_count[f][b] = 0;
       end
     end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_start_beat[f] = 0;
+    end
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("phase=%s", only_phase));
 
     // Run the shift test on the tester's single clock
     if (test_name == "shift_reset") begin

@@ -8,7 +8,7 @@ start=$SECONDS
 database=${1:-build/flow/channel_estimator/3_place.odb}
 run=${2:-build/power/$(basename $(dirname $database))_$(basename $database .odb)}
 activity=${POWER_ACTIVITY:-$run/activity}
-config=${POWER_CONFIG:-signoff/channel_estimator.toml}
+config=${POWER_CONFIG:-signoff/channel_estimator_lp.toml}
 threads=${POWER_THREADS:-4}
 mkdir -p $run
 

@@ -38,6 +38,7 @@ module tb_output_port;
   int padded_seen = 0;
   int ready_percent = 100;
   int write_percent = 100;
+  int padded_before = 0;
 
   always #(CORE_HALF_PS * 1ps) core_clk = ~core_clk;
   always #(BRD_HALF_PS * 1ps) brd_clk = ~brd_clk;
@@ -281,6 +282,32 @@ module tb_output_port;
       $display("ERROR: PADDED %0d after two core resets", padded_count);
       errors++;
     end
+
+    // Hold the port through a core reset
+    // No later tap 0 is written, so the port must pad as soon as out_ready rises.
+    wait_taps(100);
+    $display("hold the port through a core reset at tap %0d", tap);
+    padded_before = int'(padded_count);
+    write_percent = 0;
+    ready_percent = 0;
+    repeat (4) @(posedge brd_clk);
+    core_rst_n_pin = 1'b0;
+    repeat (20) @(posedge brd_clk);
+    core_rst_n_pin = 1'b1;
+    repeat (20) @(posedge brd_clk);
+    ready_percent = 100;
+    repeat (300) @(posedge brd_clk);
+    if (tap != 0 || out_valid) begin
+      $display("ERROR: response not padded after out_ready rose, tap %0d valid %b", tap, out_valid);
+      errors++;
+    end
+    if (int'(padded_count) != padded_before + 1) begin
+      $display("ERROR: PADDED %0d after the held core reset, expected %0d", padded_count, padded_before + 1);
+      errors++;
+    end
+    write_percent = 100;
+    ready_percent = 75;
+    wait_taps(2 * 256);
 
     // Reset the board side in mid-response
     wait_taps(40);

@@ -39,6 +39,8 @@ module tb_register_ring;
   logic [15:0] status_skipped [2];
   logic [15:0] status_frames [2];
   logic [15:0] padded_count [2];
+  logic [1:0]  handover_rst_n;
+  logic [23:0] core_config [2];
 
   int unsigned core_half_ps [2];
   logic [33:0] received [2][$];
@@ -74,6 +76,17 @@ module tb_register_ring;
 
     assign core_rst_n[chip] = core_sync_q[1];
     assign core_in_reset_brd[chip] = ~brd_sync_q[1];
+    assign handover_rst_n[chip] = brd_sync_q[1];
+
+    // Keep the configuration last handed to the core, as its sequencer does
+    always_ff @(posedge core_clk[chip] or negedge core_rst_n[chip]) begin
+      if (!core_rst_n[chip]) begin
+        core_config[chip] <= {12'd3780, 1'b1, 8'd32, 3'd2};
+      end else if (cmd_valid[chip] && cmd_kind[chip] == 2'd0) begin
+        core_config[chip] <= {cmd_data[chip][11:0], cmd_data[chip][12], cmd_data[chip][20:13],
+                              cmd_data[chip][23:21]};
+      end
+    end
 
     register_ring dut (
       .brd_clk            (brd_clk),
@@ -84,6 +97,8 @@ module tb_register_ring;
       .core_clk           (core_clk[chip]),
       .core_rst_n         (core_rst_n[chip]),
       .core_in_reset_brd  (core_in_reset_brd[chip]),
+      .core_reset_seen    (core_in_reset_brd[chip]),
+      .handover_rst_n     (handover_rst_n[chip]),
       .cmd_valid          (cmd_valid[chip]),
       .cmd_kind           (cmd_kind[chip]),
       .cmd_data           (cmd_data[chip]),
@@ -94,6 +109,10 @@ module tb_register_ring;
       .status_dropped     (status_dropped[chip]),
       .status_skipped     (status_skipped[chip]),
       .status_frames      (status_frames[chip]),
+      .status_body_len    (core_config[chip][23:12]),
+      .status_enable      (core_config[chip][11]),
+      .status_thr_mult    (core_config[chip][10:3]),
+      .status_alpha       (core_config[chip][2:0]),
       .padded_count       (padded_count[chip])
     );
 
@@ -396,10 +415,20 @@ module tb_register_ring;
     received[0].delete();
 
     // Reset the board side in mid-hand-over
+    // The hand-over completes, and the ring reads back what the core holds.
     $display("reset the board side during a hand-over and shift at once");
-    core_half_ps[0] = 1_000_000;
+    core_half_ps[0] = 5_000_000;
     access(0, 1'b1, ADDR_TRACKER, 32'h0000_0733, value);
+    if (tb_register_ring.g_chip[0].dut.handover_req_q !== 1'b1) begin
+      $display("ERROR: hand-over already done before the board reset");
+      errors++;
+    end
     brd_rst_n = 1'b0;
+    #1ns;
+    if (tb_register_ring.g_chip[0].dut.handover_req_q !== 1'b1) begin
+      $display("ERROR: board reset withdrew the hand-over");
+      errors++;
+    end
     #1us;
     core_half_ps[0] = 4134;
     #20us;
@@ -410,18 +439,16 @@ module tb_register_ring;
         brd_rst_n = 1'b1;
       end
     join
-    check("TRACKER after board reset", value, 32'h0000_0220);
+    check("TRACKER after board reset", value, 32'h0000_0733);
+    access(0, 1'b0, ADDR_CONFIG, 32'd0, value);
+    check("CONFIG after board reset", value, 32'h0001_0900);
     access(0, 1'b1, ADDR_CONFIG, 32'h0000_0C00, value);
-    check("CONFIG after board reset", value, 32'h0000_0C00);
+    check("CONFIG write after board reset", value, 32'h0000_0C00);
     access(0, 1'b0, ADDR_STATUS, 32'd0, value);
     check("STATUS after board reset", value, 32'h1);
     wait_idle(0);
-    if (received[0].size() == 0 ||
-        received[0][received[0].size() - 1] !== {2'd0, config_word(12'd3072, 1'b0, 8'd32, 3'd2)}) begin
-      $display("ERROR: write after board reset did not reach the core");
-      errors++;
-    end
-    received[0].delete();
+    expect_commands(0, '{{2'd0, config_word(12'd2304, 1'b1, 8'h33, 3'd7)},
+                         {2'd0, config_word(12'd3072, 1'b0, 8'h33, 3'd7)}});
     access(1, 1'b0, ADDR_DROPPED, 32'd0, value);
     check("chip 1 DROPPED after board reset", value, 32'h0102);
 
