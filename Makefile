@@ -106,7 +106,7 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(STAMPS)/pdn.md5
 # Global placement
 place: $(RESULTS)/3_place.odb
 
-INPUTS_place := flow/place.tcl flow/scan_chains.tcl flow/rc.tcl
+INPUTS_place := flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/rc.tcl
 $(RESULTS)/3_place.odb: $(RESULTS)/2_3_pdn.odb $(STAMPS)/place.md5
 	$(OPENROAD) -log $(RESULTS)/3_place.log flow/place.tcl
 	$(call check_log,$(RESULTS)/3_place.log)

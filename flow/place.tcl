@@ -20,6 +20,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
+# Add the spare cells, then stitch every register into the chains
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_chains.tcl
 
 # Stop on unconstrained endpoints
