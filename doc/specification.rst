@@ -667,111 +667,48 @@ and the flow. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names it. The die derived under Floorplan was
 fixed at the freeze.
 
-Functional ECO of release 1.1
------------------------------
+Releases
+--------
 
-Release 1.1 changes the RTL of release 1.0 as the interface description now
-states (core reset handshake, configuration copy after a board reset,
-hand-over kept through a board reset, padding after a held core reset, and
-capture halves kept from early frame marks). Release 1.0's database is
-frozen, so the change is made as a functional ECO on its final database. The
-RTL and bench changes are the patch ``eco/release_1_1.patch``, which make
-applies to a copy under ``build/eco``. The stages are:
+=======  =======  ===========================================================
+Release  Commit   Build
+=======  =======  ===========================================================
+1.0      ab5c123  RTL to GDS with the flow of this document.
+1.1      6308378  Five reset and frame-mark faults of release 1.0 fixed as a
+                  functional ECO on release 1.0's final database, with the
+                  RTL and bench changes as a patch. That commit's own
+                  specification describes the ECO, its targets and its
+                  spare cells.
+1.2      (this)   Release 1.1's RTL, with clock gates added for power, built
+                  again from RTL to GDS on release 1.0's die, pad ring,
+                  pinout, macro places and power grid.
+=======  =======  ===========================================================
 
-#. Synthesis of the patched RTL with release 1.0's settings. This netlist is
-   the reference of sign-off's ``equiv`` check.
-#. Comparison of the two synthesized netlists. Every register input, macro
-   input and pad input is compared by its function of the register, macro
-   and pad outputs, first over 8,192 random vectors a source. An input whose
-   values differ has changed; every other one is then decided by ABC (a SAT
-   sweep of the two functions), and an input that ABC does not prove equal
-   counts as changed. A register whose name synthesis changed is matched by
-   its type and next state.
-#. The fan-in cone of each changed input is copied from the new netlist into
-   the database. A database net is reused where it carries the same register,
-   macro or pad output, directly or through buffers, or where ABC proves its
-   function equal to the cone's net; equal random values alone never decide
-   a reuse. New registers take their clock from the tree leaf of the nearest
-   register of the same clock, and join the scan chain of that register. A
-   leaf drives eight registers at most, so a new register moves to a sibling
-   leaf with room, or a new leaf buffer of the same kind is added on the
-   parent net. Gates that drive nothing are then swept.
-#. Fill is taken out, the new cells are placed in the free sites nearest
-   their connections with every start cell locked, and the spare cells below
-   are placed.
-#. Incremental global and detailed routing of the touched nets, antenna
-   repair, timing closure of every mode at the slow and fast corners on
-   extracted wires with the start cells still locked, fill and GDS.
-
-Patch size
-~~~~~~~~~~
-
-The patch adds 39 registers and removes one (``u_core.u_ring.core_in_reset_q``).
-In run ``eco18`` the comparison found 543 changed inputs (528 by their random
-values, and 15 in ``u_block_former`` that only ABC told apart). The patch
-added 1,847 cells: the gates of the cones, the 39 registers, and tie cells,
-scan-enable buffers and four clock leaf buffers. It touched 3,224 nets, and
-the sweep removed 1,480 gates and one antenna diode. Of the cones' 4,124
-gate nets, 1,252 have a database net that ABC proved equal; 383 of those are
-reused, and 164 more stand beyond the reuse radius below and are copied.
-The cell mix of the cones is led by ``nand2`` (380), ``o21ai`` (275),
-``inv_1`` (259), ``nand3`` (162), ``a22oi`` (154), ``a21oi`` (138) and
-``nor2`` (130).
-
-A reused gate keeps its place and its old loads and takes the copy's loads
-as well, so a proved gate is reused only within 100 um (x plus y) of the
-endpoint whose cone takes it; at the slow corner a weak gate drives about
-that much wire in a tenth of a nanosecond or two. A copy of a gate further
-away costs a cell and no wire. The new cells are placed at the median of
-their nets, each net counting once as the median of its other pins, which
-makes their summed x and y distances least.
+``make signoff-1.0`` and ``make signoff-1.1`` export the release's commit to
+``build/release-1.0`` or ``build/release-1.1`` and run that commit's own
+``make signoff`` there, so each earlier release is rebuilt exactly as it was
+signed off.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-The spare groups were sized from the cell mix of run ``eco1``, whose seven
-commonest gates are the same as those of ``eco18``. Release 1.0 has no
-spare cells, so the ECO places them for later fixes in
-metal only. A likely fix is of the size of one of this patch's units, a flag
-or counter and its decode, with the same kinds of gates. Each spare group
-therefore holds one each of the nine commonest kinds of the mix above and of
-its drivers (``nand2``, ``inv_1``, ``inv_2``, ``o21ai``, ``a22oi``,
-``nand3``, ``a21oi``, ``nor2`` and ``buf_2``), with one ``tielo`` that ties
-every input low, and every fourth group also holds a scan flop. The groups lie
-on an 8 x 8 grid over the core, less the points that fall on a macro, so 48
-groups are placed, about 210 um apart (x from 442 to 1,895 um and y from 457
-to 1,879 um). A fix within one unit then finds two to four groups, 18 to 36
+Spare cells let a later fix be made in metal only. Their groups were sized
+for release 1.1's ECO from the cell mix of its patch, and release 1.2 places
+the same groups in its base flow (``flow/spares.tcl``), after global
+placement and before the scan chains are stitched. A likely fix is of the
+size of one of that patch's units, a flag or counter and its decode, with
+the same kinds of gates. Each group therefore holds one each of the nine
+commonest kinds of that mix and of its drivers (``nand2``, ``inv_1``,
+``inv_2``, ``o21ai``, ``a22oi``, ``nand3``, ``a21oi``, ``nor2`` and
+``buf_2``), with one ``tielo`` that ties every input low, and every fourth
+group also holds a scan flop. The groups lie on an 8 x 8 grid over the core,
+less the points within 20 um of a macro, so 48 groups are placed, about 210
+um apart. A fix within one unit then finds two to four groups, 18 to 36
 gates, within 300 um. That makes 432 gates, 48 tie cells and 12 flops, 492
-cells in all. The spare flops
-shift on the scan chain of their nearest register and take its clock and
-reset, with the data input tied. ``build/eco/route/reports/5_1_spares.rpt``
-lists every spare cell with its place.
+cells in all.
 
-ECO targets
-~~~~~~~~~~~
-
-The ECO's own targets are goals of ``signoff/channel_estimator_eco.toml``,
-measured by sign-off's ``frozen`` check against release 1.0's final database.
-Each bound follows from the patch size above:
-
-=================  ==========================================================  ========
-Figure             Bound                                                       Value
-=================  ==========================================================  ========
-cells_moved        No start cell may move, and the flow locks every one.       0
-cells_added        The patch (1,847) and the spares (492), with a quarter of   2,801
-                   the patch again (462) for the buffers and diodes of
-                   routing and closure.
-cells_removed      The swept gates, the swept antenna diode and the removed    1,482
-                   register (1,482). Closure keeps every start cell, so it
-                   removes none.
-cells_resized      Closure may resize start cells on the new paths, at most    462
-                   as many as a quarter of the patch.
-nets_rerouted      The nets that the route stage routes (4,274: 3,268 nets of  6,411
-                   the patch and the spares, and 1,006 of release 1.0's nets
-                   whose Metal2 wires cross a new cell), and half as many
-                   again for closure, whose passes reroute the nets of the
-                   cells they add or resize and of the wires those cells
-                   cover (1,810 in run eco18's two passes, 42%).
-=================  ==========================================================  ========
-
-The check leaves fill out of every figure.
+The spare gates are held by dont_touch. The spare flops are left free,
+because a held flop stops the tree builder. Each takes its clock from the
+core_clk pad's net before the tree is built, and its reset from the nearest
+free-running core_clk register, with its data input tied low, so it shifts
+in a scan chain like any other register.

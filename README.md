@@ -215,50 +215,34 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-configurations, release 1.0's `signoff/channel_estimator.toml` and release
-1.1's `signoff/channel_estimator_eco.toml` (on the patched sources that
-`make eco-sources` writes to `build/eco`), the flow through global placement
-(which fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, and the floorplan check.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on release
+1.2's configuration `signoff/channel_estimator_lp.toml`, the flow through
+global placement (which fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and the floorplan check. CI at this commit
+no longer runs the benches of releases 1.0 and 1.1, whose RTL and benches
+live in their own commits.
 
-`make signoff` signs off release 1.1. It builds release 1.0's database from a
-clean checkout, applies the functional ECO (`make eco-gds`), runs `signoff
-run --record` in full on `signoff/channel_estimator_eco.toml`, and then the
-project's own checks on the ECO's final database: the flow's timing of every
-mode at every corner, the clock report, the floorplan check, the pinout
-(which must equal `doc/pinout.csv`), the scan shift, four-state and BIST
-netlist simulations, the power and drop maps of both windows with the hot
-spots left in them (written to `doc/ir/eco/`), and the hand-off views with
-their read-back. Every step runs, and the target fails at the end if any step
-failed. Run `release11` took 2 hours 12 minutes in all at `NUM_CORES=4`
-and `ECO_THREADS=8`: 62 minutes to release 1.0's database, 27 to the ECO's
-GDS, 29 for `signoff run` (DRC ran 29 minutes beside the other checks) and
-13 for the own steps.
-The same machine has taken 3 hours for release 1.0's database alone in
-another session, so plan for two to four and a half hours.
-`SKIP_RELEASE_BUILD=1`
-takes release 1.0's database as the build folder holds it, because in a new
-checkout over a kept build folder its extraction rules, which go by file
-dates, would otherwise redo its later stages. `make signoff-1.0` is release
-1.0's own sign-off, as it ran for the release: it builds to GDS and runs
-`signoff run --record` on `signoff/channel_estimator.toml` and the same own
-checks on `build/route`. It took 2 hours 28 minutes in run `release5` with
-another run beside it, and 4 hours 36 minutes alone at `NUM_CORES=4`, 3 hours
-of it to GDS and 70 minutes of DRC.
+`make signoff` signs off release 1.2. It builds the chip from a clean
+checkout to GDS, runs `signoff run --record` in full on
+`signoff/channel_estimator_lp.toml`, and then the project's own checks on the
+final database: the flow's timing of every mode at every corner, the clock
+report against its targets, the floorplan check, the pinout (which must equal
+`doc/pinout.csv`), the scan shift, four-state and BIST netlist simulations,
+the power of both windows by group, the drop maps of both windows with the
+hot spots left in them, and the hand-off views with their read-back. Every
+step runs, and the target fails at the end if any step failed. Earlier
+releases took two to four and a half hours for the same sequence on this
+machine.
 
-The ECO's stages, each stamped by the content of its inputs, are
-`eco-sources` (the patched copy of the RTL, bench and tests with its own
-`design.json`), `eco-synth` (release 1.0's synthesis settings),
-`eco-apply` (cone comparison and copy, sweep, spares and placement, from
-`flow/functional_eco/patch.py` and `apply.tcl`), `eco-route` (incremental
-routing of the touched nets), `eco-close` (release 1.0's closure script with
-the start cells locked and the release 1.1 constraints read after release
-1.0's), `eco-finish` (fill, the wire order for extraction and the
-comparison with the start) and `eco-gds`,
-all in `build/eco/route`. The specification derives the spare cells and the
-ECO's targets (section Functional ECO of release 1.1).
+Releases 1.0 and 1.1 are rebuilt from their own commits. `make signoff-1.0`
+and `make signoff-1.1` export commit ab5c123 or 6308378 into
+`build/release-1.0` or `build/release-1.1` and run that commit's own `make
+signoff` there, with its own configuration, flow, RTL and bench. Their
+figures below and their rows in `runs/signoff.csv` are the record of those
+releases. Note that their `lock` item compares the export with today's
+locked files, which hold release 1.1's bench and release 1.2's limits, so
+release 1.0's export fails that item on its bench.
 
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, from `flow/hotspots.txt` and then `flow/hotspots_spread.txt`), `make cts`, `spread` (the
@@ -267,8 +251,9 @@ then the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
 on a fresh extraction of the one before, the closure stage `eco-closure`,
 which times every mode on the extraction and runs a func or shift pass again
-where one misses (up to three rounds), and `finish` and `gds`. The clock-tree
-stage gives each register on an inner tree net a buffer of its own. Every stage keeps its
+where one misses (up to three rounds), and `finish` and `gds`. The placement
+stage adds the spare cells (`flow/spares.tcl`) before the chains are
+stitched. Every stage keeps its
 database in `build/route`, and a stage runs again only when the content of
 its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
@@ -320,13 +305,12 @@ passed on them.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file. The chip top is `channel_estimator.sv`. |
-| `eco/` | The release 1.1 patch of the RTL, the unit benches and the top-level bench. |
-| `tb/` | Self-checking top-level testbench, and unit benches under `tb/unit/`. |
+| `tb/` | Self-checking top-level testbench (locked, release 1.1's), the open-item list `tb/pending`, and unit benches under `tb/unit/`. |
 | `model/` | Bit-exact reference model and the vector generator. |
 | `tests/` | Generated vectors (`tests/cases/`), model test, unit and netlist runners. |
 | `constraints/` | SDC for the func, shift and bist modes. |
-| `flow/` | Synthesis set-up and the Tcl stages of the layout; the release 1.1 ECO in `flow/functional_eco/`. |
-| `scripts/` | The project's own floorplan check. |
-| `signoff/` | Sign-off configuration, locked limits and the pending list. |
+| `flow/` | Synthesis set-up, the Tcl stages of the layout, and the power analysis under `flow/power/`. |
+| `scripts/` | The project's own floorplan and clock checks and the views' read-back. |
+| `signoff/` | Release 1.2's sign-off configuration and locked limits, and the configurations of releases 1.0 and 1.1 as their record. |
 | `doc/` | Specification, interface, floorplan, constraints, verification, review. |
 | `runs/` | Table of runs and a record of each run that decided something. |
