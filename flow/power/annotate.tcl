@@ -11,6 +11,7 @@ foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
   read_liberty $sram_libs/${sram}_typ_1p20V_25C.lib
 }
 read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+puts "power: database $::env(POWER_ODB)"
 read_db $::env(POWER_ODB)
 read_sdc constraints/func.sdc
 

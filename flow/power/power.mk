@@ -8,7 +8,7 @@ export POWER_THREADS
 
 POWER_OPENROAD = openroad -no_splash -exit -threads $(POWER_THREADS)
 
-.PHONY: power-activity power-units power-summary power-ir hotspots strap-trial spread-list
+.PHONY: power-activity power-units power-summary power-estimate power-ir hotspots strap-trial spread-list
 
 # Extract the database
 # extract.tcl adds .spef to the name and writes the two corners beside it.
@@ -25,18 +25,41 @@ $(POWER_RUN)/activity/windows.txt: $(POWER_ODB) flow/power/activity.sh flow/powe
 	flow/power/activity.sh $(POWER_ODB)
 
 # Report every instance in each window
+# POWER_SPEF can name an extraction made elsewhere, such as the closure
+# stage's, in place of a new one.
+POWER_SPEF ?= $(POWER_RUN)/parasitics.spef
 power-units: $(POWER_RUN)/units/virus/instances.txt $(POWER_RUN)/units/header/instances.txt
 
-$(POWER_RUN)/units/%/instances.txt: $(POWER_RUN)/activity/windows.txt $(POWER_RUN)/parasitics.spef \
+$(POWER_RUN)/units/%/instances.txt: $(POWER_RUN)/activity/windows.txt $(POWER_SPEF) \
     flow/power/units.tcl flow/power/annotate.tcl flow/power/instances.tcl
 	@mkdir -p $(@D)
 	POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_RUN)/activity/$*.saif POWER_SCOPE=activity_tb/bench/dut \
-	  POWER_SPEF=$(POWER_RUN)/parasitics.spef POWER_OUT=$(@D) \
+	  POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(@D) \
 	  $(POWER_OPENROAD) -log $(@D)/units.log flow/power/units.tcl
 
 # Write the summary into the documents
+POWER_DOC ?= doc/ir/activity.rst
 power-summary: power-units flow/power/summary.py
-	python3 flow/power/summary.py $(POWER_RUN) --doc doc/ir/activity.rst
+	python3 flow/power/summary.py $(POWER_RUN) --doc $(POWER_DOC) \
+	  --command "make power-summary POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_DOC=$(POWER_DOC)"
+
+# Estimate both windows from placement parasitics
+# This is for placed and clock-tree databases, which have no extraction, and
+# writes its summary beside the run unless POWER_ESTIMATE_DOC names a
+# document. POWER_SPEF is taken out of the environment, since annotate.tcl
+# would read it in place of the estimate.
+POWER_ESTIMATE_DOC ?= $(POWER_RUN)/estimate.rst
+power-estimate: $(POWER_RUN)/estimate/virus/instances.txt $(POWER_RUN)/estimate/header/instances.txt \
+    flow/power/summary.py
+	python3 flow/power/summary.py $(POWER_RUN) --units estimate --doc $(POWER_ESTIMATE_DOC) \
+	  --command "make power-estimate POWER_ODB=$(POWER_ODB) POWER_ESTIMATE_DOC=$(POWER_ESTIMATE_DOC)"
+
+$(POWER_RUN)/estimate/%/instances.txt: $(POWER_RUN)/activity/windows.txt \
+    flow/power/units.tcl flow/power/annotate.tcl flow/power/instances.tcl
+	@mkdir -p $(@D)
+	env -u POWER_SPEF POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_RUN)/activity/$*.saif \
+	  POWER_SCOPE=activity_tb/bench/dut POWER_OUT=$(@D) \
+	  $(POWER_OPENROAD) -log $(@D)/units.log flow/power/units.tcl
 
 # Drop maps of both windows
 power-ir: $(POWER_RUN)/summary.json

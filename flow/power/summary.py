@@ -22,7 +22,8 @@ UNITS = {
     "u_smp_reset_sync": "Capture", "u_block_former": "Cyclic-block former", "u_engine": "Transform engine",
     "u_tracker": "Tap tracker", "u_sender": "Output", "u_output_fifo": "Output", "u_output_port": "Output",
     "u_output_write_reset_sync": "Output", "u_output_read_reset_sync": "Output", "u_core_ready_sync": "Output",
-    "u_ring": "Register ring", "u_brd_reset_sync": "Register ring", "u_board_ready_sync": "Sequencer",
+    "u_core_reset_req_sync": "Output", "u_core_reset_ack_sync": "Output",
+    "u_ring": "Register ring", "u_brd_reset_sync": "Register ring", "u_handover_reset_sync": "Register ring", "u_board_ready_sync": "Sequencer",
     "u_sequencer": "Sequencer", "u_run_reset_sync": "Sequencer", "u_core": "Sequencer",
     "u_bist": "Memory BIST", "u_bist_reset_sync": "Memory BIST",
 }
@@ -90,22 +91,113 @@ def sram_kind(name):
     fail(f"unknown SRAM {name}")
 
 
-def clock_root(inst):
-    if inst["outputs"]:
-        net = inst["outputs"][0][1]
-    else:
-        net = inst["inputs"][0][1] if inst["inputs"] else ""
-    if "u_butterfly.clk" in net or "u_clock_gate" in net or inst["master"].startswith("sg13g2_slgcp"):
-        return "Clock tree, gated lane clock"
-    for clock in ("core_clk", "smp_clk", "brd_clk"):
-        if clock in net:
-            return f"Clock tree, {clock}"
-    return "Clock tree, other"
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dlh|dll)")
+
+
+# Trace every clock-tree cell to its root
+# A tree is named after the clock of its pad, and a subtree behind a clock
+# gate after the gate's unit. The gate itself belongs to the subtree that
+# it drives. A chain that reaches neither a pad nor a gate stops the script.
+def clock_trees(instances, groups):
+    drivers = {pin[1]: name for name, inst in instances.items() for pin in inst["outputs"]}
+    trees = {}
+
+    def clock_input(inst):
+        for pin, net in inst["inputs"]:
+            if pin in ("A", "CLK"):
+                return net
+        fail(f"clock cell of {inst['master']} has no A or CLK input")
+
+    def tree_of(name, seen=()):
+        if name in trees:
+            return trees[name]
+        inst = instances[name]
+        if name in seen:
+            fail(f"the clock tree loops through {name}")
+        driver = drivers.get(clock_input(inst))
+        if driver is None:
+            fail(f"clock cell {name} has an undriven input")
+        source = instances[driver]
+        if groups[driver] == "pads":
+            match = re.fullmatch(r"u_pad_(\w+_clk)", driver)
+            if not match:
+                fail(f"clock cell {name} is fed by pad {driver}, which carries no clock")
+            root = match.group(1)
+        elif source["master"].startswith("sg13g2_slgcp"):
+            root = tree_of(driver, seen + (name,))
+        elif groups[driver] == "clock":
+            root = tree_of(driver, seen + (name,))
+        else:
+            fail(f"clock cell {name} is fed by {driver} ({source['master']}), neither a pad, a gate nor a tree cell")
+        if inst["master"].startswith("sg13g2_slgcp"):
+            match = re.match(r"u_core\.(.+)\.u_cell$", name)
+            root = f"{root} behind {match.group(1) if match else name}"
+        trees[name] = root
+        return root
+
+    for name in instances:
+        if groups[name] == "clock":
+            tree_of(name)
+    return trees
+
+
+# Count each tree's cells and the sinks on its nets
+# The clock pad's own net counts as part of its tree, and the pad stays in
+# the pad row.
+def tree_nets(instances, groups, trees):
+    net_tree = {}
+    for name, inst in instances.items():
+        if groups[name] == "pads":
+            for pin in inst["outputs"]:
+                match = re.fullmatch(r"u_pad_(\w+_clk)", name)
+                if match:
+                    net_tree[pin[1]] = match.group(1)
+        elif name in trees:
+            for pin in inst["outputs"]:
+                net_tree[pin[1]] = trees[name]
+    return net_tree
+
+
+# A leaf buffer drives a register or macro clock pin, and an upper one drives
+# only other tree cells. Gates count with the upper buffers in power.
+def tree_table(instances, groups, trees):
+    rows = defaultdict(lambda: defaultdict(float))
+    net_tree = tree_nets(instances, groups, trees)
+    sinks = defaultdict(list)
+    for name, inst in instances.items():
+        for _, net in inst["inputs"]:
+            sinks[net].append(name)
+    for name, inst in instances.items():
+        if name in trees:
+            row = rows[trees[name]]
+            if inst["master"].startswith("sg13g2_slgcp"):
+                kind = "gates"
+                row["upper_power"] += inst["power"]
+            elif not inst["outputs"]:
+                kind = "loads"
+            elif any(SEQUENTIAL.match(instances[sink]["master"]) or groups[sink] == "sram"
+                     for sink in sinks[inst["outputs"][0][1]]):
+                kind = "leaves"
+            else:
+                kind = "upper"
+            row[kind] += 1
+            row[f"{kind}_power"] += inst["power"]
+            continue
+        for tree in {net_tree[net] for _, net in inst["inputs"] if net in net_tree}:
+            row = rows[tree]
+            if SEQUENTIAL.match(inst["master"]):
+                row["registers"] += 1
+                row["register_power"] += inst["power"]
+            elif groups[name] == "sram":
+                row["macros"] += 1
+            else:
+                row["other"] += 1
+    return rows
 
 
 # Sum power and toggles by row of the table
 # For the SRAMs, the duty of A_MEN gives the share of cycles with an access.
-def tabulate(instances, groups):
+def tabulate(instances, groups, trees):
     rows = defaultdict(lambda: {"cells": 0, "power": 0.0, "toggles": 0.0, "nets": 0})
     duty = {pin[1]: pin[3] for inst in instances.values() for pin in inst["outputs"]}
     access = defaultdict(list)
@@ -116,7 +208,7 @@ def tabulate(instances, groups):
         if group == "sram":
             key = sram_kind(name)
         elif group == "clock":
-            key = clock_root(inst)
+            key = f"Clock tree, {trees[name]}"
         elif group == "pads":
             key = "Pads"
         elif group == "other":
@@ -140,8 +232,11 @@ def tabulate(instances, groups):
 parser = argparse.ArgumentParser()
 parser.add_argument("run", type=Path)
 parser.add_argument("--doc", type=Path, default=Path("doc/ir/activity.rst"))
+parser.add_argument("--units", default="units", help="folder of the instance lists under the run")
+parser.add_argument("--command", default="make power-summary")
 arguments = parser.parse_args()
 run = arguments.run
+units = run / arguments.units
 
 windows_file = read_pairs(run / "activity" / "windows.txt")
 windows = {}
@@ -200,14 +295,38 @@ print(f"summary: the four units work together from {cycles(envelope_from)} to {c
 if miss > TOLERANCE_CYCLES:
     fail(f"the units work together {miss} cycles away from the power-virus window, more than {TOLERANCE_CYCLES}")
 
+# Read the database and parasitics of each window's report
+sources = {}
+for window in WINDOWS:
+    log = units / window / "units.log"
+    if not log.exists():
+        fail(f"no {log}")
+    lines = log.read_text().splitlines()
+    database = [line.split()[-1] for line in lines if line.startswith("power: database ")]
+    spef = [line.split()[-1] for line in lines if line.startswith("power: reading ") and line.endswith(".spef")]
+    estimated = any(line.startswith("power: estimating placement parasitics") for line in lines)
+    if len(database) != 1 or len(spef) + estimated != 1:
+        fail(f"{log} does not name one database and one source of parasitics")
+    sources[window] = (database[0], f"extracted parasitics ``{spef[0]}``" if spef
+                       else "parasitics estimated from placement")
+if sources["virus"] != sources["header"]:
+    fail(f"the two windows were reported on different databases or parasitics: {sources}")
+database, parasitics = sources["virus"]
+print(f"summary: {database} with {parasitics}")
+
 # Tabulate both windows
 results = {}
 totals = {}
+tree_rows = {}
+tree_inputs = {}
 for window in WINDOWS:
-    instances = read_instances(run / "units" / window / "instances.txt")
+    instances = read_instances(units / window / "instances.txt")
     groups = group_instances(instances)
-    results[window] = tabulate(instances, groups)
-    totals[window] = read_total(run / "units" / window / "power.rpt")
+    trees = clock_trees(instances, groups)
+    results[window] = tabulate(instances, groups, trees)
+    tree_rows[window] = tree_table(instances, groups, trees)
+    tree_inputs[window] = (instances, groups, trees)
+    totals[window] = read_total(units / window / "power.rpt")
     print(f"summary: {window} window, {len(instances)} instances, {totals[window] * 1e3:.1f} mW")
     summed = sum(row["power"] for row in results[window][0].values())
     if abs(summed - totals[window]) > 0.005 * totals[window]:
@@ -233,6 +352,38 @@ def unit_of(key):
     if order(key)[0] == UNIT_ORDER.index("SRAM wrappers"):
         return "SRAM wrappers"
     return ""
+
+
+# Count the registers of each unit on each clock tree
+def register_table(instances, groups, trees):
+    rows = defaultdict(lambda: {"registers": 0, "power": 0.0})
+    net_tree = tree_nets(instances, groups, trees)
+    for name, inst in instances.items():
+        if not SEQUENTIAL.match(inst["master"]):
+            continue
+        clocks = [net for pin, net in inst["inputs"] if pin == "CLK"]
+        if len(clocks) != 1 or clocks[0] not in net_tree:
+            fail(f"register {name} has no clock pin on a clock tree")
+        unit = unit_of(groups[name]) or groups[name]
+        row = rows[(unit, net_tree[clocks[0]])]
+        row["registers"] += 1
+        row["power"] += inst["power"]
+    return rows
+
+
+def unit_order(unit):
+    return UNIT_ORDER.index(unit) if unit in UNIT_ORDER else len(UNIT_ORDER)
+
+
+register_results = {window: register_table(*tree_inputs[window]) for window in WINDOWS}
+register_rows = []
+for unit, tree in sorted(register_results["virus"], key=lambda key: (unit_order(key[0]), key[1])):
+    counts = [register_results[window][(unit, tree)] for window in WINDOWS]
+    register_rows.append([unit, tree, f"{counts[0]['registers']:,}"]
+                         + [f"{count['power'] * 1e3:.2f}" for count in counts])
+for window in WINDOWS:
+    summed = sum(row["registers"] for row in register_results[window].values())
+    print(f"summary: {summed} registers on the clock trees in the {window} window")
 
 
 power_rows = []
@@ -262,10 +413,27 @@ for kind in SRAM_KINDS.values():
         cells.append(f"{100.0 * sum(duties) / len(duties):.0f}")
     sram_rows.append([kind] + cells)
 
+# Cells, sinks and power of each clock tree
+clock_rows = []
+clock_power_rows = []
+for tree in sorted(tree_rows["virus"], key=lambda name: (name.split()[0], name)):
+    counts = tree_rows["virus"][tree]
+    clock_rows.append([tree, f"{counts['leaves']:,.0f}", f"{counts['upper']:,.0f}", f"{counts['gates']:.0f}",
+                       f"{counts['loads']:,.0f}", f"{counts['registers']:,.0f}", f"{counts['macros']:.0f}",
+                       f"{counts['other']:.0f}"])
+    powers = []
+    for window in WINDOWS:
+        row = tree_rows[window][tree]
+        powers += [f"{row[kind] * 1e3:.2f}" for kind in ("leaves_power", "upper_power", "loads_power", "register_power")]
+    clock_power_rows.append([tree] + powers)
+    print(f"summary: clock tree {tree}, {counts['leaves']:.0f} leaf and {counts['upper']:.0f} upper buffers, "
+          f"{counts['gates']:.0f} gates, {counts['loads']:.0f} dummy loads, {counts['registers']:.0f} registers")
+
 text = [
-    f".. Generated by flow/power/summary.py from {run} (make power-summary). Do not edit.",
+    f".. Generated by flow/power/summary.py from {run} ({arguments.command}). Do not edit.",
     "",
-    f"Database ``{windows_file.get('database', '?')}``, activity of commit ``{windows_file.get('commit', '?')}``, "
+    f"Database ``{database}`` with {parasitics}, activity of ``{windows_file.get('database', '?')}`` "
+    f"at commit ``{windows_file.get('commit', '?')}``, "
     f"frame {frame} of the workload, cycles of core_clk counted from that frame's header end "
     f"({header_end:,} ns).",
     "",
@@ -276,6 +444,15 @@ text = [
            "Header power (mW)"), power_rows),
     "",
     table(("SRAMs", "Virus window, enabled (%)", "Header window, enabled (%)"), sram_rows),
+    "",
+    table(("Unit", "Clock tree", "Registers", "Virus power (mW)", "Header power (mW)"), register_rows),
+    "",
+    table(("Clock tree", "Leaf buffers", "Upper buffers", "Gates", "Dummy loads", "Registers", "Macros",
+           "Other sinks"), clock_rows),
+    "",
+    table(("Clock tree", "Virus leaves (mW)", "Virus upper (mW)", "Virus dummy loads (mW)", "Virus registers (mW)",
+           "Header leaves (mW)", "Header upper (mW)", "Header dummy loads (mW)", "Header registers (mW)"),
+          clock_power_rows),
     "",
 ]
 arguments.doc.parent.mkdir(parents=True, exist_ok=True)
