@@ -91,9 +91,11 @@ after a unit (``u_core.u_<unit>``) stay in its group. Synthesis and repair
 name most gates by number, so each of those takes the group that most of its
 loads belong to, or else that of its drivers. The clock trees are the buffers
 and dummy loads of clock tree synthesis, and the lane's clock gate, by clock.
-The row "Clock tree, other" holds the 32 buffers that the clock-tree stage
-gives registers on inner tree nets (``clkbuf_lone_*``): their names carry
-no clock, so the summary does not assign them to one.
+The table above was written before the summary traced the trees, so its row
+"Clock tree, other" holds the 32 buffers that the clock-tree stage gives
+registers on inner tree nets (``clkbuf_lone_*``), whose names carry no clock.
+The summary now traces every tree cell through its drivers to a clock pad or
+a clock gate (section Release 1.1 baseline).
 The SRAM wrappers' own registers and multiplexers are listed by wrapper, and
 the macros by kind. The macros' power is an estimate from their typical
 Liberty. Their 480 read-data outputs, and 51 buffers behind them, get no
@@ -111,7 +113,11 @@ results in ``build/power/<folder>_<database>/``:
 Target                 Result
 =====================  ==========================================================================
 ``power-activity``     The netlist simulation and the SAIF dump of both windows
-``power-summary``      The activity, the power of every instance and ``doc/ir/activity.rst``
+``power-summary``      The activity, the power of every instance and ``doc/ir/activity.rst``, or
+                       the document named by ``POWER_DOC``
+``power-estimate``     The activity and the power of every instance with parasitics estimated
+                       from placement, and a summary in ``build/power/<folder>_<database>/``
+                       unless ``POWER_ESTIMATE_DOC`` names another file
 ``power-ir``           The activity, the extraction, the power and drop of both windows, the maps
 ``hotspots``           The drop maps if they are missing, then the hot spots and
                        ``doc/ir/hotspots.rst``
@@ -551,6 +557,76 @@ The table is empty because no square stands 0.4 mV over its surroundings.
      - .. image:: ir/spread_strap_before_vss.png
    * - .. image:: ir/spread_strap_after_vdd.png
      - .. image:: ir/spread_strap_after_vss.png
+
+Release 1.1 baseline
+--------------------
+
+Release 1.2 is measured against the final database of release 1.1, run
+``release11`` (commit 14d2252, ``make signoff`` from a clean checkout, SIGNOFF
+PASS at 73.75 mW). You make the baseline from copies of that run's final
+database, its closure-stage extraction and its activity, in
+``build/release11/`` and ``build/power/release11_6_final/activity/``::
+
+    make power-summary POWER_ODB=build/release11/6_final.odb \
+      POWER_SPEF=build/release11/5_7_eco_closed.spef POWER_DOC=doc/ir/baseline_1_1.rst
+
+.. include:: ir/baseline_1_1.rst
+
+The summary traces every clock-tree cell through its drivers to the pad of
+its clock or to a clock gate, and stops when a chain reaches neither. A
+gated subtree is named after the gate's instance, and the gate counts in the
+subtree that it drives. A leaf buffer drives at least one register or SRAM
+clock pin, an upper buffer drives only other tree cells, and a dummy load
+(``clkload*``) has no output. The rows count as follows:
+
+* A tree row holds its buffers, its dummy loads and its gate. OpenSTA charges
+  the switching power of a net to its driver, so the tree rows also carry the
+  wire and pin capacitance of every clock net, the register and SRAM clock
+  pins included.
+* The internal power of a register, which includes that of its clock pin,
+  stays in the row of the register's unit. The register table and the
+  columns "registers" of the last table give it by tree.
+* The clock pads stay in the pad row, and the clock gate's own clock pin is
+  not counted as a sink of core_clk.
+
+Every register of the netlist (4,006) is on one of the four trees, and the
+SRAMs' 11 clock nets hang on core_clk leaves. The traced core_clk tree of
+release 1.1 has 1,062 cells (756 buffers, among them the 32 on inner tree
+nets and 4 that the ECO added, and 306 dummy loads), and the lane's gated
+subtree has 316. Every leaf buffer is an ``sg13g2_buf_16`` or
+``sg13g2_buf_8``.
+
+In the header window the memory BIST controller and the tap tracker have no
+work, and their registers still draw 2.90 and 2.81 mW, which is the power of
+their clock pins. The lane's gate shows what a closed gate saves: its
+subtree and its 845 registers draw 11.84 mW in the virus window and nothing
+in the header window. The specification, section Power budget, derives the
+levers of release 1.2 from these tables.
+
+The baseline agrees with sign-off and with the header figure of release 1.1:
+
+=====================  ===============  ==================  ================
+Figure                 Own analysis     Sign-off, run       Difference
+                       (mW)             ``release11`` (mW)  (mW)
+=====================  ===============  ==================  ================
+Virus window, total    74.00            73.75               +0.25
+Clock trees            27.78            27.63               +0.15
+Registers              20.01            19.84               +0.17
+Logic                  8.78             8.84                -0.06
+SRAM macros            11.85            11.88               -0.03
+Pads                   5.56             5.56                0.00
+Header window, total   42.30            not measured
+=====================  ===============  ==================  ================
+
+Both analyses take the typical corner (``typ_1p20V_25C`` cells and SRAMs,
+``typ_1p2V_3p3V_25C`` pads) and both count the pads, so neither the corner
+nor the pads explain the gap. The 0.25 mW (0.3%) lies in the clock trees and
+the registers. Sign-off extracts the final layout with its own run and
+annotates every pin from its own simulation of the workload, the 480 SRAM
+read-data outputs included, while this analysis reads the closure stage's
+extraction and the SAIF dump of ``activity.sh``. The gap was not traced
+further. The header window's 42.30 mW is the 42.3 mW that run ``release11``
+reported with ``ir.sh``, since it is the same analysis on the same files.
 
 Earlier figures
 ---------------
