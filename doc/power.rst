@@ -628,6 +628,65 @@ extraction and the SAIF dump of ``activity.sh``. The gap was not traced
 further. The header window's 42.30 mW is the 42.3 mW that run ``release11``
 reported with ``ir.sh``, since it is the same analysis on the same files.
 
+Estimates before routing
+------------------------
+
+Levers of release 1.2 are compared at placement or clock tree, before
+routing, with the same activity and summary but with parasitics estimated
+from placement::
+
+    make power-estimate POWER_ODB=build/route/4_cts.odb
+
+The target simulates the workload on the database's netlist if its activity
+is missing, reports every instance of both windows without a SPEF into
+``estimate/`` under the run folder, and writes the summary to
+``build/power/<folder>_<database>/estimate.rst`` (``POWER_ESTIMATE_DOC``
+names another file). ``annotate.tcl`` then runs ``estimate_parasitics
+-placement`` with the platform's ``set_wire_rc`` values. These are the
+values that ``flow/rc.tcl`` gives the flow's slow and fast corners with a
+capacitance scale of 1.12 and 0.88. Power is reported at the typical corner,
+so the estimate takes them unscaled, as the extraction does. The target takes
+``POWER_SPEF`` out of the environment, because ``annotate.tcl`` would
+otherwise read that SPEF in place of the estimate.
+
+``activity.sh`` runs on netlists with clock-tree buffers and no routing. On
+the clock-tree database of this tree's flow with release 1.1's RTL (built
+from commit 1557121, which also places release 1.1's spare cells, and copied
+to ``build/release11_rtl/4_cts.odb``) the
+workload passes with release 1.1's figures: first response within 13,557
+cycles and the power window from 1,497,355 to 1,558,263 ns. The bench took
+277 s to build and the whole script 6 minutes with four threads. It also
+passes on the clock-tree database of release 1.0 from run ``release11``'s
+own build, with the same figures.
+
+The error of the estimate is measured on release 1.1's final database,
+reported once with its extraction and once with the estimate:
+
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+Database and parasitics    Virus total  Virus tree  Virus regs  Header       Header      Header
+                           (mW)         (mW)        (mW)        total (mW)   tree (mW)   regs (mW)
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+Release 1.1 final,         74.00        27.78       20.01       42.30        21.72       14.27
+extracted
+Release 1.1 final,         71.36        24.88       20.03       39.98        19.42       14.26
+estimated
+Release 1.1 RTL, clock     70.93        24.58       20.03       39.84        19.32       14.28
+tree of this flow,
+estimated
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+
+On the same database the estimate reads 3.6% low in the virus window and
+5.5% low in the header window. All of it lies in the clock trees, which read
+10.4% and 10.6% low, because the placement estimate gives the clock nets
+less capacitance than the routed wires carry. The registers, SRAMs and pads
+agree within 0.02 mW, and the logic reads 0.29 mW (3%) high. To hold an
+estimate against a routed figure, multiply its clock-tree rows by 1.12.
+Between two candidates at the same stage the error mostly cancels, except
+for a change to the trees themselves, whose wire length can move the factor,
+so a tree built for power is confirmed on a routed database. The clock-tree
+database of this flow reads 0.43 mW (0.6%) below the final database's
+estimate, so its figures can stand for release 1.1 before any lever.
+
 Earlier figures
 ---------------
 

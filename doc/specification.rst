@@ -775,3 +775,95 @@ nets_rerouted      The nets that the route stage routes (4,274: 3,268 nets of  6
 =================  ==========================================================  ========
 
 The check leaves fill out of every figure.
+
+Power budget
+------------
+
+Release 1.2 must draw at most 59.0 mW in the power-virus window, as
+sign-off's ``power_mw`` measures it, and at most 29.0 mW in the header window
+of the project's own analysis. Release 1.1 draws 73.75 mW and 42.3 mW, so
+the cuts are 14.75 mW and 13.3 mW. The pads (5.56 mW in the virus window,
+set by the board load) and the SRAM macros (11.85 mW, with ``A_MEN`` already
+high only on cycles that access) are not levers, so the cuts come from the
+clock trees, the registers and the logic.
+
+The budget is derived from the release 1.1 baseline (power document, section
+Release 1.1 baseline): the final database of that release with its own
+extraction and activity, at the typical corner. In that baseline the clock
+trees draw 27.78 mW of the 74.00 mW in the virus window and the registers
+20.01 mW. In the header window the trees draw 21.72 mW and the registers
+14.27 mW, although most units have no work there. A register that is clocked
+but idle still draws about 5.3 uW at its clock pin (the 546 registers of the
+memory BIST draw 2.90 mW in the header window), and every sink of the ungated
+core_clk tree costs that tree 7.9 uW. Of the 7.9 uW, 4.02 uW is the leaf
+buffer and leaf net (3.00 uW of it the leaf buffer's internal power), 3.30 uW
+the upper levels and 0.58 uW the dummy loads. Every leaf buffer of the
+release is an ``sg13g2_buf_16`` or ``sg13g2_buf_8``.
+
+Each saving below is the baseline power of the registers or tree cells that
+the lever stops, times the share of the window in which they stop. Where the
+table gives two shares, the first is that of the virus window.
+
+* A unit gate stops its registers' clock pins while the unit is idle. The
+  memory BIST controller keeps its ``bist_mode`` synchronizer and the reset
+  synchronizer (four registers) on the free-running clock. The
+  share closed is the share of the window without the unit's work, from the
+  baseline's activity table, or for an SRAM wrapper the share of cycles with
+  ``A_MEN`` low. Where the enable is not yet designed, the share is a stated
+  assumption.
+* A smaller gated group does the same for registers whose outputs change in
+  under 1% of the core_clk cycles of the virus window, inside units that keep
+  running.
+* The tree saves, first, the leaf buffers and leaf nets of every register
+  that a gate stops, at 4.02 uW per closed register (4.11 uW behind the
+  lane's gate). Second, the running leaves use ``sg13g2_buf_4`` in place of
+  ``sg13g2_buf_16``, whose internal energy per transition in the typical
+  Liberty is 0.018 pJ against 0.071 pJ, which removes 75% of their internal
+  power. Third, the upper levels drive leaf inputs of 3.7 fF in place of
+  17.0 fF, with buffers a size smaller, which is taken as half their power,
+  and 80% of the dummy loads are no longer needed.
+
+================================  ========================================  ===========  ============  ==========
+Lever                             Registers and basis                       Virus (mW)   Header (mW)   Measured
+================================  ========================================  ===========  ============  ==========
+Gate, memory BIST controller      542 of 546, closed in functional mode     2.90         2.88
+Gate, tap tracker                 531, closed 84% and 100%                  2.31         2.81
+Gate, sequencer                   205, closed 90% (assumed)                 0.95         0.98
+Gate, register ring's core_clk    141, closed 95% (assumed)                 0.70         0.70
+copies
+Gate, capture control             130, closed 75%, one beat in four cycles  0.52         0.51
+Gate, SRAM wrappers' registers    493, closed 76% and 97%                   1.87         2.49
+Gate, cyclic-block former         194, closed 100% and 75%, idle outside    1.04         0.68
+                                  header capture
+Clock gates on idle units                                                   10.29        11.05
+Smaller group, output FIFO        224 of 392, closed 95% (assumed)          1.05         1.07
+entries
+Smaller groups, engine            107 behind the lane's gate, closed 95%    0.70         0.00
+                                  (assumed)
+Smaller gated groups                                                        1.75         1.07
+Tree, stopped leaves              2,285 closed registers in the virus       9.20         9.36
+                                  window, 2,327 in the header window
+Tree, leaf buffers sized down     Running leaves, 75% of their internal     3.03         0.97
+                                  power
+Tree, upper levels and dummy      Half of 11.25 and 9.03 mW, 80% of 1.96    7.19         5.79
+loads                             and 1.59 mW
+A tree built for power                                                      19.42        16.12
+Total                                                                       31.46        28.24
+Cut needed                                                                  14.75        13.30
+================================  ========================================  ===========  ============  ==========
+
+The derived total is about twice each cut. The margin covers what the
+derivation leaves out: the gate cells and their enable logic, the top of the
+tree that must still reach every gate, hold buffers on a tree of smaller
+buffers, upper buffers that the tighter skew targets may need, and sign-off's
+reading of about 0.25 mW below the project's own analysis in the virus
+window. The registers' own clock power (20.01 mW in the virus window) and the
+leaf buffers were the largest items found in the baseline, which is why the
+gates and the tree together give more than their first shares.
+
+Every figure in this table is an estimate at the typical corner. You fill the
+last column from the power summary by group (``make power-summary``) of the
+release 1.2 database that carries the lever, against the baseline rows. Before
+routing you can compare candidates with ``make power-estimate`` on a
+placement or clock-tree database, which reads the clock trees about 10% low
+(power document, section Estimates before routing).
