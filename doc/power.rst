@@ -673,6 +673,10 @@ estimated
 Release 1.1 RTL, clock     70.93        24.58       20.03       39.84        19.32       14.28
 tree of this flow,
 estimated
+Release 1.0 final,         73.49        27.59       19.78       41.90        21.54       14.06
+extracted
+Release 1.0 clock tree,    70.89        24.81       19.80       39.65        19.35       14.05
+estimated
 =========================  ===========  ==========  ==========  ===========  ==========  ==========
 
 On the same database the estimate reads 3.6% low in the virus window and
@@ -686,6 +690,14 @@ for a change to the trees themselves, whose wire length can move the factor,
 so a tree built for power is confirmed on a routed database. The clock-tree
 database of this flow reads 0.43 mW (0.6%) below the final database's
 estimate, so its figures can stand for release 1.1 before any lever.
+
+The last two rows are one build, run ``release11``'s rebuild of release 1.0,
+with the workload's activity of each database. From its clock-tree database
+to its final database the figure rises 3.7% in the virus window and 5.7% in
+the header window, and the clock trees 11.2% and 11.3%, so the factor of
+1.12 holds from the clock-tree stage to the routed chip as well. That final
+database reads 73.49 and 41.90 mW, within 0.01 mW of the summary of run
+``release5`` above, so the rebuild and the new summary reproduce it.
 
 Earlier figures
 ---------------

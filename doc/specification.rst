@@ -841,8 +841,8 @@ entries
 Smaller groups, engine            107 behind the lane's gate, closed 95%    0.70         0.00
                                   (assumed)
 Smaller gated groups                                                        1.75         1.07
-Tree, stopped leaves              2,285 closed registers in the virus       9.20         9.36
-                                  window, 2,327 in the header window
+Tree, stopped leaves              2,285 registers closed on average in the  9.20         9.36
+                                  virus window, 2,327 in the header window
 Tree, leaf buffers sized down     Running leaves, 75% of their internal     3.03         0.97
                                   power
 Tree, upper levels and dummy      Half of 11.25 and 9.03 mW, 80% of 1.96    7.19         5.79
@@ -855,11 +855,10 @@ Cut needed                                                                  14.7
 The derived total is about twice each cut. The margin covers what the
 derivation leaves out: the gate cells and their enable logic, the top of the
 tree that must still reach every gate, hold buffers on a tree of smaller
-buffers, upper buffers that the tighter skew targets may need, and sign-off's
-reading of about 0.25 mW below the project's own analysis in the virus
-window. The registers' own clock power (20.01 mW in the virus window) and the
-leaf buffers were the largest items found in the baseline, which is why the
-gates and the tree together give more than their first shares.
+buffers, and upper buffers that the tighter skew targets may need. The two
+largest items of the baseline are the register clock pins, which draw most
+of the registers' 20.01 mW, and the 588 ``sg13g2_buf_16`` leaf buffers of
+core_clk, and both fall to the gates and the tree.
 
 Every figure in this table is an estimate at the typical corner. You fill the
 last column from the power summary by group (``make power-summary``) of the
