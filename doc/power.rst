@@ -577,7 +577,8 @@ its clock or to a clock gate, and stops when a chain reaches neither. A
 gated subtree is named after the gate's instance, and the gate counts in the
 subtree that it drives. A leaf buffer drives at least one register or SRAM
 clock pin, an upper buffer drives only other tree cells, and a dummy load
-(``clkload*``) has no output. The rows count as follows:
+(``clkload*``) has no output. Inverters would count as buffers, but the trees
+of release 1.1 use inverters only as dummy loads. The rows count as follows:
 
 * A tree row holds its buffers, its dummy loads and its gate. OpenSTA charges
   the switching power of a net to its driver, so the tree rows also carry the
@@ -649,12 +650,12 @@ so the estimate takes them unscaled, as the extraction does. The target takes
 ``POWER_SPEF`` out of the environment, because ``annotate.tcl`` would
 otherwise read that SPEF in place of the estimate.
 
-``activity.sh`` runs on netlists with clock-tree buffers and no routing. On
-the clock-tree database of this tree's flow with release 1.1's RTL (built
+``activity.sh`` runs on netlists with clock-tree buffers and no routing.
+On the clock-tree database of this tree's flow with release 1.1's RTL (built
 from commit 1557121, which also places release 1.1's spare cells, and copied
-to ``build/release11_rtl/4_cts.odb``) the
-workload passes with release 1.1's figures: first response within 13,557
-cycles and the power window from 1,497,355 to 1,558,263 ns. The bench took
+to ``build/release11_rtl/4_cts.odb``) the workload passes with release
+1.1's figures: first response within 13,557 cycles and the power window
+from 1,497,355 to 1,558,263 ns. The bench took
 277 s to build and the whole script 6 minutes with four threads. It also
 passes on the clock-tree database of release 1.0 from run ``release11``'s
 own build, with the same figures.
@@ -680,10 +681,10 @@ estimated
 =========================  ===========  ==========  ==========  ===========  ==========  ==========
 
 On the same database the estimate reads 3.6% low in the virus window and
-5.5% low in the header window. All of it lies in the clock trees, which read
-10.4% and 10.6% low, because the placement estimate gives the clock nets
-less capacitance than the routed wires carry. The registers, SRAMs and pads
-agree within 0.02 mW, and the logic reads 0.29 mW (3%) high. To hold an
+5.5% low in the header window. The clock trees account for it: they read
+2.90 and 2.30 mW (10.4% and 10.6%) low, since the estimate gives their nets
+less capacitance than the extraction of the routed wires. The registers,
+SRAMs and pads agree within 0.02 mW, and the logic reads 0.29 mW (3%) high. To hold an
 estimate against a routed figure, multiply its clock-tree rows by 1.12.
 Between two candidates at the same stage the error mostly cancels, except
 for a change to the trees themselves, whose wire length can move the factor,
@@ -698,6 +699,16 @@ the header window, and the clock trees 11.2% and 11.3%, so the factor of
 1.12 holds from the clock-tree stage to the routed chip as well. That final
 database reads 73.49 and 41.90 mW, within 0.01 mW of the summary of run
 ``release5`` above, so the rebuild and the new summary reproduce it.
+
+A placed database has no trees yet, so the switching of each clock net falls
+on its pad or on the lane's gate. The placed database of the same build
+(``make power-estimate POWER_ODB=build/release10/3_place.odb``) reads 45.56
+and 21.66 mW, with the pads at 6.96 and 4.42 mW and the registers at 18.04
+and 14.05 mW. In the header window the registers match the clock-tree
+figure, so a placement estimate can judge what gates do to the registers. In
+the virus window they read 1.76 mW lower, where the gate drives its 842
+registers without a tree, and no placement figure says anything about the
+trees.
 
 Earlier figures
 ---------------

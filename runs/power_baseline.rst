@@ -21,12 +21,14 @@ What was run
     make power-estimate POWER_ODB=build/release10/4_cts.odb
     make power-summary POWER_ODB=build/release10/6_final.odb \
       POWER_SPEF=build/release10/5_7_eco_closed.spef POWER_DOC=build/power/release10_6_final/summary.rst
+    make power-estimate POWER_ODB=build/release10/3_place.odb
 
 The third database is the clock-tree stage of this tree's flow on release
 1.1's RTL (commit 1557121). The fourth and fifth are the clock-tree and final
 databases of release 1.0 from run ``release11``'s own build, with that
-build's closure-stage SPEF. None of the three had an activity, so the targets
-ran ``activity.sh`` on their netlists first, each in about 6 minutes. The
+build's closure-stage SPEF, and the sixth is that build's placed database.
+None of the four had an activity, so the targets ran ``activity.sh`` on
+their netlists first, each in about 6 minutes. The
 workload passed on every netlist with a first response within 13,557 cycles
 and the power window from 1,497,355 to 1,558,263 ns. Four threads were used
 throughout.
@@ -71,6 +73,7 @@ Release 1.1 final, estimated             71.36        24.88       39.98        1
 Release 1.1 RTL, clock tree, estimated   70.93        24.58       39.84        19.32
 Release 1.0 final, extracted             73.49        27.59       41.90        21.54
 Release 1.0, clock tree, estimated       70.89        24.81       39.65        19.35
+Release 1.0, placed, estimated           45.56        0.21        21.66        0.00
 =======================================  ===========  ==========  ===========  ==========
 
 The own analysis reads 0.25 mW (0.3%) above sign-off, at the same typical
@@ -80,7 +83,9 @@ release 1.1. The estimate reads the clock trees 10.4% and 10.6% low on the
 same database, and everything else within 0.3 mW. From release 1.0's
 clock-tree database to its final database of the same build the trees rise
 11.2% and 11.3%, so a factor of 1.12 on the estimated trees also covers the
-step from clock tree to routed chip.
+step from clock tree to routed chip. The placed database has no trees, and
+its clock nets' switching falls on the pads (6.96 mW against 5.54 mW), so it
+judges gates on registers but not trees.
 
 The clock trees draw 27.78 mW and the registers 20.01 mW of the 74.00 mW. In
 the header window the registers still draw 14.27 mW, nearly all at their
@@ -94,8 +99,9 @@ Not checked
 
 The gap to sign-off was not traced below the split by category. The
 activity files of release 1.1's clock-tree database and of release 1.0's
-final database record commits ``23b3d18-dirty`` and ``1dcd3d6-dirty``,
-because documents were being edited. No flow file
+final and placed databases record commits ``23b3d18-dirty``,
+``1dcd3d6-dirty`` and ``d864a57-dirty``, because documents were being
+edited. No flow file
 or script that the activity depends on differed. The budget's
 closed shares for the sequencer, the register ring, the output FIFO and the
 engine's groups are assumptions until their enables are designed.
