@@ -118,6 +118,7 @@ Target                 Result
 ``power-estimate``     The activity and the power of every instance with parasitics estimated
                        from placement, and a summary in ``build/power/<folder>_<database>/``
                        unless ``POWER_ESTIMATE_DOC`` names another file
+``tree-trial``         A copy of a clock-tree database with its trees resized, and its estimate
 ``power-ir``           The activity, the extraction, the power and drop of both windows, the maps
 ``hotspots``           The drop maps if they are missing, then the hot spots and
                        ``doc/ir/hotspots.rst``
@@ -165,6 +166,8 @@ File                           Purpose
 ``flow/power/strap_trial.sh``  Adds the straps fix by fix, routes globally and solves the drop after each.
 ``flow/power/grt_guides.tcl``  Runs the flow's global route and writes its guides.
 ``flow/power/metal5_use.py``   Sums the Metal5 guides beside the banks.
+``flow/power/tree_trial.tcl``  Resizes the clock-tree buffers of a copy of a database and drops its
+                               dummy loads.
 =============================  ================================================================================
 
 Each script prints its progress, and the two shell scripts end with a
@@ -709,6 +712,37 @@ figure, so a placement estimate can judge what gates do to the registers. In
 the virus window they read 1.76 mW lower, where the gate drives its 842
 registers without a tree, and no placement figure says anything about the
 trees.
+
+Sizing trial of the trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tree-trial`` tests the sizes of a tree before a clock-tree stage is
+written for them. On a copy of a clock-tree database, ``tree_trial.tcl``
+gives every leaf buffer the master ``TRIAL_LEAF`` and every upper buffer
+``TRIAL_UPPER``, and drops the dummy loads when ``TRIAL_LOADS`` is ``drop``.
+The copy is then estimated with the activity of the original, since no net
+changes its name. Nothing is moved or re-clustered and no timing is
+repaired, so the figures show what the sizes alone are worth. The script
+stops on a master that the libraries lack and on a database without leaf
+buffers. On the clock-tree database of release 1.1's RTL, with its 716 leaf
+buffers, 389 upper buffers and 449 dummy loads:
+
+===========================================  ==========  ===========  ==========  ===========
+Trees (``make tree-trial POWER_ODB=``        Virus tree  Virus total  Header      Header
+``build/release11_rtl/4_cts.odb``)           (mW)        (mW)         tree (mW)   total (mW)
+===========================================  ==========  ===========  ==========  ===========
+As built (``make power-estimate``)           24.58       70.93        19.32       39.84
+Leaves ``sg13g2_buf_4``, loads kept          15.00       61.34        11.92       32.45
+Leaves ``sg13g2_buf_4``, loads dropped       12.59       58.94        10.15       30.67
+Also upper buffers ``sg13g2_buf_8``          8.91        55.25        7.08        27.61
+===========================================  ==========  ===========  ==========  ===========
+
+The smaller leaves also take load off the upper levels, so the first step
+saves more than the leaves' own internal power. With all three steps the
+trees draw 15.67 and 12.24 mW less. The worst register clock slew rises from
+32.9 ps to 83.0 ps at the typical corner on placement parasitics, against
+sign-off's 150 ps. The slow corner, skew and hold were not judged, since a
+real tree would be clustered and repaired again for these sizes.
 
 Earlier figures
 ---------------

@@ -860,6 +860,14 @@ largest items of the baseline are the register clock pins, which draw most
 of the registers' 20.01 mW, and the 588 ``sg13g2_buf_16`` leaf buffers of
 core_clk, and both fall to the gates and the tree.
 
+A sizing trial checks the tree rows (power document, section Sizing trial of
+the trees). On the clock-tree database of release 1.1's RTL, leaves of
+``sg13g2_buf_4``, upper buffers of ``sg13g2_buf_8`` and no dummy loads cut
+the trees by 15.67 mW in the virus window and 12.24 mW in the header window,
+with no gate added. The reckoning above gives 15.38 and 12.00 mW for the same
+steps on an ungated tree, from extracted figures that read the trees 10%
+higher than the trial's estimate, so the reckoning is if anything cautious.
+
 Every figure in this table is an estimate at the typical corner. You fill the
 last column from the power summary by group (``make power-summary``) of the
 release 1.2 database that carries the lever, against the baseline rows. Before

@@ -94,6 +94,38 @@ clock pins, and every leaf buffer is an ``sg13g2_buf_16`` or
 savings in the virus window and 28.24 mW in the header window from these
 tables, about twice the cuts of 14.75 and 13.3 mW.
 
+Sizing trial
+------------
+
+To check the tree rows of the budget, ``make tree-trial`` resized the trees
+of the clock-tree database of release 1.1's RTL in three steps and
+estimated each copy with the original's activity::
+
+    make tree-trial POWER_ODB=build/release11_rtl/4_cts.odb TRIAL_UPPER=sg13g2_buf_16 TRIAL_LOADS=keep
+    make tree-trial POWER_ODB=build/release11_rtl/4_cts.odb TRIAL_UPPER=sg13g2_buf_16 TRIAL_LOADS=drop
+    make tree-trial POWER_ODB=build/release11_rtl/4_cts.odb
+
+::
+
+    trial: 716 leaves to sg13g2_buf_4, 389 upper buffers to sg13g2_buf_8, 449 of 449 dummy loads dropped
+    summary: virus window, 41787 instances, 55.2 mW
+    summary: header window, 41787 instances, 27.6 mW
+
+==========================================  ==========  ==========
+Trees                                       Virus (mW)  Header (mW)
+==========================================  ==========  ==========
+As built                                    24.58       19.32
+Leaves ``sg13g2_buf_4``                     15.00       11.92
+Dummy loads dropped as well                 12.59       10.15
+Upper buffers ``sg13g2_buf_8`` as well      8.91        7.08
+==========================================  ==========  ==========
+
+The worst register clock slew went from 32.9 ps to 83.0 ps at the typical
+corner on placement parasitics (a throwaway OpenSTA script reading
+``slew_max`` of every register clock pin, not kept). Given a leaf master
+that the library lacks (``sg13g2_buf_99``), the trial stopped with
+``TRIAL FAIL: no master sg13g2_buf_99 or sg13g2_buf_8``.
+
 Not checked
 -----------
 
@@ -104,4 +136,5 @@ final and placed databases record commits ``23b3d18-dirty``,
 edited. No flow file
 or script that the activity depends on differed. The budget's
 closed shares for the sequencer, the register ring, the output FIFO and the
-engine's groups are assumptions until their enables are designed.
+engine's groups are assumptions until their enables are designed. The sizing
+trial judged neither the slow corner, nor skew, nor hold.

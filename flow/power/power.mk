@@ -8,7 +8,7 @@ export POWER_THREADS
 
 POWER_OPENROAD = openroad -no_splash -exit -threads $(POWER_THREADS)
 
-.PHONY: power-activity power-units power-summary power-estimate power-ir hotspots strap-trial spread-list
+.PHONY: power-activity power-units power-summary power-estimate tree-trial power-ir hotspots strap-trial spread-list
 
 # Extract the database
 # extract.tcl adds .spef to the name and writes the two corners beside it.
@@ -60,6 +60,27 @@ $(POWER_RUN)/estimate/%/instances.txt: $(POWER_RUN)/activity/windows.txt \
 	env -u POWER_SPEF POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_RUN)/activity/$*.saif \
 	  POWER_SCOPE=activity_tb/bench/dut POWER_OUT=$(@D) \
 	  $(POWER_OPENROAD) -log $(@D)/units.log flow/power/units.tcl
+
+# Resize the clock trees of a copy of a clock-tree database and estimate it
+# with the activity of the original, for example
+# make tree-trial POWER_ODB=build/route/4_cts.odb TRIAL_UPPER=sg13g2_buf_16 TRIAL_LOADS=keep
+TRIAL_LEAF ?= sg13g2_buf_4
+TRIAL_UPPER ?= sg13g2_buf_8
+TRIAL_LOADS ?= drop
+TRIAL_RUN = $(POWER_RUN)_trial_$(TRIAL_LEAF)_$(TRIAL_UPPER)_$(TRIAL_LOADS)
+tree-trial: $(POWER_RUN)/activity/windows.txt flow/power/tree_trial.tcl flow/power/units.tcl \
+    flow/power/annotate.tcl flow/power/instances.tcl flow/power/summary.py
+	@mkdir -p $(TRIAL_RUN)/estimate/virus $(TRIAL_RUN)/estimate/header
+	ln -sfn $(abspath $(POWER_RUN)/activity) $(TRIAL_RUN)/activity
+	TRIAL_IN=$(POWER_ODB) TRIAL_OUT=$(TRIAL_RUN)/trial.odb TRIAL_LEAF=$(TRIAL_LEAF) TRIAL_UPPER=$(TRIAL_UPPER) \
+	  TRIAL_LOADS=$(TRIAL_LOADS) $(POWER_OPENROAD) -log $(TRIAL_RUN)/trial.log flow/power/tree_trial.tcl
+	for window in virus header; do \
+	  env -u POWER_SPEF POWER_ODB=$(TRIAL_RUN)/trial.odb POWER_SAIF=$(POWER_RUN)/activity/$$window.saif \
+	    POWER_SCOPE=activity_tb/bench/dut POWER_OUT=$(TRIAL_RUN)/estimate/$$window \
+	    $(POWER_OPENROAD) -log $(TRIAL_RUN)/estimate/$$window/units.log flow/power/units.tcl || exit 1; \
+	done
+	python3 flow/power/summary.py $(TRIAL_RUN) --units estimate --doc $(TRIAL_RUN)/estimate.rst \
+	  --command "make tree-trial POWER_ODB=$(POWER_ODB) TRIAL_LEAF=$(TRIAL_LEAF) TRIAL_UPPER=$(TRIAL_UPPER) TRIAL_LOADS=$(TRIAL_LOADS)"
 
 # Drop maps of both windows
 power-ir: $(POWER_RUN)/summary.json
