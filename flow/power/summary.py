@@ -22,8 +22,8 @@ UNITS = {
     "u_smp_reset_sync": "Capture", "u_block_former": "Cyclic-block former", "u_engine": "Transform engine",
     "u_tracker": "Tap tracker", "u_sender": "Output", "u_output_fifo": "Output", "u_output_port": "Output",
     "u_output_write_reset_sync": "Output", "u_output_read_reset_sync": "Output", "u_core_ready_sync": "Output",
-    "u_core_reset_req_sync": "Output", "u_core_reset_ack_sync": "Output",
-    "u_ring": "Register ring", "u_brd_reset_sync": "Register ring", "u_handover_reset_sync": "Register ring", "u_board_ready_sync": "Sequencer",
+    "u_core_reset_req_sync": "Output", "u_core_reset_ack_sync": "Output", "u_ring": "Register ring",
+    "u_brd_reset_sync": "Register ring", "u_handover_reset_sync": "Register ring", "u_board_ready_sync": "Sequencer",
     "u_sequencer": "Sequencer", "u_run_reset_sync": "Sequencer", "u_core": "Sequencer",
     "u_bist": "Memory BIST", "u_bist_reset_sync": "Memory BIST",
 }
@@ -123,8 +123,6 @@ def clock_trees(instances, groups):
             if not match:
                 fail(f"clock cell {name} is fed by pad {driver}, which carries no clock")
             root = match.group(1)
-        elif source["master"].startswith("sg13g2_slgcp"):
-            root = tree_of(driver, seen + (name,))
         elif groups[driver] == "clock":
             root = tree_of(driver, seen + (name,))
         else:
@@ -141,7 +139,7 @@ def clock_trees(instances, groups):
     return trees
 
 
-# Count each tree's cells and the sinks on its nets
+# Map every clock net to its tree
 # The clock pad's own net counts as part of its tree, and the pad stays in
 # the pad row.
 def tree_nets(instances, groups, trees):
@@ -158,6 +156,7 @@ def tree_nets(instances, groups, trees):
     return net_tree
 
 
+# Count each tree's cells and the sinks on its nets
 # A leaf buffer drives a register or macro clock pin, and an upper one drives
 # only other tree cells. Gates count with the upper buffers in power.
 def tree_table(instances, groups, trees):
