@@ -576,7 +576,8 @@ database, its closure-stage extraction and its activity, in
 .. include:: ir/baseline_1_1.rst
 
 The summary traces every clock-tree cell through its drivers to the pad of
-its clock or to a clock gate, and stops when a chain reaches neither. A
+its clock or to a clock gate, and stops when a chain reaches neither or a
+register's clock pin lies on no tree. A
 gated subtree is named after the gate's instance, and the gate counts in the
 subtree that it drives. A leaf buffer drives at least one register or SRAM
 clock pin, an upper buffer drives only other tree cells, and a dummy load

@@ -49,7 +49,9 @@ stopped with::
 
 Given a header window reported with the estimate beside a virus window
 reported with the SPEF, it stopped with ``the two windows were reported on
-different databases or parasitics``.
+different databases or parasitics``, and given a register whose clock pin was
+moved to a logic net, with ``register u_core.u_bist.bank_data_q\[14\]$_DFFE_PP_
+has no clock pin on a clock tree``.
 
 Results
 -------
