@@ -806,10 +806,10 @@ table gives two shares, the first is that of the virus window.
 
 * A unit gate stops its registers' clock pins while the unit is idle. The
   memory BIST controller keeps its ``bist_mode`` synchronizer and the reset
-  synchronizer (four registers) on the free-running clock. The
-  share closed is the share of the window without the unit's work, from the
-  baseline's activity table, or for an SRAM wrapper the share of cycles with
-  ``A_MEN`` low. Where the enable is not yet designed, the share is a stated
+  synchronizer (four registers) on the free-running clock. The share closed
+  is the share of the window without the unit's work, from the baseline's
+  activity table, or for an SRAM wrapper the share of cycles with ``A_MEN``
+  low. Where the enable is not yet designed, the share is a stated
   assumption.
 * A smaller gated group does the same for registers whose outputs change in
   under 1% of the core_clk cycles of the virus window, inside units that keep
