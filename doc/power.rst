@@ -91,9 +91,11 @@ after a unit (``u_core.u_<unit>``) stay in its group. Synthesis and repair
 name most gates by number, so each of those takes the group that most of its
 loads belong to, or else that of its drivers. The clock trees are the buffers
 and dummy loads of clock tree synthesis, and the lane's clock gate, by clock.
-The row "Clock tree, other" holds the 32 buffers that the clock-tree stage
-gives registers on inner tree nets (``clkbuf_lone_*``): their names carry
-no clock, so the summary does not assign them to one.
+The table above was written before the summary traced the trees, so its row
+"Clock tree, other" holds the 32 buffers that the clock-tree stage gives
+registers on inner tree nets (``clkbuf_lone_*``), whose names carry no clock.
+The summary now traces every tree cell through its drivers to a clock pad or
+a clock gate (section Release 1.1 baseline).
 The SRAM wrappers' own registers and multiplexers are listed by wrapper, and
 the macros by kind. The macros' power is an estimate from their typical
 Liberty. Their 480 read-data outputs, and 51 buffers behind them, get no
@@ -111,7 +113,12 @@ results in ``build/power/<folder>_<database>/``:
 Target                 Result
 =====================  ==========================================================================
 ``power-activity``     The netlist simulation and the SAIF dump of both windows
-``power-summary``      The activity, the power of every instance and ``doc/ir/activity.rst``
+``power-summary``      The activity, the power of every instance and ``doc/ir/activity.rst``, or
+                       the document named by ``POWER_DOC``
+``power-estimate``     The activity and the power of every instance with parasitics estimated
+                       from placement, and a summary in ``build/power/<folder>_<database>/``
+                       unless ``POWER_ESTIMATE_DOC`` names another file
+``tree-trial``         A copy of a clock-tree database with its trees resized, and its estimate
 ``power-ir``           The activity, the extraction, the power and drop of both windows, the maps
 ``hotspots``           The drop maps if they are missing, then the hot spots and
                        ``doc/ir/hotspots.rst``
@@ -159,6 +166,8 @@ File                           Purpose
 ``flow/power/strap_trial.sh``  Adds the straps fix by fix, routes globally and solves the drop after each.
 ``flow/power/grt_guides.tcl``  Runs the flow's global route and writes its guides.
 ``flow/power/metal5_use.py``   Sums the Metal5 guides beside the banks.
+``flow/power/tree_trial.tcl``  Resizes the clock-tree buffers of a copy of a database and drops its
+                               dummy loads.
 =============================  ================================================================================
 
 Each script prints its progress, and the two shell scripts end with a
@@ -551,6 +560,190 @@ The table is empty because no square stands 0.4 mV over its surroundings.
      - .. image:: ir/spread_strap_before_vss.png
    * - .. image:: ir/spread_strap_after_vdd.png
      - .. image:: ir/spread_strap_after_vss.png
+
+Release 1.1 baseline
+--------------------
+
+Release 1.2 is measured against the final database of release 1.1, run
+``release11`` (commit 14d2252, ``make signoff`` from a clean checkout, SIGNOFF
+PASS at 73.75 mW). You make the baseline from copies of that run's final
+database, its closure-stage extraction and its activity, in
+``build/release11/`` and ``build/power/release11_6_final/activity/``::
+
+    make power-summary POWER_ODB=build/release11/6_final.odb \
+      POWER_SPEF=build/release11/5_7_eco_closed.spef POWER_DOC=doc/ir/baseline_1_1.rst
+
+.. include:: ir/baseline_1_1.rst
+
+The summary traces every clock-tree cell through its drivers to the pad of
+its clock or to a clock gate, and stops when a chain reaches neither or a
+register's clock pin lies on no tree. A
+gated subtree is named after the gate's instance, and the gate counts in the
+subtree that it drives. A leaf buffer drives at least one register or SRAM
+clock pin, an upper buffer drives only other tree cells, and a dummy load
+(``clkload*``) has no output. Inverters would count as buffers, but the trees
+of release 1.1 use inverters only as dummy loads. The rows count as follows:
+
+* A tree row holds its buffers, its dummy loads and its gate. OpenSTA charges
+  the switching power of a net to its driver, so the tree rows also carry the
+  wire and pin capacitance of every clock net, the register and SRAM clock
+  pins included.
+* The internal power of a register, which includes that of its clock pin,
+  stays in the row of the register's unit. The register table and the
+  columns "registers" of the last table give it by tree.
+* The clock pads stay in the pad row, and the clock gate's own clock pin is
+  not counted as a sink of core_clk.
+
+Every register of the netlist (4,006) is on one of the four trees, and the
+SRAMs' 11 clock nets hang on core_clk leaves. The traced core_clk tree of
+release 1.1 has 1,062 cells (756 buffers, among them the 32 on inner tree
+nets and 4 that the ECO added, and 306 dummy loads), and the lane's gated
+subtree has 316. Every leaf buffer is an ``sg13g2_buf_16`` or
+``sg13g2_buf_8``.
+
+In the header window the memory BIST controller and the tap tracker have no
+work, and their registers still draw 2.90 and 2.81 mW, which is the power of
+their clock pins. The lane's gate shows what a closed gate saves: its
+subtree and its 845 registers draw 11.84 mW in the virus window and nothing
+in the header window. The specification, section Power budget, derives the
+levers of release 1.2 from these tables.
+
+The baseline agrees with sign-off and with the header figure of release 1.1:
+
+=====================  ===============  ==================  ================
+Figure                 Own analysis     Sign-off, run       Difference
+                       (mW)             ``release11`` (mW)  (mW)
+=====================  ===============  ==================  ================
+Virus window, total    74.00            73.75               +0.25
+Clock trees            27.78            27.63               +0.15
+Registers              20.01            19.84               +0.17
+Logic                  8.78             8.84                -0.06
+SRAM macros            11.85            11.88               -0.03
+Pads                   5.56             5.56                0.00
+Header window, total   42.30            not measured
+=====================  ===============  ==================  ================
+
+Both analyses take the typical corner (``typ_1p20V_25C`` cells and SRAMs,
+``typ_1p2V_3p3V_25C`` pads) and both count the pads, so neither the corner
+nor the pads explain the gap. The 0.25 mW (0.3%) lies in the clock trees and
+the registers. Sign-off extracts the final layout with its own run and
+annotates every pin from its own simulation of the workload, the 480 SRAM
+read-data outputs included, while this analysis reads the closure stage's
+extraction and the SAIF dump of ``activity.sh``. The gap was not traced
+further. The header window's 42.30 mW is the 42.3 mW that run ``release11``
+reported with ``ir.sh``, since it is the same analysis on the same files.
+
+Estimates before routing
+------------------------
+
+Levers of release 1.2 are compared at placement or clock tree, before
+routing, with the same activity and summary but with parasitics estimated
+from placement::
+
+    make power-estimate POWER_ODB=build/route/4_cts.odb
+
+The target simulates the workload on the database's netlist if its activity
+is missing, reports every instance of both windows without a SPEF into
+``estimate/`` under the run folder, and writes the summary to
+``build/power/<folder>_<database>/estimate.rst`` (``POWER_ESTIMATE_DOC``
+names another file). ``annotate.tcl`` then runs ``estimate_parasitics
+-placement`` with the platform's ``set_wire_rc`` values. These are the
+values that ``flow/rc.tcl`` gives the flow's slow and fast corners with a
+capacitance scale of 1.12 and 0.88. Power is reported at the typical corner,
+so the estimate takes them unscaled, as the extraction does. The target takes
+``POWER_SPEF`` out of the environment, because ``annotate.tcl`` would
+otherwise read that SPEF in place of the estimate.
+
+``activity.sh`` runs on netlists with clock-tree buffers and no routing.
+On the clock-tree database of this tree's flow with release 1.1's RTL (built
+from commit 1557121, which also places release 1.1's spare cells, and copied
+to ``build/release11_rtl/4_cts.odb``) the workload passes with release
+1.1's figures: first response within 13,557 cycles and the power window
+from 1,497,355 to 1,558,263 ns. The bench took
+277 s to build and the whole script 6 minutes with four threads. It also
+passes on the clock-tree database of release 1.0 from run ``release11``'s
+own build, with the same figures.
+
+The error of the estimate is measured on release 1.1's final database,
+reported once with its extraction and once with the estimate:
+
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+Database and parasitics    Virus total  Virus tree  Virus regs  Header       Header      Header
+                           (mW)         (mW)        (mW)        total (mW)   tree (mW)   regs (mW)
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+Release 1.1 final,         74.00        27.78       20.01       42.30        21.72       14.27
+extracted
+Release 1.1 final,         71.36        24.88       20.03       39.98        19.42       14.26
+estimated
+Release 1.1 RTL, clock     70.93        24.58       20.03       39.84        19.32       14.28
+tree of this flow,
+estimated
+Release 1.0 final,         73.49        27.59       19.78       41.90        21.54       14.06
+extracted
+Release 1.0 clock tree,    70.89        24.81       19.80       39.65        19.35       14.05
+estimated
+=========================  ===========  ==========  ==========  ===========  ==========  ==========
+
+On the same database the estimate reads 3.6% low in the virus window and
+5.5% low in the header window. The clock trees account for it: they read
+2.90 and 2.30 mW (10.4% and 10.6%) low, since the estimate gives their nets
+less capacitance than the extraction of the routed wires. The registers,
+SRAMs and pads agree within 0.02 mW, and the logic reads 0.29 mW (3%) high. To hold an
+estimate against a routed figure, multiply its clock-tree rows by 1.12.
+Between two candidates at the same stage the error mostly cancels, except
+for a change to the trees themselves, whose wire length can move the factor,
+so a tree built for power is confirmed on a routed database. The clock-tree
+database of this flow reads 0.43 mW (0.6%) below the final database's
+estimate, so its figures can stand for release 1.1 before any lever.
+
+The last two rows are one build, run ``release11``'s rebuild of release 1.0,
+with the workload's activity of each database. From its clock-tree database
+to its final database the figure rises 3.7% in the virus window and 5.7% in
+the header window, and the clock trees 11.2% and 11.3%, so the factor of
+1.12 holds from the clock-tree stage to the routed chip as well. That final
+database reads 73.49 and 41.90 mW, within 0.01 mW of the summary of run
+``release5`` above, so the rebuild and the new summary reproduce it.
+
+A placed database has no trees yet, so the switching of each clock net falls
+on its pad or on the lane's gate. The placed database of the same build
+(``make power-estimate POWER_ODB=build/release10/3_place.odb``) reads 45.56
+and 21.66 mW, with the pads at 6.96 and 4.42 mW and the registers at 18.04
+and 14.05 mW. In the header window the registers match the clock-tree
+figure, so a placement estimate can judge what gates do to the registers. In
+the virus window they read 1.76 mW lower, where the gate drives its 842
+registers without a tree, and no placement figure says anything about the
+trees.
+
+Sizing trial of the trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tree-trial`` tests the sizes of a tree before a clock-tree stage is
+written for them. On a copy of a clock-tree database, ``tree_trial.tcl``
+gives every leaf buffer the master ``TRIAL_LEAF`` and every upper buffer
+``TRIAL_UPPER``, and drops the dummy loads when ``TRIAL_LOADS`` is ``drop``.
+The copy is then estimated with the activity of the original, since no net
+changes its name. Nothing is moved or re-clustered and no timing is
+repaired, so the figures show what the sizes alone are worth. The script
+stops on a master that the libraries lack and on a database without leaf
+buffers. On the clock-tree database of release 1.1's RTL, with its 716 leaf
+buffers, 389 upper buffers and 449 dummy loads:
+
+===========================================  ==========  ===========  ==========  ===========
+Trees (``make tree-trial POWER_ODB=``        Virus tree  Virus total  Header      Header
+``build/release11_rtl/4_cts.odb``)           (mW)        (mW)         tree (mW)   total (mW)
+===========================================  ==========  ===========  ==========  ===========
+As built (``make power-estimate``)           24.58       70.93        19.32       39.84
+Leaves ``sg13g2_buf_4``, loads kept          15.00       61.34        11.92       32.45
+Leaves ``sg13g2_buf_4``, loads dropped       12.59       58.94        10.15       30.67
+Also upper buffers ``sg13g2_buf_8``          8.91        55.25        7.08        27.61
+===========================================  ==========  ===========  ==========  ===========
+
+The smaller leaves also take load off the upper levels, so the first step
+saves more than the leaves' own internal power. With all three steps the
+trees draw 15.67 and 12.24 mW less. The worst register clock slew rises from
+32.9 ps to 83.0 ps at the typical corner on placement parasitics, against
+sign-off's 150 ps. The slow corner, skew and hold were not judged, since a
+real tree would be clustered and repaired again for these sizes.
 
 Earlier figures
 ---------------

@@ -8,7 +8,7 @@ export POWER_THREADS
 
 POWER_OPENROAD = openroad -no_splash -exit -threads $(POWER_THREADS)
 
-.PHONY: power-activity power-units power-summary power-ir hotspots strap-trial spread-list
+.PHONY: power-activity power-units power-summary power-estimate tree-trial power-ir hotspots strap-trial spread-list
 
 # Extract the database
 # extract.tcl adds .spef to the name and writes the two corners beside it.
@@ -25,18 +25,62 @@ $(POWER_RUN)/activity/windows.txt: $(POWER_ODB) flow/power/activity.sh flow/powe
 	flow/power/activity.sh $(POWER_ODB)
 
 # Report every instance in each window
+# POWER_SPEF can name an extraction made elsewhere, such as the closure
+# stage's, in place of a new one.
+POWER_SPEF ?= $(POWER_RUN)/parasitics.spef
 power-units: $(POWER_RUN)/units/virus/instances.txt $(POWER_RUN)/units/header/instances.txt
 
-$(POWER_RUN)/units/%/instances.txt: $(POWER_RUN)/activity/windows.txt $(POWER_RUN)/parasitics.spef \
+$(POWER_RUN)/units/%/instances.txt: $(POWER_RUN)/activity/windows.txt $(POWER_SPEF) \
     flow/power/units.tcl flow/power/annotate.tcl flow/power/instances.tcl
 	@mkdir -p $(@D)
 	POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_RUN)/activity/$*.saif POWER_SCOPE=activity_tb/bench/dut \
-	  POWER_SPEF=$(POWER_RUN)/parasitics.spef POWER_OUT=$(@D) \
+	  POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(@D) \
 	  $(POWER_OPENROAD) -log $(@D)/units.log flow/power/units.tcl
 
 # Write the summary into the documents
+POWER_DOC ?= doc/ir/activity.rst
 power-summary: power-units flow/power/summary.py
-	python3 flow/power/summary.py $(POWER_RUN) --doc doc/ir/activity.rst
+	python3 flow/power/summary.py $(POWER_RUN) --doc $(POWER_DOC) \
+	  --command "make power-summary POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_DOC=$(POWER_DOC)"
+
+# Estimate both windows from placement parasitics
+# This is for placed and clock-tree databases, which have no extraction, and
+# writes its summary beside the run unless POWER_ESTIMATE_DOC names a
+# document. POWER_SPEF is taken out of the environment, since annotate.tcl
+# would read it in place of the estimate.
+POWER_ESTIMATE_DOC ?= $(POWER_RUN)/estimate.rst
+power-estimate: $(POWER_RUN)/estimate/virus/instances.txt $(POWER_RUN)/estimate/header/instances.txt \
+    flow/power/summary.py
+	python3 flow/power/summary.py $(POWER_RUN) --units estimate --doc $(POWER_ESTIMATE_DOC) \
+	  --command "make power-estimate POWER_ODB=$(POWER_ODB) POWER_ESTIMATE_DOC=$(POWER_ESTIMATE_DOC)"
+
+$(POWER_RUN)/estimate/%/instances.txt: $(POWER_RUN)/activity/windows.txt \
+    flow/power/units.tcl flow/power/annotate.tcl flow/power/instances.tcl
+	@mkdir -p $(@D)
+	env -u POWER_SPEF POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_RUN)/activity/$*.saif \
+	  POWER_SCOPE=activity_tb/bench/dut POWER_OUT=$(@D) \
+	  $(POWER_OPENROAD) -log $(@D)/units.log flow/power/units.tcl
+
+# Resize the clock trees of a copy of a clock-tree database and estimate it
+# with the activity of the original, for example
+# make tree-trial POWER_ODB=build/route/4_cts.odb TRIAL_UPPER=sg13g2_buf_16 TRIAL_LOADS=keep
+TRIAL_LEAF ?= sg13g2_buf_4
+TRIAL_UPPER ?= sg13g2_buf_8
+TRIAL_LOADS ?= drop
+TRIAL_RUN = $(POWER_RUN)_trial_$(TRIAL_LEAF)_$(TRIAL_UPPER)_$(TRIAL_LOADS)
+tree-trial: $(POWER_RUN)/activity/windows.txt flow/power/tree_trial.tcl flow/power/units.tcl \
+    flow/power/annotate.tcl flow/power/instances.tcl flow/power/summary.py
+	@mkdir -p $(TRIAL_RUN)/estimate/virus $(TRIAL_RUN)/estimate/header
+	ln -sfn $(abspath $(POWER_RUN)/activity) $(TRIAL_RUN)/activity
+	TRIAL_IN=$(POWER_ODB) TRIAL_OUT=$(TRIAL_RUN)/trial.odb TRIAL_LEAF=$(TRIAL_LEAF) TRIAL_UPPER=$(TRIAL_UPPER) \
+	  TRIAL_LOADS=$(TRIAL_LOADS) $(POWER_OPENROAD) -log $(TRIAL_RUN)/trial.log flow/power/tree_trial.tcl
+	for window in virus header; do \
+	  env -u POWER_SPEF POWER_ODB=$(TRIAL_RUN)/trial.odb POWER_SAIF=$(POWER_RUN)/activity/$$window.saif \
+	    POWER_SCOPE=activity_tb/bench/dut POWER_OUT=$(TRIAL_RUN)/estimate/$$window \
+	    $(POWER_OPENROAD) -log $(TRIAL_RUN)/estimate/$$window/units.log flow/power/units.tcl || exit 1; \
+	done
+	python3 flow/power/summary.py $(TRIAL_RUN) --units estimate --doc $(TRIAL_RUN)/estimate.rst \
+	  --command "make tree-trial POWER_ODB=$(POWER_ODB) TRIAL_LEAF=$(TRIAL_LEAF) TRIAL_UPPER=$(TRIAL_UPPER) TRIAL_LOADS=$(TRIAL_LOADS)"
 
 # Drop maps of both windows
 power-ir: $(POWER_RUN)/summary.json
