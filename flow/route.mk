@@ -230,7 +230,7 @@ signoff: $(ROUTE)/6_final.gds
 	step four-state tests/netlist/run_four_state.sh $(FINAL_ODB); \
 	step bist tests/netlist/run_bist.sh $(FINAL_ODB); \
 	step activity flow/power/activity.sh $(FINAL_ODB); \
-	step power-summary $(MAKE) --no-print-directory power-summary POWER_ODB=$(FINAL_ODB); \
+	step power-summary $(MAKE) --no-print-directory power-summary POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(ROUTE)/5_7_eco_closed.spef; \
 	step ir env POWER_SPEF=$(ROUTE)/5_7_eco_closed.spef POWER_CONFIG=$(SIGNOFF_CONFIG) flow/power/ir.sh $(FINAL_ODB); \
 	step hotspots python3 flow/power/hotspots.py $(FINAL_POWER) --doc doc/ir/hotspots_final.rst; \
 	step publish python3 flow/power/publish.py $(FINAL_POWER); \
