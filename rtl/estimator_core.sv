@@ -494,9 +494,20 @@ module estimator_core #(
   logic [31:0] tracker_trk_wdata;
   logic        tracker_trk_gnt;
   logic [63:0] state_rdata;
+  logic        tracker_clk;
+
+  // Gate the tracker from its start to the cycle after its done
+  // Every tracker register holds outside a pass, and done clears on the edge
+  // after it is set, so it keeps the gate open for that edge.
+  clock_gate u_tracker_clock_gate (
+    .clk         (core_clk),
+    .enable      (~run_rst_n | tracker_start | tracker_busy | tracker_done),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
 
   tap_tracker u_tracker (
-    .clk         (core_clk),
+    .clk         (tracker_clk),
     .rst_n       (run_rst_n),
     .start       (tracker_start),
     .branch_msb  (tracker_branch[1]),
@@ -609,6 +620,7 @@ module estimator_core #(
   memory_bist u_bist (
     .clk           (core_clk),
     .rst_n         (bist_rst_n),
+    .test_enable   (scan_en),
     .bist_mode     (bist_mode),
     .hold          (bist_hold),
     .bist_en       (bist_en),
@@ -725,160 +737,171 @@ module estimator_core #(
 
   // Capture SRAMs
   sram_512x32 u_capture_sram0 (
-    .clk        (core_clk),
-    .men        (capture_men[0]),
-    .wen        (capture_wen[0]),
-    .addr       (capture_addr[8:0]),
-    .wdata      (capture_wdata[31:0]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[0]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (capture_rdata[31:0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (capture_men[0]),
+    .wen         (capture_wen[0]),
+    .addr        (capture_addr[8:0]),
+    .wdata       (capture_wdata[31:0]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[0]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (capture_rdata[31:0])
   );
 
   sram_512x32 u_capture_sram1 (
-    .clk        (core_clk),
-    .men        (capture_men[1]),
-    .wen        (capture_wen[1]),
-    .addr       (capture_addr[17:9]),
-    .wdata      (capture_wdata[63:32]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[1]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (capture_rdata[63:32])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (capture_men[1]),
+    .wen         (capture_wen[1]),
+    .addr        (capture_addr[17:9]),
+    .wdata       (capture_wdata[63:32]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[1]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (capture_rdata[63:32])
   );
 
   sram_512x32 u_capture_sram2 (
-    .clk        (core_clk),
-    .men        (capture_men[2]),
-    .wen        (capture_wen[2]),
-    .addr       (capture_addr[26:18]),
-    .wdata      (capture_wdata[95:64]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[2]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (capture_rdata[95:64])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (capture_men[2]),
+    .wen         (capture_wen[2]),
+    .addr        (capture_addr[26:18]),
+    .wdata       (capture_wdata[95:64]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[2]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (capture_rdata[95:64])
   );
 
   sram_512x32 u_capture_sram3 (
-    .clk        (core_clk),
-    .men        (capture_men[3]),
-    .wen        (capture_wen[3]),
-    .addr       (capture_addr[35:27]),
-    .wdata      (capture_wdata[127:96]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[3]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (capture_rdata[127:96])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (capture_men[3]),
+    .wen         (capture_wen[3]),
+    .addr        (capture_addr[35:27]),
+    .wdata       (capture_wdata[127:96]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[3]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (capture_rdata[127:96])
   );
 
   // Transform banks
   sram_64x64 u_bank0 (
-    .clk        (core_clk),
-    .men        (bank_men[0]),
-    .wen        (bank_wen[0]),
-    .addr       (bank_addr[5:0]),
-    .wdata      (bank_wdata[63:0]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[4]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wide_word),
-    .rdata      (bank_rdata[63:0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (bank_men[0]),
+    .wen         (bank_wen[0]),
+    .addr        (bank_addr[5:0]),
+    .wdata       (bank_wdata[63:0]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[4]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_wdata  (bist_wide_word),
+    .rdata       (bank_rdata[63:0])
   );
 
   sram_64x64 u_bank1 (
-    .clk        (core_clk),
-    .men        (bank_men[1]),
-    .wen        (bank_wen[1]),
-    .addr       (bank_addr[11:6]),
-    .wdata      (bank_wdata[127:64]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[5]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wide_word),
-    .rdata      (bank_rdata[127:64])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (bank_men[1]),
+    .wen         (bank_wen[1]),
+    .addr        (bank_addr[11:6]),
+    .wdata       (bank_wdata[127:64]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[5]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_wdata  (bist_wide_word),
+    .rdata       (bank_rdata[127:64])
   );
 
   sram_64x64 u_bank2 (
-    .clk        (core_clk),
-    .men        (bank_men[2]),
-    .wen        (bank_wen[2]),
-    .addr       (bank_addr[17:12]),
-    .wdata      (bank_wdata[191:128]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[6]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wide_word),
-    .rdata      (bank_rdata[191:128])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (bank_men[2]),
+    .wen         (bank_wen[2]),
+    .addr        (bank_addr[17:12]),
+    .wdata       (bank_wdata[191:128]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[6]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_wdata  (bist_wide_word),
+    .rdata       (bank_rdata[191:128])
   );
 
   sram_64x64 u_bank3 (
-    .clk        (core_clk),
-    .men        (bank_men[3]),
-    .wen        (bank_wen[3]),
-    .addr       (bank_addr[23:18]),
-    .wdata      (bank_wdata[255:192]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[7]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wide_word),
-    .rdata      (bank_rdata[255:192])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (bank_men[3]),
+    .wen         (bank_wen[3]),
+    .addr        (bank_addr[23:18]),
+    .wdata       (bank_wdata[255:192]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[7]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_wdata  (bist_wide_word),
+    .rdata       (bank_rdata[255:192])
   );
 
   // Reciprocal table
   sram_256x32 u_table_sram (
-    .clk        (core_clk),
-    .men        (table_men),
-    .wen        (table_wen),
-    .addr       (table_addr),
-    .wdata      (table_wdata),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[8]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr[7:0]),
-    .bist_wdata (bist_word),
-    .rdata      (table_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (table_men),
+    .wen         (table_wen),
+    .addr        (table_addr),
+    .wdata       (table_wdata),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[8]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr[7:0]),
+    .bist_wdata  (bist_word),
+    .rdata       (table_rdata)
   );
 
   // Tracker SRAMs
   sram_512x32 u_tracker_sram0 (
-    .clk        (core_clk),
-    .men        (state_men[0]),
-    .wen        (state_wen[0]),
-    .addr       (state_addr[8:0]),
-    .wdata      (state_wdata[31:0]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[9]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (state_rdata[31:0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (state_men[0]),
+    .wen         (state_wen[0]),
+    .addr        (state_addr[8:0]),
+    .wdata       (state_wdata[31:0]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[9]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (state_rdata[31:0])
   );
 
   sram_512x32 u_tracker_sram1 (
-    .clk        (core_clk),
-    .men        (state_men[1]),
-    .wen        (state_wen[1]),
-    .addr       (state_addr[17:9]),
-    .wdata      (state_wdata[63:32]),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men[10]),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_word),
-    .rdata      (state_rdata[63:32])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .men         (state_men[1]),
+    .wen         (state_wen[1]),
+    .addr        (state_addr[17:9]),
+    .wdata       (state_wdata[63:32]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[10]),
+    .bist_wen    (bist_wen),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_word),
+    .rdata       (state_rdata[63:32])
   );
 
 endmodule

@@ -3,6 +3,7 @@
 module memory_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         bist_mode,
   output logic         hold,
   output logic         bist_en,
@@ -42,6 +43,8 @@ module memory_bist (
   logic [8:0]  addr_q;
   logic        write_phase_q;
   logic        mode_sync;
+  logic        unit_clk;
+  logic        data_clk;
 
   logic        hold_q;
   logic        bist_en_q;
@@ -89,6 +92,26 @@ module memory_bist (
     .q     (mode_sync)
   );
 
+  // Gate the controller while idle outside BIST mode
+  // The mode synchronizer stays on the free-running clock, so that a rise of
+  // bist_mode still reaches the enable while the gate is closed. hold_q is
+  // high in every state but IDLE, which keeps the gate open through the guard
+  // cycles of the exit.
+  clock_gate u_unit_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | mode_sync | hold_q),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Clock the read data registers only when a compare is due
+  clock_gate u_data_clock_gate (
+    .clk         (clk),
+    .enable      (tag2_check_q),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
   // Decode the element
   always_comb begin
     element_down = 1'b0;
@@ -129,7 +152,7 @@ module memory_bist (
   assign depth_mask = {2'b11, ~addr_q[8], {4{addr_q[8:6] == 3'd0}}, 4'b1111};
 
   // Sequence the mode and the march
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       wait_q <= '0;
@@ -231,7 +254,7 @@ module memory_bist (
   end
 
   // Delay the expected value to the compare stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_check_q <= 1'b0;
       tag1_mask_q <= '0;
@@ -256,15 +279,12 @@ module memory_bist (
   end
 
   // Register read data near each SRAM group
-  // These registers carry data only and have no reset. They load only when a
-  // compare is due, so they stay quiet in functional mode.
-  always_ff @(posedge clk) begin
-    if (tag2_check_q) begin
-      capture_data_q <= capture_rdata;
-      bank_data_q <= bank_rdata;
-      table_data_q <= table_rdata;
-      tracker_data_q <= tracker_rdata;
-    end
+  // These registers carry data only and have no reset.
+  always_ff @(posedge data_clk) begin
+    capture_data_q <= capture_rdata;
+    bank_data_q <= bank_rdata;
+    table_data_q <= table_rdata;
+    tracker_data_q <= tracker_rdata;
   end
 
   // Compare each SRAM
@@ -282,7 +302,7 @@ module memory_bist (
   assign checking = (state_q == MARCH) | (state_q == FLUSH) | (state_q == DONE);
 
   // Collect misses per group
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_fail_q <= '0;
       fail_q <= 1'b0;

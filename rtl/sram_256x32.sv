@@ -2,6 +2,7 @@
 
 module sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        men,
   input  logic        wen,
   input  logic [7:0]  addr,
@@ -16,6 +17,7 @@ module sram_256x32 (
 
   logic [31:0] macro_dout;
   logic        read_q;
+  logic        read_clk;
   logic [31:0] rdata_q;
 
   // Tie both clock pins to one net so the BIST read is timed like the functional one
@@ -46,11 +48,17 @@ module sram_256x32 (
     read_q <= bist_en ? (bist_men & ~bist_wen) : (men & ~wen);
   end
 
+  // Clock the read data register only in the cycle after a read
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   // Register the read data
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata_q <= macro_dout;
-    end
+  always_ff @(posedge read_clk) begin
+    rdata_q <= macro_dout;
   end
 
   assign rdata = rdata_q;
