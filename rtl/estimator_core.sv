@@ -334,6 +334,7 @@ module estimator_core #(
   register_ring u_ring (
     .brd_clk            (brd_clk),
     .brd_rst_n          (brd_sync_rst_n),
+    .test_enable        (scan_en),
     .ring_in            (ring_in),
     .ring_en            (ring_en),
     .ring_out           (ring_out),
@@ -390,6 +391,7 @@ module estimator_core #(
   sequencer u_sequencer (
     .clk                     (core_clk),
     .rst_n                   (run_rst_n),
+    .test_enable             (scan_en),
     .cmd_valid               (cmd_valid),
     .cmd_kind                (cmd_kind),
     .cmd_data                (cmd_data),

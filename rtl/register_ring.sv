@@ -3,6 +3,7 @@
 module register_ring (
   input  logic        brd_clk,
   input  logic        brd_rst_n,
+  input  logic        test_enable,
   input  logic        ring_in,
   input  logic        ring_en,
   output logic        ring_out,
@@ -117,6 +118,13 @@ module register_ring (
   logic        dropped_next;
   logic [31:0] read_value;
 
+  // Gated clocks
+  logic        config_clk;
+  logic        handover_clk;
+  logic        status_clk;
+  logic        command_clk;
+  logic        mirror_clk;
+
   assign execute = shifted_q & ~ring_en;
   assign cmd_write = shift_q[39];
   assign cmd_address = shift_q[38:32];
@@ -210,7 +218,19 @@ module register_ring (
   assign ring_out = shift_q[39];
 
   // Hold the registers
-  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+  // Every gate here also opens while its reset is asserted, so that a reset
+  // held from power-up reaches the registers on a clock edge in simulation.
+  // Each register keeps its load condition for the edge that releases it.
+  // The config gate opens on every cycle after a shifted one, because execute also
+  // depends on ring_en, a pad input with no register in front of it.
+  clock_gate u_config_clock_gate (
+    .clk         (brd_clk),
+    .enable      (~brd_rst_n | shifted_q | (mirror_take & mirror_fresh_q & snapshot_wait_q)),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge brd_rst_n) begin
     if (!brd_rst_n) begin
       body_len_q <= BODY_LEN_RESET;
       enable_q <= 1'b1;
@@ -281,14 +301,28 @@ module register_ring (
   always_ff @(posedge brd_clk or negedge handover_rst_n) begin
     if (!handover_rst_n) begin
       handover_req_q <= 1'b0;
+    end else if (send_ring || send_resend) begin
+      handover_req_q <= 1'b1;
+    end else if (handover_ack_at_brd) begin
+      handover_req_q <= 1'b0;
+    end
+  end
+
+  // Hold the command while no send is possible
+  clock_gate u_handover_clock_gate (
+    .clk         (brd_clk),
+    .enable      (~handover_rst_n | shifted_q | resend_q),
+    .test_enable (test_enable),
+    .gated_clk   (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk or negedge handover_rst_n) begin
+    if (!handover_rst_n) begin
       handover_kind_q <= KIND_CONFIG;
       handover_data_q <= '0;
     end else if (send_ring || send_resend) begin
-      handover_req_q <= 1'b1;
       handover_kind_q <= send_ring ? send_kind : KIND_CONFIG;
       handover_data_q <= send_data;
-    end else if (handover_ack_at_brd) begin
-      handover_req_q <= 1'b0;
     end
   end
 
@@ -311,17 +345,31 @@ module register_ring (
     if (!core_rst_n) begin
       handover_ack_q <= 1'b0;
       cmd_valid_q <= 1'b0;
-      cmd_kind_q <= KIND_CONFIG;
-      cmd_data_q <= '0;
     end else begin
       cmd_valid_q <= handover_req_at_core & ~handover_ack_q;
       if (handover_req_at_core && !handover_ack_q) begin
         handover_ack_q <= 1'b1;
-        cmd_kind_q <= handover_kind_q;
-        cmd_data_q <= handover_data_q;
       end else if (!handover_req_at_core && handover_ack_q) begin
         handover_ack_q <= 1'b0;
       end
+    end
+  end
+
+  // Take the command once per hand-over
+  clock_gate u_command_clock_gate (
+    .clk         (core_clk),
+    .enable      (~core_rst_n | (handover_req_at_core & ~handover_ack_q)),
+    .test_enable (test_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cmd_kind_q <= KIND_CONFIG;
+      cmd_data_q <= '0;
+    end else if (handover_req_at_core && !handover_ack_q) begin
+      cmd_kind_q <= handover_kind_q;
+      cmd_data_q <= handover_data_q;
     end
   end
 
@@ -340,14 +388,28 @@ module register_ring (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mirror_req_q <= 1'b0;
-      mirror_bundle_q <= '0;
     end else if (!mirror_req_q && !mirror_ack_at_core) begin
       mirror_req_q <= 1'b1;
+    end else if (mirror_req_q && mirror_ack_at_core) begin
+      mirror_req_q <= 1'b0;
+    end
+  end
+
+  // Load the snapshot as the request rises
+  clock_gate u_mirror_clock_gate (
+    .clk         (core_clk),
+    .enable      (~core_rst_n | (~mirror_req_q & ~mirror_ack_at_core)),
+    .test_enable (test_enable),
+    .gated_clk   (mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mirror_bundle_q <= '0;
+    end else if (!mirror_req_q && !mirror_ack_at_core) begin
       mirror_bundle_q <= {status_body_len, status_enable, status_thr_mult, status_alpha, status_locked,
                           status_table_state, status_table_words, status_lock_losses, status_dropped,
                           status_skipped, status_frames};
-    end else if (mirror_req_q && mirror_ack_at_core) begin
-      mirror_req_q <= 1'b0;
     end
   end
 
@@ -370,7 +432,14 @@ module register_ring (
   end
 
   // Clear the copy while the core is in reset, as the core clears the originals
-  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+  clock_gate u_status_clock_gate (
+    .clk         (brd_clk),
+    .enable      (~brd_rst_n | core_in_reset_brd | mirror_take),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge brd_rst_n) begin
     if (!brd_rst_n) begin
       locked_q <= 1'b0;
       table_state_q <= '0;

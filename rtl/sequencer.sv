@@ -3,6 +3,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        cmd_valid,
   input  logic [1:0]  cmd_kind,
@@ -93,8 +94,27 @@ module sequencer (
   logic        schedule_idle;
   logic        load_begin;
 
+  // Gated clocks
+  logic        config_clk;
+  logic        frame_clk;
+  logic        track_clk;
+  logic        dispatch_clk;
+  logic        drop_clk;
+  logic        word_clk;
+
   // Store configuration from the ring
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate here also opens while rst_n is low, because a reset held from
+  // power-up has no falling edge and reaches the registers only on a clock
+  // edge in simulation. The gate is then open on the edge that releases the
+  // reset too, so each register keeps its load condition.
+  clock_gate u_config_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (cmd_valid & (cmd_kind == CMD_CONFIG))),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       body_len <= 12'd3780;
       enable_next_q <= 1'b1;
@@ -113,7 +133,14 @@ module sequencer (
   assign config_alpha = alpha_next_q;
 
   // Apply it at the frame start
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | frame_start),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b1;
       tracker_thr_mult <= 8'd32;
@@ -162,16 +189,29 @@ module sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_pending_q <= 1'b0;
+    end else if (engine_done) begin
+      track_pending_q <= 1'b1;
+    end else if (dispatch) begin
+      track_pending_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_track_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | engine_done),
+    .test_enable (test_enable),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
       track_branch_q <= '0;
       track_half_q <= 1'b0;
       track_noise_q <= '0;
     end else if (engine_done) begin
-      track_pending_q <= 1'b1;
       track_branch_q <= engine_done_branch;
       track_half_q <= running_half_q;
       track_noise_q <= engine_noise_sum;
-    end else if (dispatch) begin
-      track_pending_q <= 1'b0;
     end
   end
 
@@ -184,27 +224,37 @@ module sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracker_start <= 1'b0;
+      track_wait_q <= 1'b0;
+      responses_cancel <= 1'b0;
+    end else begin
+      tracker_start <= dispatch & ~skip;
+      track_wait_q <= tracker_start;
+      responses_cancel <= dispatch & skip;
+    end
+  end
+
+  // Load the pass or the skip only on a dispatch
+  clock_gate u_dispatch_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | dispatch),
+    .test_enable (test_enable),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tracker_branch <= '0;
       tracker_half <= 1'b0;
       tracker_noise_sum <= '0;
-      track_wait_q <= 1'b0;
-      responses_cancel <= 1'b0;
       responses_cancel_branch <= '0;
       skipped <= '0;
-    end else begin
-      tracker_start <= 1'b0;
-      track_wait_q <= tracker_start;
-      responses_cancel <= 1'b0;
-      if (dispatch && skip) begin
-        responses_cancel <= 1'b1;
-        responses_cancel_branch <= track_branch_q;
-        skipped <= skipped + 16'd1;
-      end else if (dispatch) begin
-        tracker_start <= 1'b1;
-        tracker_branch <= track_branch_q;
-        tracker_half <= track_half_q;
-        tracker_noise_sum <= track_noise_q;
-      end
+    end else if (dispatch && skip) begin
+      responses_cancel_branch <= track_branch_q;
+      skipped <= skipped + 16'd1;
+    end else if (dispatch) begin
+      tracker_branch <= track_branch_q;
+      tracker_half <= track_half_q;
+      tracker_noise_sum <= track_noise_q;
     end
   end
 
@@ -242,7 +292,14 @@ module sequencer (
   end
 
   // Count drops
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_drop_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (sender_drops != 6'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
     end else begin
@@ -262,8 +319,6 @@ module sequencer (
       table_valid_q <= 1'b0;
       table_words <= '0;
       table_req <= 1'b0;
-      table_addr <= '0;
-      table_wdata <= '0;
     end else begin
       if (table_gnt) begin
         table_req <= 1'b0;
@@ -280,8 +335,6 @@ module sequencer (
       end else if (cmd_valid && cmd_kind == CMD_TABLE_WORD && table_state == TABLE_LOADING) begin
         if (table_words[8] == 1'b0) begin
           table_req <= 1'b1;
-          table_addr <= table_words[7:0];
-          table_wdata <= cmd_data;
         end
         if (table_words != 9'd511) begin
           table_words <= table_words + 9'd1;
@@ -294,6 +347,25 @@ module sequencer (
           table_state <= TABLE_INVALID;
         end
       end
+    end
+  end
+
+  // Hold each table word for its write
+  // A word command can load only in LOADING, where no load can begin.
+  clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (cmd_valid & (cmd_kind == CMD_TABLE_WORD))),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_addr <= '0;
+      table_wdata <= '0;
+    end else if (cmd_valid && cmd_kind == CMD_TABLE_WORD && table_state == TABLE_LOADING && table_words[8] == 1'b0) begin
+      table_addr <= table_words[7:0];
+      table_wdata <= cmd_data;
     end
   end
 
