@@ -3,6 +3,7 @@
 module capture_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        fifo_empty,
   input  logic [24:0] fifo_data,
@@ -39,6 +40,8 @@ module capture_control (
   logic        accept;
   logic        new_frame;
   logic        lost;
+  logic        pop_clk;
+  logic        beat_clk;
 
   // Pop at most every other cycle
   // Same-branch beats are then at least eight cycles apart, which the block
@@ -53,11 +56,30 @@ module capture_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      raw_q <= fifo_data;
-    end
+  // Clock the raw beat only on a pop
+  // fifo_empty compares two registers, the read pointer and the synchronized
+  // write pointer.
+  clock_gate u_pop_clock_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (test_enable),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    raw_q <= fifo_data;
   end
+
+  // Clock the beat state in the cycle after a pop
+  // Every load below needs popped_q, so the registers keep their own load
+  // conditions. The gate also opens while rst_n is low, so that a reset held
+  // from power-up reaches them on a clock edge in simulation.
+  clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (~rst_n | popped_q),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
 
   // Classify the beat
   assign mark = raw_q[24];
@@ -84,7 +106,7 @@ module capture_control (
   end
 
   // Track lock and the beat index
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_q <= 1'b0;
       parity_q <= 1'b0;
@@ -123,7 +145,7 @@ module capture_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
       beat_data <= raw_q[23:0];
     end
@@ -138,7 +160,7 @@ module capture_control (
   assign locked = locked_q;
 
   // Count losses and frames
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_losses <= '0;
       frames <= '0;

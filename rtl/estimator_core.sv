@@ -260,6 +260,7 @@ module estimator_core #(
   capture_control u_capture_control (
     .clk              (core_clk),
     .rst_n            (run_rst_n),
+    .test_enable      (scan_en),
     .fifo_empty       (capture_empty),
     .fifo_data        (capture_read_data),
     .fifo_pop         (capture_pop),
