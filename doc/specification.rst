@@ -90,6 +90,275 @@ Sequencer          ``sequencer``                           core_clk             
 Memory BIST        ``memory_bist``                         core_clk             March C-, mode entry and exit
 =================  ======================================  ===================  =============================================
 
+Clock gates
+-----------
+
+Most registers of the core load only while their unit has work, so they are
+clocked through clock gates that are open only on those edges. Every gate is
+an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, instantiated in the
+RTL, because the PDK has no enable flip-flop and synthesis adds no clock
+gates. The cell latches ``enable | test_enable`` while its clock is low, so
+the gated clock has an edge at ``c`` exactly when the enable was high in the
+cycle before ``c``. Each enable is a register or a shallow decode of registers
+of the gate's own clock, so it meets the clock-gating check at the clock's
+period (8.267 ns for core_clk).
+
+A register behind a gate loads on exactly the edges on which it loaded
+before the gate was added, so every port and every register that is read
+behaves cycle for cycle as in release 1.1. Where the enable is exactly the old
+load condition, the hold multiplexer is removed (the SRAM read registers, the
+BIST compare registers and the raw beat). Elsewhere the enable covers the
+load condition and the register keeps it. The only registers that now hold
+where they used to change are values that nothing reads while the gate is
+closed: the BIST controller's wait counter in ``IDLE`` and the tracker's
+``read_limit_q`` from reset to its first pass.
+
+Gates
+~~~~~
+
+Paths are below the chip top. Register counts are flip-flops in the netlist
+of ``make synth``, in which 670 registers stay on the free-running core_clk.
+The open fractions are the share of clock edges that pass the gate in the
+workload run (``+test=workload``) of the RTL, counted on each gated clock in
+the power window and in the header window as the power analysis places them.
+They come from one run with seed 1 and are estimates for power, not limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 24 24 9 9
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+     - Header
+     - Virus
+   * - ``u_core.u_engine.u_clock_gate``
+     - core
+     - engine pipeline and lane (release 1.1), 842
+     - ``start | busy_q``
+     - 0%
+     - 99.9%
+   * - ``u_core.u_tracker_clock_gate``
+     - core
+     - every ``tap_tracker`` register, 529
+     - ``~run_rst_n | tracker_start | tracker_busy | tracker_done``
+     - 0%
+     - 15.7%
+   * - ``u_core.u_bist.u_unit_clock_gate``
+     - core
+     - BIST state, march, SRAM BIST pins, compare tags and fail flags, 61
+     - ``~rst_n | mode_sync | hold_q``
+     - 0%
+     - 0%
+   * - ``u_core.u_bist.u_data_clock_gate``
+     - core
+     - BIST compare registers ``capture_data_q``, ``bank_data_q``,
+       ``table_data_q``, ``tracker_data_q``, 480
+     - ``tag2_check_q``
+     - 0%
+     - 0%
+   * - ``u_core.u_capture_sram0`` to ``3``, ``.u_read_clock_gate``
+     - core
+     - ``rdata_q``, 32 each
+     - ``read_q``
+     - 1.5 to 4.3%
+     - 3.5 to 9.2%
+   * - ``u_core.u_bank0`` to ``3``, ``.u_read_clock_gate``
+     - core
+     - ``rdata_q``, 64 each
+     - ``read_q``
+     - 0%
+     - 18.4%
+   * - ``u_core.u_table_sram.u_read_clock_gate``
+     - core
+     - ``rdata_q``, 32
+     - ``read_q``
+     - 0%
+     - 10.4%
+   * - ``u_core.u_tracker_sram0`` and ``1``, ``.u_read_clock_gate``
+     - core
+     - ``rdata_q``, 32 each
+     - ``read_q``
+     - 4.1 and 6.9%
+     - 12.5 and 6.9%
+   * - ``u_core.u_capture_control.u_pop_clock_gate``
+     - core
+     - raw beat ``raw_q``, 25
+     - ``fifo_pop``, that is ``~fifo_empty & ~popped_q``
+     - 25%
+     - 25%
+   * - ``u_core.u_capture_control.u_beat_clock_gate``
+     - core
+     - lock, parity, beat index, frame length, ``beat_data``, ``lock_losses``,
+       ``frames``, 101
+     - ``~rst_n | popped_q``
+     - 25%
+     - 25%
+   * - ``u_core.u_sequencer.u_config_clock_gate``
+     - core
+     - ``body_len``, next enable, threshold and alpha, 24
+     - ``~rst_n | (cmd_valid & cmd_kind == 0)``
+     - 0%
+     - 0%
+   * - ``u_core.u_sequencer.u_frame_clock_gate``
+     - core
+     - enable, threshold and alpha applied at the frame start, 12
+     - ``~rst_n | frame_start``
+     - 0%
+     - 0%
+   * - ``u_core.u_sequencer.u_track_clock_gate``
+     - core
+     - branch, half and noise sum of the finished transform, 26
+     - ``~rst_n | engine_done``
+     - 0%
+     - 0%
+   * - ``u_core.u_sequencer.u_dispatch_clock_gate``
+     - core
+     - tracker branch, half and noise sum, cancel branch, ``skipped``, 44
+     - ``~rst_n | dispatch``
+     - 0%
+     - 0%
+   * - ``u_core.u_sequencer.u_drop_clock_gate``
+     - core
+     - ``dropped``, 16
+     - ``~rst_n | (sender_drops != 0)``
+     - 0%
+     - 0%
+   * - ``u_core.u_sequencer.u_word_clock_gate``
+     - core
+     - ``table_addr``, ``table_wdata``, 40
+     - ``~rst_n | (cmd_valid & cmd_kind == 3)``
+     - 0%
+     - 0%
+   * - ``u_core.u_ring.u_command_clock_gate``
+     - core
+     - ``cmd_kind_q``, ``cmd_data_q``, 34
+     - ``~core_rst_n | (handover_req_at_core & ~handover_ack_q)``
+     - 0%
+     - 0%
+   * - ``u_core.u_ring.u_mirror_clock_gate``
+     - core
+     - status snapshot ``mirror_bundle_q``, 100
+     - ``~core_rst_n | (~mirror_req_q & ~mirror_ack_at_core)``
+     - 2.1%
+     - 2.1%
+   * - ``u_core.u_ring.u_config_clock_gate``
+     - brd
+     - ring configuration and ``dropped_q``, 25
+     - ``~brd_rst_n | shifted_q | (mirror_take & mirror_fresh_q &
+       snapshot_wait_q)``
+     - 0%
+     - 0%
+   * - ``u_core.u_ring.u_handover_clock_gate``
+     - brd
+     - ``handover_kind_q``, ``handover_data_q``, 34
+     - ``~handover_rst_n | shifted_q | resend_q``
+     - 0%
+     - 0%
+   * - ``u_core.u_ring.u_status_clock_gate``
+     - brd
+     - status copy read by the ring, 76
+     - ``~brd_rst_n | core_in_reset_brd | mirror_take``
+     - 16.7%
+     - 16.7%
+
+In the table ``dispatch`` is ``track_pending_q & ~tracker_busy &
+~tracker_start & ~track_wait_q``, ``mirror_take`` is ``mirror_req_at_brd &
+~mirror_ack_q``, and ``read_q`` is the wrapper's register of a read on either
+port in the previous cycle. The sequencer and ring gates are 0% in the
+workload because the ring is idle there and a command, a frame start or a
+finished transform opens its gate for a single edge. The ring's
+configuration and hand-over gates are open on every cycle after a shifted
+one, because ``execute`` also depends on ``ring_en``, a pad input with no
+register in front of it.
+
+The gates leave these registers on the free-running clocks: the
+synchronizers (``sync_cell``, ``reset_sync``), both FIFOs, the request and
+acknowledge flops of every handshake, the ring's shift register, the
+registers that clear or count in every cycle (``popped_q``, the beat and
+frame pulses, ``read_q``, the table state machine, the transform schedule),
+the block former, the response sender and the output port.
+
+Reset
+~~~~~
+
+An asynchronous reset clears a register behind a closed gate without a
+clock. Every gate in front of registers with a reset also opens while that
+reset is asserted, because a reset that is low from power-up has no falling
+edge, and in simulation the registers then take their reset values only on a
+clock edge. The gate is therefore also open on the edge at which the reset
+is released, and the registers behind it keep their load conditions for that
+edge. This matters in test mode, where the reset synchronizers pass the pad
+reset through unsynchronized.
+
+Test enable
+~~~~~~~~~~~
+
+The test enable of every gate is ``scan_en`` alone, so every register behind a
+gate shifts in scan. It is never ORed with ``test_mode``. With ``test_mode``
+high and ``scan_en`` low (scan capture, and the ``shift_reset`` run of the
+testbench, which expects the frame counter to count only on frame marks) every
+gate follows its enable exactly as in functional mode. A gate held open
+through test mode would let a counter that has lost its hold multiplexer
+count on every edge, and no scan capture could test an enable.
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+The ``bist_mode`` synchronizer ``u_core.u_bist.u_mode_sync`` stays on the
+free-running core_clk, outside the gated part. A synchronizer behind the gate
+would never see ``bist_mode`` rise, and the gate would never open. The unit
+gate is open while the synchronized mode (``mode_sync``) is high or the
+controller is not idle (``hold_q``, high in every state but ``IDLE``), which
+covers the two guard cycles before and after every change of A_BIST_EN and
+the whole exit:
+
+1. ``bist_mode`` rises. ``mode_sync`` is high after the second core_clk edge.
+2. The next edge passes the gate, and the controller moves to ``ENTER`` with
+   ``hold_q`` high.
+3. After ``bist_mode`` falls, ``mode_sync`` falls two edges later. The
+   controller passes through ``LEAVE`` and ``SETTLE`` with ``hold_q`` high,
+   so the gate stays open through the guard cycles on both sides of the fall
+   of A_BIST_EN. It closes after the edge that returns the controller to
+   ``IDLE`` and clears ``hold_q``.
+
+Testing the gates
+~~~~~~~~~~~~~~~~~
+
+A unit testbench checks each gate in three ways, with the gate's path and
+enable as in the table above:
+
+* Hold. While the enable is low, change the data that the registers behind
+  the gate would take (for an SRAM wrapper, force ``macro_dout`` with no read
+  in flight) and check that they keep their value. In the wrapper, a read
+  requested in cycle ``c`` (``men`` high, ``wen`` low) sets ``read_q`` in
+  cycle ``c + 1``, the gate passes the edge at the end of ``c + 1``, and
+  ``rdata`` carries the word from cycle ``c + 2`` until the cycle after the
+  next read's ``read_q``.
+* One cycle late. Force the gate's ``enable`` to its own value delayed by one
+  cycle and check that the test fails. In the wrapper ``rdata`` then changes
+  in cycle ``c + 3``, so the check of ``rdata`` in cycle ``c + 2`` fails.
+  Release the force afterwards.
+* Test mode. Run the same hold and load checks with ``test_mode`` high and
+  ``scan_en`` low at the core (``smp_i[6]`` low at the chip). The gate must
+  follow its enable. In test mode the reset synchronizers pass the pad
+  reset through, so a reset release is not delayed by two edges.
+
+The gates of ``memory_bist``, ``capture_control``, ``sequencer``,
+``register_ring`` and the SRAM wrappers sit inside these modules, which take
+``scan_en`` on a port named ``test_enable``. Their testbenches therefore
+compile ``rtl/clock_gate.sv`` and a model of ``sg13g2_slgcp_1``. The
+tracker's gate sits in ``estimator_core`` in front of the ``clk`` port of
+``tap_tracker``, so a tracker testbench instantiates ``clock_gate`` in the
+same way to test it.
+
+Drive the inputs of a unit away from the rising clock edge, at the falling
+edge or after a delay. Verilator lets a register behind a gated clock take a
+value that the testbench assigns in the same time step as the edge, even
+with a nonblocking assignment, so a testbench that drives its stimulus on the
+rising edge fails on gated registers although the RTL is right.
+
 Data path
 ---------
 

@@ -41,6 +41,7 @@ SRAM wrapper ports
 Port             Dir  Function
 ===============  ===  ================================================================
 ``clk``          in   Drives ``A_CLK`` and ``A_BIST_CLK`` as one net.
+``test_enable``  in   Scan enable of the read register's clock gate (``scan_en``).
 ``men``          in   Functional access this cycle.
 ``wen``          in   Write (with ``men``), else read.
 ``addr``         in   Word address.
@@ -51,6 +52,8 @@ Port             Dir  Function
 ``bist_addr``    in   BIST word address.
 ``bist_wdata``   in   BIST write data.
 ``rdata``        out  Read data, registered after ``A_DOUT``: valid at ``c + 2``.
+                      The register is clocked only in the cycle after a read and
+                      holds until the cycle after the next one.
 ===============  ===  ================================================================
 
 Transform engine ports
