@@ -501,7 +501,8 @@ module estimator_core #(
 
   // Gate the tracker from its start to the cycle after its done
   // Every tracker register holds outside a pass, and done clears on the edge
-  // after it is set, so it keeps the gate open for that edge.
+  // after it is set, so it keeps the gate open for that edge. The gate also
+  // opens while the run reset is asserted, for a reset held from power-up.
   clock_gate u_tracker_clock_gate (
     .clk         (core_clk),
     .enable      (~run_rst_n | tracker_start | tracker_busy | tracker_done),

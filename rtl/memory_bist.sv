@@ -96,7 +96,9 @@ module memory_bist (
   // The mode synchronizer stays on the free-running clock, so that a rise of
   // bist_mode still reaches the enable while the gate is closed. hold_q is
   // high in every state but IDLE, which keeps the gate open through the guard
-  // cycles of the exit.
+  // cycles of the exit. The gate also opens while rst_n is low, so that a
+  // reset held from power-up reaches the registers on a clock edge in
+  // simulation.
   clock_gate u_unit_clock_gate (
     .clk         (clk),
     .enable      (~rst_n | mode_sync | hold_q),
