@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. A second reading of the plan against the requirements added cases 15 to
-20. Each finding below gives its failing case, its severity, the fix or the
+20, and a reading of the power plan of release 1.2 against release 1.1's RTL,
+flow and bench added cases 21 to 25. Each finding below gives its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are the
 plusargs of the top-level testbench, listed in the verification notes.
 
@@ -173,3 +174,50 @@ plusargs of the top-level testbench, listed in the verification notes.
      - Multi-bit Gray pointers are bounded to 8.267 ns, the shorter of the two
        periods.
      - Sign-off constrained and exceptions checks on the SDC.
+   * - 21
+     - The power plan kept two lanes, but the locked bench times its early-mark
+       cases and the power window from the one-lane schedule, so
+       ``test=body_mark`` fails and the power window holds no lane work.
+     - serious
+     - ``LANES`` stays 1, as in release 1.1.
+     - The twelve bench runs, and ``first_response_cycles`` (13,557 cycles,
+       equal to release 1.1's).
+   * - 22
+     - Leaf clusters sized by slew alone break the fanout limit of 8, which
+       sign-off holds on clock nets too, and a non-default rule on clock nets
+       can stop timing repair with ODB-0445.
+     - serious
+     - Leaf clusters of at most 8 sinks, each with the smallest buffer that
+       meets slew. Clock nets keep the default rule.
+     - Sign-off's electrical check, and the clock report (tree cells, skew
+       and registers on inner nets by clock).
+   * - 23
+     - A gate whose test enable is ``scan_en`` ORed with ``test_mode`` is open
+       through all of test mode, so a counter behind it counts every edge in
+       ``test=shift_reset``, and no scan capture tests a gate's enable.
+     - serious
+     - Every gate's test enable is ``scan_en`` alone.
+     - ``test=shift_reset``, the gate unit benches (with ``test_mode`` high
+       and ``scan_en`` low each gate follows its enable), and the scan shift
+       simulation on the final netlist.
+   * - 24
+     - With the BIST controller's gate closed, a ``bist_mode`` synchronizer
+       behind the same gate never samples the pad, so the gate never opens and
+       BIST never starts.
+     - serious
+     - The synchronizer stays on the free-running core_clk, and the gate is
+       open while the synchronized ``bist_mode`` is high or the controller is
+       not idle.
+     - ``test=bist``, the BIST unit bench entering the mode from reset and
+       from functional operation, and the BIST simulation on the final
+       netlist.
+   * - 25
+     - Gating the SRAM enables saves nothing, since ``A_MEN`` is already high
+       only on accesses, and synthesis's own clock-gate pass would use a gate
+       without a test pin, so registers behind it stop shifting.
+     - serious
+     - No SRAM-enable lever. Every gate is an ``sg13g2_slgcp_1`` behind the
+       gate wrapper, instantiated in the RTL, with the test pin on
+       ``scan_en``.
+     - The power summary by group of the final database against the
+       specification's power budget.
