@@ -7,8 +7,9 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = pathlib.Path(os.environ.get("BUILD_DIR", ROOT / "build" / "unit")) / "core"
-RTL = pathlib.Path(os.environ.get("RTL_DIR", ROOT / "rtl"))
+# Resolve both folders here, because each bench runs in its own build folder
+BUILD = pathlib.Path(os.environ.get("BUILD_DIR", ROOT / "build" / "unit")).resolve() / "core"
+RTL = pathlib.Path(os.environ.get("RTL_DIR", ROOT / "rtl")).resolve()
 
 BENCHES = {
     "tb_capture_path": ["capture_input.sv", "async_fifo.sv", "sync_cell.sv", "capture_control.sv", "block_former.sv"],
