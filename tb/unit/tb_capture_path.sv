@@ -42,6 +42,9 @@ module tb_capture_path;
 
   logic [3:0]   sender_busy;
   logic         sender_half;
+  logic [7:0]   work_halves = '0;
+  logic [7:0]   pending_halves = '0;
+  logic         gating_phase = 1'b0;
   logic [3:0]   cap_req;
   logic [3:0]   cap_we;
   logic [35:0]  cap_addr;
@@ -112,6 +115,8 @@ module tb_capture_path;
     .lock_lost        (lock_lost),
     .sender_busy      (sender_busy),
     .sender_half      (sender_half),
+    .work_halves      (work_halves),
+    .pending_halves   (pending_halves),
     .cap_req          (cap_req),
     .cap_we           (cap_we),
     .cap_addr         (cap_addr),
@@ -172,6 +177,7 @@ module tb_capture_path;
   endtask
 
   int position = 0;
+  int tails_before = 0;
 
   always @(negedge smp_clk) begin
     if (position < stream.size()) begin
@@ -266,7 +272,7 @@ module tb_capture_path;
 
   // Check the tails of frame B as frame C starts
   always @(posedge core_clk) begin
-    if (frame_start && frames == 16'd3) begin
+    if (frame_start && frames == 16'd3 && !gating_phase) begin
       for (int branch = 0; branch < 4; branch++) begin
         check_tail(1, parity, branch);
       end
@@ -291,7 +297,7 @@ module tb_capture_path;
       sender_busy <= 4'b0000;
       sender_half <= 1'b0;
     end
-    if (frame_start && frames == 16'd6) begin
+    if (frame_start && frames == 16'd6 && !gating_phase) begin
       for (int index = 0; index < 256; index++) begin
         kept[index] = read_word(1, {parity, 8'(index)});
       end
@@ -352,6 +358,112 @@ module tb_capture_path;
     end
     if (bad != 0) begin
       fail($sformatf("tail of frame %0d branch %0d has %0d bad words", frame, branch, bad));
+    end
+  endtask
+
+  // Drive the work and waiting-response masks of the gating frames
+  // Frame 11: branch 0 works and branch 2 waits on the half being written,
+  // branches 1 and 3 on the other half. Frame 12: branch 1 works from header
+  // sample 128 and branch 2 waits from sample 192 on the half being written.
+  // Every mask falls before the header end of frame 12, so its tails are kept.
+  always @(posedge core_clk) begin
+    if (gating_phase) begin
+      if (header_end && frames == 16'd1) begin
+        work_halves <= 8'(1 << (4 * !parity + 0)) | 8'(1 << (4 * parity + 1));
+        pending_halves <= 8'(1 << (4 * !parity + 2)) | 8'(1 << (4 * parity + 3));
+      end else if (header_end && frames == 16'd2) begin
+        work_halves <= '0;
+        pending_halves <= '0;
+      end else if (frames == 16'd3 && beat_valid && beat_header) begin
+        if (beat_branch == 2'd3 && beat_sample == 8'd127) begin
+          work_halves <= 8'(1 << (4 * parity + 1));
+        end
+        if (beat_branch == 2'd3 && beat_sample == 8'd191) begin
+          pending_halves <= 8'(1 << (4 * parity + 2));
+        end
+        if (beat_last_header) begin
+          work_halves <= '0;
+          pending_halves <= '0;
+        end
+      end
+    end
+  end
+
+  // Keep the halves that the gating frames must not change
+  logic [31:0] header_kept [4][256];
+  logic [31:0] tail_kept [4][64];
+  logic [3:0]  gating_tails [6] = '{4'b0000, 4'b0000, 4'b1111, 4'b1100, 4'b1111, 4'b1111};
+  int          gating_header_ends = 0;
+
+  always @(posedge core_clk) begin
+    if (gating_phase && frame_start) begin
+      for (int branch = 0; branch < 4; branch++) begin
+        for (int index = 0; index < 256; index++) begin
+          header_kept[branch][index] = read_word(branch, {parity, 8'(index)});
+        end
+      end
+    end
+    if (gating_phase && header_end) begin
+      $display("gating header end of frame %0d at %0t, tail_valid %b", 9 + frames, $time, tail_valid);
+      if (frames < 16'd6 && tail_valid != gating_tails[frames]) begin
+        fail($sformatf("frame %0d: tail_valid %b, expected %b", 9 + frames, tail_valid, gating_tails[frames]));
+      end
+      for (int branch = 0; branch < 4; branch++) begin
+        for (int index = 0; index < 64; index++) begin
+          tail_kept[branch][index] = read_word(branch, {!parity, 8'(index)});
+        end
+      end
+      gating_header_ends++;
+    end
+  end
+
+  // Check the tails after the suppressing header end
+  always @(posedge core_clk) begin
+    if (gating_phase && frame_start && frames == 16'd3) begin
+      check_tail(11, parity, 2);
+      check_tail(11, parity, 3);
+      for (int branch = 0; branch < 2; branch++) begin
+        for (int index = 0; index < 64; index++) begin
+          if (read_word(branch, {parity, 8'(index)}) !== tail_kept[branch][index]) begin
+            fail($sformatf("suppressed tail of frame 11 branch %0d written at word %0d", branch, index));
+            break;
+          end
+        end
+      end
+      $display("tails of frame 11 checked at %0t", $time);
+    end
+  end
+
+  // Compare a header half with its own samples, up to the first gated one
+  task automatic check_header(input int frame, input logic half, input int gated_from [4]);
+    logic [31:0] expected;
+    logic [31:0] got;
+    int bad;
+    bad = 0;
+    for (int branch = 0; branch < 4; branch++) begin
+      for (int index = 0; index < 256; index++) begin
+        if (index >= gated_from[branch]) begin
+          expected = header_kept[branch][index];
+        end else if (index < 64) begin
+          expected = add_words(widen(sample_value(frame, branch, index)), header_kept[branch][index]);
+        end else begin
+          expected = widen(sample_value(frame, branch, index));
+        end
+        got = read_word(branch, {half, 8'(index)});
+        if (got !== expected) begin
+          bad++;
+          if (bad < 5) begin
+            fail($sformatf("frame %0d branch %0d word %0d: %h, expected %h%s", frame, branch, index, got, expected,
+                           index >= gated_from[branch] ? " (held off)" : ""));
+          end
+        end
+      end
+    end
+    if (bad == 0) begin
+      $display("header of frame %0d matches (half %0d, first held-off samples %0d %0d %0d %0d)", frame, half,
+               gated_from[0], gated_from[1], gated_from[2], gated_from[3]);
+    end else begin
+      fail($sformatf("header of frame %0d has %0d bad words", frame, bad));
     end
   endtask
 
@@ -417,6 +529,44 @@ module tb_capture_path;
       fail($sformatf("%0d tails turned valid, expected 15", tails_completed));
     end
     $display("tails turned valid: %0d", tails_completed);
+
+    // Restart from reset for the gating frames
+    rst_n = 1'b0;
+    gating_phase = 1'b1;
+    stream.delete();
+    position = 0;
+    add_junk(13);
+    for (int frame = 10; frame < 14; frame++) begin
+      add_frame(frame, FRAME_BEATS);
+    end
+    add_frame(14, 1100);
+    tails_before = tails_completed;
+    $display("gating stream of %0d beats", stream.size());
+    repeat (5) @(posedge core_clk);
+    rst_n = 1'b1;
+
+    // Check every header of frames 10 to 14 after its end
+    for (int frame = 10; frame < 15; frame++) begin
+      wait (gating_header_ends == frame - 9);
+      repeat (20) @(posedge core_clk);
+      case (frame)
+        11: check_header(frame, parity, '{0, 256, 0, 256});
+        12: check_header(frame, parity, '{256, 128, 192, 256});
+        default: check_header(frame, parity, '{256, 256, 256, 256});
+      endcase
+    end
+
+    wait (position == stream.size());
+    repeat (100) @(posedge core_clk);
+    if (lock_losses != 16'd0 || frames != 16'd5) begin
+      fail($sformatf("gating frames: lock_losses %0d and frames %0d, expected 0 and 5", lock_losses, frames));
+    end
+    // Frame 11 suppresses two tails and frame 14 is cut in its tail
+    if (tails_completed - tails_before != 14) begin
+      fail($sformatf("%0d tails turned valid in the gating frames, expected 14", tails_completed - tails_before));
+    end
+    $display("gating frames: %0d header ends, %0d tails turned valid", gating_header_ends,
+             tails_completed - tails_before);
 
     if (errors == 0) begin
       $display("PASS tb_capture_path");
