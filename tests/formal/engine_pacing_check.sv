@@ -21,7 +21,14 @@ module engine_pacing_check #(
   input logic [11:0] stage1_q,
   input logic [11:0] stage2_q,
   input logic [11:0] stage3_q,
-  input logic [9:0]  stage4_q
+  input logic [9:0]  stage4_q,
+  input logic        rcp_grant,
+  input logic        write_issue,
+  input logic [5:0]  class_count_q [2],
+  input logic [8:0]  tag3_q,
+  input logic        accept,
+  input logic [8:0]  load_index_q,
+  input logic        cap_req_q
 );
 
   localparam logic [2:0] PASS_IDLE = 3'd0;
@@ -47,6 +54,17 @@ module engine_pacing_check #(
   logic       odd_stage4;
   logic       write_back;
   logic       pacing;
+  logic       granted_tag1_q;
+  logic       granted_tag2_q;
+  logic       granted_stage1_q;
+  logic       granted_stage2_q;
+  logic       granted_stage3_q;
+  logic       granted_stage4_q;
+  logic       granted_write;
+  logic [3:0] in_flight;
+  logic [3:0] load_in_flight;
+  logic [3:0] odd_in_flight;
+  logic       pipeline_empty;
 
   assign multiply = pass_q == PASS_MULTIPLY;
 
@@ -70,6 +88,61 @@ module engine_pacing_check #(
     end
   end
 
+  // Follow each entry that a table grant started
+  // A multiply-pass bank write must come from such an entry, never from a
+  // read tag or lane entry left over from the last forward pass.
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted_tag1_q <= 1'b0;
+      granted_tag2_q <= 1'b0;
+      granted_stage1_q <= 1'b0;
+      granted_stage2_q <= 1'b0;
+      granted_stage3_q <= 1'b0;
+      granted_stage4_q <= 1'b0;
+    end else begin
+      granted_tag1_q <= rcp_grant;
+      granted_tag2_q <= granted_tag1_q;
+      granted_stage1_q <= granted_tag2_q;
+      granted_stage2_q <= granted_stage1_q;
+      granted_stage3_q <= granted_stage2_q;
+      granted_stage4_q <= granted_stage3_q;
+    end
+  end
+
+  // Count the reads of a butterfly pass still in flight
+  // With one lane a read turns into two lane entries, and only the second writes.
+  always_comb begin
+    if (LANES == 2) begin
+      in_flight = 4'(tag0_q[10]) + 4'(tag1_q[10]) + 4'(tag2_q[10]) + 4'(stage1_q[11]) + 4'(stage2_q[11]) +
+                  4'(stage3_q[11]);
+    end else begin
+      in_flight = 4'(tag0_q[10]) + 4'(tag1_q[10]) + 4'(tag2_q[10]) + 4'(tag3_q[8]) +
+                  4'(stage1_q[11] & stage1_q[10]) + 4'(stage2_q[11] & stage2_q[10]) + 4'(stage3_q[11] & stage3_q[10]);
+    end
+  end
+
+  // Count the pairs of the load pass still in flight
+  always_comb begin
+    load_in_flight = 4'(tag1_q[10] & tag1_q[8]) + 4'(tag2_q[10] & tag2_q[8]) + 4'(stage1_q[11]) +
+                     4'(stage2_q[11]) + 4'(stage3_q[11]);
+    if (LANES == 1) begin
+      load_in_flight = load_in_flight + 4'(stage4_q[9]);
+    end
+  end
+
+  // Count the odd bins of the multiply pass still in flight
+  always_comb begin
+    odd_in_flight = 4'(odd_tag1) + 4'(odd_tag2) + 4'(odd_stage1) + 4'(odd_stage2) + 4'(odd_stage3);
+    if (LANES == 1) begin
+      odd_in_flight = odd_in_flight + 4'(odd_stage4);
+    end
+  end
+
+  assign pipeline_empty = !tag0_q[10] && !tag1_q[10] && !tag2_q[10] && !tag3_q[8] && !stage1_q[11] &&
+                          !stage2_q[11] && !stage3_q[11] && !stage4_q[9];
+
+  assign granted_write = (LANES == 2) ? granted_stage3_q : granted_stage4_q;
+
   // Name the pipeline entries of odd bins
   // An odd bin's entry turns into a bank write when it leaves the chain.
   assign odd_tag1 = tag1_q[10] & tag1_q[8];
@@ -88,6 +161,62 @@ module engine_pacing_check #(
   always_comb begin
     if (multiply) begin
       assert (pacing);
+    end
+
+    // Start from an empty pipeline
+    // The engine unit bench checks this at every start, because the proof
+    // does not follow the output pass.
+    if (accept) begin
+      assume (pipeline_empty);
+    end
+
+    // Table requests belong to the multiply pass
+    if (!multiply) begin
+      assert (!rcp_req_q);
+    end
+
+    // The load pass writes once for every pair, and nothing else is in flight
+    if (pass_q == PASS_LOAD) begin
+      assert (!tag0_q[10] && load_index_q <= 9'd256 && write_count_q <= 8'd127);
+      assert (!cap_req_q || load_index_q <= 9'd255);
+      if (tag1_q[10] && !tag1_q[8]) assert (load_index_q[0]);
+      if (tag2_q[10] && !tag2_q[8]) assert (load_index_q[0] || (tag1_q[10] && tag1_q[8]));
+      assert (8'(load_index_q[8:1]) == write_count_q + 8'(load_in_flight));
+    end
+
+    // Forward passes write once for every read, and nothing else is in flight
+    if (pass_q == PASS_FORWARD) begin
+      assert (class_count_q[0] <= 6'd32 && class_count_q[1] <= 6'd32 && write_count_q <= 8'd63);
+      assert (8'(class_count_q[0]) + 8'(class_count_q[1]) == write_count_q + 8'(in_flight));
+    end
+    if (pass_q == PASS_FORWARD && LANES == 1) begin
+      if (stage1_q[11] && !stage1_q[10]) assert (tag3_q[8]);
+      if (stage2_q[11] && !stage2_q[10]) assert (stage1_q[11] && stage1_q[10]);
+      if (stage3_q[11] && !stage3_q[10]) assert (stage2_q[11] && stage2_q[10]);
+      assert (!(tag0_q[10] && tag1_q[10]) && !(tag1_q[10] && tag2_q[10]) && !(tag2_q[10] && tag3_q[8]));
+    end
+
+    // The multiply pass starts with nothing of the forward pass but its last write
+    if (multiply && multiply_age_q == 4'd0) begin
+      assert (!tag0_q[10] && !tag1_q[10] && !tag2_q[10] && !tag3_q[8]);
+      assert (!stage1_q[11] && !stage2_q[11] && !stage3_q[11] && !odd_stage4);
+    end
+
+    // The multiply pass writes once for every odd bin granted
+    if (multiply) begin
+      assert (write_count_q <= 8'd127);
+      assert (8'(bin_q[8:1]) == write_count_q + 8'(odd_in_flight));
+    end
+
+    // Multiply-pass writes come from granted bins only
+    if (multiply) begin
+      if (tag1_q[10]) assert (granted_tag1_q);
+      if (tag2_q[10]) assert (granted_tag2_q);
+      if (odd_stage1) assert (granted_stage1_q);
+      if (odd_stage2) assert (granted_stage2_q);
+      if (odd_stage3) assert (granted_stage3_q);
+      if (odd_stage4) assert (granted_stage4_q);
+      if (write_issue) assert (granted_write);
     end
 
     // Pass and request state

@@ -100,6 +100,9 @@ def main():
                 ("clock_gate.sv", "sram_512x32.sv", "sram_256x32.sv", "sram_64x64.sv")]
     sources += [os.path.join(ROOT, "tb", "unit", "sg13g2_slgcp_1.sv"),
                 os.path.join(ROOT, "tb", "unit", "transform_engine_tb.sv")]
+
+    # Bind the proof's checker, so that its invariants and its one assumption hold in every run
+    sources += [os.path.join(ROOT, "tests", "formal", "engine_pacing_check.sv")]
     sources += [os.path.join(sram, name) for name in
                 ("RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
                  "RM_IHPSG13_1P_64x64_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
@@ -126,7 +129,7 @@ def main():
         with open(os.path.join(work, "lanes%d.log" % lanes), "w") as handle:
             handle.write(run.stdout + run.stderr)
         for line in run.stdout.splitlines():
-            if re.match(r"(block|bank loop|grant|FIGURE|ERROR|PASS|FAIL)", line):
+            if re.match(r"(block|bank loop|grant|FIGURE|ERROR|PASS|FAIL|\[\d+\] %Error)", line):
                 print("  " + line)
         if run.returncode != 0 or not re.search(r"^PASS transform_engine_tb", run.stdout, re.M):
             print("FAIL lanes %d" % lanes)
