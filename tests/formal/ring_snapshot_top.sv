@@ -1,0 +1,80 @@
+// Register ring under free inputs
+
+module ring_snapshot_top (
+  input logic        brd_clk,
+  input logic        core_clk,
+  input logic        brd_rst_n,
+  input logic        core_rst_n,
+  input logic        test_mode,
+  input logic        ring_in,
+  input logic        ring_en,
+  input logic        core_in_reset_brd,
+  input logic        core_reset_seen,
+  input logic        status_locked,
+  input logic [1:0]  status_table_state,
+  input logic [8:0]  status_table_words,
+  input logic [15:0] status_lock_losses,
+  input logic [15:0] status_dropped,
+  input logic [15:0] status_skipped,
+  input logic [15:0] status_frames,
+  input logic [11:0] status_body_len,
+  input logic        status_enable,
+  input logic [7:0]  status_thr_mult,
+  input logic [2:0]  status_alpha,
+  input logic [15:0] padded_count
+);
+
+  reg first_step = 1'b1;
+  logic handover_rst_n;
+
+  // Start in reset and hold the test strap
+  always @($global_clock) begin
+    first_step <= 1'b0;
+    if (!first_step) begin
+      assume (test_mode == $past(test_mode));
+    end
+  end
+
+  always @* begin
+    if (first_step) begin
+      assume (!brd_rst_n && !core_rst_n);
+    end
+  end
+
+  // Derive the hand-over reset from the core reset, as the core does
+  reset_sync u_handover_reset_sync (
+    .clk       (brd_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (handover_rst_n)
+  );
+
+  register_ring u_ring (
+    .brd_clk            (brd_clk),
+    .brd_rst_n          (brd_rst_n),
+    .ring_in            (ring_in),
+    .ring_en            (ring_en),
+    .ring_out           (),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .core_in_reset_brd  (core_in_reset_brd),
+    .core_reset_seen    (core_reset_seen),
+    .handover_rst_n     (handover_rst_n),
+    .cmd_valid          (),
+    .cmd_kind           (),
+    .cmd_data           (),
+    .status_locked      (status_locked),
+    .status_table_state (status_table_state),
+    .status_table_words (status_table_words),
+    .status_lock_losses (status_lock_losses),
+    .status_dropped     (status_dropped),
+    .status_skipped     (status_skipped),
+    .status_frames      (status_frames),
+    .status_body_len    (status_body_len),
+    .status_enable      (status_enable),
+    .status_thr_mult    (status_thr_mult),
+    .status_alpha       (status_alpha),
+    .padded_count       (padded_count)
+  );
+
+endmodule
