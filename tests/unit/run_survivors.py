@@ -222,7 +222,9 @@ def main():
             raise Failure("PDK_ROOT is not set")
         WORK.mkdir(parents=True, exist_ok=True)
 
-        # Pass every check on the unchanged RTL first
+        # Pass every check on the unchanged RTL first, built afresh
+        if (WORK / "unchanged").exists():
+            shutil.rmtree(WORK / "unchanged")
         baseline = {}
         for check in sorted({mutant.check for mutant in mutants}):
             say("%s on the unchanged RTL" % check)
