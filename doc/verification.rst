@@ -226,8 +226,9 @@ and SRAM models and a model of the clock-gate cell, for example::
 
 The ``shift_reset`` run simulates fewer than 1,000 core cycles, and the others
 between 130,000 and 380,000 each. On one thread the twelve runs take 21 to 23 s
-together while other jobs load the machine (load average 16 to 19 on 15 cores),
-and 22.1 s in the sign-off run named under Mutants. Most of the time goes to
+together while other jobs load the machine (load average 16 to 19 on 15 cores).
+The bench check of the sign-off run named under Mutants took 36.6 s on
+release 1.1's RTL. Most of the time goes to
 Verilator's scheduling, not to the design. Every wait of the bench therefore
 tests its condition at one event, ``progress``, raised after each sampled beat
 and port edge. Do not add a ``wait`` on an expression: each call site adds a
@@ -243,132 +244,177 @@ Mutants
 
 The sign-off mutant check runs the twelve runs above against single-bit
 changes of the RTL. It must catch 26 of the 30 mutants drawn over all modules
-and 14 of the 20 drawn in control logic. The run
-``signoff run signoff/channel_estimator.toml --only bench,mutants,coverage``
-on the sources of commit 6f5da3f gave:
+and 14 of the 20 drawn in control logic. The draw numbers change when the RTL
+changes, so each survivor below is named by its line and change. The run
+``signoff run signoff/channel_estimator_lp.toml --only
+lock,design,bench,mutants,coverage --out build/signoff/tests`` on the sources
+of commit 5d4f1c1, which carry release 1.1's RTL and bench, gave:
 
-=====================================  ==========================================
+=====================================  ====================================================
 Check                                  Result
-=====================================  ==========================================
-Mutants, all modules                   27 of 30 caught (90%), 3 survived
-Mutants, control logic                 20 of 20 caught (100%)
-Line and branch coverage               98.9% of lines, 98.7% of branches
-Bench, all twelve runs                 pass, 22.1 s of simulation
-=====================================  ==========================================
+=====================================  ====================================================
+Mutants, all modules                   27 of 30 caught (90%), 3 survived, 2 others proved
+                                       equivalent and 1 set aside by rule
+Mutants, control logic                 19 of 20 caught (95%), 1 survived
+Line and branch coverage               98.9% of lines (1,571 of 1,588), 98.8% of branches
+                                       (722 of 731)
+Bench, all twelve runs                 pass, 36.6 s
+=====================================  ====================================================
 
-The three survivors below change no pin of the chip under any sequence that
-the specification allows, so no run of the top-level bench can catch them.
-For each, the runs that come closest pass with logs identical to those on the
-real RTL, tap for tap and cycle for cycle. Two are caught by a unit bench,
-which the sign-off check does not run, and a proof shows that the third
-changes no signal. The draw numbers change when the RTL changes, so each
-survivor is named by its line and change.
+The unit bench, proof and script changes that followed touch no RTL and no
+locked file. The same run on commit 12cc1de, which carries them, gave the same
+mutant verdicts and survivors, 98.9% of lines and 98.8% of branches, and a
+passing bench in 35 s.
 
-===========================  ====================================  ========================================================  ================================
-Line                         Change                                Why no pin shows it                                       Caught by
-===========================  ====================================  ========================================================  ================================
-``block_former.sv:43``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first tail       ``tb_capture_path``, with 19
-                             in ``last_tail``                      write instead of its 64th. The flag is read only at a     errors on releases 1.0 and 1.1
-                                                                   header end. The body is at least 2,048 samples, so a
-                                                                   tail ends before its frame does, and every event that
-                                                                   stops a tail early (a misplaced or missing mark, a core
-                                                                   reset, BIST) also clears the flag. ``lock_loss`` cuts a
-                                                                   tail at sample 10.
-``output_port.sv:56``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0 instead of  ``tb_output_port``, both runs
-                             ``discard_head``                      discarding it. Such an entry needs the sender to write    at the 50 ms time-out on
-                                                                   after the FIFO write side has left reset. In func and     releases 1.0 and 1.1
-                                                                   bist modes the sender sees a board reset two core
-                                                                   cycles after the pad, while the FIFO is held, and stays
-                                                                   held until the FIFO write side has left reset, because
-                                                                   both wait for the board side's reset synchronizer. Only
-                                                                   shift mode bypasses the synchronizers, and there the
-                                                                   capture cannot follow a stream: a beat arrives every
-                                                                   core cycle and the capture takes one every second
-                                                                   cycle, so lock is lost in every frame and no branch is
-                                                                   estimated. ``board_reset`` pulses ``brd_rst_n`` for
-                                                                   10 ns.
-``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    The mutant changes no signal. While reciprocal reads      No test. A proof shows that the
-                             at 1                                  remain, the compare is never false: the bank read of      compare is true in every
-                                                                   group *g* + 1 may issue once bin 4\ *g* is granted and    reachable cycle
-                                                                   is due when bin 4\ *g* + 4 is requested, at least four
-                                                                   cycles later, and multiply-pass writes follow every
-                                                                   second granted bin, so they never take two consecutive
-                                                                   cycles. This holds for any pattern of table grants. A
-                                                                   probe on the compare found it false in no cycle of the
-                                                                   engine unit bench, with 30% or 90% of grants refused,
-                                                                   nor of the ``workload``, ``table_load``, ``bist`` and
-                                                                   ``lock_loss`` runs.
-===========================  ====================================  ========================================================  ================================
+Survivors
+~~~~~~~~~
 
-``tests/unit/run_survivors.py`` checks the three survivors on two source sets:
-release 1.0 as checked in, and release 1.1, which it makes by applying the
-release's patch to its own copy under ``build/survivors/``. It first requires
-each unit bench to pass on the unchanged RTL. It then writes each change into
-a copy of the RTL, finding the line by its release 1.0 text because the patch
-moves some lines, and runs the unit bench through the runner's ``RTL_DIR`` or
-``--rtl`` option. A change is caught only when the bench reports its own
-failure or time-out. A bench that does not build, or ends without a verdict
-of its own, is an error. For the engine survivor the script also runs the
-proof in ``tests/formal/`` for one and for two lanes. It ends with a
-``SURVIVORS PASS`` or ``SURVIVORS FAIL`` line and exits with status 1 if any
-change survives or any run gives no verdict::
+The table lists the four survivors of that run and the ``output_port.sv``
+survivor of releases 1.0 and 1.1, which this draw did not pick. None of them
+changes a pin in any run of the top-level bench. The first two are caught by
+a unit bench, which sign-off does not run, and a proof shows that the third
+changes no signal. The last two are open.
 
-    python3 tests/unit/run_survivors.py
+===========================  ====================================  ==================================================  ====================================
+Line                         Change                                Why the top-level bench passes                      Caught by
+===========================  ====================================  ==================================================  ====================================
+``block_former.sv:46``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first      ``tb_capture_path``, which requires
+                             in ``last_tail``                      tail write instead of its 64th. It is read only at  every tail to turn valid with its
+                                                                   a header end, the body is at least 2,048 samples,   64th word
+                                                                   and every event that stops a tail early (a
+                                                                   misplaced or missing mark, a core reset, BIST)
+                                                                   also clears the flag.
+``output_port.sv:57``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0       ``tb_output_port``, which writes the
+                             ``discard_head``                      instead of discarding it. The sender writes such    rest of a response after a board
+                                                                   an entry only in shift mode, where the capture      reset, so the port must discard it
+                                                                   cannot follow a stream and no branch is estimated.
+``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    While reciprocal reads remain the compare is never  ``engine_pacing.sby``, which proves
+                             at 1                                  false, whatever the table grants.                   the compare true in every reachable
+                                                                                                                       cycle for one and two lanes
+``estimator_core.sv:177``    ``!core_ready_brd`` stuck at 0 in     The core's running flag is 0 only while its reset   Not caught (Limits)
+                             ``core_in_reset_brd``                 request is 1, and both cross to ``brd_clk``
+                                                                   through equal synchronizers. The terms differ only
+                                                                   at the first two edges after a board reset, while
+                                                                   the output FIFO's read side is still held in reset
+                                                                   and the ring can have shifted at most one bit.
+``register_ring.sv:258``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  Not caught (Limits)
+                             the set of ``mirror_fresh_q``         first copy after a board reset. The mutant sets it
+                                                                   while the mirror request is still high, the
+                                                                   original at the edge where it falls. They differ
+                                                                   at a copy only if a hand-over acknowledge reaches
+                                                                   the board side between those two edges.
+===========================  ====================================  ==================================================  ====================================
 
-The whole check took 178 s on one or two threads. The times below include the
-build of each bench.
+``tests/unit/run_survivors.py`` checks each survivor on this tree. It first
+runs every check on the unchanged RTL and requires it to pass. It then writes
+each change into its own copy of ``rtl/`` under ``build/survivors/``, finding
+the line by its number and requiring the old text exactly once there, and runs
+the check through the runner's ``RTL_DIR`` or ``--rtl`` option. The
+``estimator_core.sv`` change has no unit bench, so the script builds the
+top-level bench on the copy and runs ``core_reset`` and ``board_reset``. A
+change is caught when the bench reports its own failure or time-out. Where the
+bench passes and a proof is listed (the engine's compare and the ring's flag),
+the script runs the proof on the unchanged RTL, and the change counts as
+caught only if every task ends in a successful k-induction. A bench that does
+not build or ends without a verdict of its own is an error. Each change is
+reported as CAUGHT, SURVIVED or ERROR, and the script exits with status 1
+unless all are caught::
 
-=======  ===========================  ========  ===================================================  ======
-Release  Survivor                     Line      Result                                               Time
-=======  ===========================  ========  ===================================================  ======
-1.0      ``block_former.sv:43``       43        Caught, ``FAIL tb_capture_path: 19 errors``          10.3 s
-1.0      ``output_port.sv:56``        56        Caught, ``FAIL tb_output_port: timeout`` in both     15.6 s
-                                                runs
-1.0      ``transform_engine.sv:479``  479       Bench passes, compare proved for 1 and 2 lanes       22.2 s
-1.1      ``block_former.sv:43``       46        Caught, ``FAIL tb_capture_path: 19 errors``          8.9 s
-1.1      ``output_port.sv:56``        57        Caught by the patched bench, timeout in both runs    16.1 s
-1.1      ``transform_engine.sv:479``  479       Bench passes, compare proved for 1 and 2 lanes       22.6 s
-=======  ===========================  ========  ===================================================  ======
+    python3 tests/unit/run_survivors.py [--harmless] [--only NAME] [--extra-mutant FILE:LINE:OLD:NEW]
 
-On the unchanged RTL the three benches passed on both source sets in 8 to
-24 s each. The patch does not touch the engine, so both source sets prove the
-same file.
+``--harmless`` adds ``== 8'd255`` changed to ``>= 8'd255`` on the 8-bit tap
+counter of ``output_port.sv:58``, which alters nothing, and must be reported
+as survived. ``--extra-mutant`` adds any other change to a file that a check
+covers. The run ``python3 tests/unit/run_survivors.py --harmless`` took
+550 s on up to four threads while other jobs loaded the machine (load average
+about 16 on 15 cores). The times include the build of each bench, and most of
+the top-level bench's time is its build.
 
-The proof runs SymbiYosys on ``transform_engine`` alone. Every input is free
-(start, grants, read data, test enable, and the reset after the first step),
-and the gated pipeline clock runs through the latch of the clock-gate cell
-model, which SymbiYosys models with ``multiclock on``. Besides the compare,
-the checker asserts the invariants that make it inductive: the request
-register follows the granted bins and read groups, no bin is requested before
-the bank read of its group, grants alternate between even and odd bins so
-that multiply-pass writes never come in consecutive cycles, a pending group
-read waits behind at most one write, and no pipeline stage holds an odd-bin
-entry outside the pass. Entries left from the last forward pass are allowed
-for the first cycles of the pass. k-induction with yices proves all of them at
-depth 4 (two core cycles, since each clock edge is a step) in about 1 s for
-each lane count, and the property already holds at depth 2. The compare is
-therefore true in every reachable cycle in which it is evaluated, so the
-mutant changes no signal and no test can catch it.
+=====  ===========================  =======================  ========  =======  ============================================
+Order  Change                       Check                    Result    Time     Outcome
+=====  ===========================  =======================  ========  =======  ============================================
+1      ``block_former.sv:46``       ``tb_capture_path``      CAUGHT    10.7 s   ``FAIL tb_capture_path: 38 errors``
+2      ``output_port.sv:57``        ``tb_output_port``       CAUGHT    16.0 s   Both runs at the 50 ms time-out
+3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    27.5 s   Bench passes, proved for one and two lanes
+                                                                                in 1.8 s and 1.3 s
+4      ``estimator_core.sv:177``    ``core_reset`` and       SURVIVED  200.6 s  Both runs end with ``BENCH PASS``
+                                    ``board_reset`` runs
+5      ``register_ring.sv:258``     ``tb_register_ring``     SURVIVED  27.4 s   Both runs pass, and the ring proof does not
+                                                                                close
+6      ``output_port.sv:58``        ``tb_output_port``       SURVIVED  9.2 s    Both runs pass, as they must
+       (``--harmless``)
+=====  ===========================  =======================  ========  =======  ============================================
 
-The checker was also bound into the engine unit bench by hand. Its assertions
-held over ten blocks with 30% and with 90% of grants refused, for one and two
-lanes. In a copy of the engine whose multiply pass reads each group one group
-later, the compare assertion failed in simulation and the k-induction did not
-close. To see the script fail, you can add a change that alters nothing with
-``--extra-mutant FILE:LINE:OLD:NEW`` (a file in ``rtl/``, its release 1.0
-line, and texts without a colon). With ``output_port.sv:57:== 8'd255:>= 8'd255``
-on the 8-bit tap counter, ``tb_output_port`` passed on both source sets, and
-the script reported the change as survived and ended with
-``SURVIVORS FAIL: 8 mutant runs: 4 caught, 2 proved to change no signal, 2
-survived, 0 errors, in 215 s`` and status 1.
+The run ended with ``SURVIVORS FAIL: 6 changes: 3 caught, 3 survived, 0
+errors, in 550 s`` and status 1.
+
+On the unchanged RTL every check passed first: the two top-level runs in
+175.4 s, ``tb_capture_path`` in 14.2 s, ``tb_output_port`` in 14.0 s,
+``tb_register_ring`` in 31.6 s and ``transform_engine_tb`` in 24.0 s.
+
+Proofs
+~~~~~~
+
+``tests/formal/engine_pacing.sby`` runs SymbiYosys on ``transform_engine``
+alone. Every input is free (start, grants, read data, test enable, and the
+reset after the first step), and the gated pipeline clock runs through the
+latch of the clock-gate cell model (``multiclock on``). The checker
+``engine_pacing_check.sv`` asserts two properties and the invariants that make
+them inductive:
+
+* The pacing compare is true in every reachable cycle of the multiply pass.
+  The invariants tie the request register to the granted bins and read groups,
+  make grants alternate between even and odd bins so that multiply-pass writes
+  never come in consecutive cycles, and let a pending group read wait behind
+  at most one write.
+* Every bank write of the multiply pass comes from an entry that a table grant
+  started. A ghost bit follows each granted entry through the tags and lane
+  stages. The load, forward and multiply passes each write once for every
+  pair, read or odd bin, counted against the entries still in flight, so the
+  pipeline holds nothing of the forward pass but its last write when the
+  multiply pass begins, and no forward-pass entry reaches a bank write.
+
+The proof assumes that the pipeline is empty when a transform is accepted,
+because the invariants do not follow the output pass to its end. k-induction
+with yices proves every assertion at depth 4 (two core cycles, since each
+clock edge is a step) in under 2 s for each lane count
+(``cd tests/formal && sby -f --prefix ../../build/formal/engine_pacing
+engine_pacing.sby``). ``run_transform_engine.py`` binds the same checker into
+the engine unit bench, where the assumption is checked as an assertion at
+every start. Every assertion held over ten blocks for one and two lanes, with
+30% of grants refused (``python3 tests/unit/run_transform_engine.py``) and
+with 90% (``--refuse 90 --seed 2``). In a copy of the engine under
+``build/engine_bad/`` whose forward pass advances one write early, the proof,
+run from a copy of ``tests/formal/`` beside it, did not close for either lane
+count (the forward count failed for two lanes, and the multiply-pass start for
+one). The unit bench on that copy (``--rtl build/engine_bad/rtl --lanes 2
+--blocks 2``) stopped on the forward count assertion in its first block.
+
+``tests/formal/ring_snapshot.sby`` runs ``register_ring`` with free inputs and
+free ``brd_clk`` and ``core_clk``, the hand-over reset derived from the core
+reset through a ``reset_sync`` as in the core. Its checker keeps the mutant's
+flag beside ``mirror_fresh_q`` and asserts that both agree whenever a copy can
+be taken. The ``prove`` task does not close (``cd tests/formal && sby -f
+--prefix ../../build/formal/ring_snapshot ring_snapshot.sby``). The ``cover``
+task reaches a copy with the two flags different in 25 steps from reset. In
+its trace the ring takes its first copy, a resend hands a configuration over,
+a board reset keeps the request up, and a core reset clears the request after
+the core's acknowledge has reached the first stage of its synchronizer, so the
+board side sees the acknowledge one edge after the mutant has set its flag. In
+that trace ``core_clk`` toggles about as often as ``brd_clk``. At the mission
+ratio of eight core cycles to a board cycle the core acknowledges a request
+within four core cycles, before the mirror acknowledge of the wait can rise,
+but no proof uses that ratio.
 
 Unit benches
 ------------
 
-The unit benches test single modules and are not part of sign-off. Each runner
-builds with Verilator, prints its progress and ends with a pass or fail line.
-Set ``RTL_DIR`` to run the first two on a copy of the RTL, and ``--rtl`` for
-the engine.
+The unit benches test single modules against the specification and the
+interface description, and are not part of sign-off. Each runner builds with
+Verilator, prints its progress and ends with a pass or fail line. Set
+``RTL_DIR`` to run the first two runners on a copy of the RTL, and ``--rtl``
+for the engine. ``BUILD_DIR`` moves the build folders, and may be relative to
+the folder you start from.
 
 ========================================  ==============================================================
 Runner                                    Benches
@@ -380,11 +426,62 @@ Runner                                    Benches
 ``tests/unit/run_transform_engine.py``    ``transform_engine_tb`` with one and two lanes
 ========================================  ==============================================================
 
-``tb_capture_path`` checks that each tail turns valid only with its 64th word,
-which fails 19 times on the ``block_former.sv:43`` mutant. ``tb_output_port``
-writes the rest of a response after a board reset, as the sender never does
-in func mode, so the port must discard it. On the ``output_port.sv:56``
-mutant the port hangs and both runs stop at the 50 ms time-out.
+========================  ========================================================================
+Bench                     What it covers
+========================  ========================================================================
+``tb_async_fifo``         Eight runs at fixed and random clock ratios, with traffic, a reset in
+                          mid-traffic, and a fill with the reader stopped.
+``tb_register_ring``      Two chips on one ring: reads, writes, every hand-over kind, writes to
+                          read-only and unused addresses, the hand-over time, writes dropped
+                          while busy or while the core is in reset, the resend after a core
+                          reset, the status copy, and board and core resets in mid-hand-over.
+``tb_output_port``        Responses at full rate, core resets in mid-response, at the last tap
+                          and with the port held off, and a board reset in mid-response followed
+                          by the rest of that response, which must be discarded.
+``tb_memory_bist``        The march over all eleven SRAMs, the guard cycles around every change
+                          of ``A_BIST_EN``, stuck cells in a bank and a tracker SRAM, an abandoned
+                          march, and a core reset in BIST mode.
+``tb_pad_ring``           The chip top's pads and test-mode muxes around a stand-in core.
+``tb_capture_path``       Capture input, FIFO, beat counting and the block former: lock, lost
+                          and misplaced marks, a FIFO backlog, the cyclic block, tail validity,
+                          tails suppressed by the sender, and the header gating and tail
+                          suppression by running work and waiting responses (below).
+``tb_tap_tracker``        Ten tracker passes against the reference model with grants refused at
+                          random.
+``tb_response_sender``    The send order, hold-off across a frame end, a cancelled branch and a
+                          board reset in mid-response.
+``tb_sequencer``          The schedule, drops and table states around a stand-in engine and
+                          tracker.
+``transform_engine_tb``   Ten blocks per lane count against the reference model with 30% of
+                          grants refused, the bank loop latency, and every assertion of the
+                          engine proof's checker, which the runner binds into the bench.
+========================  ========================================================================
+
+The gating frames of ``tb_capture_path`` start from a reset after the older
+frames and drive ``work_halves`` and ``pending_halves`` from the bench. In
+frame 11, branch 0 works and branch 2 waits on the half that the header is
+written to, while branches 1 and 3 work or wait on the other half. In frame 12
+branch 1 starts work on the written half at header sample 128 and branch 2
+waits there from sample 192, and both masks fall before the header end. The
+bench takes a copy of the written half at each frame start and requires every
+held-off sample to keep its old word and every other sample to hold its block
+value. It also requires the tails of branches 0 and 1 in frame 11 to be
+suppressed and left unwritten, and those of branches 2 and 3 to be written,
+because a waiting response does not suppress a tail. Each of these one-line
+changes to a copy of ``block_former.sv`` under ``build/gating/`` made the
+bench fail (``RTL_DIR=$PWD/build/gating/NAME/rtl python3
+tests/unit/run_core_units.py tb_capture_path``):
+
+================================================  ======================================================================
+Change                                            Outcome
+================================================  ======================================================================
+``work_halves`` term left out of ``half_in_use``  ``FAIL tb_capture_path: 10 errors``, first ``frame 11 branch 0 word 0:
+                                                  0091038b, expected fe9d0191 (held off)``
+``pending_halves`` term left out                  ``FAIL tb_capture_path: 10 errors``, first ``frame 11 branch 2 word 0``
+``work_halves`` indexed by ``!parity``            ``FAIL tb_capture_path: 10 errors``, first ``frame 11 branch 0 word 0``
+``work_busy`` left out of ``suppress_q``          ``FAIL tb_capture_path: 4 errors``, first ``suppressed tail of frame 11
+                                                  branch 0 written at word 0``
+================================================  ======================================================================
 
 Limits
 ------
@@ -395,16 +492,24 @@ sender. It reads FRAMES as the number of frame starts in lock, the start that
 gains lock included. It takes a BIST entry to clear the core's counters,
 because BIST holds the core in reset.
 
-The unit benches have gaps of their own. On release 1.1's sources
-``tb_capture_path`` leaves the new ``block_former`` inputs ``work_halves`` and
-``pending_halves`` unconnected, so Verilator ties them to 0 and the bench
-never exercises the new header gating or tail suppression. The top-level
-bench's release 1.1 phases cover them. ``run_core_units.py`` and
-``run_transform_engine.py`` import the reference model from their own root,
-and ``run_core_units.py`` needs an absolute ``BUILD_DIR``. The engine proof
-allows entries of the last forward pass in the pipeline at the start of the
-multiply pass and shows that they do not disturb the pacing, but it does not
-show that no such entry reaches a bank write.
+These remain open in the unit benches and proofs:
+
+* The survivors ``estimator_core.sv:177`` and ``register_ring.sv:258`` are
+  not caught. The first differs only at two board edges in which, as far as
+  the RTL was read, no reader of the signal acts, and neither a unit bench nor
+  a proof covers the core's board side. For the second, the ring proof does
+  not close, and its cover shows that the flag can differ at a copy when
+  ``core_clk`` is no faster than ``brd_clk``. A proof would need an
+  assumption on the clock ratio and invariants of both handshakes across it.
+* The engine proof assumes an empty pipeline when a transform is accepted. Only
+  the runs of the engine unit bench check that, since the invariants do not
+  cover the output pass.
+* ``tb_capture_path`` drives the work and waiting-response masks itself, so it
+  checks the block former's rule and not that the sequencer and the sender
+  raise the masks at the right cycles. The top-level bench's release 1.1
+  phases cover the masks in the chip.
+* ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
+  model from their own root.
 
 Netlist simulations
 -------------------
@@ -614,41 +719,22 @@ that this table missed: a board reset during a hand-over could give the core a
 zero command, and a port held off through a core reset never padded.
 
 The sign-off mutant check on release 1.1's sources (``signoff run
-signoff/channel_estimator_eco.toml --only bench,mutants,coverage``) passes
-with 27 of 30 mutants caught over all modules and 19 of 20 in control logic.
-Its bench took 32 s. Besides the three survivors of release 1.0, it drew two
-in the new logic. The ``two_headers`` phase catches the inverted
+signoff/channel_estimator_eco.toml --only bench,mutants,coverage``) passed
+with 27 of 30 mutants caught over all modules and 19 of 20 in control logic,
+and its bench took 32 s. Besides the three survivors of release 1.0, it drew
+two in the new logic. The ``two_headers`` phase catches the inverted
 ``sender_half == parity`` of ``block_former.sv:68``, which failed with ``frame
-2 branch 0 quarter 3 tap 73 is I 67 Q 56, expected I 0 Q 0``. The other two
-change no pin:
+2 branch 0 quarter 3 tap 73 is I 67 Q 56, expected I 0 Q 0``. The other two,
+in ``core_in_reset_brd`` and ``mirror_fresh_q``, change no pin in any run of
+the bench. On release 1.1 a probe counted two edges per board reset at which
+the first differs, each at an idle port and ring, and a shadow of the second
+flag differed at 33 edges of the twelve runs and at no copy taken. Mutants
+gives how far each is covered now.
 
-==========================  =====================================  ==================================================
-Line                        Change                                 Why no pin shows it
-==========================  =====================================  ==================================================
-``estimator_core.sv:177``   ``!core_ready_brd`` stuck at 0 in      Both terms come from synchronizers on ``brd_clk``
-                            ``core_in_reset_brd``                  that a board reset clears. The core's running flag
-                                                                   is 0 only while its reset request is 1, so the
-                                                                   first term implies the second except at the first
-                                                                   two edges after a board reset, when every reader
-                                                                   is idle (no response, an empty FIFO, no write and
-                                                                   no copy). A probe counted 2 such edges per board
-                                                                   reset over all twelve runs, each at an idle port
-                                                                   and ring.
-``register_ring.sv:258``    ``mirror_req_at_brd`` stuck at 0 in    The flag is read only while the ring waits for its
-                            the set of ``mirror_fresh_q``          first copy. Whenever the mutant sets it with the
-                                                                   request high, the original sets it at the edge
-                                                                   where the request falls, before the next copy is
-                                                                   taken. A shadow of the flag differed at 33 edges of
-                                                                   the twelve runs and the copy taken at none.
-==========================  =====================================  ==================================================
-
-For the three mutant survivors named under Mutants, each change was applied to
-a copy of release 1.1's RTL and all twelve runs of the release 1.1 bench were
-repeated. Every run passed, with logs identical to those on the real RTL, so
-the new phases do not catch them either. The reasons given under Mutants still
-hold: release 1.1 suppresses a tail whole at a header end and never cuts it
-partway, still flushes both sides of the output FIFO on either reset before the
-sender writes again, and does not touch the engine. On release 1.1's
-sources the unit benches catch the first two changes, ``tb_capture_path``
-with 19 errors and the patched ``tb_output_port`` at its time-out in both
-runs, and the engine's compare is proved as on release 1.0 (Mutants).
+For the three survivors of release 1.0, each change was applied to a copy of
+release 1.1's RTL and all twelve runs of the release 1.1 bench were repeated.
+Every run passed, with logs identical to those on the real RTL, so the new
+phases do not catch them either. Release 1.1 suppresses a tail whole at a
+header end and never cuts it partway, still flushes both sides of the output
+FIFO on either reset before the sender writes again, and does not touch the
+engine.
