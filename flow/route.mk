@@ -192,14 +192,19 @@ pinout: $(ROUTE)/6_final.odb flow/pinout.tcl
 	PINOUT_ODB=$< PINOUT_CSV=$(ROUTE)/pinout.csv $(ROUTE_OPENROAD) flow/pinout.tcl
 	cp $(ROUTE)/pinout.csv doc/pinout.csv
 
-# Clock skew and insertion delay, one corner a session
+# Clock trees, skew and insertion delay, one corner a session
+# The skew limits are the specification's, checked at the slow corner. The
+# report fails on a miss there and on any register on an inner tree net.
 CLOCK_ODB ?= $(ROUTE)/4_1_spread.odb
+CLOCK_SKEW_LIMITS ?= core_clk 0.25 smp_clk 0.10 brd_clk 0.10
+export CLOCK_SKEW_LIMITS
 
 clock-report: $(CLOCK_ODB)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(ROUTE)/reports/clock_$$corner.rpt \
-	    $(ROUTE_OPENROAD) -log $(ROUTE)/logs/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
+	    $(ROUTE_OPENROAD) -log $(ROUTE)/logs/clock_$$corner.log scripts/clock_report.tcl; status=$$?; \
 	  cat $(ROUTE)/reports/clock_$$corner.rpt; \
+	  [ $$status -eq 0 ] || exit 1; \
 	done
 
 # Full sign-off
