@@ -37,26 +37,142 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $srams] / 2}] SRAM clocks unhooked"
 
 # Build the trees
-# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters stop
-# at 8 sinks. Without NDRs, because repair_timing after the tree can stop
-# with ODB-0445 on them.
+# Leaves take at most 8 sinks, Liberty's fanout limit, which sign-off holds
+# on clock nets too, and start as sg13g2_buf_2. The levels above are
+# sg13g2_buf_8 with a buffer every 200 um, and no dummy loads are added.
+# Clock nets keep the default rule, because repair_timing after the tree
+# can stop with ODB-0445 on a non-default one.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
 
 # Trace a clock buffer up to the cell that feeds its tree
 proc tree_source {inst} {
   while {[string match clk* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    set inst [[[$input getNet] getFirstOutput] getInst]
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
   }
   return [$inst getName]
 }
+
+proc arrival {inst pin} {
+  return [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}]
+}
+
+# Sort the loads of the tree nets
+# A tree net is driven by a tree buffer. Its loads are tree buffers, gates
+# (cells that pass the clock on from a clock pin) and sinks.
+proc tree_loads {net} {
+  set loads {buffers {} gates {} sinks {}}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[string match clk* [$inst getName]]} {
+      dict lappend loads buffers $inst
+    } elseif {![[$inst getMaster] isBlock] && [get_property $pin is_clock]
+              && ![get_property $pin is_register_clock]} {
+      dict lappend loads gates $inst
+    } else {
+      dict lappend loads sinks $iterm
+    }
+  }
+  return $loads
+}
+
+proc tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $nets
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each clock gate where its registers meet the free ones
+# The builder clocks a gate from a short branch of its own and builds the
+# gated registers' subtree apart, so they arrive early. The gate is moved
+# to the inner net of its clock's tree whose arrival plus the subtree's own
+# delay comes nearest the free registers' mean arrival. Branches that then
+# drive nothing are removed.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+foreach net [tree_nets] {
+  set loads [tree_loads $net]
+  set source [tree_source [[$net getFirstOutput] getInst]]
+  foreach gate [dict get $loads gates] {
+    set gate_input($gate) $net
+  }
+  foreach iterm [dict get $loads sinks] {
+    lappend sink_arrivals($source) [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+  if {[llength [dict get $loads sinks]] == 0 && [$net getITermCount] < 9} {
+    lappend branches($source) $net
+  }
+}
+foreach gate [array names gate_input] {
+  set name [$gate getName]
+  set source [tree_source [[$gate_input($gate) getFirstOutput] getInst]]
+  if {![info exists sink_arrivals($name)] || ![info exists branches($source)]} {
+    puts "cts: gate $name left where the builder put it"
+    continue
+  }
+  set subtree [expr {[mean $sink_arrivals($name)] - [arrival $gate CLK]}]
+  set target [expr {[mean $sink_arrivals($source)] - $subtree}]
+  lassign [$gate getLocation] x y
+  set best ""
+  set best_cost 1e9
+  foreach net $branches($source) {
+    set driver [[$net getFirstOutput] getInst]
+    set cost [expr {abs([arrival $driver X] - $target) + 0.0002 * [distance $driver $x $y]}]
+    if {$cost < $best_cost && [$net getITermCount] < 9} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $best
+  set driver [[$best getFirstOutput] getInst]
+  puts [format "cts: gate %s on %s, arrival %.3f ns for %.3f, subtree %.3f ns, %.0f um away" $name \
+    [$best getName] [arrival $driver X] $target $subtree [distance $driver $x $y]]
+}
+
+# Remove the branches that drive nothing
+set removed 1
+set count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getITermCount] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+      incr count
+    }
+  }
+}
+puts "cts: $count tree buffers without loads removed"
 
 # Collect the leaf buffers by the tree they hang on
 foreach inst [$block getInsts] {
@@ -64,6 +180,48 @@ foreach inst [$block getInsts] {
     lappend leaves([tree_source $inst]) $inst
   }
 }
+
+# Find the nearest leaf of a tree with room for one more sink
+proc nearest_leaf {source x y} {
+  set best ""
+  set best_distance 1e12
+  foreach leaf $::leaves($source) {
+    set net [[$leaf findITerm X] getNet]
+    if {[$net getITermCount] > 8} {
+      continue
+    }
+    set leaf_distance [distance $leaf $x $y]
+    if {$leaf_distance < $best_distance} {
+      set best $net
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf with room under $source"
+  }
+  return [list $best $best_distance]
+}
+
+# Move registers off the inner tree nets
+# The builder hangs a cluster of one register straight on the net above
+# it, where the edge is slow and the depth short. Each such register joins
+# the nearest leaf of its tree that has room.
+set moved 0
+foreach net [tree_nets] {
+  set loads [tree_loads $net]
+  if {[llength [dict get $loads buffers]] + [llength [dict get $loads gates]] == 0} {
+    continue
+  }
+  set source [tree_source [[$net getFirstOutput] getInst]]
+  foreach iterm [dict get $loads sinks] {
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_leaf $source $x $y] leaf leaf_distance
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+  }
+}
+puts "cts: $moved registers moved from inner tree nets to leaves"
 
 # Hang each SRAM on the nearest leaf with room
 # A_CLK and A_BIST_CLK stay on one net, because the Liberty times A_DOUT
@@ -94,47 +252,48 @@ foreach {inst source} $srams {
     [expr {$best_distance / 1000.0}]]
 }
 
-# Give each register on an inner tree net a buffer of its own
-# The tree builder leaves a few registers on nets that also feed clock
-# buffers, 32 of them in the builds of commit c231d29. Such a net can run
-# several hundred um, and a register at its far end gets a slow edge: in
-# run release3 the capture port register q_q[8], on a level-3 net of
-# smp_clk 250 um from its driver, read 167.7 ps at the typical corner,
-# over sign-off's 150 ps. A buffer at the register gives it a leaf's edge
-# and a leaf's depth.
-set lone {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set buffers 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set name [[$iterm getInst] getName]
-    if {[string match clkbuf_* $name]} {
-      incr buffers
-    } elseif {![string match clkload* $name]} {
-      lappend registers $iterm
-    }
-  }
-  if {$buffers > 0} {
-    lappend lone {*}$registers
+# Size each leaf buffer
+# Each leaf takes the smallest buffer whose edge at its sinks stays within
+# 0.2 ns at the slow corner (sign-off allows 150 ps at the typical corner)
+# and whose last sink is clocked no later than 0.11 ns after its tree's
+# mean. A leaf that meets neither keeps the largest size.
+set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+estimate_parasitics -placement
+foreach net [tree_nets] {
+  set loads [tree_loads $net]
+  foreach iterm [dict get $loads sinks] {
+    lappend tree_arrivals([tree_source [[$net getFirstOutput] getInst]]) \
+      [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
   }
 }
-set count 0
-foreach iterm $lone {
-  lassign [$iterm getAvgXY] found x y
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clkbuf_lone_$count -net_name clknet_lone_$count
-  incr count
+set db [ord::get_db]
+foreach source [array names leaves] {
+  set latest [expr {[mean $tree_arrivals($source)] + 0.11}]
+  foreach leaf $leaves($source) {
+    set net [[$leaf findITerm X] getNet]
+    foreach size $leaf_sizes {
+      $leaf swapMaster [$db findMaster $size]
+      set slew 0.0
+      set last 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+          set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+        }
+      }
+      if {$slew <= 0.2 && $last <= $latest} {
+        break
+      }
+    }
+    incr sized($size)
+  }
 }
-puts "cts: $count registers on inner tree nets given a buffer of their own"
+foreach size $leaf_sizes {
+  if {[info exists sized($size)]} {
+    puts "cts: $sized($size) leaves sized $size"
+  }
+}
 
 # Time against the built trees
 # The SDC is read again with the tree built, so that a budget taken from
