@@ -180,6 +180,86 @@ uses Metal1 rails, the Metal5 straps over the SRAMs, and TopMetal1 and
 TopMetal2. The tracks lie on the cell grid, 0.48 um apart in x and 0.42 um in
 y on Metal1 to Metal5.
 
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds one tree for each clock from its pad, on the placed
+database, and the trees are built for power. Clock power is set by the
+capacitance that switches twice a period, so the plan keeps the leaves as
+small as the slew limit allows and spends buffers above them only where
+wire length needs them.
+
+=========  ==========================  ======  ===============  ===============
+Clock      Sinks                       Count   Leaves at most   Clusters built
+                                               8 sinks
+=========  ==========================  ======  ===============  ===============
+core_clk   free registers              2,654   332              476
+core_clk   registers behind the        842     106              147
+           engine's gate
+core_clk   SRAMs (A_CLK and            11      on leaves        on leaves
+           A_BIST_CLK on one net)
+smp_clk    registers                   243     31               43
+brd_clk    registers                   267     34               50
+=========  ==========================  ======  ===============  ===============
+
+Leaves. A leaf drives at most 8 sinks, Liberty's fanout limit, which
+sign-off also holds on clock nets. A register clock pin is 2.8 fF, and a
+cluster of 60 um diameter adds about 120 um of wire, so a full leaf drives
+about 50 fF. An ``sg13g2_buf_2`` drives that with a median edge of 0.14 ns
+at the slow corner. After the tree is built, each leaf is swapped to the
+smallest of ``sg13g2_buf_1``, ``_2``, ``_4`` and ``_8`` whose edge at its
+sinks stays within 0.2 ns at the slow corner (sign-off allows 150 ps at the
+typical corner) and whose last sink is clocked no later than 0.11 ns after
+the mean of its tree. The 60 um diameter leaves more leaves than the
+minimum, because larger clusters left too few leaves with room for the
+SRAMs and gave leaf delays from 0.13 to 0.38 ns.
+
+Levels above the leaves. The builder's H-tree uses ``sg13g2_buf_8`` with a
+buffer every 200 um, so the core_clk tree has 8 or 9 levels above its leaves
+from the pad and the two smaller clocks 3 or 4. No dummy loads are added.
+Clock nets keep the default routing rule, because ``repair_timing`` can
+stop with ODB-0445 on a net with a non-default rule.
+
+Gated subtrees. The builder clocks each clock gate (``sg13g2_slgcp_1``
+behind ``clock_gate``) from a short branch of its own and builds the
+subtree behind it apart, so the gated registers arrive early. After the
+tree is built, the stage measures each subtree's delay from the gate's
+clock pin to the mean of its registers, and moves the gate onto the inner
+net of its clock's tree whose arrival plus that delay comes nearest the
+mean arrival of the free registers, with 0.2 ps of cost for each um of
+distance. Branches left without loads are removed. The stage finds gates
+by query (a cell whose clock pin is not a register clock), so it serves
+any number of them.
+
+SRAMs. The builder would put the macros on a tree of their own and clock
+them ahead of the registers. Their clock pins are unhooked before the tree
+is built and each SRAM is hung on the nearest leaf of the core_clk tree
+that keeps within 8 pins.
+
+Registers on inner nets. The builder hangs a cluster of one register
+straight on the tree net above it, where the edge is slow and the depth
+short. Each such register is moved to the nearest leaf of its tree with
+room, so no register is left on a net that also drives tree cells.
+
+The expected trees, measured at the tree stage on the placed database
+(run ``cts_t5``, slow corner, placement estimate, so the power figures are
+estimates at full clock activity):
+
+=========  =====  =======  ===========  ==========  ===========
+Clock      Cells  Levels   Power (mW)   Skew (ns)   Target (ns)
+=========  =====  =======  ===========  ==========  ===========
+core_clk   823    10       6.18         0.268       0.25
+smp_clk    54     5        0.12         0.175       0.10
+brd_clk    56     4        0.05         0.106       0.10
+=========  =====  =======  ===========  ==========  ===========
+
+The skew that remains comes from the H-tree above the leaves: the leaves'
+input arrivals spread over 0.17 ns on core_clk and 0.11 ns on smp_clk,
+which no leaf size can take out. ``make clock-report`` gives the trees,
+their power and the skew at the slow, typical and fast corners, and fails
+when a skew target of the specification is missed at the slow corner or a
+register hangs on an inner tree net.
+
 Checks
 ------
 

@@ -1,0 +1,114 @@
+Clock trees built for power
+===========================
+
+Release 1.1's trees take 20.7 mW of core_clk power in its activity summary.
+The clock report on release 1.2's baseline tree (the flow of commit
+5d4f1c1 on the current RTL's placed database, slow corner, placement
+estimate, every clock net toggling twice a period) shows where it goes.
+Every tree cell is an ``sg13g2_buf_16``, the core_clk paths are 14 to 15
+buffers deep because the builder buffers every 100 um of trunk, and 401
+dummy loads balance the H-tree. The leaves alone (476 buf_16) take 8.5 mW,
+the four binary levels above them 5.7 mW and the dummy loads 1.3 mW.
+
+.. code-block:: text
+
+   [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+   [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+   core_clk  16        476     6.367     2.169  buf_16 451, buf_8 25
+   core_clk  dummy     401     1.262     0.000  buf_16 57, buf_8 55, inv_1 97, ...
+   core_clk  registers    3496    2.038    2.438    2.689    0.651
+
+The engine's gate hangs on a two-buffer branch of its own, and the 842
+registers behind it pass 3 to 5 fewer buffers than the free ones, so they
+arrive early and set most of the 0.651 ns of skew.
+
+Fix
+---
+
+``flow/cts.tcl`` now builds ``sg13g2_buf_2`` leaves of at most 8 sinks
+under ``sg13g2_buf_8`` levels with a buffer every 200 um and no dummy
+loads. After the tree it moves each gate to the inner net that balances
+its subtree, moves single-register clusters onto leaves instead of giving
+them a buffer each, and sizes each leaf to the smallest buffer that meets
+0.2 ns of slew. The plan is in the floorplan document, section Clock trees.
+
+Trials
+------
+
+Each trial ran the tree stage with its repair on the same placed database
+(``route/3_place.odb`` built from commit 5d4f1c1 with spare cells placed, four threads)
+and ``scripts/clock_report.tcl`` at the slow corner on its result. Power
+is that of the tree cells at full clock activity, an estimate on placement
+parasitics. Skew is over all registers of the clock, from the pad.
+
+=========  ==============================================  =====  =====  =====  ======  =====  =====  ======  ======
+Run        Change                                          Cells  mW     Inner  core    smp    brd    Setup   Hold
+                                                                         regs   skew    skew   skew   (ns)    (ns)
+=========  ==============================================  =====  =====  =====  ======  =====  =====  ======  ======
+baseline   buf_16 throughout, 100 um, dummy loads,         1,380  19.80  0      0.651   0.207  0.062   +0.08   +0.09
+           32 per-register buffers
+cts_t1     buf_2 leaves, buf_8 levels, no dummy loads,     945    7.45   43     0.919   0.353  0.267   +0.09   +0.09
+           no per-register buffers
+cts_t2     t1 with 200 um between buffers and a 100 um     646    5.63   15     0.596   0.271  0.281   +0.09   +0.06
+           cluster diameter
+cts_t3     t2 with the gate moved and single registers     644    5.62   0      0.347   0.218  0.195   +0.09   +0.06
+           moved onto leaves
+cts_t4     t3 with a 60 um cluster diameter                823    6.34   0      0.343   0.191  0.105   +0.09   +0.08
+cts_t5     t4 with each leaf sized to slew                 823    6.18   0      0.268   0.175  0.106   +0.09   +0.08
+cts_t6     t5 with the late bound at 0.08 ns               823    6.19   0      0.268   0.175  0.106   +0.09   +0.08
+=========  ==============================================  =====  =====  =====  ======  =====  =====  ======  ======
+
+Cells and power are core_clk's, the gate and dummy loads included. Inner
+registers count all three clocks. At the typical corner the core_clk tree
+draws 25.29 mW on the baseline and 7.87 mW with ``cts_t5``.
+
+The trials were read in turn. ``cts_t1`` showed leaves cheap but the tree
+still 14 to 15 buffers deep, and the builder's one-sink clusters back on
+inner nets. ``cts_t2`` cut the depth to 8 or 9. In ``cts_t3`` the gate went
+to a net near the root, 388 um away, arriving at 1.017 ns for a target of 1.062 ns
+with 1.13 ns of subtree, and the skew fell to 0.347 ns. The leaf report of
+``cts_t3`` then showed buf_2 leaf delays from 0.13 to 0.38 ns, worst where
+an SRAM had to go 300 um to a leaf with room, which ``cts_t4`` cured with
+smaller clusters. ``cts_t5`` sized 262 leaves down to buf_1 and 10 up, with
+the worst clock-pin edge at 0.204 ns. ``cts_t6`` changed one leaf and no
+figure, because the late registers are late at their leaf's input, so the
+flow keeps ``cts_t5``'s bound.
+
+.. code-block:: text
+
+   cts: gate u_core.u_engine.u_clock_gate.u_cell on clknet_1_0_0_core_clk_p2c_regs, arrival 1.017 ns for 1.043, subtree 1.131 ns, 398 um away
+   cts: 2 tree buffers without loads removed
+   cts: 43 registers moved from inner tree nets to leaves
+   cts: 262 leaves sized sg13g2_buf_1
+   cts: 401 leaves sized sg13g2_buf_2
+   cts: 9 leaves sized sg13g2_buf_4
+   cts: 1 leaves sized sg13g2_buf_8
+
+The clock report's check
+------------------------
+
+``make clock-report`` fails (exit 1) on a skew over ``CLOCK_SKEW_LIMITS``
+at the slow corner and on any register on an inner tree net. It failed as
+it should on the baseline tree (all three clocks over their skew limits
+but brd_clk) and on ``cts_t2``'s database, which has 15 registers on inner
+nets:
+
+.. code-block:: text
+
+   clock_report: FAIL core_clk has 10 sinks on inner tree nets: {u_core.u_engine.g_lane\[0\].u_butterfly.high_im_q\[24\]$_DFF_PN0_} ...
+   clock_report: FAIL core_clk register skew 0.596 ns over 0.250 ns
+
+What is open
+------------
+
+The targets are not met yet: core_clk skew is 0.268 ns against 0.25 ns,
+smp_clk 0.175 ns and brd_clk 0.106 ns against 0.10 ns. The leaves' input
+arrivals spread over 0.17 ns on core_clk and 0.11 ns on smp_clk, so the next
+step is on the levels above the leaves (a placed trunk, or the builder's
+H-tree balanced by level), not on the leaves. The power figures count the
+tree cells and the nets they drive, sink pins included. They leave out the
+pad, the registers' and SRAMs' own clock-pin internal power, and the gate's
+real enable activity, so the engine's subtree is counted as if never
+stopped. Not run: global routing, extraction and sign-off on the new tree,
+the fast and typical corners' hold on extracted wires, and the clock spread
+stage, whose list of boxes names cells of the old tree.
