@@ -105,9 +105,9 @@ estimate_parasitics -placement
 # Hang each clock gate where its registers meet the free ones
 # The builder clocks a gate from a short branch of its own and builds the
 # gated registers' subtree apart, so they arrive early. The gate is moved
-# to the inner net of its clock's tree whose arrival plus the subtree's own
-# delay comes nearest the free registers' mean arrival. Branches that then
-# drive nothing are removed.
+# under the inner net of its clock's tree whose arrival plus the subtree's
+# own delay comes nearest the free registers' mean arrival. Branches that
+# then drive nothing are removed.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -125,6 +125,7 @@ foreach net [tree_nets] {
     lappend branches($source) $net
   }
 }
+set moved_gates {}
 foreach gate [array names gate_input] {
   set name [$gate getName]
   set source [tree_source [[$gate_input($gate) getFirstOutput] getInst]]
@@ -134,22 +135,21 @@ foreach gate [array names gate_input] {
   }
   set subtree [expr {[mean $sink_arrivals($name)] - [arrival $gate CLK]}]
   set target [expr {[mean $sink_arrivals($source)] - $subtree}]
-  lassign [$gate getLocation] x y
-  set best ""
-  set best_cost 1e9
+
+  # Rank the branches by the arrival that they would give
+  set ranked {}
   foreach net $branches($source) {
-    set driver [[$net getFirstOutput] getInst]
-    set cost [expr {abs([arrival $driver X] - $target) + 0.0002 * [distance $driver $x $y]}]
-    if {$cost < $best_cost && [$net getITermCount] < 9} {
-      set best $net
-      set best_cost $cost
+    if {[$net getITermCount] < 9} {
+      set driver [[$net getFirstOutput] getInst]
+      lappend ranked [list [expr {abs([arrival $driver X] + 0.15 - $target)}] $net]
     }
   }
+  set ranked [lsort -real -index 0 $ranked]
+
+  set best [lindex $ranked 0 1]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $best
-  set driver [[$best getFirstOutput] getInst]
-  puts [format "cts: gate %s on %s, arrival %.3f ns for %.3f, subtree %.3f ns, %.0f um away" $name \
-    [$best getName] [arrival $driver X] $target $subtree [distance $driver $x $y]]
+  lappend moved_gates $gate $source $target $subtree
 }
 
 # Remove the branches that drive nothing
@@ -173,6 +173,55 @@ while {$removed} {
   }
 }
 puts "cts: $count tree buffers without loads removed"
+
+# Drive each moved gate from a buffer of its own
+# The wire to the gate can run several hundred um, and on an H-tree net it
+# would delay every other branch of that net. A buffer placed at the
+# branch's driver keeps it off the tree. Once the buffer's own delay is
+# timed, the branches are ranked again and the buffer moves if another one
+# comes nearer. The branches are removed first, because the resizer's
+# parasitics do not follow nets that odb destroys.
+array unset branches
+foreach net [tree_nets] {
+  if {[llength [dict get [tree_loads $net] sinks]] == 0 && [$net getITermCount] < 9} {
+    lappend branches([tree_source [[$net getFirstOutput] getInst]]) $net
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set gates 0
+foreach {gate source target subtree} $moved_gates {
+  set name [$gate getName]
+  set best [[$gate findITerm CLK] getNet]
+  set driver [$best getFirstOutput]
+  set driver [$driver getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  estimate_parasitics -placement
+  insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name clkbuf_gate_$gates -net_name clknet_gate_$gates
+  set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  estimate_parasitics -placement
+  set offset [expr {[arrival $gate CLK] - [arrival $driver X]}]
+  foreach net $branches($source) {
+    if {[$net getITermCount] < 9} {
+      set candidate [[$net getFirstOutput] getInst]
+      set error [expr {abs([arrival $candidate X] + $offset - $target)}]
+      if {$error < abs([arrival $driver X] + $offset - $target)} {
+        set best $net
+        set driver $candidate
+      }
+    }
+  }
+  if {[[$buffer findITerm A] getNet] != $best} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    $buffer setLocation {*}[$driver getLocation]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: gate %s on %s through %s, arrival %.3f ns for %.3f, subtree %.3f ns" $name \
+    [$best getName] [$buffer getName] [arrival $gate CLK] $target $subtree]
+  incr gates
+}
 
 # Collect the leaf buffers by the tree they hang on
 foreach inst [$block getInsts] {
