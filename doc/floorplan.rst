@@ -224,12 +224,14 @@ Gated subtrees. The builder clocks each clock gate (``sg13g2_slgcp_1``
 behind ``clock_gate``) from a short branch of its own and builds the
 subtree behind it apart, so the gated registers arrive early. After the
 tree is built, the stage measures each subtree's delay from the gate's
-clock pin to the mean of its registers, and moves the gate onto the inner
-net of its clock's tree whose arrival plus that delay comes nearest the
-mean arrival of the free registers, with 0.2 ps of cost for each um of
-distance. Branches left without loads are removed. The stage finds gates
-by query (a cell whose clock pin is not a register clock), so it serves
-any number of them.
+clock pin to the mean of its registers, and hangs the gate under the
+inner net of its clock's tree whose arrival plus that delay comes nearest
+the mean arrival of the free registers. The gate is driven from that net
+through an ``sg13g2_buf_8`` of its own, placed at the net's driver, because
+the wire to the gate can run several hundred um and would otherwise slow
+every branch of an H-tree net. Branches left without loads are removed.
+The stage finds gates by query (a cell whose clock pin is not a register
+clock), so it serves any number of them.
 
 SRAMs. The builder would put the macros on a tree of their own and clock
 them ahead of the registers. Their clock pins are unhooked before the tree
@@ -242,20 +244,21 @@ short. Each such register is moved to the nearest leaf of its tree with
 room, so no register is left on a net that also drives tree cells.
 
 The expected trees, measured at the tree stage on the placed database
-(run ``cts_t5``, slow corner, placement estimate, so the power figures are
+(run ``cts_t7``, slow corner, placement estimate, so the power figures are
 estimates at full clock activity):
 
 =========  =====  =======  ===========  ==========  ===========
 Clock      Cells  Levels   Power (mW)   Skew (ns)   Target (ns)
 =========  =====  =======  ===========  ==========  ===========
-core_clk   823    10       6.18         0.268       0.25
+core_clk   824    10       6.18         0.227       0.25
 smp_clk    54     5        0.12         0.175       0.10
 brd_clk    56     4        0.05         0.106       0.10
 =========  =====  =======  ===========  ==========  ===========
 
-The skew that remains comes from the H-tree above the leaves: the leaves'
-input arrivals spread over 0.17 ns on core_clk and 0.11 ns on smp_clk,
-which no leaf size can take out. ``make clock-report`` gives the trees,
+The smp_clk and brd_clk trees miss their targets. Their registers sit in
+two or three groups far apart, and the H-tree's lowest buf_8 levels drive
+leaves up to 400 um away, so the leaves' input arrivals spread over
+0.11 ns on smp_clk, which no leaf size takes out. ``make clock-report`` gives the trees,
 their power and the skew at the slow, typical and fast corners, and fails
 when a skew target of the specification is missed at the slow corner or a
 register hangs on an inner tree net.

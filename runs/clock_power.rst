@@ -27,8 +27,8 @@ Fix
 
 ``flow/cts.tcl`` now builds ``sg13g2_buf_2`` leaves of at most 8 sinks
 under ``sg13g2_buf_8`` levels with a buffer every 200 um and no dummy
-loads. After the tree it moves each gate to the inner net that balances
-its subtree, moves single-register clusters onto leaves instead of giving
+loads. After the tree it hangs each gate, through a buffer of its own,
+under the inner net that balances its subtree, moves single-register clusters onto leaves instead of giving
 them a buffer each, and sizes each leaf to the smallest buffer that meets
 0.2 ns of slew. The plan is in the floorplan document, section Clock trees.
 
@@ -56,11 +56,16 @@ cts_t3     t2 with the gate moved and single registers     644    5.62   0      
 cts_t4     t3 with a 60 um cluster diameter                823    6.34   0      0.343   0.191  0.105   +0.09   +0.08
 cts_t5     t4 with each leaf sized to slew                 823    6.18   0      0.268   0.175  0.106   +0.09   +0.08
 cts_t6     t5 with the late bound at 0.08 ns               823    6.19   0      0.268   0.175  0.106   +0.09   +0.08
+cts_t7     t5 with the gate driven through a buffer of     824    6.18   0      0.227   0.175  0.106   +0.09   +0.08
+           its own at the branch's driver
+cts_t8     t7 with the late bound at 90% of each           824    6.18   0      0.227   0.175  0.106   +0.09   +0.08
+           clock's skew limit after its earliest register
 =========  ==============================================  =====  =====  =====  ======  =====  =====  ======  ======
 
 Cells and power are core_clk's, the gate and dummy loads included. Inner
 registers count all three clocks. At the typical corner the core_clk tree
-draws 25.29 mW on the baseline and 7.87 mW with ``cts_t5``.
+draws 25.29 mW on the baseline and 7.87 mW with ``cts_t5``. The lines
+below are ``cts_t7``'s.
 
 The trials were read in turn. ``cts_t1`` showed leaves cheap but the tree
 still 14 to 15 buffers deep, and the builder's one-sink clusters back on
@@ -74,24 +79,38 @@ the worst clock-pin edge at 0.204 ns. ``cts_t6`` changed one leaf and no
 figure, because the late registers are late at their leaf's input, so the
 flow keeps ``cts_t5``'s bound.
 
+A walk down ``cts_t5``'s core_clk tree then showed where the leaf inputs
+part: the west level-1 net, which also carried the gate and 398 um of wire
+to it, reached its level-2 buffers 0.07 ns after the east one (1.172
+against 1.100 ns). In ``cts_t7`` the gate hangs from the root net through
+an ``sg13g2_buf_8`` of its own, the H-tree's halves arrive together and the
+core_clk skew falls to 0.227 ns, within the target. ``cts_t8`` tried a
+leaf bound tied to each clock's skew limit, to speed the late smp_clk
+leaves, but the stage's own session (before the SDC is read again with
+the tree built) saw smp_clk arrivals within 1.20 to 1.24 ns, where the
+report reads 1.15 to 1.32 ns, so it sized nothing new. The flow keeps
+``cts_t7``.
+
 .. code-block:: text
 
-   cts: gate u_core.u_engine.u_clock_gate.u_cell on clknet_1_0_0_core_clk_p2c_regs, arrival 1.017 ns for 1.043, subtree 1.131 ns, 398 um away
    cts: 2 tree buffers without loads removed
+   cts: gate u_core.u_engine.u_clock_gate.u_cell on clknet_0_core_clk_p2c_regs through clkbuf_gate_017533, arrival 1.006 ns for 1.043, subtree 1.131 ns
    cts: 43 registers moved from inner tree nets to leaves
    cts: 262 leaves sized sg13g2_buf_1
    cts: 401 leaves sized sg13g2_buf_2
-   cts: 9 leaves sized sg13g2_buf_4
-   cts: 1 leaves sized sg13g2_buf_8
+   cts: 10 leaves sized sg13g2_buf_4
 
 The clock report's check
 ------------------------
 
 ``make clock-report`` fails (exit 1) on a skew over ``CLOCK_SKEW_LIMITS``
 at the slow corner and on any register on an inner tree net. It failed as
-it should on the baseline tree (all three clocks over their skew limits
-but brd_clk) and on ``cts_t2``'s database, which has 15 registers on inner
-nets:
+it should on the baseline tree (core_clk and smp_clk over their limits),
+on ``cts_t7``'s database with ``CLOCK_SKEW_LIMITS="core_clk 0.20 smp_clk
+0.20 brd_clk 0.20"`` (exit 1, core_clk 0.227 ns over 0.200 ns) and on
+``cts_t2``'s database, which has 15 registers on inner nets. With
+``"core_clk 0.25 smp_clk 0.20 brd_clk 0.20"`` the same database passes
+(exit 0).
 
 .. code-block:: text
 
@@ -101,11 +120,12 @@ nets:
 What is open
 ------------
 
-The targets are not met yet: core_clk skew is 0.268 ns against 0.25 ns,
-smp_clk 0.175 ns and brd_clk 0.106 ns against 0.10 ns. The leaves' input
-arrivals spread over 0.17 ns on core_clk and 0.11 ns on smp_clk, so the next
-step is on the levels above the leaves (a placed trunk, or the builder's
-H-tree balanced by level), not on the leaves. The power figures count the
+core_clk meets its target (0.227 ns), but smp_clk (0.175 ns) and brd_clk
+(0.106 ns) miss 0.10 ns. smp_clk's registers lie in two groups of the
+capture channels, and the lowest buf_8 level drives leaves up to 400 um
+away, so its leaf inputs spread over 0.11 ns. The next step is on the
+levels above those leaves (a placed trunk for the two small clocks), and
+on why the stage's own session reads a narrower spread than the report. The power figures count the
 tree cells and the nets they drive, sink pins included. They leave out the
 pad, the registers' and SRAMs' own clock-pin internal power, and the gate's
 real enable activity, so the engine's subtree is counted as if never

@@ -81,4 +81,4 @@ eco20,2026-12-22,958c43b,functional ECO to GDS with spare flops on near leaves: 
 eco21,2026-12-22,d6250ce,functional ECO to GDS with new registers on leaves within 300 um: closure pass after 2 func passes; signoff run SIGNOFF OPEN (parasitics tool row only),0.081,0.000,0.099,,0,
 eco22,2026-12-22,9bc0f23,functional ECO finish stage and GDS again on eco21's closed database with the wire order for extraction: signoff run SIGNOFF PASS,0.081,0.000,0.099,,0,
 release11,2026-12-22,14d2252,make signoff from a clean checkout of release 1.1: release 1.0 rebuilt and the functional ECO applied (signoff run full on channel_estimator_eco: SIGNOFF PASS; all 13 own steps passed; no hot spot; tagged v1.1),0.081,0.000,0.099,,0,642049
-cts_t5,2026-12-23,e69c83b,clock trees for power at the tree stage: core_clk tree 823 cells 6.18 mW (slow; estimate) against 1380 and 19.80; skew 0.268/0.175/0.106 ns; no register on an inner net,0.09,0.00,0.08,,,
+cts_t7,2026-12-23,aca4929,clock trees for power at the tree stage: core_clk tree 824 cells 6.18 mW (slow; estimate) against 1380 and 19.80; skew core 0.227 smp 0.175 brd 0.106 ns; no register on an inner net,0.09,0.00,0.08,,,
