@@ -60,6 +60,8 @@ cts_t7     t5 with the gate driven through a buffer of     824    6.18   0      
            its own at the branch's driver
 cts_t8     t7 with the late bound at 90% of each           824    6.18   0      0.227   0.175  0.106   +0.09   +0.08
            clock's skew limit after its earliest register
+cts_t9     t7 with each leaf moved to the nearest lowest    824    6.15   0      0.232   0.183  0.128   +0.08   +0.08
+           branch with room when 50 um nearer
 =========  ==============================================  =====  =====  =====  ======  =====  =====  ======  ======
 
 Cells and power are core_clk's, the gate and dummy loads included. Inner
@@ -88,7 +90,9 @@ core_clk skew falls to 0.227 ns, within the target. ``cts_t8`` tried a
 leaf bound tied to each clock's skew limit, to speed the late smp_clk
 leaves, but the stage's own session (before the SDC is read again with
 the tree built) saw smp_clk arrivals within 1.20 to 1.24 ns, where the
-report reads 1.15 to 1.32 ns, so it sized nothing new. The flow keeps
+report reads 1.15 to 1.32 ns, so it sized nothing new. ``cts_t9`` moved 37 leaves to nearer branches of
+the H-tree's lowest level. That shortened their wires but made them
+earlier, so every skew grew and the change was dropped. The flow keeps
 ``cts_t7``.
 
 .. code-block:: text
