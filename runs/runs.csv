@@ -83,3 +83,6 @@ eco22,2026-12-22,9bc0f23,functional ECO finish stage and GDS again on eco21's cl
 release11,2026-12-22,14d2252,make signoff from a clean checkout of release 1.1: release 1.0 rebuilt and the functional ECO applied (signoff run full on channel_estimator_eco: SIGNOFF PASS; all 13 own steps passed; no hot spot; tagged v1.1),0.081,0.000,0.099,,0,642049
 power_baseline,2026-12-22,4311232,power summary of run release11's final database with its extraction (74.00 mW virus window; 42.30 mW header window; clock trees 27.78 and 21.72 mW) and with placement parasitics (71.36 and 39.98 mW),,,,,,
 cts_t7,2026-12-23,aca4929,clock trees for power at the tree stage: core_clk tree 824 cells 6.18 mW (slow; estimate) against 1380 and 19.80; skew core 0.227 smp 0.175 brd 0.106 ns; no register on an inner net,0.09,0.00,0.08,,,
+lp1,2026-12-23,1557121,make signoff of release 1.1's RTL in the base flow with spares: stopped at the global route gate (97 gcells of no capacity counted as overflow; repair skipped),-0.773,-53.69,-0.03,97,,1363767
+lp2,2026-12-23,5d91597,make signoff with 28 clock gates and release 1.0's tree: global route clean after repair; power estimate at the tree stage 50.30 mW virus and 17.60 mW header,0.01,0.00,0.10,0,,1355281
+lp3,2026-12-23,433f5e4,tree stage of the clock trees for power on lp2's placed database with 28 gates: core_clk skew 0.995 ns and clock-pin slew 0.396 ns at typical (estimate); stopped,0.07,0.00,0.08,,,1305628

@@ -1,0 +1,67 @@
+Release 1.2 layout runs
+=======================
+
+Release 1.2 is built from RTL to GDS with release 1.0's flow, the spare
+cells placed in the base flow, the RTL's clock gates, and the clock trees of
+the clock power record. Each run below was started with ``make signoff
+NUM_CORES=4`` in a checkout of its commit, with a build folder of its own.
+
+lp1: release 1.1's RTL in the base flow
+---------------------------------------
+
+Commit 1557121 (release 1.1's RTL without gates, with the spare cells). The
+global route stage stopped before repair::
+
+    grt: routed in 1 minutes, overflow 97
+    Error: route.tcl, 225 route: global route not ready, overflow 97, setup slack -0.773 ns, limit -0.2 ns
+
+The final congestion table of the same run showed no overflow on any layer.
+The 97 gcells of the congestion report lie in two rows, along the pin edges
+of tracker SRAM 0 (y = 1,051 um) and capture SRAM 3 (y = 1,526 um), each
+with no 2D capacity and a usage of 1. The guides written in a scratch
+session showed eight nets there, each joining eight ``A_BIST_DIN`` pins of
+one SRAM: the BIST pattern, which repair buffers eight pins at a time, runs
+along the pin edge on Metal2. Since the gate counted these gcells as
+overflow, the stage skipped its repair, and the slack of -0.773 ns is that
+of the unrepaired route (an engine path from ``pass_q[1]`` through the
+butterfly's adder, 10.37 ns against 9.59).
+
+Fix (commit bf0f929): the gate counts report entries with no capacity
+apart, prints them, and stops only on overflow in gcells that have
+capacity. The run went on past global route with 0 overflow, and was
+stopped during the ECO passes once run lp2 carried the gated RTL through the
+same stages.
+
+lp2: gated RTL, release 1.0's clock tree
+----------------------------------------
+
+Commit 5d91597 (28 clock gates, release 1.0's tree stage). At the tree
+stage, the power estimate on placement parasitics (``make power-estimate``)
+read 50.30 mW in the power-virus window and 17.60 mW in the header window,
+against 70.93 and 39.84 mW for release 1.1's RTL on the same flow. The
+estimate reads clock trees about 10% low (power document, section Estimates
+before routing). Global route: 0 overflow, setup +0.01 ns and hold +0.10 ns
+after repair; detailed route in 16 minutes with no antenna violation.
+
+lp3: gated RTL, clock trees for power
+-------------------------------------
+
+Commit 433f5e4, from lp2's placed database. With 25 gates on core_clk the
+tree stage moved each gate to the tree net whose arrival plus its subtree's
+delay comes nearest the free registers' mean, but several gated subtrees are
+deeper than the free tree (the engine's 1.81 ns, the BIST compare registers'
+1.47 ns), so no net is early enough for them. The clock report on the tree
+stage (placement estimate) read:
+
+=========  =========  ==========  ==========  ==============  ==================
+Clock      Corner     Registers   Skew (ns)   Max slew (ns)   Target skew (ns)
+=========  =========  ==========  ==========  ==============  ==================
+core_clk   slow       3,496       0.995       0.462           0.25
+smp_clk    slow       243         0.204       0.186           0.10
+brd_clk    slow       267         0.160       0.065           0.10
+core_clk   typical    3,496       0.654       0.396           (slew 0.150)
+=========  =========  ==========  ==========  ==============  ==================
+
+The clock-pin slew of 0.396 ns at the typical corner is over sign-off's
+limit of 150 ps, so the run was stopped after the tree stage, and the tree
+was worked on again (clock power record).
