@@ -12,14 +12,15 @@ sram_models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_
   $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 rtl=${RTL_DIR:-$root/rtl}
 tb="$root/tb/unit"
+gate="$rtl/clock_gate.sv $tb/sg13g2_slgcp_1.sv"
 
 # bench name, its files, and the plusargs of each run separated by |
 declare -A files=(
   [tb_async_fifo]="$tb/tb_async_fifo.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
-  [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv"
+  [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv $gate"
   [tb_output_port]="$tb/tb_output_port.sv $rtl/output_port.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_memory_bist]="$tb/tb_memory_bist.sv $rtl/memory_bist.sv $rtl/sync_cell.sv $rtl/sram_512x32.sv
-    $rtl/sram_256x32.sv $rtl/sram_64x64.sv $sram_models"
+    $rtl/sram_256x32.sv $rtl/sram_64x64.sv $gate $sram_models"
   [tb_pad_ring]="$tb/tb_pad_ring.sv $rtl/channel_estimator.sv $tb/pad_ring/estimator_core.sv
     $kit/sg13g2_io/verilog/sg13g2_io.v"
 )

@@ -12,10 +12,11 @@ BUILD = pathlib.Path(os.environ.get("BUILD_DIR", ROOT / "build" / "unit")).resol
 RTL = pathlib.Path(os.environ.get("RTL_DIR", ROOT / "rtl")).resolve()
 
 BENCHES = {
-    "tb_capture_path": ["capture_input.sv", "async_fifo.sv", "sync_cell.sv", "capture_control.sv", "block_former.sv"],
+    "tb_capture_path": ["capture_input.sv", "async_fifo.sv", "sync_cell.sv", "capture_control.sv", "block_former.sv",
+                        "clock_gate.sv"],
     "tb_tap_tracker": ["tap_tracker.sv"],
     "tb_response_sender": ["response_sender.sv"],
-    "tb_sequencer": ["sequencer.sv"],
+    "tb_sequencer": ["sequencer.sv", "clock_gate.sv"],
 }
 
 
@@ -23,7 +24,7 @@ def run(name, sources, extra):
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
     files = [str(RTL / source) for source in sources]
-    files += [str(ROOT / "tb" / "unit" / "unit_sram.sv"), str(ROOT / "tb" / "unit" / (name + ".sv"))]
+    files += [str(ROOT / "tb" / "unit" / model) for model in ("unit_sram.sv", "sg13g2_slgcp_1.sv", name + ".sv")]
     print("building %s" % name, flush=True)
     build = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
                             "--top-module", name, "-Mdir", str(work)] + files,
