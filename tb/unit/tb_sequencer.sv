@@ -49,26 +49,66 @@ module tb_sequencer;
   logic [15:0] dropped;
   logic [15:0] skipped;
 
+  // Drive the inputs 1 ns after the edge
+  // The bench assigns its stimulus at the rising edge. Verilator lets a register
+  // behind a gated clock take a value assigned in that time step, so the
+  // sequencer sees each input 1 ns later, as a synchronous input would arrive.
+  logic        rst_n_in;
+  logic        cmd_valid_in;
+  logic [1:0]  cmd_kind_in;
+  logic [31:0] cmd_data_in;
+  logic        frame_start_in;
+  logic        locked_in;
+  logic        parity_in;
+  logic        header_end_in;
+  logic [3:0]  tail_valid_in;
+  logic        engine_busy_in;
+  logic        engine_done_in;
+  logic [1:0]  engine_done_branch_in;
+  logic [22:0] engine_noise_sum_in;
+  logic        tracker_busy_in;
+  logic        tracker_done_in;
+  logic [3:0]  sender_busy_in;
+  logic [5:0]  sender_drops_in;
+
+  assign #1 rst_n_in = rst_n;
+  assign #1 cmd_valid_in = cmd_valid;
+  assign #1 cmd_kind_in = cmd_kind;
+  assign #1 cmd_data_in = cmd_data;
+  assign #1 frame_start_in = frame_start;
+  assign #1 locked_in = locked;
+  assign #1 parity_in = parity;
+  assign #1 header_end_in = header_end;
+  assign #1 tail_valid_in = tail_valid;
+  assign #1 engine_busy_in = engine_busy;
+  assign #1 engine_done_in = engine_done;
+  assign #1 engine_done_branch_in = engine_done_branch;
+  assign #1 engine_noise_sum_in = engine_noise_sum;
+  assign #1 tracker_busy_in = tracker_busy;
+  assign #1 tracker_done_in = tracker_done;
+  assign #1 sender_busy_in = sender_busy;
+  assign #1 sender_drops_in = sender_drops;
+
   sequencer u_sequencer (
     .clk                     (clk),
-    .rst_n                   (rst_n),
-    .cmd_valid               (cmd_valid),
-    .cmd_kind                (cmd_kind),
-    .cmd_data                (cmd_data),
-    .frame_start             (frame_start),
-    .locked                  (locked),
-    .parity                  (parity),
+    .rst_n                   (rst_n_in),
+    .cmd_valid               (cmd_valid_in),
+    .cmd_kind                (cmd_kind_in),
+    .cmd_data                (cmd_data_in),
+    .frame_start             (frame_start_in),
+    .locked                  (locked_in),
+    .parity                  (parity_in),
     .body_len                (body_len),
-    .header_end              (header_end),
-    .tail_valid              (tail_valid),
+    .header_end              (header_end_in),
+    .tail_valid              (tail_valid_in),
     .estimate_mask           (estimate_mask),
     .engine_start            (engine_start),
     .engine_branch           (engine_branch),
     .engine_half             (engine_half),
-    .engine_busy             (engine_busy),
-    .engine_done             (engine_done),
-    .engine_done_branch      (engine_done_branch),
-    .engine_noise_sum        (engine_noise_sum),
+    .engine_busy             (engine_busy_in),
+    .engine_done             (engine_done_in),
+    .engine_done_branch      (engine_done_branch_in),
+    .engine_noise_sum        (engine_noise_sum_in),
     .tracker_start           (tracker_start),
     .tracker_branch          (tracker_branch),
     .tracker_half            (tracker_half),
@@ -76,14 +116,14 @@ module tb_sequencer;
     .tracker_thr_mult        (tracker_thr_mult),
     .tracker_alpha           (tracker_alpha),
     .tracker_state_valid     (tracker_state_valid),
-    .tracker_busy            (tracker_busy),
-    .tracker_done            (tracker_done),
+    .tracker_busy            (tracker_busy_in),
+    .tracker_done            (tracker_done_in),
     .responses_ready         (responses_ready),
     .responses_ready_branch  (responses_ready_branch),
     .responses_cancel        (responses_cancel),
     .responses_cancel_branch (responses_cancel_branch),
-    .sender_busy             (sender_busy),
-    .sender_drops            (sender_drops),
+    .sender_busy             (sender_busy_in),
+    .sender_drops            (sender_drops_in),
     .table_req               (table_req),
     .table_gnt               (table_req),
     .table_addr              (table_addr),
