@@ -11,6 +11,7 @@ module tb_memory_bist;
   logic [1:0] rst_sync_q;
   logic rst_n;
   logic bist_mode = 1'b0;
+  logic test_enable = 1'b0;
   logic hold;
   logic bist_en;
   logic [10:0] bist_men;
@@ -35,6 +36,7 @@ module tb_memory_bist;
   int errors = 0;
   int cycle = 0;
   string fault;
+  string entry;
 
   always #(CORE_HALF_PS * 1ps) clk = ~clk;
 
@@ -66,6 +68,7 @@ module tb_memory_bist;
   memory_bist dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .bist_mode     (bist_mode),
     .hold          (hold),
     .bist_en       (bist_en),
@@ -85,6 +88,7 @@ module tb_memory_bist;
   for (genvar i = 0; i < 4; i++) begin : g_capture
     sram_512x32 u_sram (
       .clk        (clk),
+      .test_enable (test_enable),
       .men        (men_q[i]),
       .wen        (wen_q[i]),
       .addr       (addr_q),
@@ -110,6 +114,7 @@ module tb_memory_bist;
   for (genvar i = 0; i < 4; i++) begin : g_bank
     sram_64x64 u_sram (
       .clk        (clk),
+      .test_enable (test_enable),
       .men        (men_q[4 + i]),
       .wen        (wen_q[4 + i]),
       .addr       (addr_q[5:0]),
@@ -134,6 +139,7 @@ module tb_memory_bist;
 
   sram_256x32 u_table_sram (
     .clk        (clk),
+    .test_enable (test_enable),
     .men        (men_q[8]),
     .wen        (wen_q[8]),
     .addr       (addr_q[7:0]),
@@ -149,6 +155,7 @@ module tb_memory_bist;
   for (genvar i = 0; i < 2; i++) begin : g_tracker
     sram_512x32 u_sram (
       .clk        (clk),
+      .test_enable (test_enable),
       .men        (men_q[9 + i]),
       .wen        (wen_q[9 + i]),
       .addr       (addr_q),
@@ -220,6 +227,111 @@ module tb_memory_bist;
     end
   endtask
 
+  // Count the edges that pass each gate
+  int unit_edges = 0;
+  int data_edges = 0;
+  int capture_read_edges = 0;
+  int bank_read_edges = 0;
+  int table_read_edges = 0;
+
+  always @(posedge dut.unit_clk) unit_edges++;
+  always @(posedge dut.data_clk) data_edges++;
+  always @(posedge g_capture[0].u_sram.read_clk) capture_read_edges++;
+  always @(posedge g_bank[0].u_sram.read_clk) bank_read_edges++;
+  always @(posedge u_table_sram.read_clk) table_read_edges++;
+
+  // Hold one cell of capture SRAM 2 at 1
+  logic cell_stuck = 1'b0;
+  always @(negedge clk) begin
+    if (cell_stuck) begin
+      g_capture[2].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300][7] = 1'b1;
+    end
+  end
+
+  task automatic expect_count(input string name, input int got, input int want);
+    if (got != want) begin
+      $display("ERROR: %s: %0d edges, expected %0d", name, got, want);
+      errors++;
+    end
+  endtask
+
+  // Check that the controller's gates stay closed while it is idle
+  // wait_q counts on every edge that passes the unit gate, and the compare
+  // registers take the read data that the functional traffic changes.
+  task automatic check_idle_closed(input int cycles);
+    int unit_before;
+    int data_before;
+    logic [2:0] wait_before;
+    logic [127:0] capture_before;
+    @(negedge clk);
+    unit_before = unit_edges;
+    data_before = data_edges;
+    wait_before = dut.wait_q;
+    capture_before = dut.capture_data_q;
+    repeat (cycles) @(negedge clk);
+    expect_count("unit gate while idle", unit_edges - unit_before, 0);
+    expect_count("data gate while idle", data_edges - data_before, 0);
+    if (dut.wait_q !== wait_before || dut.capture_data_q !== capture_before) begin
+      $display("ERROR: controller registers changed behind a closed gate");
+      errors++;
+    end
+    $display("gates closed for %0d idle cycles", cycles);
+  endtask
+
+  // Check that each read register holds while its gate is closed
+  // The functional traffic stops, so no read is in flight, and the macro's
+  // output is forced to the inverse of the held word.
+  task automatic check_read_hold();
+    logic [31:0] capture_word;
+    logic [63:0] bank_word;
+    logic [31:0] table_word;
+    @(negedge clk);
+    traffic_on = 1'b0;
+    repeat (4) @(negedge clk);
+    capture_word = capture_rdata[31:0];
+    bank_word = bank_rdata[63:0];
+    table_word = table_rdata;
+    force g_capture[0].u_sram.macro_dout = ~capture_word;
+    force g_bank[0].u_sram.macro_dout = ~bank_word;
+    force u_table_sram.macro_dout = ~table_word;
+    repeat (8) @(negedge clk);
+    if (capture_rdata[31:0] !== capture_word || bank_rdata[63:0] !== bank_word || table_rdata !== table_word) begin
+      $display("ERROR: SRAM read data changed with no read");
+      errors++;
+    end
+    release g_capture[0].u_sram.macro_dout;
+    release g_bank[0].u_sram.macro_dout;
+    release u_table_sram.macro_dout;
+    traffic_on = 1'b1;
+    $display("read registers held with no read");
+  endtask
+
+  // Check that scan enable opens every gate while the controller is idle
+  task automatic check_scan_opens(input int cycles);
+    int counts [5];
+    @(negedge clk);
+    traffic_on = 1'b0;
+    repeat (4) @(negedge clk);
+    counts = '{unit_edges, data_edges, capture_read_edges, bank_read_edges, table_read_edges};
+    test_enable = 1'b1;
+    repeat (cycles) @(negedge clk);
+    test_enable = 1'b0;
+    expect_count("unit gate in shift", unit_edges - counts[0], cycles);
+    expect_count("data gate in shift", data_edges - counts[1], cycles);
+    expect_count("capture read gate in shift", capture_read_edges - counts[2], cycles);
+    expect_count("bank read gate in shift", bank_read_edges - counts[3], cycles);
+    expect_count("table read gate in shift", table_read_edges - counts[4], cycles);
+    counts = '{unit_edges, data_edges, capture_read_edges, bank_read_edges, table_read_edges};
+    repeat (cycles) @(negedge clk);
+    expect_count("unit gate after shift", unit_edges - counts[0], 0);
+    expect_count("data gate after shift", data_edges - counts[1], 0);
+    expect_count("capture read gate after shift", capture_read_edges - counts[2], 0);
+    expect_count("bank read gate after shift", bank_read_edges - counts[3], 0);
+    expect_count("table read gate after shift", table_read_edges - counts[4], 0);
+    traffic_on = 1'b1;
+    $display("scan enable opened every gate for %0d cycles", cycles);
+  endtask
+
   task automatic run_bist(input bit expect_fail);
     int start_cycle;
     @(negedge clk);
@@ -255,10 +367,34 @@ module tb_memory_bist;
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "none";
     end
-    $display("fault: %s", fault);
+    if (!$value$plusargs("entry=%s", entry)) begin
+      entry = "functional";
+    end
+    $display("fault: %s, entry: %s", fault, entry);
     #100ns;
     rst_n_pin = 1'b1;
+
+    // Enter from reset with the gates already closed
+    if (entry == "reset") begin
+      wait (rst_n);
+      check_idle_closed(4);
+      $display("enter BIST from reset");
+      if (fault == "cell") begin
+        cell_stuck = 1'b1;
+      end
+      run_bist(fault != "none");
+      if (fault == "none") begin
+        check_contents();
+      end
+      leave_bist();
+      cell_stuck = 1'b0;
+    end
+
+    // Idle in functional mode with the gates closed
     repeat (300) @(posedge clk);
+    check_idle_closed(2000);
+    check_read_hold();
+    check_scan_opens(10);
 
     // Plant the fault at the read port of one SRAM
     if (fault == "bank") begin
@@ -283,9 +419,13 @@ module tb_memory_bist;
       run_bist(1'b0);
       check_contents();
       leave_bist();
-    end else begin
+    end else if (entry != "reset") begin
       $display("enter BIST under functional traffic");
+      if (fault == "cell") begin
+        cell_stuck = 1'b1;
+      end
       run_bist(fault != "none");
+      cell_stuck = 1'b0;
       if (fault == "none") begin
         check_contents();
       end

@@ -28,7 +28,7 @@ declare -A runs=(
   [tb_async_fifo]="+wr_half_ps=16534 +rd_half_ps=4134|+wr_half_ps=4134 +rd_half_ps=33069|+verilator+seed+1|+verilator+seed+2|+verilator+seed+3|+verilator+seed+4|+verilator+seed+5|+verilator+seed+6"
   [tb_register_ring]="+verilator+seed+1|+verilator+seed+2"
   [tb_output_port]="+verilator+seed+1|+verilator+seed+2"
-  [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort"
+  [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort|+fault=cell|+entry=reset|+entry=reset +fault=cell"
   [tb_pad_ring]="+verilator+seed+1"
 )
 order=(tb_async_fifo tb_register_ring tb_output_port tb_memory_bist tb_pad_ring)
