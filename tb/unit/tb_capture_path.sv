@@ -79,9 +79,12 @@ module tb_capture_path;
   // Hide the FIFO for a while to build a backlog
   assign fifo_empty_seen = fifo_empty || stall;
 
+  logic test_enable = 1'b0;
+
   capture_control u_capture_control (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .fifo_empty       (fifo_empty_seen),
     .fifo_data        (fifo_rdata),
     .fifo_pop         (fifo_pop),
@@ -138,6 +141,58 @@ module tb_capture_path;
   end
 
   int errors = 0;
+  int pop_edges = 0;
+  int beat_edges = 0;
+
+  always @(posedge u_capture_control.pop_clk) pop_edges++;
+  always @(posedge u_capture_control.beat_clk) beat_edges++;
+
+  // Check both gates of the capture control with the FIFO empty
+  // The FIFO's read data is forced to new values, which the raw beat must not take.
+  task automatic check_idle_gates();
+    int pop_start;
+    int beat_start;
+    logic [24:0] raw_held;
+    logic [14:0] index_held;
+    @(negedge core_clk);
+    stall = 1'b1;
+    repeat (4) @(negedge core_clk);
+    pop_start = pop_edges;
+    beat_start = beat_edges;
+    raw_held = u_capture_control.raw_q;
+    index_held = u_capture_control.index_q;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      force fifo_rdata = 25'($urandom);
+      @(negedge core_clk);
+    end
+    release fifo_rdata;
+    if (pop_edges != pop_start || beat_edges != beat_start) begin
+      fail($sformatf("%0d pop and %0d beat edges passed with the FIFO empty", pop_edges - pop_start,
+                     beat_edges - beat_start));
+    end
+    if (u_capture_control.raw_q !== raw_held || u_capture_control.index_q !== index_held) begin
+      fail("raw beat or beat index changed behind a closed gate");
+    end
+
+    // Open both gates with test_enable, then close them again
+    pop_start = pop_edges;
+    beat_start = beat_edges;
+    test_enable = 1'b1;
+    repeat (10) @(negedge core_clk);
+    test_enable = 1'b0;
+    if (pop_edges - pop_start != 10 || beat_edges - beat_start != 10) begin
+      fail($sformatf("%0d pop and %0d beat edges of 10 with test_enable high", pop_edges - pop_start,
+                     beat_edges - beat_start));
+    end
+    pop_start = pop_edges;
+    beat_start = beat_edges;
+    repeat (10) @(negedge core_clk);
+    if (pop_edges != pop_start || beat_edges != beat_start) begin
+      fail("a gate stayed open after test_enable fell");
+    end
+    stall = 1'b0;
+    $display("capture gates closed for 20 idle cycles, open for 10 with test_enable");
+  endtask
 
   task automatic fail(input string message);
     errors++;
@@ -567,6 +622,7 @@ module tb_capture_path;
     end
     $display("gating frames: %0d header ends, %0d tails turned valid", gating_header_ends,
              tails_completed - tails_before);
+    check_idle_gates();
 
     if (errors == 0) begin
       $display("PASS tb_capture_path");

@@ -46,6 +46,7 @@ module tb_register_ring;
   logic [33:0] received [2][$];
   int errors = 0;
   int brd_cycle = 0;
+  logic test_enable = 1'b0;
 
   always #(BRD_HALF_PS * 1ps) brd_clk = ~brd_clk;
   always @(posedge brd_clk) brd_cycle++;
@@ -91,6 +92,7 @@ module tb_register_ring;
     register_ring dut (
       .brd_clk            (brd_clk),
       .brd_rst_n          (brd_rst_n),
+      .test_enable        (test_enable),
       .ring_in            (chip == 0 ? host_out : ring_link[0]),
       .ring_en            (ring_en),
       .ring_out           (ring_link[chip]),
@@ -125,6 +127,86 @@ module tb_register_ring;
   end
 
   assign host_in = ring_link[1];
+
+  // Count the edges that pass chip 0's gates
+  // The mirror gate must pass exactly the core edges on which the snapshot
+  // request rises, and the status gate the board edges on which it is taken.
+  int gate_edges [5];
+  int mirror_rises = 0;
+  int mirror_takes = 0;
+  int core_edges_shifting = 0;
+  int brd_edges_shifting = 0;
+
+  always @(posedge g_chip[0].dut.config_clk) gate_edges[0]++;
+  always @(posedge g_chip[0].dut.handover_clk) gate_edges[1]++;
+  always @(posedge g_chip[0].dut.status_clk) gate_edges[2]++;
+  always @(posedge g_chip[0].dut.command_clk) gate_edges[3]++;
+  always @(posedge g_chip[0].dut.mirror_clk) gate_edges[4]++;
+  always @(posedge g_chip[0].dut.mirror_req_q) mirror_rises++;
+  always @(posedge g_chip[0].dut.mirror_ack_q) mirror_takes++;
+  always @(posedge core_clk[0]) if (test_enable) core_edges_shifting++;
+  always @(posedge brd_clk) if (test_enable) brd_edges_shifting++;
+
+  task automatic check_idle_gates();
+    int start [5];
+    int rises_start;
+    int takes_start;
+    logic [11:0] body_len_held;
+    logic [33:0] command_held;
+
+    // Idle with the status inputs changing
+    @(negedge brd_clk);
+    start = gate_edges;
+    rises_start = mirror_rises;
+    takes_start = mirror_takes;
+    body_len_held = g_chip[0].dut.body_len_q;
+    command_held = {g_chip[0].dut.cmd_kind_q, g_chip[0].dut.cmd_data_q};
+    repeat (200) begin
+      @(negedge brd_clk);
+      status_frames[0] = 16'($urandom);
+      status_lock_losses[0] = 16'($urandom);
+    end
+    for (int gate = 0; gate < 4; gate++) begin
+      if (gate != 2 && gate_edges[gate] != start[gate]) begin
+        $display("ERROR: %0d edges passed idle ring gate %0d", gate_edges[gate] - start[gate], gate);
+        errors++;
+      end
+    end
+    if (gate_edges[2] - start[2] != mirror_takes - takes_start) begin
+      $display("ERROR: status gate passed %0d edges for %0d snapshots taken", gate_edges[2] - start[2],
+               mirror_takes - takes_start);
+      errors++;
+    end
+    if (gate_edges[4] - start[4] != mirror_rises - rises_start || mirror_rises == rises_start) begin
+      $display("ERROR: mirror gate passed %0d edges for %0d snapshot requests", gate_edges[4] - start[4],
+               mirror_rises - rises_start);
+      errors++;
+    end
+    if (g_chip[0].dut.body_len_q !== body_len_held ||
+        {g_chip[0].dut.cmd_kind_q, g_chip[0].dut.cmd_data_q} !== command_held) begin
+      $display("ERROR: ring registers changed behind a closed gate");
+      errors++;
+    end
+
+    // Open every gate with test_enable
+    start = gate_edges;
+    core_edges_shifting = 0;
+    brd_edges_shifting = 0;
+    test_enable = 1'b1;
+    repeat (10) @(negedge brd_clk);
+    test_enable = 1'b0;
+    for (int gate = 0; gate < 5; gate++) begin
+      int want;
+      want = gate < 3 ? brd_edges_shifting : core_edges_shifting;
+      if (gate_edges[gate] - start[gate] != want) begin
+        $display("ERROR: ring gate %0d passed %0d of %0d edges with test_enable high", gate,
+                 gate_edges[gate] - start[gate], want);
+        errors++;
+      end
+    end
+    $display("idle ring gates held for 200 board cycles, %0d snapshots; open with test_enable",
+             mirror_takes - takes_start);
+  endtask
 
   function automatic logic [39:0] command(input logic write, input logic [6:0] address,
                                           input logic [31:0] data);
@@ -451,6 +533,10 @@ module tb_register_ring;
                          {2'd0, config_word(12'd3072, 1'b0, 8'h33, 3'd7)}});
     access(1, 1'b0, ADDR_DROPPED, 32'd0, value);
     check("chip 1 DROPPED after board reset", value, 32'h0102);
+
+    $display("clock gates of an idle ring");
+    wait_idle(0);
+    check_idle_gates();
 
     if (errors != 0) begin
       $fatal(1, "FAIL tb_register_ring: %0d errors", errors);

@@ -53,6 +53,8 @@ module tb_sequencer;
   // The bench assigns its stimulus at the rising edge. Verilator lets a register
   // behind a gated clock take a value assigned in that time step, so the
   // sequencer sees each input 1 ns later, as a synchronous input would arrive.
+  logic        test_enable = 1'b0;
+  logic        test_enable_in;
   logic        rst_n_in;
   logic        cmd_valid_in;
   logic [1:0]  cmd_kind_in;
@@ -71,6 +73,7 @@ module tb_sequencer;
   logic [3:0]  sender_busy_in;
   logic [5:0]  sender_drops_in;
 
+  assign #1 test_enable_in = test_enable;
   assign #1 rst_n_in = rst_n;
   assign #1 cmd_valid_in = cmd_valid;
   assign #1 cmd_kind_in = cmd_kind;
@@ -92,6 +95,7 @@ module tb_sequencer;
   sequencer u_sequencer (
     .clk                     (clk),
     .rst_n                   (rst_n_in),
+    .test_enable             (test_enable_in),
     .cmd_valid               (cmd_valid_in),
     .cmd_kind                (cmd_kind_in),
     .cmd_data                (cmd_data_in),
@@ -216,6 +220,26 @@ module tb_sequencer;
       table_writes++;
     end
   end
+
+  // Count the edges that pass each gate
+  int gate_edges [6];
+  always @(posedge u_sequencer.config_clk) gate_edges[0]++;
+  always @(posedge u_sequencer.frame_clk) gate_edges[1]++;
+  always @(posedge u_sequencer.track_clk) gate_edges[2]++;
+  always @(posedge u_sequencer.dispatch_clk) gate_edges[3]++;
+  always @(posedge u_sequencer.drop_clk) gate_edges[4]++;
+  always @(posedge u_sequencer.word_clk) gate_edges[5]++;
+
+  localparam string GATE_NAMES [6] = '{"config", "frame", "track", "dispatch", "drop", "word"};
+
+  task automatic expect_gate_edges(input string phase, input int earlier [6], input int want);
+    for (int gate = 0; gate < 6; gate++) begin
+      if (gate_edges[gate] - earlier[gate] != want) begin
+        fail($sformatf("%s: %0d edges passed the %s gate, expected %0d", phase, gate_edges[gate] - earlier[gate],
+                       GATE_NAMES[gate], want));
+      end
+    end
+  endtask
 
   task automatic command(input logic [1:0] kind, input logic [31:0] data);
     @(posedge clk);
@@ -369,6 +393,40 @@ module tb_sequencer;
     pulse_frame_start();
     @(posedge clk);
     expect_value("mask after frame start", estimate_mask, 4'b0000);
+
+    $display("idle gates hold, test_enable opens them");
+    begin
+      int earlier [6];
+      logic [31:0] held [5];
+      logic [31:0] later [5];
+      wait (!engine_busy && !tracker_busy);
+      repeat (10) @(posedge clk);
+      earlier = gate_edges;
+      held = '{32'(body_len), 32'(tracker_thr_mult), 32'(tracker_noise_sum), 32'(dropped), table_wdata};
+      for (int cycle = 0; cycle < 30; cycle++) begin
+        @(posedge clk);
+        cmd_kind <= 2'(cycle);
+        cmd_data <= $urandom;
+        engine_done_branch <= 2'(cycle);
+        engine_noise_sum <= 23'($urandom);
+      end
+      @(posedge clk);
+      expect_gate_edges("idle", earlier, 0);
+      later = '{32'(body_len), 32'(tracker_thr_mult), 32'(tracker_noise_sum), 32'(dropped), table_wdata};
+      if (held != later) begin
+        fail("registers changed behind closed gates");
+      end
+      @(posedge clk);
+      test_enable <= 1'b1;
+      earlier = gate_edges;
+      repeat (10) @(posedge clk);
+      test_enable <= 1'b0;
+      #1;
+      expect_gate_edges("test_enable high", earlier, 10);
+      earlier = gate_edges;
+      repeat (10) @(posedge clk);
+      expect_gate_edges("after test_enable", earlier, 0);
+    end
 
     if (errors == 0) begin
       $display("PASS tb_sequencer");

@@ -34,8 +34,19 @@ module tb_tap_tracker;
   logic        trk_gnt;
   logic [31:0] trk_rdata;
 
-  tap_tracker u_tracker (
+  // Gate the tracker as the core does
+  logic test_enable = 1'b0;
+  logic tracker_clk;
+
+  clock_gate u_tracker_clock_gate (
     .clk         (clk),
+    .enable      (~rst_n | start | busy | done),
+    .test_enable (test_enable),
+    .gated_clk   (tracker_clk)
+  );
+
+  tap_tracker u_tracker (
+    .clk         (tracker_clk),
     .rst_n       (rst_n),
     .start       (start),
     .branch_msb  (branch_msb),
@@ -104,10 +115,55 @@ module tb_tap_tracker;
   logic [31:0] slope [CASES*256];
 
   int errors = 0;
+  int gated_edges = 0;
+
+  always @(posedge tracker_clk) gated_edges++;
 
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // Check that the idle tracker holds with its gate closed, and shifts with test_enable
+  // The pass inputs change meanwhile, and the registers must keep their values.
+  task automatic check_idle_gate();
+    int edges_before;
+    logic [8:0] limit_before;
+    logic [8:0] addresses_before [2];
+    logic [22:0] noise_before;
+    repeat (4) @(negedge clk);
+    edges_before = gated_edges;
+    limit_before = u_tracker.read_limit_q;
+    addresses_before = '{cap_addr, trk_addr};
+    noise_before = u_tracker.noise_q;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      @(negedge clk);
+      noise_sum = 23'($urandom);
+      thr_mult = 8'($urandom);
+      state_valid = 1'($urandom);
+    end
+    if (gated_edges != edges_before) begin
+      fail($sformatf("%0d edges passed the idle tracker's gate", gated_edges - edges_before));
+    end
+    if (u_tracker.read_limit_q !== limit_before || u_tracker.noise_q !== noise_before ||
+        cap_addr !== addresses_before[0] || trk_addr !== addresses_before[1]) begin
+      fail("tracker registers changed behind the closed gate");
+    end
+
+    // Open the gate with test_enable, then close it again
+    edges_before = gated_edges;
+    test_enable = 1'b1;
+    repeat (10) @(negedge clk);
+    test_enable = 1'b0;
+    if (gated_edges - edges_before != 10) begin
+      fail($sformatf("%0d of 10 edges passed with test_enable high", gated_edges - edges_before));
+    end
+    edges_before = gated_edges;
+    repeat (10) @(negedge clk);
+    if (gated_edges != edges_before) begin
+      fail("the gate stayed open after test_enable fell");
+    end
+    $display("idle gate closed for 20 cycles, open for 10 with test_enable");
   endtask
 
   initial begin
@@ -131,6 +187,7 @@ module tb_tap_tracker;
     end
 
     repeat (3) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
 
     for (int index = 0; index < CASES; index++) begin
@@ -153,12 +210,19 @@ module tb_tap_tracker;
       cap_refuse_percent = index == 0 ? 0 : index % 2 == 0 ? 30 : 10;
       trk_refuse_percent = index == 0 ? 0 : index % 2 == 0 ? 50 : 20;
 
+      // Check the gate between passes
+      if (index == 1) begin
+        check_idle_gate();
+      end
+
       // Run the pass
+      // Drive start at the falling edge, because a register behind the gate
+      // would take a value assigned at its own rising edge in Verilator.
       {state_valid, alpha, thr_mult, noise_sum} = params[index];
-      @(posedge clk);
-      start <= 1'b1;
-      @(posedge clk);
-      start <= 1'b0;
+      @(negedge clk);
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
       cycles = 1;
       while (!done) begin
         @(posedge clk);

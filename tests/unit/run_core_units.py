@@ -14,7 +14,7 @@ RTL = pathlib.Path(os.environ.get("RTL_DIR", ROOT / "rtl")).resolve()
 BENCHES = {
     "tb_capture_path": ["capture_input.sv", "async_fifo.sv", "sync_cell.sv", "capture_control.sv", "block_former.sv",
                         "clock_gate.sv"],
-    "tb_tap_tracker": ["tap_tracker.sv"],
+    "tb_tap_tracker": ["tap_tracker.sv", "clock_gate.sv"],
     "tb_response_sender": ["response_sender.sv"],
     "tb_sequencer": ["sequencer.sv", "clock_gate.sv"],
 }
