@@ -534,6 +534,32 @@ module tb_register_ring;
     access(1, 1'b0, ADDR_DROPPED, 32'd0, value);
     check("chip 1 DROPPED after board reset", value, 32'h0102);
 
+    // Complete a write with a one-cycle shift
+    // A read of address 41h leaves {0, 41h, 0} in chip 0's shift register, so
+    // one more bit of 1 turns it into a write of 1 to TRACKER. The execute edge
+    // then follows a single shifted cycle, the shortest the gates must cover.
+    $display("complete a write with a one-cycle shift");
+    wait_idle(0);
+    received[0].delete();
+    received[1].delete();
+    transfer(command(1'b0, 7'h41, 32'd0), command(1'b0, ADDR_ID, 32'd0), response0, response1);
+    @(negedge brd_clk);
+    ring_en = 1'b1;
+    host_out = 1'b1;
+    @(negedge brd_clk);
+    ring_en = 1'b0;
+    host_out = 1'b0;
+    wait_idle(0);
+    if (received[0].size() != 1 || received[0][0][33:32] !== 2'd0 || received[0][0][23:13] !== {3'd0, 8'd1}) begin
+      $display("ERROR: chip 0: %0d commands after the one-cycle shift, first %h, expected thr_mult 1 and alpha 0",
+               received[0].size(), received[0].size() > 0 ? received[0][0] : 34'd0);
+      errors++;
+    end
+    received[0].delete();
+    expect_commands(1, none);
+    access(0, 1'b0, ADDR_TRACKER, 32'd0, value);
+    check("TRACKER after a one-cycle shift", value, 32'h0000_0001);
+
     $display("clock gates of an idle ring");
     wait_idle(0);
     check_idle_gates();

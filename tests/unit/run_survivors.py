@@ -64,6 +64,10 @@ PROOFS = {
     "tb_register_ring": ("ring_snapshot.sby", ["prove"]),
 }
 
+# Benches of run_core_units.py and of run.sh
+CORE_BENCHES = ("tb_capture_path", "tb_tap_tracker", "tb_response_sender", "tb_sequencer")
+SCRIPT_BENCHES = ("tb_async_fifo", "tb_register_ring", "tb_output_port", "tb_memory_bist")
+
 # Runs of the top-level bench that exercise the core and board resets
 TOP_RUNS = ["+test=core_reset", "+test=board_reset"]
 
@@ -142,10 +146,10 @@ def top_bench_command(rtl, work):
 def run_bench(check, rtl, work):
     work.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ, BUILD_DIR=str(work), RTL_DIR=str(rtl))
-    if check == "tb_capture_path":
+    if check in CORE_BENCHES:
         command, runs = [sys.executable, str(ROOT / "tests" / "unit" / "run_core_units.py"), check], 1
-    elif check in ("tb_output_port", "tb_register_ring"):
-        command, runs = ["bash", str(ROOT / "tests" / "unit" / "run.sh"), check], 2
+    elif check in SCRIPT_BENCHES:
+        command, runs = ["bash", str(ROOT / "tests" / "unit" / "run.sh"), check], None
     elif check == "transform_engine_tb":
         command, runs = [sys.executable, str(ROOT / "tests" / "unit" / "run_transform_engine.py"),
                          "--rtl", str(rtl)], 2
@@ -158,6 +162,8 @@ def run_bench(check, rtl, work):
     log.write_text(output)
 
     # Read the benches' own verdict lines, which the runners indent or prefix
+    if runs is None:
+        runs = len(re.findall(r"^run %s " % check, output, re.M))
     passes = len(re.findall(r"^[ \t]+PASS %s\b" % check, output, re.M))
     failures = re.findall(r"^\s*FAIL (?:%s|lanes \d)\b.*$" % check, output, re.M)
     if code is None:
