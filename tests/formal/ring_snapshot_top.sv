@@ -52,6 +52,7 @@ module ring_snapshot_top (
   register_ring u_ring (
     .brd_clk            (brd_clk),
     .brd_rst_n          (brd_rst_n),
+    .test_enable        (1'b0),
     .ring_in            (ring_in),
     .ring_en            (ring_en),
     .ring_out           (),

@@ -39,7 +39,9 @@ SURVIVORS = [
     Mutant("rcp_req_q", "transform_engine.sv", 479, "({1'b0, bin_next[7:2]} < group_next)", "1'b1",
            "transform_engine_tb"),
     Mutant("core_in_reset_brd", "estimator_core.sv", 177, "!core_ready_brd", "1'b0", "channel_estimator_tb"),
-    Mutant("mirror_fresh_q", "register_ring.sv", 258, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    Mutant("mirror_fresh_q", "register_ring.sv", 278, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    # Sign-off names this one by the cell's instance line, 10, and its SCE pin is on line 13
+    Mutant("tracker_gate_sce", "clock_gate.sv", 13, "(test_enable)", "(~test_enable)", "tb_tap_tracker"),
 ]
 
 # An 8-bit counter compared with its top value, which >= cannot change
@@ -56,6 +58,7 @@ CHECK_OF_FILE = {
     "butterfly.sv": "transform_engine_tb",
     "twiddle_rom.sv": "transform_engine_tb",
     "estimator_core.sv": "channel_estimator_tb",
+    "clock_gate.sv": "tb_tap_tracker",
 }
 
 # Proofs that settle a change the benches pass: the task file, and whether it runs on the unchanged RTL
