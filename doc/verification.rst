@@ -266,14 +266,35 @@ locked file. The same run on commit 12cc1de, which carries them, gave the same
 mutant verdicts and survivors, 98.9% of lines and 98.8% of branches, and a
 passing bench in 35 s.
 
+On the gated RTL of release 1.2 (commit d9af181, with the clock gates of the
+specification's section Clock gates) the same command with ``--out
+build/signoff/gates`` gave the figures below. It ran on two cores while three
+layout runs loaded the machine, and took 11 minutes 20 seconds.
+
+=====================================  ====================================================
+Check                                  Result
+=====================================  ====================================================
+Mutants, all modules                   26 of 30 caught (86.7%), 4 survived, 2 others proved
+                                       equivalent and 1 set aside by rule
+Mutants, control logic                 19 of 20 caught (95%), 1 survived
+Line and branch coverage               98.9% of lines (1,581 of 1,598), 97.7% of branches
+                                       (720 of 737)
+Bench, all twelve runs                 pass, 117.8 s
+=====================================  ====================================================
+
+Eight drawn mutants were set aside by rule and redrawn, because each changes
+only a RAM's idle pins, unused reads, the order of words or scan mode. The
+first response figure is 13,557 cycles, as on release 1.1.
+
 Survivors
 ~~~~~~~~~
 
-The table lists the four survivors of that run and the ``output_port.sv``
-survivor of releases 1.0 and 1.1, which this draw did not pick. None of them
-changes a pin in any run of the top-level bench. The first two are caught by
-a unit bench, which sign-off does not run, and a proof shows that the third
-changes no signal. The last two are open.
+The table lists the five survivors of the run on the gated RTL and the
+``output_port.sv`` survivor of releases 1.0 and 1.1, which neither draw picked.
+On release 1.1's RTL the ring survivor stood at line 258. None of them changes
+a pin in any run of the top-level bench. The first three are caught by a unit
+bench, which sign-off does not run, and a proof shows that the fourth changes
+no signal. The last two are open.
 
 ===========================  ====================================  ==================================================  ====================================
 Line                         Change                                Why the top-level bench passes                      Caught by
@@ -288,6 +309,12 @@ Line                         Change                                Why the top-l
                              ``discard_head``                      instead of discarding it. The sender writes such    rest of a response after a board
                                                                    an entry only in shift mode, where the capture      reset, so the port must discard it
                                                                    cannot follow a stream and no branch is estimated.
+``clock_gate.sv:10``         ``scan_en`` inverted at pin ``SCE``   The tracker's gate is open on every edge. Every     ``tb_tap_tracker``, which requires
+                             of ``u_core.u_tracker_clock_gate``    tracker register keeps its load condition behind    the gate to pass no edge while the
+                                                                   the gate, so as far as the RTL was read the extra   tracker is idle
+                                                                   edges change only ``read_limit_q`` between reset
+                                                                   and the first pass and the slot of a clear read
+                                                                   tag, which no output reads.
 ``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    While reciprocal reads remain the compare is never  ``engine_pacing.sby``, which proves
                              at 1                                  false, whatever the table grants.                   the compare true in every reachable
                                                                                                                        cycle for one and two lanes
@@ -297,7 +324,7 @@ Line                         Change                                Why the top-l
                                                                    at the first two edges after a board reset, while
                                                                    the output FIFO's read side is still held in reset
                                                                    and the ring can have shifted at most one bit.
-``register_ring.sv:258``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  Not caught (Limits)
+``register_ring.sv:278``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  Not caught (Limits)
                              the set of ``mirror_fresh_q``         first copy after a board reset. The mutant sets it
                                                                    while the mirror request is still high, the
                                                                    original at the edge where it falls. They differ
@@ -325,32 +352,37 @@ unless all are caught::
 ``--harmless`` adds ``== 8'd255`` changed to ``>= 8'd255`` on the 8-bit tap
 counter of ``output_port.sv:58``, which alters nothing, and must be reported
 as survived. ``--extra-mutant`` adds any other change to a file that a check
-covers. The run ``python3 tests/unit/run_survivors.py --harmless`` took
-550 s on up to four threads while other jobs loaded the machine (load average
-about 16 on 15 cores). The times include the build of each bench, and most of
-the top-level bench's time is its build.
+covers. On the gated RTL the run ``python3 tests/unit/run_survivors.py``
+took 585 s on three cores while three layout runs loaded the machine (load
+average about 10 on 15 cores). The times include the build of each bench, and
+most of the top-level bench's time is its build.
 
 =====  ===========================  =======================  ========  =======  ============================================
 Order  Change                       Check                    Result    Time     Outcome
 =====  ===========================  =======================  ========  =======  ============================================
-1      ``block_former.sv:46``       ``tb_capture_path``      CAUGHT    10.7 s   ``FAIL tb_capture_path: 38 errors``
-2      ``output_port.sv:57``        ``tb_output_port``       CAUGHT    16.0 s   Both runs at the 50 ms time-out
-3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    27.5 s   Bench passes, proved for one and two lanes
-                                                                                in 1.8 s and 1.3 s
-4      ``estimator_core.sv:177``    ``core_reset`` and       SURVIVED  200.6 s  Both runs end with ``BENCH PASS``
+1      ``block_former.sv:46``       ``tb_capture_path``      CAUGHT    11.0 s   ``FAIL tb_capture_path: 38 errors``
+2      ``output_port.sv:57``        ``tb_output_port``       CAUGHT    18.3 s   Both runs fail
+3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    28.0 s   Bench passes, proved for one and two lanes
+                                                                                in 1.6 s and 1.5 s
+4      ``estimator_core.sv:177``    ``core_reset`` and       SURVIVED  207.6 s  Both runs end with ``BENCH PASS``
                                     ``board_reset`` runs
-5      ``register_ring.sv:258``     ``tb_register_ring``     SURVIVED  27.4 s   Both runs pass, and the ring proof does not
+5      ``register_ring.sv:278``     ``tb_register_ring``     SURVIVED  27.4 s   Both runs pass, and the ring proof does not
                                                                                 close
-6      ``output_port.sv:58``        ``tb_output_port``       SURVIVED  9.2 s    Both runs pass, as they must
-       (``--harmless``)
+6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    7.5 s    ``FAIL tb_tap_tracker: 3 errors``, first
+                                                                                ``20 edges passed the idle tracker's gate``
 =====  ===========================  =======================  ========  =======  ============================================
 
-The run ended with ``SURVIVORS FAIL: 6 changes: 3 caught, 3 survived, 0
-errors, in 550 s`` and status 1.
+The run ended with ``SURVIVORS FAIL: 6 changes: 4 caught, 2 survived, 0
+errors, in 585 s`` and status 1. Sign-off names the tracker gate's change by
+the cell's instance on line 10, and the script changes its ``SCE`` connection
+on line 13. In the tracker bench the wrapper holds the only gate, so the copy
+changes exactly that gate.
 
 On the unchanged RTL every check passed first: the two top-level runs in
-175.4 s, ``tb_capture_path`` in 14.2 s, ``tb_output_port`` in 14.0 s,
-``tb_register_ring`` in 31.6 s and ``transform_engine_tb`` in 24.0 s.
+208.2 s, ``tb_capture_path`` in 10.2 s, ``tb_output_port`` in 9.3 s,
+``tb_register_ring`` in 28.7 s, ``tb_tap_tracker`` in 6.7 s and
+``transform_engine_tb`` in 21.9 s. The earlier run on release 1.1's RTL with
+``--harmless`` (550 s) reported the harmless change as survived, as it must.
 
 Proofs
 ~~~~~~
@@ -392,7 +424,9 @@ one). The unit bench on that copy (``--rtl build/engine_bad/rtl --lanes 2
 
 ``tests/formal/ring_snapshot.sby`` runs ``register_ring`` with free inputs and
 free ``brd_clk`` and ``core_clk``, the hand-over reset derived from the core
-reset through a ``reset_sync`` as in the core. Its checker keeps the mutant's
+reset through a ``reset_sync`` as in the core. On release 1.2's RTL it also
+reads the gate wrapper and the cell model, with ``test_enable`` tied low, and
+both tasks end as they did on release 1.1's. Its checker keeps the mutant's
 flag beside ``mirror_fresh_q`` and asserts that both agree whenever a copy can
 be taken. The ``prove`` task does not close (``cd tests/formal && sby -f
 --prefix ../../build/formal/ring_snapshot ring_snapshot.sby``). The ``cover``
@@ -424,7 +458,16 @@ Runner                                    Benches
 ``tests/unit/run_core_units.py``          ``tb_capture_path``, ``tb_tap_tracker``,
                                           ``tb_response_sender``, ``tb_sequencer``
 ``tests/unit/run_transform_engine.py``    ``transform_engine_tb`` with one and two lanes
+``tests/unit/check_gate_cell.sh``         ``tb_gate_cell`` on the unit benches' cell model (Verilator and
+                                          Icarus) and on the PDK's cell model (Icarus)
+``tests/unit/run_late_gates.py``          The unit bench of each gate, on copies of the RTL whose gate
+                                          enable comes one cycle late
 ========================================  ==============================================================
+
+Every bench of a module with a clock gate compiles ``rtl/clock_gate.sv`` and
+the cell model ``tb/unit/sg13g2_slgcp_1.sv``. ``tests/unit/lint.sh`` reads the
+wrapper with the SRAM wrappers, ``register_ring`` and ``memory_bist``, and takes
+the cell from the PDK's Liberty as a black box in Yosys.
 
 ========================  ========================================================================
 Bench                     What it covers
@@ -434,27 +477,36 @@ Bench                     What it covers
 ``tb_register_ring``      Two chips on one ring: reads, writes, every hand-over kind, writes to
                           read-only and unused addresses, the hand-over time, writes dropped
                           while busy or while the core is in reset, the resend after a core
-                          reset, the status copy, and board and core resets in mid-hand-over.
+                          reset, the status copy, board and core resets in mid-hand-over, a
+                          write completed by a one-cycle shift, and the five gates.
 ``tb_output_port``        Responses at full rate, core resets in mid-response, at the last tap
                           and with the port held off, and a board reset in mid-response followed
                           by the rest of that response, which must be discarded.
 ``tb_memory_bist``        The march over all eleven SRAMs, the guard cycles around every change
-                          of ``A_BIST_EN``, stuck cells in a bank and a tracker SRAM, an abandoned
-                          march, and a core reset in BIST mode.
+                          of ``A_BIST_EN``, faults at the read port of a bank and a tracker SRAM,
+                          a stuck cell in capture SRAM 2, an abandoned march, a core reset in
+                          BIST mode, BIST entered from reset and after idle functional cycles
+                          with the controller's gates closed, and the gates of the controller
+                          and the three SRAM wrappers.
 ``tb_pad_ring``           The chip top's pads and test-mode muxes around a stand-in core.
 ``tb_capture_path``       Capture input, FIFO, beat counting and the block former: lock, lost
                           and misplaced marks, a FIFO backlog, the cyclic block, tail validity,
-                          tails suppressed by the sender, and the header gating and tail
-                          suppression by running work and waiting responses (below).
+                          tails suppressed by the sender, the header gating and tail
+                          suppression by running work and waiting responses (below), and the
+                          pop and beat gates.
 ``tb_tap_tracker``        Ten tracker passes against the reference model with grants refused at
-                          random.
+                          random, behind a clock gate with the core's enable, and the gate
+                          between passes.
 ``tb_response_sender``    The send order, hold-off across a frame end, a cancelled branch and a
                           board reset in mid-response.
 ``tb_sequencer``          The schedule, drops and table states around a stand-in engine and
-                          tracker.
+                          tracker, and the six gates.
 ``transform_engine_tb``   Ten blocks per lane count against the reference model with 30% of
                           grants refused, the bank loop latency, and every assertion of the
                           engine proof's checker, which the runner binds into the bench.
+``tb_gate_cell``          The clock-gate cell: ``GCLK`` against a latch that follows
+                          ``GATE | SCE`` while ``CLK`` is low, with the enables changed at random
+                          in both clock phases.
 ========================  ========================================================================
 
 The gating frames of ``tb_capture_path`` start from a reset after the older
@@ -483,6 +535,117 @@ Change                                            Outcome
                                                   branch 0 written at word 0``
 ================================================  ======================================================================
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 clocks most core registers through the 28 clock gates of the
+specification's section Clock gates. The unit benches check the 27 new gates
+of the RTL, and ``transform_engine_tb`` keeps covering the engine's. Each bench
+counts the rising edges of every gated clock net of its module and checks
+each gate in three ways:
+
+* Hold. With the unit idle, the bench changes the data that the registers
+  behind the gate would take and requires that no edge passes the gate and
+  that the registers keep their values. ``tb_memory_bist`` stops the
+  functional traffic and forces each SRAM wrapper's ``macro_dout`` to the
+  inverse of the held word, and reads the controller's wait counter, which
+  counts on every edge that passes. ``tb_capture_path`` forces the FIFO's read
+  data with the FIFO hidden. In ``tb_register_ring`` two gates open in idle
+  too, so the mirror gate must pass exactly the core edges on which the
+  snapshot request rises, and the status gate the board edges on which the
+  snapshot is taken.
+* Late enable. ``run_late_gates.py`` writes a copy of ``rtl/`` under
+  ``build/late_gates/`` for each gate, in which a register of the enable feeds
+  the gate, and runs the gate's unit bench on it. The bench must fail. The SRAM
+  read gate is changed once in each of the three wrappers. The tracker's gate
+  sits in ``estimator_core``, so its copy delays the enable inside
+  ``clock_gate.sv``, which ``tb_tap_tracker`` instantiates in front of the
+  tracker as the core does.
+* Test enable. The modules take ``scan_en`` on their ``test_enable`` port, and
+  ``test_mode`` reaches them only through the reset synchronizers. Every run
+  above keeps ``test_enable`` low, so the gates follow their enables as in
+  scan capture. Each bench then raises ``test_enable`` for 10 cycles with the
+  unit idle and requires every gate to pass every edge, and no edge once it
+  has fallen. At the chip, the locked bench's ``shift_reset`` run holds
+  ``test_mode`` high with ``scan_en`` low.
+
+The run ``python3 tests/unit/run_late_gates.py`` on the committed benches
+ended with ``LATE GATES PASS: 19 gates: 19 caught, 0 missed, 0 errors, in
+446 s`` on one core, after every bench had passed on the unchanged RTL:
+
+=========================================  ====================  ============================================================
+Gate with its enable one cycle late        Bench                 First failure
+=========================================  ====================  ============================================================
+``memory_bist`` ``u_unit_clock_gate``      ``tb_memory_bist``    ``unit gate while idle: 1 edges, expected 0`` after reset
+                                                                 (``+entry=reset`` runs)
+``memory_bist`` ``u_data_clock_gate``      ``tb_memory_bist``    ``bist_fail 1, expected 0``
+``sram_512x32``, ``sram_256x32``,          ``tb_memory_bist``    ``bist_fail 1, expected 0``, for each wrapper
+``sram_64x64`` ``u_read_clock_gate``
+``capture_control`` ``u_pop_clock_gate``   ``tb_capture_path``   ``frame 1 branch 0 word 23: fe1503a7, expected fae7fd79``
+``capture_control`` ``u_beat_clock_gate``  ``tb_capture_path``   No header end, bench time-out
+``sequencer`` ``u_config_clock_gate``      ``tb_sequencer``      ``body_len: 3780, expected 2048``
+``sequencer`` ``u_frame_clock_gate``       ``tb_sequencer``      ``thr_mult after frame start: 32, expected 77``
+``sequencer`` ``u_track_clock_gate``       ``tb_sequencer``      ``tracker got the wrong noise sum``
+``sequencer`` ``u_dispatch_clock_gate``    ``tb_sequencer``      ``tracker got the wrong noise sum``
+``sequencer`` ``u_drop_clock_gate``        ``tb_sequencer``      ``dropped: 2, expected 15``
+``sequencer`` ``u_word_clock_gate``        ``tb_sequencer``      ``table word out of order``
+``register_ring`` ``u_config_clock_gate``  ``tb_register_ring``  ``TRACKER after a one-cycle shift: read 00000733, expected
+                                                                 00000001``
+``register_ring``                          ``tb_register_ring``  The command after the one-cycle shift carries the previous
+``u_handover_clock_gate``                                        hand-over's data
+``register_ring``                          ``tb_register_ring``  ``chip 0: command 0 is 000000000, expected 000440800``
+``u_command_clock_gate``
+``register_ring`` ``u_mirror_clock_gate``  ``tb_register_ring``  ``LOCK_LOSSES within 32 cycles: read 00000000, expected
+                                                                 0000beef``
+``register_ring`` ``u_status_clock_gate``  ``tb_register_ring``  ``LOCK_LOSSES within 32 cycles: read 00000000, expected
+                                                                 0000beef``
+Tracker gate (``clock_gate.sv``)           ``tb_tap_tracker``    ``pass does not end``
+=========================================  ====================  ============================================================
+
+Before the one-cycle-shift phase was added, the ring bench passed with the
+configuration and hand-over gates late. A late controller gate in
+``memory_bist`` only delays each state change by one edge, so its copy fails on
+the edge count and not on the march.
+
+A register behind a gate in Verilator takes a value that the bench assigns in
+the same time step as the clock edge, even with a nonblocking assignment. The
+new checks therefore drive their inputs at the falling edge. ``tb_sequencer``
+assigned all its stimulus at the rising edge and failed with 1,284 errors on
+the gated RTL, first ``body_len: 3780, expected 2048``. It now feeds every
+input of the sequencer through a 1 ns delay (``assign #1``), and its checks
+are unchanged:
+
+========================================  ====================================  ========================================
+Bench                                     RTL                                   Result
+========================================  ====================================  ========================================
+Before the fix                            Gated (commit dbccfdc)                ``FAIL tb_sequencer: 1284 errors``
+Inputs delayed by 1 ns                    Gated                                 ``PASS tb_sequencer``
+Inputs delayed by 1 ns                    Release 1.1 (commit 5d4f1c1)          ``PASS tb_sequencer``
+Inputs delayed by 1 ns, gate checks       Gated, config gate enable one cycle   ``FAIL tb_sequencer: 4 errors``
+                                          late
+========================================  ====================================  ========================================
+
+The release 1.1 row comes from commit eafbd17. The gate checks added after it
+connect ``test_enable``, which release 1.1's sequencer does not have, so the
+bench no longer builds on that RTL.
+
+``tb_memory_bist`` enters BIST in two more ways with the controller's gates
+closed: from reset, four cycles after the reset ends (``+entry=reset``), and
+after 2,000 idle functional cycles in every other run. Each march ends with
+``bist_done`` after 5,128 core cycles and ``bist_fail`` low. With one cell of
+capture SRAM 2 held at 1 (word 300, bit 7, written back at every falling
+edge), ``+fault=cell`` and ``+entry=reset +fault=cell`` end with
+``bist_fail`` high.
+
+``check_gate_cell.sh`` compares the unit benches' cell model with the
+specification: ``GCLK`` must equal ``CLK`` ANDed with a latch that follows
+``GATE | SCE`` while ``CLK`` is low, sampled 47,990 times between events over
+4,000 random changes of ``GATE`` and ``SCE`` in both clock phases. The model
+passes under Verilator and Icarus, and the PDK's own ``sg13g2_slgcp_1`` passes
+under Icarus with its specify block. A copy of the model that latches while
+``CLK`` is high failed with 3,332 errors under Verilator and 3,950 under
+Icarus.
+
 Limits
 ------
 
@@ -494,7 +657,7 @@ because BIST holds the core in reset.
 
 These remain open in the unit benches and proofs:
 
-* The survivors ``estimator_core.sv:177`` and ``register_ring.sv:258`` are
+* The survivors ``estimator_core.sv:177`` and ``register_ring.sv:278`` are
   not caught. The first differs only at two board edges in which, as far as
   the RTL was read, no reader of the signal acts, and neither a unit bench nor
   a proof covers the core's board side. For the second, the ring proof does
@@ -510,6 +673,15 @@ These remain open in the unit benches and proofs:
   phases cover the masks in the chip.
 * ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
   model from their own root.
+* ``tb_tap_tracker`` catches the tracker gate's inverted test enable by the
+  gated clock's edges, not by an output. No proof shows that the tracker's
+  outputs are the same with that gate held open.
+* A late enable of the ring's configuration and hand-over gates shows only
+  when a single shifted cycle precedes the execute, because every longer
+  shift keeps ``shifted_q`` high on the edge before it. The one-cycle-shift
+  phase of ``tb_register_ring`` is the only check that covers them.
+* The gate checks read the gated clock nets and some registers by their names
+  in the RTL.
 
 Netlist simulations
 -------------------
