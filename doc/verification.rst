@@ -293,8 +293,8 @@ The table lists the five survivors of the run on the gated RTL and the
 ``output_port.sv`` survivor of releases 1.0 and 1.1, which neither draw picked.
 On release 1.1's RTL the ring survivor stood at line 258. None of them changes
 a pin in any run of the top-level bench. The first three are caught by a unit
-bench, which sign-off does not run, and a proof shows that the fourth changes
-no signal. The last two are open.
+bench, which sign-off does not run, and a proof shows that the third changes
+no output of the tracker and the fourth no signal. The last two are open.
 
 ===========================  ====================================  ==================================================  ====================================
 Line                         Change                                Why the top-level bench passes                      Caught by
@@ -311,10 +311,10 @@ Line                         Change                                Why the top-l
                                                                    cannot follow a stream and no branch is estimated.
 ``clock_gate.sv:10``         ``scan_en`` inverted at pin ``SCE``   The tracker's gate is open on every edge. Every     ``tb_tap_tracker``, which requires
                              of ``u_core.u_tracker_clock_gate``    tracker register keeps its load condition behind    the gate to pass no edge while the
-                                                                   the gate, so as far as the RTL was read the extra   tracker is idle
-                                                                   edges change only ``read_limit_q`` between reset
-                                                                   and the first pass and the slot of a clear read
-                                                                   tag, which no output reads.
+                                                                   the gate, so the extra edges change only            tracker is idle. ``tracker_gate.sby``
+                                                                   ``read_limit_q`` between reset and the first pass   proves that no output changes
+                                                                   and the slot of a clear read tag, which no output
+                                                                   reads.
 ``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    While reciprocal reads remain the compare is never  ``engine_pacing.sby``, which proves
                              at 1                                  false, whatever the table grants.                   the compare true in every reachable
                                                                                                                        cycle for one and two lanes
@@ -421,6 +421,22 @@ run from a copy of ``tests/formal/`` beside it, did not close for either lane
 count (the forward count failed for two lanes, and the multiply-pass start for
 one). The unit bench on that copy (``--rtl build/engine_bad/rtl --lanes 2
 --blocks 2``) stopped on the forward count assertion in its first block.
+
+``tests/formal/tracker_gate.sby`` compares two copies of ``tap_tracker`` with
+shared inputs, one behind a clock gate with the core's enable and one behind a
+gate whose test enable is tied high, which is the tracker gate's survivor. It
+asserts that every output is equal in every step, with invariants that order
+the tracker's pointers, read tags and returns within a pass and clear them
+between passes. The clock toggles at every step, inputs change only at rising
+edges, a pass starts only while the tracker is neither busy nor done and never
+on two edges in a row, and both copies start in reset with the same contents
+of the slot registers, which have no reset. k-induction with yices proves
+every assertion at depth 8 in 62 s (``cd tests/formal && sby -f --prefix
+../../build/formal/tracker_gate tracker_gate.sby``). Run from copies under
+``build/tracker_bad/``, the proof failed in its base case at step 3 when the
+multiply counter of ``tap_tracker.sv`` lost its hold condition, and did not
+close when ``done`` was left out of the gated copy's enable, so that
+``done`` stays high behind the closed gate.
 
 ``tests/formal/ring_snapshot.sby`` runs ``register_ring`` with free inputs and
 free ``brd_clk`` and ``core_clk``, the hand-over reset derived from the core
@@ -674,8 +690,10 @@ These remain open in the unit benches and proofs:
 * ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
   model from their own root.
 * ``tb_tap_tracker`` catches the tracker gate's inverted test enable by the
-  gated clock's edges, not by an output. No proof shows that the tracker's
-  outputs are the same with that gate held open.
+  gated clock's edges, not by an output, and the tracker proof shows that no
+  output can show it. The proof assumes that inputs and the run reset change
+  only at rising core_clk edges, which holds outside test mode, where the reset
+  synchronizers pass the pad reset through.
 * A late enable of the ring's configuration and hand-over gates shows only
   when a single shifted cycle precedes the execute, because every longer
   shift keeps ``shifted_q`` high on the edge before it. The one-cycle-shift
