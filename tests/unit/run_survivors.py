@@ -39,7 +39,9 @@ SURVIVORS = [
     Mutant("rcp_req_q", "transform_engine.sv", 479, "({1'b0, bin_next[7:2]} < group_next)", "1'b1",
            "transform_engine_tb"),
     Mutant("core_in_reset_brd", "estimator_core.sv", 177, "!core_ready_brd", "1'b0", "channel_estimator_tb"),
-    Mutant("mirror_fresh_q", "register_ring.sv", 258, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    Mutant("mirror_fresh_q", "register_ring.sv", 278, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    # Sign-off names this one by the cell's instance line, 10, and its SCE pin is on line 13
+    Mutant("tracker_gate_sce", "clock_gate.sv", 13, "(test_enable)", "(~test_enable)", "tb_tap_tracker"),
 ]
 
 # An 8-bit counter compared with its top value, which >= cannot change
@@ -56,6 +58,7 @@ CHECK_OF_FILE = {
     "butterfly.sv": "transform_engine_tb",
     "twiddle_rom.sv": "transform_engine_tb",
     "estimator_core.sv": "channel_estimator_tb",
+    "clock_gate.sv": "tb_tap_tracker",
 }
 
 # Proofs that settle a change the benches pass: the task file, and whether it runs on the unchanged RTL
@@ -63,6 +66,10 @@ PROOFS = {
     "transform_engine_tb": ("engine_pacing.sby", ["lanes1", "lanes2"]),
     "tb_register_ring": ("ring_snapshot.sby", ["prove"]),
 }
+
+# Benches of run_core_units.py and of run.sh
+CORE_BENCHES = ("tb_capture_path", "tb_tap_tracker", "tb_response_sender", "tb_sequencer")
+SCRIPT_BENCHES = ("tb_async_fifo", "tb_register_ring", "tb_output_port", "tb_memory_bist")
 
 # Runs of the top-level bench that exercise the core and board resets
 TOP_RUNS = ["+test=core_reset", "+test=board_reset"]
@@ -142,10 +149,10 @@ def top_bench_command(rtl, work):
 def run_bench(check, rtl, work):
     work.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ, BUILD_DIR=str(work), RTL_DIR=str(rtl))
-    if check == "tb_capture_path":
+    if check in CORE_BENCHES:
         command, runs = [sys.executable, str(ROOT / "tests" / "unit" / "run_core_units.py"), check], 1
-    elif check in ("tb_output_port", "tb_register_ring"):
-        command, runs = ["bash", str(ROOT / "tests" / "unit" / "run.sh"), check], 2
+    elif check in SCRIPT_BENCHES:
+        command, runs = ["bash", str(ROOT / "tests" / "unit" / "run.sh"), check], None
     elif check == "transform_engine_tb":
         command, runs = [sys.executable, str(ROOT / "tests" / "unit" / "run_transform_engine.py"),
                          "--rtl", str(rtl)], 2
@@ -158,6 +165,8 @@ def run_bench(check, rtl, work):
     log.write_text(output)
 
     # Read the benches' own verdict lines, which the runners indent or prefix
+    if runs is None:
+        runs = len(re.findall(r"^run %s " % check, output, re.M))
     passes = len(re.findall(r"^[ \t]+PASS %s\b" % check, output, re.M))
     failures = re.findall(r"^\s*FAIL (?:%s|lanes \d)\b.*$" % check, output, re.M)
     if code is None:
