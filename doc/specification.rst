@@ -336,10 +336,10 @@ enable as in the table above:
   cycle ``c + 1``, the gate passes the edge at the end of ``c + 1``, and
   ``rdata`` carries the word from cycle ``c + 2`` until the cycle after the
   next read's ``read_q``.
-* One cycle late. Force the gate's ``enable`` to its own value delayed by one
-  cycle and check that the test fails. In the wrapper ``rdata`` then changes
-  in cycle ``c + 3``, so the check of ``rdata`` in cycle ``c + 2`` fails.
-  Release the force afterwards.
+* One cycle late. In a copy of the RTL, feed the gate's ``enable`` from a
+  register of its own value, one cycle late, and check that the test fails.
+  In the wrapper ``rdata`` then changes in cycle ``c + 3``, so the check of
+  ``rdata`` in cycle ``c + 2`` fails.
 * Test mode. Run the same hold and load checks with ``test_mode`` high and
   ``scan_en`` low at the core (``smp_i[6]`` low at the chip). The gate must
   follow its enable. In test mode the reset synchronizers pass the pad
