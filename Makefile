@@ -126,6 +126,18 @@ signoff-ci:
 
 ci: signoff-ci place early check-floorplan
 
+# Unit benches, lint, the gate cell model, the late-gate copies and the
+# mutant survivors, outside CI (about 25 minutes)
+.PHONY: unit-tests
+unit-tests:
+	tests/unit/lint.sh
+	tests/unit/check_gate_cell.sh
+	tests/unit/run.sh
+	python3 tests/unit/run_core_units.py
+	python3 tests/unit/run_transform_engine.py
+	python3 tests/unit/run_late_gates.py
+	python3 tests/unit/run_survivors.py
+
 # Pad ring alone, streamed and run through the kit's DRC deck
 RING := $(BUILD)/ring
 RING_DRC_CORES ?= $(NUM_CORES)
