@@ -224,19 +224,33 @@ foreach {gate source target subtree} $moved_gates {
 }
 
 # Collect the leaf buffers by the tree they hang on
+# The builder's macro tree leaves a few shallow leaves under the root. Only
+# leaves whose input arrives within 0.15 ns of the median leaf input of their
+# tree take moved sinks, so that no register or SRAM is clocked early.
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaves([tree_source $inst]) $inst
+    lappend leaf_inputs([tree_source $inst]) [list $inst [arrival $inst A]]
+  }
+}
+foreach source [array names leaf_inputs] {
+  set inputs [lsort -real -index 1 $leaf_inputs($source)]
+  set median [lindex $inputs [expr {[llength $inputs] / 2}] 1]
+  set leaves($source) {}
+  foreach entry $inputs {
+    if {abs([lindex $entry 1] - $median) <= 0.15} {
+      lappend leaves($source) [lindex $entry 0]
+    }
   }
 }
 
 # Find the nearest leaf of a tree with room for one more sink
-proc nearest_leaf {source x y} {
+proc nearest_leaf {source x y {room 8}} {
   set best ""
   set best_distance 1e12
   foreach leaf $::leaves($source) {
     set net [[$leaf findITerm X] getNet]
-    if {[$net getITermCount] > 8} {
+    if {[$net getITermCount] > $room} {
       continue
     }
     set leaf_distance [distance $leaf $x $y]
@@ -272,33 +286,189 @@ foreach net [tree_nets] {
 }
 puts "cts: $moved registers moved from inner tree nets to leaves"
 
-# Hang each SRAM on the nearest leaf with room
+# Move registers off the early leaves
+foreach net [tree_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$driver getName]]} {
+    continue
+  }
+  set source [tree_source $driver]
+  if {[lsearch -exact $leaves($source) $driver] >= 0} {
+    continue
+  }
+  foreach iterm [dict get [tree_loads $net] sinks] {
+    if {[[$iterm getInst] getMaster] isBlock} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_leaf $source $x $y] leaf leaf_distance
+    $iterm disconnect
+    $iterm connect $leaf
+    incr early_moved
+  }
+}
+if {[info exists early_moved]} {
+  puts "cts: $early_moved registers moved from early leaves"
+}
+
+# Give each SRAM a leaf of its own beside it
 # A_CLK and A_BIST_CLK stay on one net, because the Liberty times A_DOUT
-# from A_CLK alone. A leaf takes them only while it stays within 8 sinks.
+# from A_CLK alone. The new leaf hangs on the branch that drives the
+# nearest leaf, so that the long wire is driven by that branch's buf_8
+# and the macro is clocked with its neighbours.
+set sram_leaves 0
 foreach {inst source} $srams {
   set clock_pin [$inst findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves($source) {
-    set net [[$leaf findITerm X] getNet]
-    if {[llength [$net getITerms]] > 7} {
+    set branch [[$leaf findITerm A] getNet]
+    if {[$branch getITermCount] > 8} {
       continue
     }
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set leaf_distance [distance $leaf $pin_x $pin_y]
+    if {$leaf_distance < $best_distance} {
+      set best $branch
+      set best_distance $leaf_distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf under $source for [$inst getName]"
+    lassign [nearest_leaf $source $pin_x $pin_y 7] best best_distance
+    $clock_pin connect $best
+    [$inst findITerm A_BIST_CLK] connect $best
+    puts [format "cts: %s on leaf %s, %.0f um away" [$inst getName] [$best getName] $best_distance]
+    continue
   }
   $clock_pin connect $best
   [$inst findITerm A_BIST_CLK] connect $best
-  puts [format "cts: %s on %s, %.0f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  estimate_parasitics -placement
+  insert_buffer -load_pins [get_pins [list [$inst getName]/A_CLK [$inst getName]/A_BIST_CLK]] \
+    -buffer_cell sg13g2_buf_2 -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_leaf_sram_$sram_leaves -net_name clknet_leaf_sram_$sram_leaves
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  lappend leaves($source) $leaf
+  puts [format "cts: %s on a leaf of its own under %s, %.0f um from the nearest leaf" [$inst getName] \
+    [$best getName] $best_distance]
+  incr sram_leaves
+}
+
+# Tune each gate's branch on measured arrivals
+# The subtree delay read before the gate is moved misses the gate's own
+# delay on its final input edge. Each pass times the tree, moves every
+# gate's buffer to the branch whose arrival shifts its registers' mean
+# onto the free registers' mean, and the pad's own net is a branch too, so
+# the deepest subtrees can start at the root.
+proc gate_sinks {gate} {
+  set arrivals {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set loads [tree_loads $net]
+    foreach buffer [dict get $loads buffers] {
+      lappend pending [[$buffer findITerm X] getNet]
+    }
+    foreach iterm [dict get $loads sinks] {
+      lappend arrivals [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $arrivals
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  array unset free_arrivals
+  array unset taps
+  foreach net [tree_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    set source [tree_source $driver]
+    set loads [tree_loads $net]
+    foreach iterm [dict get $loads sinks] {
+      lappend free_arrivals($source) [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    if {[llength [dict get $loads sinks]] == 0 && ![string match clkbuf_gate_* [$driver getName]]} {
+      lappend taps($source) $net
+    }
+  }
+  set worst 0.0
+  foreach {gate source target subtree} $moved_gates {
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set current [[$buffer findITerm A] getNet]
+    set driver [[$current getFirstOutput] getInst]
+    set target [mean $free_arrivals($source)]
+    set error [expr {[mean [gate_sinks $gate]] - $target}]
+    set worst [expr {max($worst, abs($error))}]
+    set wanted [expr {[arrival $driver [[[$current getFirstOutput] getMTerm] getName]] - $error}]
+    set best $current
+    set best_error 1e9
+    set candidates {}
+    if {[info exists taps($source)]} {
+      set candidates $taps($source)
+    }
+    foreach iterm [[$block findInst $source] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend candidates [$iterm getNet]
+      }
+    }
+    foreach net $candidates {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || ($net != $current && [$net getITermCount] > 8)} {
+        continue
+      }
+      set candidate_error [expr {abs([arrival [$output getInst] [[$output getMTerm] getName]] - $wanted)}]
+      if {$candidate_error < $best_error} {
+        set best $net
+        set best_error $candidate_error
+      }
+    }
+    if {$best != $current} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      $buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+    }
+    if {$pass == 3} {
+      puts [format "cts: gate %s on %s, registers %.3f ns for %.3f" [$gate getName] [$best getName] \
+        [expr {$target + $error}] $target]
+    }
+  }
+  puts [format "cts: gate pass %d, worst mean error %.3f ns" $pass $worst]
+}
+
+# Remove the branches left without loads
+foreach source [array names leaves] {
+  set leaf_names($source) {}
+  foreach leaf $leaves($source) {
+    lappend leaf_names($source) [$leaf getName]
+  }
+}
+set removed 1
+set count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getITermCount] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+      incr count
+    }
+  }
+}
+puts "cts: $count tree buffers without loads removed"
+foreach source [array names leaf_names] {
+  set leaves($source) {}
+  foreach name $leaf_names($source) {
+    set leaf [$block findInst $name]
+    if {$leaf ne "NULL"} {
+      lappend leaves($source) $leaf
+    }
+  }
 }
 
 # Size each leaf buffer
