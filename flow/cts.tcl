@@ -355,10 +355,12 @@ foreach {inst source} $srams {
 
 # Tune each gate's branch on measured arrivals
 # The subtree delay read before the gate is moved misses the gate's own
-# delay on its final input edge. Each pass times the tree, moves every
-# gate's buffer to the branch whose arrival shifts its registers' mean
-# onto the free registers' mean, and the pad's own net is a branch too, so
-# the deepest subtrees can start at the root.
+# delay on its final input edge. Each pass times the tree, fits the delay
+# from a branch's driver to a gate's clock pin against their distance, and
+# moves every gate's buffer to the branch that brings its registers' mean
+# nearest the free registers' mean. The pad's own net is a branch too, so
+# the deepest subtrees can start at the root. Each gate ends on the branch
+# that measured best.
 proc gate_sinks {gate} {
   set arrivals {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -375,7 +377,7 @@ proc gate_sinks {gate} {
   return $arrivals
 }
 
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
   array unset free_arrivals
   array unset taps
@@ -390,17 +392,55 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend taps($source) $net
     }
   }
+
+  # Measure each gate on its branch
+  set points {}
   set worst 0.0
   foreach {gate source target subtree} $moved_gates {
     set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     set current [[$buffer findITerm A] getNet]
-    set driver [[$current getFirstOutput] getInst]
-    set target [mean $free_arrivals($source)]
-    set error [expr {[mean [gate_sinks $gate]] - $target}]
+    set output [$current getFirstOutput]
+    set tap_arrival [arrival [$output getInst] [[$output getMTerm] getName]]
+    set gate_mean [mean [gate_sinks $gate]]
+    set error [expr {$gate_mean - [mean $free_arrivals($source)]}]
     set worst [expr {max($worst, abs($error))}]
-    set wanted [expr {[arrival $driver [[[$current getFirstOutput] getMTerm] getName]] - $error}]
-    set best $current
-    set best_error 1e9
+    if {![info exists best_tap($gate)] || abs($error) < $best_error($gate)} {
+      set best_tap($gate) $current
+      set best_error($gate) [expr {abs($error)}]
+      set best_mean($gate) $gate_mean
+    }
+    set gate_subtree($gate) [expr {$gate_mean - [arrival $gate CLK]}]
+    lassign [$gate getLocation] gate_x gate_y
+    lappend points [list [distance [$output getInst] $gate_x $gate_y] \
+      [expr {[arrival $gate CLK] - $tap_arrival}]]
+  }
+  puts [format "cts: gate pass %d, worst mean error %.3f ns" $pass $worst]
+  if {$pass == 4} {
+    break
+  }
+
+  # Fit the branch-to-gate delay against distance
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_xx [expr {$sum_xx + $x * $x}]
+    set sum_xy [expr {$sum_xy + $x * $y}]
+  }
+  set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / max(1e-9, $count * $sum_xx - $sum_x * $sum_x)}]
+  set intercept [expr {($sum_y - $slope * $sum_x) / $count}]
+
+  # Move each gate's buffer to the branch predicted nearest
+  foreach {gate source target subtree} $moved_gates {
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set current [[$buffer findITerm A] getNet]
+    set target [mean $free_arrivals($source)]
+    lassign [$gate getLocation] gate_x gate_y
     set candidates {}
     if {[info exists taps($source)]} {
       set candidates $taps($source)
@@ -410,15 +450,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         lappend candidates [$iterm getNet]
       }
     }
+    set best $current
+    set best_gap 1e9
     foreach net $candidates {
       set output [$net getFirstOutput]
       if {$output eq "NULL" || ($net != $current && [$net getITermCount] > 8)} {
         continue
       }
-      set candidate_error [expr {abs([arrival [$output getInst] [[$output getMTerm] getName]] - $wanted)}]
-      if {$candidate_error < $best_error} {
+      set predicted [expr {[arrival [$output getInst] [[$output getMTerm] getName]] + $intercept \
+        + $slope * [distance [$output getInst] $gate_x $gate_y] + $gate_subtree($gate)}]
+      if {abs($predicted - $target) < $best_gap} {
         set best $net
-        set best_error $candidate_error
+        set best_gap [expr {abs($predicted - $target)}]
       }
     }
     if {$best != $current} {
@@ -426,12 +469,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       [$buffer findITerm A] connect $best
       $buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
     }
-    if {$pass == 3} {
-      puts [format "cts: gate %s on %s, registers %.3f ns for %.3f" [$gate getName] [$best getName] \
-        [expr {$target + $error}] $target]
-    }
   }
-  puts [format "cts: gate pass %d, worst mean error %.3f ns" $pass $worst]
+}
+
+# Return each gate to its best branch
+foreach {gate source target subtree} $moved_gates {
+  set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  if {[[$buffer findITerm A] getNet] != $best_tap($gate)} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_tap($gate)
+    $buffer setLocation {*}[[[$best_tap($gate) getFirstOutput] getInst] getLocation]
+  }
+  puts [format "cts: gate %s on %s, registers %.3f ns, %.3f ns from the free mean" [$gate getName] \
+    [$best_tap($gate) getName] $best_mean($gate) $best_error($gate)]
 }
 
 # Remove the branches left without loads
@@ -473,9 +523,16 @@ foreach source [array names leaf_names] {
 
 # Size each leaf buffer
 # Each leaf takes the smallest buffer whose edge at its sinks stays within
-# 0.2 ns at the slow corner (sign-off allows 150 ps at the typical corner)
-# and whose last sink is clocked no later than 0.11 ns after its tree's
-# mean. A leaf that meets neither keeps the largest size.
+# 0.17 ns at the slow corner and whose last sink is clocked no later than
+# 0.11 ns after its tree's mean. A leaf that meets neither keeps the largest
+# size. Sign-off allows 150 ps at the typical corner, where the leaf edges
+# come out at 0.82 times their slow value.
+array unset leaves
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves([tree_source $inst]) $inst
+  }
+}
 set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 estimate_parasitics -placement
 foreach net [tree_nets] {
@@ -501,7 +558,7 @@ foreach source [array names leaves] {
           set last [expr {max($last, [get_property $pin arrival_max_rise])}]
         }
       }
-      if {$slew <= 0.2 && $last <= $latest} {
+      if {$slew <= 0.17 && $last <= $latest} {
         break
       }
     }
