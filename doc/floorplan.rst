@@ -189,30 +189,28 @@ capacitance that switches twice a period, so the plan keeps the leaves as
 small as the slew limit allows and spends buffers above them only where
 wire length needs them.
 
-=========  ==========================  ======  ===============  ===============
-Clock      Sinks                       Count   Leaves at most   Clusters built
-                                               8 sinks
-=========  ==========================  ======  ===============  ===============
-core_clk   free registers              2,654   332              476
-core_clk   registers behind the        842     106              147
-           engine's gate
-core_clk   SRAMs (A_CLK and            11      on leaves        on leaves
+=========  ==========================  ======  ===============
+Clock      Sinks                       Count   Fewest leaves
+                                               of 8 sinks
+=========  ==========================  ======  ===============
+core_clk   free registers              682     86
+core_clk   registers behind 25 gates   2,814   352
+core_clk   SRAMs (A_CLK and            11      one leaf each
            A_BIST_CLK on one net)
-smp_clk    registers                   243     31               43
-brd_clk    registers                   267     34               50
-=========  ==========================  ======  ===============  ===============
+smp_clk    registers                   243     31
+brd_clk    free registers              132     17
+brd_clk    registers behind 3 gates    135     17
+=========  ==========================  ======  ===============
 
 Leaves. A leaf drives at most 8 sinks, Liberty's fanout limit, which
 sign-off also holds on clock nets. A register clock pin is 2.8 fF, and a
 cluster of 60 um diameter adds about 120 um of wire, so a full leaf drives
-about 50 fF. An ``sg13g2_buf_2`` drives that with a median edge of 0.14 ns
-at the slow corner. After the tree is built, each leaf is swapped to the
-smallest of ``sg13g2_buf_1``, ``_2``, ``_4`` and ``_8`` whose edge at its
-sinks stays within 0.2 ns at the slow corner (sign-off allows 150 ps at the
-typical corner) and whose last sink is clocked no later than 0.11 ns after
-the mean of its tree. The 60 um diameter leaves more leaves than the
-minimum, because larger clusters left too few leaves with room for the
-SRAMs and gave leaf delays from 0.13 to 0.38 ns.
+about 50 fF. After the tree is built, each leaf is swapped to the smallest
+of ``sg13g2_buf_1``, ``_2``, ``_4`` and ``_8`` whose edge at its sinks
+stays within 0.17 ns at the slow corner and whose last sink is clocked no
+later than 0.11 ns after the mean of its tree. Sign-off allows 150 ps at
+the typical corner, and the leaf edges there come out at 0.82 times their
+slow value, so 0.17 ns leaves some margin.
 
 Levels above the leaves. The builder's H-tree uses ``sg13g2_buf_8`` with a
 buffer every 200 um, so the core_clk tree has 8 or 9 levels above its leaves
@@ -221,47 +219,61 @@ Clock nets keep the default routing rule, because ``repair_timing`` can
 stop with ODB-0445 on a net with a non-default rule.
 
 Gated subtrees. The builder clocks each clock gate (``sg13g2_slgcp_1``
-behind ``clock_gate``) from a short branch of its own and builds the
-subtree behind it apart, so the gated registers arrive early. After the
-tree is built, the stage measures each subtree's delay from the gate's
-clock pin to the mean of its registers, and hangs the gate under the
-inner net of its clock's tree whose arrival plus that delay comes nearest
-the mean arrival of the free registers. The gate is driven from that net
-through an ``sg13g2_buf_8`` of its own, placed at the net's driver, because
-the wire to the gate can run several hundred um and would otherwise slow
-every branch of an H-tree net. Branches left without loads are removed.
-The stage finds gates by query (a cell whose clock pin is not a register
-clock), so it serves any number of them.
+behind ``clock_gate``) from a shallow tree of its own and builds the
+subtree behind it apart. The stage drives each gate through an
+``sg13g2_buf_8`` of its own, placed at the driver of the branch it hangs
+on, so that the wire to the gate does not slow the other loads of that
+branch. The branch is then chosen in passes on timed arrivals. Each pass
+measures every gate's registers against the mean of its clock's free
+registers, fits the delay from a branch's driver to the gate's clock pin
+against their distance, and moves the gate's buffer to the branch whose
+predicted mean comes nearest. Every tree net without sinks is a branch,
+the pad's own net included, so that the deepest subtrees (the engine's and
+the BIST compare registers', over 1.1 ns from the gate) can start at the
+root. Each gate ends on the branch that measured best. The stage finds
+gates by query (a cell whose clock pin is not a register clock), so it
+serves any number of them.
 
 SRAMs. The builder would put the macros on a tree of their own and clock
 them ahead of the registers. Their clock pins are unhooked before the tree
-is built and each SRAM is hung on the nearest leaf of the core_clk tree
-that keeps within 8 pins.
+is built. Each SRAM then gets a leaf of its own, placed at its clock pin
+and hung on the branch that drives the leaf nearest to it, so the long
+wire is driven by a ``buf_8`` and the macro is clocked with the registers
+around it.
 
 Registers on inner nets. The builder hangs a cluster of one register
 straight on the tree net above it, where the edge is slow and the depth
 short. Each such register is moved to the nearest leaf of its tree with
-room, so no register is left on a net that also drives tree cells.
+room. Only leaves whose input arrives within 0.15 ns of the median leaf
+input of their tree take moved sinks, because the builder's macro tree
+leaves a few shallow leaves under the root that would clock them 0.6 ns
+early.
 
-The expected trees, measured at the tree stage on the placed database
-(run ``cts_t7``, slow corner, placement estimate, so the power figures are
-estimates at full clock activity):
+The expected trees, measured at the tree stage on the placed database of
+run ``lp3`` (run ``cts_t11``, slow corner, placement estimate, so the power
+figures are estimates at full clock activity):
 
-=========  =====  =======  ===========  ==========  ===========
-Clock      Cells  Levels   Power (mW)   Skew (ns)   Target (ns)
-=========  =====  =======  ===========  ==========  ===========
-core_clk   824    10       6.18         0.227       0.25
-smp_clk    54     5        0.12         0.175       0.10
-brd_clk    56     4        0.05         0.106       0.10
-=========  =====  =======  ===========  ==========  ===========
+=========  =====  ===========  ==========  ===========
+Clock      Cells  Power (mW)   Skew (ns)   Target (ns)
+=========  =====  ===========  ==========  ===========
+core_clk   922    6.23         0.444       0.25
+smp_clk    48     0.11         0.171       0.10
+brd_clk    92     0.14         0.130       0.10
+=========  =====  ===========  ==========  ===========
 
-The smp_clk and brd_clk trees miss their targets. Their registers sit in
-two or three groups far apart, and the H-tree's lowest buf_8 levels drive
-leaves up to 400 um away, so the leaves' input arrivals spread over
-0.11 ns on smp_clk, which no leaf size takes out. ``make clock-report`` gives the trees,
-their power and the skew at the slow, typical and fast corners, and fails
-when a skew target of the specification is missed at the slow corner or a
-register hangs on an inner tree net.
+The three trees miss their targets. Every core_clk gate but one ends
+within 0.07 ns of the free registers' mean, but the BIST compare
+registers arrive 0.24 ns after it even from the branch nearest the root,
+because their 480 registers spread over the die and their subtree is 7
+buffers deep. The smp_clk and brd_clk registers sit in groups far apart,
+and the H-tree's lowest buf_8 levels drive leaves up to 400 um away. At
+the typical corner 7 clock pins exceed 150 ps (worst 0.255 ns). They are
+spare flops and the bank read flags hung straight on a lowest-level
+branch net in the SRAM field, which the leaf sizing does not reach.
+``make clock-report`` gives the trees, their power and the skew
+at the slow, typical and fast corners, and fails when a skew target of the
+specification is missed at the slow corner or a register hangs on an inner
+tree net.
 
 Checks
 ------

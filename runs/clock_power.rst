@@ -136,3 +136,100 @@ real enable activity, so the engine's subtree is counted as if never
 stopped. Not run: global routing, extraction and sign-off on the new tree,
 the fast and typical corners' hold on extracted wires, and the clock spread
 stage, whose list of boxes names cells of the old tree.
+
+Release 1.2's gated netlist
+---------------------------
+
+The RTL of release 1.2 has 28 clock gates (25 on core_clk, 3 on brd_clk),
+and on its placed database (run ``lp3``) the flow above gave a core_clk
+register skew of 0.995 ns at the slow corner, with clock-pin edges up to
+0.462 ns. A walk down ``lp3``'s tree showed three causes.
+
+- The builder puts the gates on a shallow macro tree under the root, and
+  the stage hung 37 single registers, the spare flops and bank0 and bank1
+  on two leaves of that tree, which are clocked at 1.33 to 1.47 ns against
+  the free registers' 2.03 ns.
+- Bank0 hung on a leaf 830 um away, which set the worst clock-pin edge.
+- The subtree delays that the stage read before moving the gates were up
+  to 0.76 ns off the delays timed afterwards (engine's gate 1.81 ns read,
+  1.05 ns timed from its clock pin), so the gates were hung on the wrong
+  branches. Most gated groups came 0.2 to 0.4 ns early, and the BIST
+  compare registers 0.31 ns late.
+
+.. code-block:: text
+
+   cts: gate u_core.u_engine.u_clock_gate.u_cell on core_clk_p2c_regs through clkbuf_gate_2316685, arrival 1.033 ns for 0.180, subtree 1.810 ns
+   cts: u_core.u_bank0.u_macro on clknet_leaf_5_core_clk_p2c, 830 um away
+   core_clk  registers    3496    1.331    1.965    2.326    0.995     0.462
+
+Fix
+~~~
+
+Moved registers now go only to leaves whose input arrives within 0.15 ns
+of the median leaf input of their tree. Each SRAM gets a leaf of its own
+at its clock pin, hung on the branch that drives its nearest leaf. The
+gates are then moved in passes on timed arrivals, as the floorplan
+document describes in section Clock trees, with each leaf sized to
+0.17 ns of edge at the slow corner.
+
+Trials
+~~~~~~
+
+Each trial ran the tree stage with its repair on ``lp3``'s placed
+database (``route/3_place.odb``, four threads). ``cts_t10`` and
+``cts_t11`` resumed from the tree that the builder built in the same
+flow, saved right after ``clock_tree_synthesis``, so both share one
+builder result. Power is core_clk's tree at full clock activity, an
+estimate on placement parasitics. Slew is the worst register clock pin.
+
+=======  =================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Run      Change                             Cells  mW     core   smp    brd    Slew   Slew   Setup  Hold
+                                                          skew   skew   skew   slow   typ    (ns)   (ns)
+=======  =================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+lp3      the flow of ``cts_t7``             913    6.23   0.995  0.204  0.160  0.462  n/a    +0.07  +0.08
+cts_t10  leaves at the tree's depth, SRAM   924    6.23   0.429  0.204  0.213  0.312  0.255  +0.07  +0.08
+         leaves, three gate passes on
+         timed arrivals
+cts_t11  t10 with a fitted branch-to-gate     922    6.23   0.444  0.171  0.130  0.312  0.255  +0.07  +0.08
+         delay, each gate kept on the
+         branch that measured best, leaves
+         sized to 0.17 ns
+=======  =================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+``cts_t10`` moved 37 registers to leaves at their tree's depth and gave
+the 11 SRAMs leaves of their own, 126 to 852 um from the nearest existing
+leaf. The earliest register moved from 1.331 to 1.777 ns and the worst
+clock-pin edge from 0.462 to 0.312 ns. Its three passes assumed that a
+branch's arrival moves the gate's registers by the same amount, which
+ignores the wire from the branch to the gate, so several gates swung
+between branches and ended 0.36 ns from the mean.
+
+``cts_t11`` fits that wire delay against distance in each pass and keeps
+each gate on the branch that measured best. 24 of the 25 core_clk gates
+end within 0.07 ns of the free registers' mean of 2.18 ns, and brd_clk
+falls from 0.213 to 0.130 ns. The skew did not fall, because the BIST
+compare registers still arrive 0.24 ns late and now set it alone. The
+flow keeps ``cts_t11``.
+
+.. code-block:: text
+
+   cts: gate pass 1, worst mean error 0.555 ns
+   cts: gate pass 4, worst mean error 0.281 ns
+   cts: gate u_core.u_engine.u_clock_gate.u_cell on clknet_0_core_clk_p2c_regs, registers 2.224 ns, 0.037 ns from the free mean
+   cts: gate u_core.u_bist.u_data_clock_gate.u_cell on clknet_0_core_clk_p2c, registers 2.349 ns, 0.241 ns from the free mean
+   core_clk  registers    3496    1.834    2.029    2.279    0.444     0.312
+
+What is open
+~~~~~~~~~~~~
+
+core_clk (0.444 ns), smp_clk (0.171 ns) and brd_clk (0.130 ns) miss their
+targets. The BIST compare registers' subtree needs to be shallower (its
+gate placed at its registers' centroid, stronger upper levels), or the
+other branches need a common later target that the tree's own levels
+reach. At the typical corner 7 clock pins exceed sign-off's 150 ps: spare
+flops and the bank read flags on net ``clknet_5_8_0_core_clk_p2c_regs``
+and one ``buf_8`` leaf in the SRAM field, which need a leaf of their own.
+The smp_clk and brd_clk trees still wait on a placed trunk. Not run: a
+full tree stage from the placed database on the final script (both
+trials resumed from one saved builder result), global routing,
+extraction and sign-off on the new tree.

@@ -83,3 +83,4 @@ eco22,2026-12-22,9bc0f23,functional ECO finish stage and GDS again on eco21's cl
 release11,2026-12-22,14d2252,make signoff from a clean checkout of release 1.1: release 1.0 rebuilt and the functional ECO applied (signoff run full on channel_estimator_eco: SIGNOFF PASS; all 13 own steps passed; no hot spot; tagged v1.1),0.081,0.000,0.099,,0,642049
 power_baseline,2026-12-22,4311232,power summary of run release11's final database with its extraction (74.00 mW virus window; 42.30 mW header window; clock trees 27.78 and 21.72 mW) and with placement parasitics (71.36 and 39.98 mW),,,,,,
 cts_t7,2026-12-23,aca4929,clock trees for power at the tree stage: core_clk tree 824 cells 6.18 mW (slow; estimate) against 1380 and 19.80; skew core 0.227 smp 0.175 brd 0.106 ns; no register on an inner net,0.09,0.00,0.08,,,
+cts_t11,2026-12-23,d183148,clock trees at the tree stage on run lp3's placed database (28 gates): core_clk tree 922 cells 6.23 mW (slow; estimate); skew core 0.444 smp 0.171 brd 0.130 ns against 0.995 0.204 0.160 in lp3; worst clock-pin slew 0.312 ns slow and 0.255 ns typical; no register on an inner net,0.07,0.00,0.08,,,
