@@ -206,7 +206,9 @@ between branches and ended 0.36 ns from the mean.
 
 ``cts_t11`` fits that wire delay against distance in each pass and keeps
 each gate on the branch that measured best. 24 of the 25 core_clk gates
-end within 0.07 ns of the free registers' mean of 2.18 ns, and brd_clk
+end within 0.07 ns of the free registers' mean (2.18 ns in the stage's
+own session, whose slow corner carries 1.12 times the wire capacitance
+that the clock report uses), and brd_clk
 falls from 0.213 to 0.130 ns. The skew did not fall, because the BIST
 compare registers still arrive 0.24 ns late and now set it alone. The
 flow keeps ``cts_t11``.
@@ -218,6 +220,15 @@ flow keeps ``cts_t11``.
    cts: gate u_core.u_engine.u_clock_gate.u_cell on clknet_0_core_clk_p2c_regs, registers 2.224 ns, 0.037 ns from the free mean
    cts: gate u_core.u_bist.u_data_clock_gate.u_cell on clknet_0_core_clk_p2c, registers 2.349 ns, 0.241 ns from the free mean
    core_clk  registers    3496    1.834    2.029    2.279    0.444     0.312
+
+``cts_t12`` gave each register whose edge stayed over 0.17 ns after leaf
+sizing an ``sg13g2_buf_1`` of its own on the same net (9 registers). The
+worst typical-corner edge fell from 0.255 to 0.111 ns, within sign-off's
+150 ps, but 4 registers of ``u_core.u_sender.next_tap_q`` were left on a
+net that now drives one of the new buffers, and the gate passes of that
+run ended 0.28 ns from the mean (core_clk skew 0.493 ns, 931 cells,
+6.26 mW). The change was not kept. It needs each slow register's
+neighbours on that net moved under the new buffer too.
 
 What is open
 ~~~~~~~~~~~~
