@@ -86,3 +86,4 @@ cts_t7,2026-12-23,aca4929,clock trees for power at the tree stage: core_clk tree
 lp1,2026-12-23,1557121,make signoff of release 1.1's RTL in the base flow with spares: stopped at the global route gate (97 gcells of no capacity counted as overflow; repair skipped),-0.773,-53.69,-0.03,97,,1363767
 lp2,2026-12-23,5d91597,make signoff with 28 clock gates and release 1.0's tree: global route clean after repair; power estimate at the tree stage 50.30 mW virus and 17.60 mW header,0.01,0.00,0.10,0,,1355281
 lp3,2026-12-23,433f5e4,tree stage of the clock trees for power on lp2's placed database with 28 gates: core_clk skew 0.995 ns and clock-pin slew 0.396 ns at typical (estimate); stopped,0.07,0.00,0.08,,,1305628
+cts_t11,2026-12-23,d183148,clock trees at the tree stage on run lp3's placed database (28 gates): core_clk tree 922 cells 6.23 mW (slow; estimate); skew core 0.444 smp 0.171 brd 0.130 ns against 0.995 0.204 0.160 in lp3; worst clock-pin slew 0.312 ns slow and 0.255 ns typical; no register on an inner net,0.07,0.00,0.08,,,
