@@ -183,95 +183,64 @@ y on Metal1 to Metal5.
 Clock trees
 -----------
 
-``flow/cts.tcl`` builds one tree for each clock from its pad, on the placed
-database, and the trees are built for power. Clock power is set by the
-capacitance that switches twice a period, so the plan keeps the leaves as
-small as the slew limit allows and spends buffers above them only where
-wire length needs them.
+``flow/cts.tcl`` builds one tree for each clock from its pad on the placed
+database, with release 1.0's settings: leaf clusters of at most 8 sinks
+within 60 um, a buffer every 100 um, and the default routing rule, because
+``repair_timing`` can stop with ODB-0445 on a net with a non-default rule.
+The builder roots each clock gate's subtree at a buffer of its own, under a
+branch of the gate's clock.
 
-=========  ==========================  ======  ===============
-Clock      Sinks                       Count   Fewest leaves
-                                               of 8 sinks
-=========  ==========================  ======  ===============
-core_clk   free registers              682     86
-core_clk   registers behind 25 gates   2,814   352
-core_clk   SRAMs (A_CLK and            11      one leaf each
+=========  ==========================  ======
+Clock      Sinks                       Count
+=========  ==========================  ======
+core_clk   free registers              682
+core_clk   registers behind 25 gates   2,814
+core_clk   SRAMs (A_CLK and            11
            A_BIST_CLK on one net)
-smp_clk    registers                   243     31
-brd_clk    free registers              132     17
-brd_clk    registers behind 3 gates    135     17
-=========  ==========================  ======  ===============
+smp_clk    registers                   243
+brd_clk    free registers              132
+brd_clk    registers behind 3 gates    135
+=========  ==========================  ======
 
-Leaves. A leaf drives at most 8 sinks, Liberty's fanout limit, which
-sign-off also holds on clock nets. A register clock pin is 2.8 fF, and a
-cluster of 60 um diameter adds about 120 um of wire, so a full leaf drives
-about 50 fF. After the tree is built, each leaf is swapped to the smallest
-of ``sg13g2_buf_1``, ``_2``, ``_4`` and ``_8`` whose edge at its sinks
-stays within 0.17 ns at the slow corner and whose last sink is clocked no
-later than 0.11 ns after the mean of its tree. Sign-off allows 150 ps at
-the typical corner, and the leaf edges there come out at 0.82 times their
-slow value, so 0.17 ns leaves some margin.
+The SRAM clock pins are unhooked before the tree is built, because the
+builder would otherwise put the macros on a tree of their own and clock
+them ahead of the registers. Each SRAM is then hung on the nearest leaf of
+its tree with room. A register that the builder leaves on an inner tree net
+gets a buffer of its own beside it. Every clock net whose driver has more
+than 8 loads (the root of a gated subtree, in run ``lp2``) is split: its
+loads are sorted along the net's longer side, and each further eight go to
+a copy of the driver at their centroid.
 
-Levels above the leaves. The builder's H-tree uses ``sg13g2_buf_8`` with a
-buffer every 200 um, so the core_clk tree has 8 or 9 levels above its leaves
-from the pad and the two smaller clocks 3 or 4. No dummy loads are added.
-Clock nets keep the default routing rule, because ``repair_timing`` can
-stop with ODB-0445 on a net with a non-default rule.
+Most of the power saving of release 1.2 comes from the gates, which stop
+2,949 of the 3,994 registers and the subtrees above them while their units
+have no work, so the tree's own power falls with them (power document,
+section Release 1.2). The tree builder balances a gated subtree against the
+free registers only coarsely. In run ``lp2`` the core_clk register skew at
+the slow corner was 1.03 ns (sign-off's figure), against the specification's
+target of 0.25 ns, and the smp_clk and brd_clk trees read 0.273 and 0.140 ns
+at the tree stage against 0.10 ns.
 
-Gated subtrees. The builder clocks each clock gate (``sg13g2_slgcp_1``
-behind ``clock_gate``) from a shallow tree of its own and builds the
-subtree behind it apart. The stage drives each gate through an
-``sg13g2_buf_8`` of its own, placed at the driver of the branch it hangs
-on, so that the wire to the gate does not slow the other loads of that
-branch. The branch is then chosen in passes on timed arrivals. Each pass
-measures every gate's registers against the mean of its clock's free
-registers, fits the delay from a branch's driver to the gate's clock pin
-against their distance, and moves the gate's buffer to the branch whose
-predicted mean comes nearest. Every tree net without sinks is a branch,
-the pad's own net included, so that the deepest subtrees (the engine's and
-the BIST compare registers', over 1.1 ns from the gate) can start at the
-root. Each gate ends on the branch that measured best. The stage finds
-gates by query (a cell whose clock pin is not a register clock), so it
-serves any number of them.
+Trees built for power
+~~~~~~~~~~~~~~~~~~~~~
 
-SRAMs. The builder would put the macros on a tree of their own and clock
-them ahead of the registers. Their clock pins are unhooked before the tree
-is built. Each SRAM then gets a leaf of its own, placed at its clock pin
-and hung on the branch that drives the leaf nearest to it, so the long
-wire is driven by a ``buf_8`` and the macro is clocked with the registers
-around it.
+A tree of smaller leaves and fewer, stronger upper levels, with each gate
+hung on the branch whose arrival balances its subtree, was built and
+measured at the tree stage (clock power record). On the netlist with one
+gate it brought the core_clk tree from 19.80 to 6.18 mW and its skew to
+0.227 ns. On the netlist with 28 gates its best trial (``cts_t11``) read a
+core_clk skew of 0.444 ns and smp_clk and brd_clk skews of 0.171 and
+0.130 ns, and left 7 clock pins over sign-off's slew limit of 150 ps at the
+typical corner (worst 0.255 ns). It also did not repeat from one run to the
+next, since the gate passes started from different errors on the same
+saved tree. It is therefore not used. The BIST compare registers (480,
+behind ``u_core.u_bist.u_data_clock_gate``, seven buffers deep) arrive
+0.24 ns late even from the branch nearest the root, so a shallower subtree
+for that gate, or a later common target for every other branch, is the
+next step.
 
-Registers on inner nets. The builder hangs a cluster of one register
-straight on the tree net above it, where the edge is slow and the depth
-short. Each such register is moved to the nearest leaf of its tree with
-room. Only leaves whose input arrives within 0.15 ns of the median leaf
-input of their tree take moved sinks, because the builder's macro tree
-leaves a few shallow leaves under the root that would clock them 0.6 ns
-early.
-
-The expected trees, measured at the tree stage on the placed database of
-run ``lp3`` (run ``cts_t11``, slow corner, placement estimate, so the power
-figures are estimates at full clock activity):
-
-=========  =====  ===========  ==========  ===========
-Clock      Cells  Power (mW)   Skew (ns)   Target (ns)
-=========  =====  ===========  ==========  ===========
-core_clk   922    6.23         0.444       0.25
-smp_clk    48     0.11         0.171       0.10
-brd_clk    92     0.14         0.130       0.10
-=========  =====  ===========  ==========  ===========
-
-The three trees miss their targets. Every core_clk gate but one ends
-within 0.07 ns of the free registers' mean, but the BIST compare
-registers arrive 0.24 ns after it even from the branch nearest the root,
-because their 480 registers spread over the die and their subtree is 7
-buffers deep. The smp_clk and brd_clk registers sit in groups far apart,
-and the H-tree's lowest buf_8 levels drive leaves up to 400 um away. At
-the typical corner 7 clock pins exceed 150 ps (worst 0.255 ns). They are
-spare flops and the bank read flags hung straight on a lowest-level
-branch net in the SRAM field, which the leaf sizing does not reach.
-``make clock-report`` gives the trees, their power and the skew
-at the slow, typical and fast corners, and fails when a skew target of the
+``make clock-report`` gives the trees, their power at full clock activity,
+the latency and skew from the pad at the slow, typical and fast corners, and
+the registers on inner tree nets. It fails when a skew target of the
 specification is missed at the slow corner or a register hangs on an inner
 tree net.
 
