@@ -41,7 +41,41 @@ read 50.30 mW in the power-virus window and 17.60 mW in the header window,
 against 70.93 and 39.84 mW for release 1.1's RTL on the same flow. The
 estimate reads clock trees about 10% low (power document, section Estimates
 before routing). Global route: 0 overflow, setup +0.01 ns and hold +0.10 ns
-after repair; detailed route in 16 minutes with no antenna violation.
+after repair; detailed route in 16 minutes with no antenna violation. The
+shift pass started from a hold slack of -1.945 ns and added 6 cells; the
+closure stage met every mode after one more func pass. The run reached its
+GDS 71 minutes after the tree stage.
+
+``signoff run --record`` gave SIGNOFF FAIL with 28 checks passed and one
+failed::
+
+    FAIL  electrical   19 of 28 items passed, 86 s
+    fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core.u_bist.u_unit_clock_gate.gated_clk/X 16 (at most 8)
+
+The tree builder had rooted the BIST controller's gated subtree at one
+buffer with 16 leaves. Everything else passed, among them ``clocks`` (worst
+clock-pin slew 147.2 ps at the typical corner, limit 150), ``slack``,
+``drc``, ``lvs``, ``ir`` and ``goals``:
+
+=======================================  ===============  ==============
+Figure (sign-off, run lp2)               Release 1.1      lp2
+=======================================  ===============  ==============
+``power_mw`` (power-virus window)        73.75 mW         52.19 mW
+Clock power (sign-off's split)           (not recorded)   15.25 mW
+Header window (own power summary)        42.30 mW         19.00 mW
+Setup slack, worst mode and corner       +0.081 ns        +0.063 ns
+Hold slack, worst mode and corner        +0.099 ns        +0.103 ns
+Static IR drop                           0.39%            0.30% (3.54 mV)
+core_clk register skew                   0.442 ns         1.03 ns
+=======================================  ===============  ==============
+
+All own steps passed but sign-off (the clock report of that commit had no
+targets yet). The scan shift flushed six chains (874, 874, 874, 874, 243
+and 267 flops, 4,006 in all, the spare flops among them).
+
+Fix (commit 89d058b): the tree stage splits every clock net whose driver
+has more than 8 loads, with copies of the driver at the centroid of each
+further eight loads. On lp2's placed database it added one copy.
 
 lp3: gated RTL, clock trees for power
 -------------------------------------
