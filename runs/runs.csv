@@ -87,3 +87,5 @@ lp1,2026-12-23,1557121,make signoff of release 1.1's RTL in the base flow with s
 lp2,2026-12-23,5d91597,make signoff with 28 clock gates and release 1.0's tree: global route clean after repair; power estimate at the tree stage 50.30 mW virus and 17.60 mW header,0.01,0.00,0.10,0,,1355281
 lp3,2026-12-23,433f5e4,tree stage of the clock trees for power on lp2's placed database with 28 gates: core_clk skew 0.995 ns and clock-pin slew 0.396 ns at typical (estimate); stopped,0.07,0.00,0.08,,,1305628
 cts_t11,2026-12-23,d183148,clock trees at the tree stage on run lp3's placed database (28 gates): core_clk tree 922 cells 6.23 mW (slow; estimate); skew core 0.444 smp 0.171 brd 0.130 ns against 0.995 0.204 0.160 in lp3; worst clock-pin slew 0.312 ns slow and 0.255 ns typical; no register on an inner net,0.07,0.00,0.08,,,
+lp4,2026-12-23,89d058b,tree stage of release 1.0's tree with the fanout split on lp2's placed database (one copy added); stopped once release12 started,0.00,0.00,0.07,,,
+release12,2026-12-23,89d058b,make signoff from a clean checkout of release 1.2 (signoff run full on channel_estimator_lp: SIGNOFF PASS at 52.21 mW; clock report failed on the skew targets),0.083,0.000,0.101,0,0,629985
