@@ -11,12 +11,27 @@ through pads on the north edge.
 
 The ports, the ring registers and the outcome wherever two requests meet are
 specified in the interface description, with the reset rules of release 1.1.
-Slack, skew, power and drop of the routed chip are kept in one table, in the
-specification, section Figures of the routed chip. Release 1.0 is signed
-off, and release 1.1, a functional ECO on its database, is signed off too.
-The README gives release 1.1's figures, says which figures come from which
-run, and lists what is open. The section Errata of
-release 1.0 at the end tells you how to work with release 1.0 silicon.
+Slack, skew, power and drop of release 1.0's routed chip are kept in the
+specification, section Figures of the routed chip, and those of release 1.2
+in the README. Release 1.0 is signed
+off, and so is release 1.1, a functional ECO on its database. The README
+gives release 1.2's figures, says which figures come from which run, and
+lists what is open. The section Errata of release 1.0 at the end tells you
+how to work with release 1.0 silicon.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function built again for power, from RTL to
+GDS. Nothing changes for a board. The die, the pad ring and its order, the
+bond pads, the supplies, the ring registers and their reset values, the port
+timing budgets and every cycle at the pins are those of release 1.1, and the
+same top-level testbench passes unchanged. Inside, 27 clock gates stop the
+clock of most registers while their units have no work, so the power-virus
+power falls from 73.75 mW to 52.21 mW and the header window's from
+42.3 mW to 19.00 mW. For a tester, each core_clk chain is 874 flops long
+(section Scan), with the spare flops and release 1.1's new registers, and the
+BIST sequence and its cycle count are unchanged.
 
 Pads
 ----
@@ -344,23 +359,25 @@ commit 0c903fb, and the routed netlist of commit 1fac013 passed both runs.
 Scan
 ----
 
-All 3,956 flops are scan flops on six chains. Scan shifts only, because no
-capture patterns were generated, and the stuck-at coverage is not known.
+All 4,006 flops are scan flops on six chains, the 12 spare flops among
+them. Scan shifts only, because no capture patterns were generated, and the
+stuck-at coverage is not known. Every clock gate opens while ``scan_en`` is
+high, so every register behind a gate shifts.
 
 =====  ============  ===============  ================  =======
 Chain  Clock         Scan input       Scan output       Flops
 =====  ============  ===============  ================  =======
-0      ``core_clk``  ``smp_i[0]``     ``out_i[0]``      864
-1      ``core_clk``  ``smp_i[1]``     ``out_i[1]``      864
-2      ``core_clk``  ``smp_i[2]``     ``out_i[2]``      864
-3      ``core_clk``  ``smp_i[3]``     ``out_i[3]``      861
+0      ``core_clk``  ``smp_i[0]``     ``out_i[0]``      874
+1      ``core_clk``  ``smp_i[1]``     ``out_i[1]``      874
+2      ``core_clk``  ``smp_i[2]``     ``out_i[2]``      874
+3      ``core_clk``  ``smp_i[3]``     ``out_i[3]``      874
 4      ``smp_clk``   ``smp_i[4]``     ``out_i[4]``      243
-5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      260
+5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      267
 =====  ============  ===============  ================  =======
 
-The lengths are those that the tracer found on the placed netlist of commit
-0c903fb. The routed netlist of commit 1fac013 has the same six chains and
-3,956 flops.
+The lengths are those that the tracer found on the routed netlist of release
+1.2 (run ``release12``). Release 1.0 had 864, 864, 864, 861, 243 and 260
+flops on the same chains.
 
 #. Strap ``test_mode`` high and hold ``bist_mode`` low.
 #. Hold ``core_rst_n`` and ``brd_rst_n`` high. In shift mode they act straight
@@ -372,7 +389,7 @@ The lengths are those that the tracer found on the placed netlist of commit
    outputs from 30 ns after a rising edge up to the next one.
 #. Each chain is non-inverting. The bit applied at ``smp_i[k]`` before an edge
    appears at ``out_i[k]`` after exactly as many edges as the chain has flops,
-   so loading the longest chain takes 864 edges (43.2 us).
+   so loading the longest chain takes 874 edges (43.7 us).
 
 The scan shift testbench traces the chains in the netlist and fails if a scan
 input starts no chain, a chain stops, forks or mixes clocks, or a flop is on

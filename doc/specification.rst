@@ -1033,29 +1033,29 @@ table gives two shares, the first is that of the virus window.
 ================================  ========================================  ===========  ============  ==========
 Lever                             Registers and basis                       Virus (mW)   Header (mW)   Measured
 ================================  ========================================  ===========  ============  ==========
-Gate, memory BIST controller      542 of 546, closed in functional mode     2.90         2.88
-Gate, tap tracker                 531, closed 84% and 100%                  2.31         2.81
-Gate, sequencer                   205, closed 90% (assumed)                 0.95         0.98
-Gate, register ring's core_clk    141, closed 95% (assumed)                 0.70         0.70
+Gate, memory BIST controller      542 of 546, closed in functional mode     2.90         2.88          2.56, 2.86
+Gate, tap tracker                 531, closed 84% and 100%                  2.31         2.81          2.25, 2.81
+Gate, sequencer                   205, closed 90% (assumed)                 0.95         0.98          0.83, 0.86
+Gate, register ring's core_clk    141, closed 95% (assumed)                 0.70         0.70          0.78, 0.78
 copies
-Gate, capture control             130, closed 75%, one beat in four cycles  0.52         0.51
-Gate, SRAM wrappers' registers    493, closed 76% and 97%                   1.87         2.49
-Gate, cyclic-block former         194, closed 100% and 75%, idle outside    1.04         0.68
+Gate, capture control             130, closed 75%, one beat in four cycles  0.52         0.51          0.45, 0.44
+Gate, SRAM wrappers' registers    493, closed 76% and 97%                   1.87         2.49          2.46, 2.46
+Gate, cyclic-block former         194, closed 100% and 75%, idle outside    1.04         0.68          not gated
                                   header capture
-Clock gates on idle units                                                   10.29        11.05
-Smaller group, output FIFO        224 of 392, closed 95% (assumed)          1.05         1.07
+Clock gates on idle units                                                   10.29        11.05         9.33, 10.21
+Smaller group, output FIFO        224 of 392, closed 95% (assumed)          1.05         1.07          not gated
 entries
-Smaller groups, engine            107 behind the lane's gate, closed 95%    0.70         0.00
+Smaller groups, engine            107 behind the lane's gate, closed 95%    0.70         0.00          not gated
                                   (assumed)
-Smaller gated groups                                                        1.75         1.07
+Smaller gated groups                                                        1.75         1.07          0.00, 0.00
 Tree, stopped leaves              2,285 registers closed on average in the  9.20         9.36
                                   virus window, 2,327 in the header window
 Tree, leaf buffers sized down     Running leaves, 75% of their internal     3.03         0.97
                                   power
 Tree, upper levels and dummy      Half of 11.25 and 9.03 mW, 80% of 1.96    7.19         5.79
 loads                             and 1.59 mW
-A tree built for power                                                      19.42        16.12
-Total                                                                       31.46        28.24
+A tree built for power                                                      19.42        16.12         12.44, 13.14
+Total                                                                       31.46        28.24         21.90, 23.30
 Cut needed                                                                  14.75        13.30
 ================================  ========================================  ===========  ============  ==========
 
@@ -1075,9 +1075,14 @@ with no gate added. The reckoning above gives 15.38 and 12.00 mW for the same
 steps on an ungated tree, from extracted figures that read the trees 10%
 higher than the trial's estimate, so the reckoning is if anything cautious.
 
-Every figure in this table is an estimate at the typical corner. You fill the
-last column from the power summary by group (``make power-summary``) of the
-release 1.2 database that carries the lever, against the baseline rows. Before
+Every figure in this table but the last column is an estimate at the typical
+corner. The last column gives the virus and header figures measured by the
+power summary by group (``make power-summary``) on run ``release12``'s final
+database, against the baseline rows: the change of each unit's group, and
+for the tree rows the change of every clock-tree row. The release keeps
+release 1.0's tree stage, so its tree saving is that of the subtrees the
+gates stop, and the leaf sizing and upper levels of the last three tree rows
+were not taken. Before
 routing you can compare candidates with ``make power-estimate`` on a
 placement or clock-tree database, which reads the clock trees about 10% low
 (power document, section Estimates before routing).
