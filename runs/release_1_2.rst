@@ -99,3 +99,68 @@ core_clk   typical    3,496       0.654       0.396           (slew 0.150)
 The clock-pin slew of 0.396 ns at the typical corner is over sign-off's
 limit of 150 ps, so the run was stopped after the tree stage, and the tree
 was worked on again (clock power record).
+
+lp4: the release's tree stage on lp2's placed database
+-------------------------------------------------------
+
+Commit 89d058b: release 1.0's tree stage with the fanout split, on a copy
+of lp2's placed database. The stage split
+``clknet_0_u_core.u_bist.u_unit_clock_gate.gated_clk`` (16 loads) with one
+copy of its driver and left setup at -0.00 ns and hold at +0.07 ns on
+placement parasitics. The run was stopped after the tree stage once the
+clean release run below had started, since its synthesized netlist and
+placed database came out byte for byte equal to lp2's (same md5 of
+``1_synth.v`` and ``3_place.odb``).
+
+release12: make signoff from a clean checkout
+---------------------------------------------
+
+Commit 89d058b, cloned afresh, with an empty build folder, ``make signoff
+NUM_CORES=4``, started at 02:39:44. Synthesis and placement took 3 minutes,
+the layout to GDS 55 minutes more (GDS at 03:37:56), and ``signoff run
+--record`` 34 minutes (report at 04:11:29; DRC ran 34 minutes beside the
+other checks). The ECO passes added 92 cells in func mode (55
+SRAM output buffers at the pin) and 15 in shift mode, from a shift-mode hold
+slack of -1.960 ns, and the closure stage met every mode in its first round.
+
+::
+
+    SIGNOFF PASS channel_estimator_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===============================  ==========================================
+Figure (sign-off)                Value
+===============================  ==========================================
+``power_mw``                     52.21 mW (goal at most 59.0 mW)
+Clock power (sign-off's split)   15.26 mW
+Setup slack                      +0.083 ns (func and bist, slow)
+Hold slack                       +0.101 ns (fast)
+Clock-pin slew, typical          121.4 ps
+Clock skew (sign-off's figure)   1.052 ns
+Static IR drop                   0.29% (3.54 mV)
+Mutants                          26 of 30 all, 19 of 20 control
+Coverage                         98.9% lines, 97.7% branches
+Synthesized cells                37,721
+===============================  ==========================================
+
+The timing report of every mode at three corners agreed with sign-off
+(func slow setup +0.083 ns, fast hold +0.101 ns, 0 pins over their
+electrical limits). The clock report failed, as the targets say it must::
+
+    FAIL core_clk has 8 sinks on inner tree nets: u_core.u_bank1.u_macro u_core.u_bank1.u_macro u_core.u_bank0.u_macro u_core.u_bank0.u_macro u_core.u_tracker_sram0.u_macro
+    FAIL core_clk register skew 1.081 ns over 0.250 ns
+    FAIL smp_clk register skew 0.123 ns over 0.100 ns
+    FAIL brd_clk register skew 0.143 ns over 0.100 ns
+
+The other 13 own steps passed: floorplan check, pinout (equal to
+``doc/pinout.csv``), scan shift (six chains of 874, 874, 874, 874, 243 and
+267 flops), four-state, BIST (the eleven SRAMs pass and a stuck cell
+fails), activity, power summary (52.10 mW in the power-virus window and
+19.00 mW in the header window), drop maps, hot spots, publishing, and the
+hand-off views (``read_back: all 15 checks passed``), the last at 04:25:46.
+The drop maps show 7 hot spots in the power-virus window and 5 in the
+header window, 0.40 to 0.54 mV above their surroundings, with a worst drop
+of 3.87 mV on VSS. They were not cleared.
+
+The activity and power documents name commit ``89d058b-dirty``, because
+``make routed-picture`` had redrawn ``doc/routed_chip.png`` in the run's
+checkout while the run was going; no input of the flow differed.

@@ -11,13 +11,104 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of the release (run `release5`, commit ab5c123): the bank rows along the south and north
+The routed chip of release 1.2 (run `release12`, commit 89d058b; release
+1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
 engine and the rest of the logic between them (`doc/floorplan.rst`). The
 placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
+
+### Release 1.2
+
+**Release 1.2: SIGNOFF PASS, with two own targets open.** One `make signoff
+NUM_CORES=4` from a clean checkout of commit 89d058b with an empty build
+folder (run `release12`, 1 hour 32 minutes to the end of `signoff run`,
+`runs/release_1_2.rst`) built release 1.1's function again from RTL to GDS,
+with 27 new clock gates, on release 1.0's die, pad ring, pinout, macro places
+and power grid. It gave **SIGNOFF PASS** on
+`signoff/channel_estimator_lp.toml`: 29 checks passed and five had nothing to
+judge (frozen, rebuilt, levels, faults, and record, which wrote
+`runs/signoff.csv`). The power goal of at most 59.0 mW is met at 52.21 mW.
+Of the 14 own steps, the clock report fails on the register skew targets
+(below), and the other 13 pass: the timing of every mode at three corners,
+the floorplan check, the pinout, the scan shift (six chains, 4,006 flops),
+four-state and BIST on the final netlist, the activity, the power summary of
+both windows, the drop maps (worst 3.87 mV, VSS, power-virus window) with
+their hot spots, and the hand-off views with all 15 read-back checks. `tb/pending` lists what is open, so the release is
+not complete. Later commits change only documents and run records. The tag
+v1.2 is on commit 89d058b.
+
+| Target (run `release12`, commit 89d058b) | Release 1.1 | Release 1.2 | Bound |
+|---|---|---|---|
+| Power-virus power (sign-off's `power_mw`) | 73.75 mW | 52.21 mW | at most 59.0 mW |
+| Header-window power (own power summary) | 42.30 mW | 19.00 mW | at most 29.0 mW |
+| core_clk register skew, slow corner (clock report) | 0.442 ns | 1.081 ns (sign-off's figure 1.052 ns) | at most 0.25 ns (open) |
+| smp_clk and brd_clk register skew, slow corner | 0.149, 0.387 ns | 0.123, 0.143 ns | at most 0.10 ns each (open) |
+| Registers on an inner clock-tree net | 32, each with its own buffer | none (38 given a buffer of their own by the tree stage); the clock report counts 8 SRAM clock pins there | none |
+| First response of every branch (workload) | 13,557 cycles | 13,557 cycles | at most 16,144 |
+| Setup slack, worst mode and corner | +0.081 ns | +0.083 ns (func and bist, slow) | 0 |
+| Hold slack, worst mode and corner | +0.099 ns | +0.101 ns (fast) | 0 |
+| Clock-pin slew, typical corner | | 121.4 ps | at most 150 ps |
+| Static IR drop (sign-off) | 0.39% | 0.29% (3.54 mV) | 1.6% |
+| Mutants caught, all modules and control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
+| Line and branch coverage | 98.9%, 98.8% | 98.9%, 97.7% | 90% |
+| Cells in the synthesized netlist | 40,476 | 37,721 | at most 62,000 |
+| Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
+
+Where the power went, by lever, against release 1.1's final database
+(`doc/ir/baseline_1_1.rst` and `doc/ir/activity.rst`, both from the project's
+own power summary at the typical corner; the specification's power budget
+gives the expected figures):
+
+| Lever | Groups | Budget, virus / header (mW) | Measured, virus / header (mW) |
+|---|---|---|---|
+| Gate, memory BIST controller | `u_bist` | 2.90 / 2.88 | 2.56 / 2.86 |
+| Gate, tap tracker | `u_tracker` | 2.31 / 2.81 | 2.25 / 2.81 |
+| Gates, sequencer | `u_sequencer` | 0.95 / 0.98 | 0.83 / 0.86 |
+| Gates, register ring | `u_ring` | 0.70 / 0.70 | 0.78 / 0.78 |
+| Gates, capture control | `u_capture_control` | 0.52 / 0.51 | 0.45 / 0.44 |
+| Gates, SRAM wrappers' read registers | the eleven wrappers | 1.87 / 2.49 | 2.46 / 2.46 |
+| Cyclic-block former, output FIFO and engine groups | not gated | 2.79 / 1.75 | 0.00 / 0.01 |
+| Clock trees (subtrees that the gates stop; the tree itself not rebuilt) | every tree row | 19.42 / 16.12 | 12.44 / 13.14 |
+| Total | | 31.46 / 28.24 | 21.90 / 23.30 (74.00 to 52.10, 42.30 to 19.00) |
+
+The clock trees before and after, at the slow corner: release 1.1's core_clk
+tree had 1,041 cells for about 2,620 registers, 306 dummy loads and 32
+registers with a buffer of their own, at 0.442 ns of skew. Release 1.2's
+has 1,040 cells and 306 dummy loads in the clock report, with 25 gated subtrees, and 1.081 ns of skew. The
+saving in the trees comes from the subtrees that the gates stop. A tree
+built for power (buf_2 leaves, buf_8 levels, no dummy loads, gates hung where
+their subtrees balance) cut the core_clk tree from 19.80 to 6.18 mW at the
+tree stage with one gate, but with 28 gates its best trial left 0.444 ns of
+skew and seven clock pins over sign-off's slew limit, and did not repeat
+from run to run, so the release uses release 1.0's tree stage with a split
+of every clock net over the fanout limit (`doc/floorplan.rst`, section Clock
+trees; `runs/clock_power.rst`).
+
+Open in release 1.2 (`tb/pending`):
+
+* The register skew targets: core_clk 1.081 ns against 0.25 ns, smp_clk
+  0.123 ns and brd_clk 0.143 ns against 0.10 ns. The tree builder balances
+  the gated subtrees coarsely, and the deepest (the BIST compare registers,
+  seven buffers) arrives late from every branch. Sign-off's clocks check,
+  which holds the port registers to the mean, passes.
+* Two mutant survivors of release 1.1's new logic (`estimator_core.sv`
+  `core_in_reset_brd` and `register_ring.sv` `mirror_fresh_q`) have no test
+  or proof that catches them (`doc/verification.rst`).
+* The clock report finds the clock pins of banks 0 and 1 and of tracker
+  SRAM 0 (8 pins) on tree nets that also drive tree cells, and fails on
+  them as on the skew. The cause was not traced.
+* Hot spots: the drop maps of `release12` show 7 spots in the power-virus
+  window and 5 in the header window, 0.40 to 0.54 mV above their
+  surroundings, mostly at clock buffers (`doc/ir/hotspots_final.rst`). The
+  worst drop is 3.87 mV against the 19.2 mV limit, but the spots were not
+  cleared, since the strap and spread lists are still release 1.0's.
+* Known weaknesses: the mutant score is at its bar (26 of 30); the survivor
+  of the tracker gate's test pin is caught only by a unit bench and a proof,
+  not by the top-level bench. The spread and strap lists of the power grid
+  are release 1.0's.
 
 ### Release 1.1
 
@@ -231,9 +322,11 @@ report against its targets, the floorplan check, the pinout (which must equal
 `doc/pinout.csv`), the scan shift, four-state and BIST netlist simulations,
 the power of both windows by group, the drop maps of both windows with the
 hot spots left in them, and the hand-off views with their read-back. Every
-step runs, and the target fails at the end if any step failed. Earlier
-releases took two to four and a half hours for the same sequence on this
-machine.
+step runs, and the target fails at the end if any step failed. Run
+`release12` took 1 hour 46 minutes in all at `NUM_CORES=4` (3 minutes to the
+placed database, 55 more to GDS, 34 for `signoff run`, 14 for the own
+steps). Earlier releases took two to four and a half hours on this machine,
+so plan for that.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits. `make signoff-1.0`
 and `make signoff-1.1` export commit ab5c123 or 6308378 into
@@ -258,6 +351,8 @@ database in `build/route`, and a stage runs again only when the content of
 its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
 
+`make unit-tests` runs every unit bench, the lint, the gate cell check, the
+late-gate copies and the mutant survivors (about 25 minutes, outside CI).
 Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make check-floorplan`, `make ring-drc`, `make picture`,
 `gds-density`, `views`, `views-check`, `pinout`, `clock-report`,
