@@ -22,7 +22,7 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ### Release 1.2
 
-**Release 1.2: SIGNOFF PASS, with two own targets open.** One `make signoff
+**Release 1.2: SIGNOFF PASS, with own targets open.** One `make signoff
 NUM_CORES=4` from a clean checkout of commit 89d058b with an empty build
 folder (run `release12`, 1 hour 32 minutes to the end of `signoff run`,
 `runs/release_1_2.rst`) built release 1.1's function again from RTL to GDS,
@@ -50,7 +50,7 @@ v1.2 is on commit 89d058b.
 | First response of every branch (workload) | 13,557 cycles | 13,557 cycles | at most 16,144 |
 | Setup slack, worst mode and corner | +0.081 ns | +0.083 ns (func and bist, slow) | 0 |
 | Hold slack, worst mode and corner | +0.099 ns | +0.101 ns (fast) | 0 |
-| Clock-pin slew, typical corner | | 121.4 ps | at most 150 ps |
+| Clock-pin slew, typical corner | (not recorded) | 121.4 ps | at most 150 ps |
 | Static IR drop (sign-off) | 0.39% | 0.29% (3.54 mV) | 1.6% |
 | Mutants caught, all modules and control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
 | Line and branch coverage | 98.9%, 98.8% | 98.9%, 97.7% | 90% |
