@@ -335,7 +335,10 @@ signoff` there, with its own configuration, flow, RTL and bench. Their
 figures below and their rows in `runs/signoff.csv` are the record of those
 releases. Note that their `lock` item compares the export with today's
 locked files, which hold release 1.1's bench and release 1.2's limits, so
-release 1.0's export fails that item on its bench.
+release 1.0's export fails that item on its bench. Neither target has been
+run to its end yet; both exports were read by `make -n signoff`. Inside an
+export, the scripts that name their commit (`git describe`) find this
+repository's commit, not the release's.
 
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, from `flow/hotspots.txt` and then `flow/hotspots_spread.txt`), `make cts`, `spread` (the
