@@ -112,6 +112,10 @@ Open in release 1.2 (`tb/pending`):
 
 ### Release 1.1
 
+This section and the next are the record of releases 1.0 and 1.1. The files
+they name that this commit no longer holds (`eco/`, `flow/functional_eco/`,
+`signoff/pending`) are in commits 6308378 and ab5c123.
+
 **Release v1.1: signed off, tag v1.1.** One `make signoff` from a clean
 checkout of commit 14d2252 with an empty build folder (run `release11`,
 2 hours 12 minutes, `runs/release.rst`) rebuilt release 1.0's database, applied
