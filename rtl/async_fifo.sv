@@ -1,11 +1,13 @@
 // Gray-pointer asynchronous FIFO
 
 module async_fifo #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int WIDTH          = 8,
+  parameter int DEPTH_LOG2     = 3,
+  parameter int RD_SYNC_STAGES = 2
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -20,8 +22,8 @@ module async_fifo #(
   localparam logic [DEPTH_LOG2:0] FULL_MASK = (DEPTH_LOG2 + 1)'(3 << (DEPTH_LOG2 - 1));
 
   logic [WIDTH-1:0]      storage_q [DEPTH];
-  logic [DEPTH_LOG2:0]   wr_bin_q;
   logic [DEPTH_LOG2:0]   wr_gray_q;
+  logic [DEPTH_LOG2:0]   wr_bin;
   logic [DEPTH_LOG2:0]   wr_bin_next;
   logic [DEPTH_LOG2:0]   rd_bin_q;
   logic [DEPTH_LOG2:0]   rd_gray_q;
@@ -31,6 +33,14 @@ module async_fifo #(
   logic                  push;
   logic                  pop;
 
+  // Convert Gray to binary
+  function automatic logic [DEPTH_LOG2:0] gray_to_bin(input logic [DEPTH_LOG2:0] gray);
+    gray_to_bin[DEPTH_LOG2] = gray[DEPTH_LOG2];
+    for (int bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index--) begin
+      gray_to_bin[bit_index] = gray_to_bin[bit_index + 1] ^ gray[bit_index];
+    end
+  endfunction
+
   // Cross the pointers
   sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_gray_sync (
     .clk   (wr_clk),
@@ -39,24 +49,49 @@ module async_fifo #(
     .q     (rd_gray_at_wr)
   );
 
-  sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (wr_gray_q),
-    .q     (wr_gray_at_rd)
-  );
+  if (RD_SYNC_STAGES == 3) begin : g_rd_sync3
+    logic [DEPTH_LOG2:0] wr_gray_synced;
+    logic [DEPTH_LOG2:0] wr_gray_stage3_q;
+
+    sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (wr_gray_q),
+      .q     (wr_gray_synced)
+    );
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        wr_gray_stage3_q <= '0;
+      end else begin
+        wr_gray_stage3_q <= wr_gray_synced;
+      end
+    end
+
+    assign wr_gray_at_rd = wr_gray_stage3_q;
+  end else begin : g_rd_sync2
+    sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (wr_gray_q),
+      .q     (wr_gray_at_rd)
+    );
+  end
 
   // Write side
+  // The binary count is derived from the Gray register, so the two never
+  // disagree, even after a write enable that changed at an edge.
   assign wr_full = (wr_gray_q == (rd_gray_at_wr ^ FULL_MASK));
   assign push = wr_en & ~wr_full;
-  assign wr_bin_next = wr_bin_q + 1'b1;
+  assign wr_bin = gray_to_bin(wr_gray_q);
+  assign wr_bin_next = wr_bin + 1'b1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_bin_q <= '0;
+      wr_gray_q <= '0;
+    end else if (wr_clear) begin
       wr_gray_q <= '0;
     end else if (push) begin
-      wr_bin_q <= wr_bin_next;
       wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -66,8 +101,8 @@ module async_fifo #(
       for (int i = 0; i < DEPTH; i++) begin
         storage_q[i] <= '0;
       end
-    end else if (push) begin
-      storage_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+    end else if (push && !wr_clear) begin
+      storage_q[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end
 

@@ -19,6 +19,7 @@ module block_former #(
   input  logic [3:0]   sender_busy,
   input  logic         sender_half,
   input  logic [7:0]   work_halves,
+  input  logic [7:0]   queued_halves,
   input  logic [7:0]   pending_halves,
 
   output logic [3:0]   cap_req,
@@ -66,7 +67,8 @@ module block_former #(
     // early frame marks, can bring the header to that half. The block is never
     // estimated then, because its tail was suppressed or lock was lost.
     assign half_in_use = (sender_busy[branch] && sender_half == parity) ||
-                         work_halves[{parity, 2'(branch)}] || pending_halves[{parity, 2'(branch)}];
+                         work_halves[{parity, 2'(branch)}] || queued_halves[{parity, 2'(branch)}] ||
+                         pending_halves[{parity, 2'(branch)}];
     assign write_header = mine && beat_header && !half_in_use;
     assign write_tail = mine && beat_tail && !suppress_q[branch];
     assign stored = cap_rdata[branch*32 +: 32];

@@ -49,13 +49,13 @@ module estimator_core #(
   logic run_rst_n;
   logic smp_rst_n;
   logic brd_sync_rst_n;
+  logic brd_edge_rst_n;
+  logic brd_edge_sync_n;
+  logic brd_live_q;
   logic board_ready;
   logic core_ready_brd;
   logic core_in_reset_brd;
-  logic handover_rst_n;
-  logic output_request_n;
-  logic output_write_rst_n;
-  logic output_read_rst_n;
+  logic board_clear_n;
 
   reset_sync u_bist_reset_sync (
     .clk       (core_clk),
@@ -90,6 +90,31 @@ module estimator_core #(
     .rst_n_out (brd_sync_rst_n)
   );
 
+  // Assert the board reset on brd_clk edges
+  // The hand-over registers keep their state through a board reset and read
+  // the ring's registers, so those must change only on edges. A second
+  // synchronizer gives every brd_clk register a reset that is asserted and
+  // released on an edge. Only the output gate below sees the pad at once.
+  sync_cell u_brd_edge_reset_sync (
+    .clk   (brd_clk),
+    .rst_n (1'b1),
+    .d     (brd_sync_rst_n),
+    .q     (brd_edge_sync_n)
+  );
+
+  assign brd_edge_rst_n = test_mode ? brd_rst_n : brd_edge_sync_n;
+
+  // Quiet the output port at once
+  // The flag falls with the pad and rises one edge after the port registers
+  // have left their reset.
+  always_ff @(posedge brd_clk or negedge brd_sync_rst_n) begin
+    if (!brd_sync_rst_n) begin
+      brd_live_q <= 1'b0;
+    end else begin
+      brd_live_q <= brd_edge_rst_n;
+    end
+  end
+
   // Cross each side's reset state to the other
   // A flop of its own in the source domain starts each crossing, so that no
   // reset net and no scan bypass mux drives a synchronizer input.
@@ -104,8 +129,8 @@ module estimator_core #(
     end
   end
 
-  always_ff @(posedge brd_clk or negedge brd_sync_rst_n) begin
-    if (!brd_sync_rst_n) begin
+  always_ff @(posedge brd_clk or negedge brd_edge_rst_n) begin
+    if (!brd_edge_rst_n) begin
       board_running_q <= 1'b0;
     end else begin
       board_running_q <= 1'b1;
@@ -121,7 +146,7 @@ module estimator_core #(
 
   sync_cell u_core_ready_sync (
     .clk   (brd_clk),
-    .rst_n (brd_sync_rst_n),
+    .rst_n (brd_edge_rst_n),
     .d     (core_running_q),
     .q     (core_ready_brd)
   );
@@ -130,8 +155,7 @@ module estimator_core #(
   // The request is set by the reset itself, however short, and falls only
   // after the board side has acknowledged it and the core has run for 16
   // cycles. A second reset right after an acknowledge then still reaches the
-  // board side, and the ring's hand-over reset is released at least one board
-  // edge before the ring sees the request fall and resends its configuration.
+  // board side.
   logic       core_reset_req_q;
   logic [3:0] core_reset_hold_q;
   logic       core_reset_ack_q;
@@ -154,13 +178,13 @@ module estimator_core #(
 
   sync_cell u_core_reset_req_sync (
     .clk   (brd_clk),
-    .rst_n (brd_sync_rst_n),
+    .rst_n (brd_edge_rst_n),
     .d     (core_reset_req_q),
     .q     (core_reset_req_brd)
   );
 
-  always_ff @(posedge brd_clk or negedge brd_sync_rst_n) begin
-    if (!brd_sync_rst_n) begin
+  always_ff @(posedge brd_clk or negedge brd_edge_rst_n) begin
+    if (!brd_edge_rst_n) begin
       core_reset_ack_q <= 1'b0;
     end else begin
       core_reset_ack_q <= core_reset_req_brd;
@@ -176,31 +200,16 @@ module estimator_core #(
 
   assign core_in_reset_brd = !core_ready_brd || core_reset_req_brd;
 
-  // Reset the ring's hand-over request with the core alone
-  reset_sync u_handover_reset_sync (
-    .clk       (brd_clk),
-    .rst_n_in  (run_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (handover_rst_n)
-  );
-
-  // Reset both sides of the output FIFO with either domain
-  // Either reset is asserted on both sides at once and released by each
-  // side's own synchronizer, so that neither side reads the other half-reset.
-  assign output_request_n = run_rst_n && brd_sync_rst_n;
-
-  reset_sync u_output_write_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (output_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (output_write_rst_n)
-  );
-
-  reset_sync u_output_read_reset_sync (
-    .clk       (brd_clk),
-    .rst_n_in  (output_request_n),
-    .test_mode (test_mode),
-    .rst_n_out (output_read_rst_n)
+  // Clear the output FIFO's write side after a board reset
+  // Its read side has the board side's reset. A core reset leaves both sides
+  // alone, so that the words that the port may still be taking never change
+  // between brd_clk edges, and the port discards them instead. This
+  // synchronizer has no reset, so that a core reset cannot start a clear.
+  sync_cell u_board_clear_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (board_running_q),
+    .q     (board_clear_n)
   );
 
   // Capture
@@ -247,6 +256,7 @@ module estimator_core #(
   ) u_capture_fifo (
     .wr_clk   (smp_clk),
     .wr_rst_n (smp_rst_n),
+    .wr_clear (1'b0),
     .wr_en    (capture_write),
     .wr_data  (capture_write_data),
     .wr_full  (capture_full),
@@ -290,6 +300,7 @@ module estimator_core #(
   logic [3:0]   sender_busy;
   logic         sender_half;
   logic [7:0]   work_halves;
+  logic [7:0]   queued_halves;
   logic [7:0]   pending_halves;
 
   logic [127:0] capture_rdata;
@@ -309,6 +320,7 @@ module estimator_core #(
     .sender_busy      (sender_busy),
     .sender_half      (sender_half),
     .work_halves      (work_halves),
+    .queued_halves    (queued_halves),
     .pending_halves   (pending_halves),
     .cap_req          (former_req),
     .cap_we           (former_we),
@@ -334,7 +346,7 @@ module estimator_core #(
 
   register_ring u_ring (
     .brd_clk            (brd_clk),
-    .brd_rst_n          (brd_sync_rst_n),
+    .brd_rst_n          (brd_edge_rst_n),
     .test_enable        (scan_en),
     .ring_in            (ring_in),
     .ring_en            (ring_en),
@@ -343,7 +355,7 @@ module estimator_core #(
     .core_rst_n         (run_rst_n),
     .core_in_reset_brd  (core_in_reset_brd),
     .core_reset_seen    (core_reset_req_brd),
-    .handover_rst_n     (handover_rst_n),
+    .core_reset_held    (core_reset_req_q),
     .cmd_valid          (cmd_valid),
     .cmd_kind           (cmd_kind),
     .cmd_data           (cmd_data),
@@ -423,6 +435,7 @@ module estimator_core #(
     .tracker_busy            (tracker_busy),
     .tracker_done            (tracker_done),
     .work_halves             (work_halves),
+    .queued_halves           (queued_halves),
     .responses_ready         (responses_ready),
     .responses_ready_branch  (responses_ready_branch),
     .responses_cancel        (responses_cancel),
@@ -582,17 +595,21 @@ module estimator_core #(
   logic [27:0] output_read_data;
   logic        output_pop;
 
+  // A third stage on the write pointer makes core_in_reset_brd reach the port
+  // no later than any word written at or after a core reset.
   async_fifo #(
-    .WIDTH      (28),
-    .DEPTH_LOG2 (3)
+    .WIDTH          (28),
+    .DEPTH_LOG2     (3),
+    .RD_SYNC_STAGES (3)
   ) u_output_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (output_write_rst_n),
+    .wr_rst_n (1'b1),
+    .wr_clear (~board_clear_n),
     .wr_en    (output_write),
     .wr_data  (output_write_data),
     .wr_full  (output_full),
     .rd_clk   (brd_clk),
-    .rd_rst_n (output_read_rst_n),
+    .rd_rst_n (brd_edge_rst_n),
     .rd_en    (output_pop),
     .rd_data  (output_read_data),
     .rd_empty (output_empty)
@@ -600,8 +617,9 @@ module estimator_core #(
 
   output_port u_output_port (
     .brd_clk           (brd_clk),
-    .brd_rst_n         (brd_sync_rst_n),
+    .brd_rst_n         (brd_edge_rst_n),
     .core_in_reset_brd (core_in_reset_brd),
+    .port_live         (brd_live_q),
     .fifo_empty        (output_empty),
     .fifo_data         (output_read_data),
     .fifo_pop          (output_pop),

@@ -4,6 +4,7 @@ module output_port (
   input  logic        brd_clk,
   input  logic        brd_rst_n,
   input  logic        core_in_reset_brd,
+  input  logic        port_live,
   input  logic        fifo_empty,
   input  logic [27:0] fifo_data,
   output logic        fifo_pop,
@@ -32,6 +33,7 @@ module output_port (
   logic        pad_pending_q;
   logic [7:0]  tap_count_q;
   logic [15:0] padded_count_q;
+  logic        flush_q;
 
   logic advance;
   logic head_ready;
@@ -40,6 +42,8 @@ module output_port (
   logic take_pad;
   logic discard_head;
   logic last_tap;
+  logic flushing;
+  logic flush_head;
 
   assign head_start = fifo_data[27];
   assign head_sop = fifo_data[26];
@@ -50,14 +54,27 @@ module output_port (
   // Choose the next tap
   // A tap 0 in the middle of a response means its rest was lost upstream, so pad it as after a core reset.
   assign advance = ~valid_q | out_ready;
-  assign head_ready = ~fifo_empty & ~core_in_reset_brd;
+  assign flushing = core_in_reset_brd | flush_q;
+  assign head_ready = ~fifo_empty & ~flushing;
   assign pad_now = in_response_q & (padding_q | pad_pending_q | core_in_reset_brd | (head_ready & head_sop));
   assign take_head = advance & ~pad_now & head_ready & (in_response_q | head_sop);
   assign take_pad = advance & pad_now;
   assign discard_head = ~in_response_q & head_ready & ~head_sop;
   assign last_tap = (tap_count_q == 8'd255);
 
-  assign fifo_pop = take_head | discard_head;
+  assign flush_head = flushing & ~fifo_empty;
+  assign fifo_pop = take_head | discard_head | flush_head;
+
+  // Discard the FIFO's words after a core reset
+  // A core reset leaves the FIFO as it is, so the words written before it are
+  // popped here, one an edge, until it is empty and the core runs again.
+  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+    if (!brd_rst_n) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= core_in_reset_brd | (flush_q & ~fifo_empty);
+    end
+  end
 
   // Load the port registers
   always_ff @(posedge brd_clk or negedge brd_rst_n) begin
@@ -125,7 +142,8 @@ module output_port (
     end
   end
 
-  assign out_valid = valid_q;
+  // The flag falls with brd_rst_n, before these registers take their reset
+  assign out_valid = valid_q & port_live;
   assign out_i = i_q;
   assign out_q = q_q;
   assign out_branch = branch_q;

@@ -11,7 +11,7 @@ module register_ring (
   input  logic        core_rst_n,
   input  logic        core_in_reset_brd,
   input  logic        core_reset_seen,
-  input  logic        handover_rst_n,
+  input  logic        core_reset_held,
   output logic        cmd_valid,
   output logic [1:0]  cmd_kind,
   output logic [31:0] cmd_data,
@@ -78,6 +78,9 @@ module register_ring (
 
   // Hand-over, core_clk side
   logic        handover_req_at_core;
+  logic [1:0]  handover_settle_q;
+  logic        handover_armed_q;
+  logic        handover_take;
   logic        handover_ack_q;
   logic        cmd_valid_q;
   logic [1:0]  cmd_kind_q;
@@ -85,6 +88,7 @@ module register_ring (
 
   // Status mirror, both sides
   logic                    mirror_req_q;
+  logic                    mirror_load_q;
   logic [MIRROR_WIDTH-1:0] mirror_bundle_q;
   logic                    mirror_ack_at_core;
   logic                    mirror_req_at_brd;
@@ -117,6 +121,7 @@ module register_ring (
   logic [2:0]  alpha_next;
   logic        dropped_next;
   logic [31:0] read_value;
+  logic        copy_live;
 
   // Gated clocks
   logic        config_clk;
@@ -184,18 +189,22 @@ module register_ring (
   end
 
   // Read back the value after the write
+  // The copies are cleared on the edge after core_in_reset_brd rises, so they
+  // are masked here to read 0 from that edge on.
+  assign copy_live = ~core_in_reset_brd;
+
   always_comb begin
     case (cmd_address)
       ADDR_ID:            read_value = CHIP_ID;
       ADDR_CONFIG:        read_value = {15'd0, enable_next, 4'd0, body_len_next};
       ADDR_TRACKER:       read_value = {21'd0, alpha_next, thr_mult_next};
-      ADDR_TABLE_CONTROL: read_value = {21'd0, table_words_q, table_state_q};
-      ADDR_STATUS:        read_value = {28'd0, dropped_next, handover_busy, core_in_reset_brd, locked_q};
-      ADDR_LOCK_LOSSES:   read_value = {16'd0, lock_losses_q};
-      ADDR_DROPPED:       read_value = {16'd0, dropped_count_q};
-      ADDR_SKIPPED:       read_value = {16'd0, skipped_count_q};
+      ADDR_TABLE_CONTROL: read_value = {21'd0, table_words_q & {9{copy_live}}, table_state_q & {2{copy_live}}};
+      ADDR_STATUS:        read_value = {28'd0, dropped_next, handover_busy, core_in_reset_brd, locked_q & copy_live};
+      ADDR_LOCK_LOSSES:   read_value = {16'd0, lock_losses_q & {16{copy_live}}};
+      ADDR_DROPPED:       read_value = {16'd0, dropped_count_q & {16{copy_live}}};
+      ADDR_SKIPPED:       read_value = {16'd0, skipped_count_q & {16{copy_live}}};
       ADDR_PADDED:        read_value = {16'd0, padded_count};
-      ADDR_FRAMES:        read_value = {16'd0, frames_q};
+      ADDR_FRAMES:        read_value = {16'd0, frames_q & {16{copy_live}}};
       default:            read_value = 32'd0;
     endcase
   end
@@ -296,10 +305,14 @@ module register_ring (
   end
 
   // Request a hand-over
-  // A core reset withdraws the request because it can never be acknowledged.
-  // A board reset leaves it up, so that the core takes the whole command.
-  always_ff @(posedge brd_clk or negedge handover_rst_n) begin
-    if (!handover_rst_n) begin
+  // A board reset leaves the request and its command as they are, so that the
+  // core takes the whole command. These registers have no reset of their own,
+  // because an asynchronous one would change them between the edges at which
+  // the ring's registers read them. A core reset withdraws the request on a
+  // brd_clk edge once the board side sees it, since it can never be
+  // acknowledged, and the same edge clears it after power-up.
+  always_ff @(posedge brd_clk) begin
+    if (core_reset_seen) begin
       handover_req_q <= 1'b0;
     end else if (send_ring || send_resend) begin
       handover_req_q <= 1'b1;
@@ -311,16 +324,13 @@ module register_ring (
   // Hold the command while no send is possible
   clock_gate u_handover_clock_gate (
     .clk         (brd_clk),
-    .enable      (~handover_rst_n | shifted_q | resend_q),
+    .enable      (shifted_q | resend_q),
     .test_enable (test_enable),
     .gated_clk   (handover_clk)
   );
 
-  always_ff @(posedge handover_clk or negedge handover_rst_n) begin
-    if (!handover_rst_n) begin
-      handover_kind_q <= KIND_CONFIG;
-      handover_data_q <= '0;
-    end else if (send_ring || send_resend) begin
+  always_ff @(posedge handover_clk) begin
+    if (send_ring || send_resend) begin
       handover_kind_q <= send_ring ? send_kind : KIND_CONFIG;
       handover_data_q <= send_data;
     end
@@ -341,13 +351,25 @@ module register_ring (
     .q     (handover_req_at_core)
   );
 
+  // Take a request only after seeing it low since the core reset
+  // The withdrawal reaches the board side later than a short core reset ends,
+  // so a request still up from before the reset is never taken. The low must
+  // come from the synchronizer's own samples, not from its reset value.
+  assign handover_take = handover_req_at_core & ~handover_ack_q & handover_armed_q;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      handover_settle_q <= '0;
+      handover_armed_q <= 1'b0;
       handover_ack_q <= 1'b0;
       cmd_valid_q <= 1'b0;
     end else begin
-      cmd_valid_q <= handover_req_at_core & ~handover_ack_q;
-      if (handover_req_at_core && !handover_ack_q) begin
+      cmd_valid_q <= handover_take;
+      handover_settle_q <= {handover_settle_q[0], 1'b1};
+      if (handover_settle_q[1] && !handover_req_at_core) begin
+        handover_armed_q <= 1'b1;
+      end
+      if (handover_take) begin
         handover_ack_q <= 1'b1;
       end else if (!handover_req_at_core && handover_ack_q) begin
         handover_ack_q <= 1'b0;
@@ -358,7 +380,7 @@ module register_ring (
   // Take the command once per hand-over
   clock_gate u_command_clock_gate (
     .clk         (core_clk),
-    .enable      (~core_rst_n | (handover_req_at_core & ~handover_ack_q)),
+    .enable      (~core_rst_n | handover_take),
     .test_enable (test_enable),
     .gated_clk   (command_clk)
   );
@@ -367,7 +389,7 @@ module register_ring (
     if (!core_rst_n) begin
       cmd_kind_q <= KIND_CONFIG;
       cmd_data_q <= '0;
-    end else if (handover_req_at_core && !handover_ack_q) begin
+    end else if (handover_take) begin
       cmd_kind_q <= handover_kind_q;
       cmd_data_q <= handover_data_q;
     end
@@ -385,28 +407,34 @@ module register_ring (
     .q     (mirror_ack_at_core)
   );
 
+  // Load the snapshot, then raise the request on the next edge
+  // The bundle has no reset and loads only from mirror_load_q, so a core
+  // reset never changes it while the board side may still take it. After a
+  // reset the next load waits until the board side has acknowledged the reset,
+  // by which time it has seen the request fall.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      mirror_load_q <= 1'b0;
       mirror_req_q <= 1'b0;
-    end else if (!mirror_req_q && !mirror_ack_at_core) begin
-      mirror_req_q <= 1'b1;
-    end else if (mirror_req_q && mirror_ack_at_core) begin
-      mirror_req_q <= 1'b0;
+    end else begin
+      mirror_load_q <= ~mirror_req_q & ~mirror_ack_at_core & ~mirror_load_q & ~core_reset_held;
+      if (mirror_load_q) begin
+        mirror_req_q <= 1'b1;
+      end else if (mirror_req_q && mirror_ack_at_core) begin
+        mirror_req_q <= 1'b0;
+      end
     end
   end
 
-  // Load the snapshot as the request rises
   clock_gate u_mirror_clock_gate (
     .clk         (core_clk),
-    .enable      (~core_rst_n | (~mirror_req_q & ~mirror_ack_at_core)),
+    .enable      (mirror_load_q),
     .test_enable (test_enable),
     .gated_clk   (mirror_clk)
   );
 
-  always_ff @(posedge mirror_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      mirror_bundle_q <= '0;
-    end else if (!mirror_req_q && !mirror_ack_at_core) begin
+  always_ff @(posedge mirror_clk) begin
+    if (mirror_load_q) begin
       mirror_bundle_q <= {status_body_len, status_enable, status_thr_mult, status_alpha, status_locked,
                           status_table_state, status_table_words, status_lock_losses, status_dropped,
                           status_skipped, status_frames};

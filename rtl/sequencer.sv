@@ -39,6 +39,7 @@ module sequencer (
   input  logic        tracker_busy,
   input  logic        tracker_done,
   output logic [7:0]  work_halves,
+  output logic [7:0]  queued_halves,
 
   output logic        responses_ready,
   output logic [1:0]  responses_ready_branch,
@@ -273,6 +274,18 @@ module sequencer (
     end
     if (tracker_start || tracker_busy) begin
       work_halves[{tracker_half, tracker_branch}] = 1'b1;
+    end
+  end
+
+  // Report the capture halves of transforms still waiting
+  // A waiting transform must keep its block even when a board reset drops the
+  // responses that otherwise hold the header out of that half. This is kept
+  // apart from work_halves, because a branch still in the queue at a header
+  // end keeps its tails.
+  always_comb begin
+    queued_halves = '0;
+    for (int branch = 0; branch < 4; branch++) begin
+      queued_halves[{frame_half_q, 2'(branch)}] = queue_q[branch];
     end
   end
 
