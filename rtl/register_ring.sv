@@ -365,7 +365,9 @@ module register_ring (
       cmd_valid_q <= 1'b0;
     end else begin
       cmd_valid_q <= handover_take;
-      handover_settle_q <= {handover_settle_q[0], 1'b1};
+      if (!handover_settle_q[1]) begin
+        handover_settle_q <= handover_settle_q + 2'd1;
+      end
       if (handover_settle_q[1] && !handover_req_at_core) begin
         handover_armed_q <= 1'b1;
       end
