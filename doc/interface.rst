@@ -88,31 +88,32 @@ executes the command in its register: it writes ``data`` when ``write`` is 1,
 and then loads ``{0, address, value}`` with the register's value after the
 write, which the next command shifts out.
 
-=======  =============  ======  ====================================================  =======
-Address  Register       Access  Fields                                                Reset
-=======  =============  ======  ====================================================  =======
-0x00     ID             R       [31:0] ``0xCE570001``
-0x01     CONFIG         RW      [11:0] ``body_len``, [16] ``enable``                  3780, 1
-0x02     TRACKER        RW      [7:0] ``thr_mult``, [10:8] ``alpha``                  32, 2
-0x03     TABLE_CONTROL  RW      W: [0] start a load, [1] commit. R: [1:0] table       0
-                                state (0 invalid, 1 load requested, 2 loading, 3
-                                valid), [10:2] words written
-0x04     TABLE_DATA     W       [31:16] ``R[k].I``, [15:0] ``R[k].Q`` of the next
-                                bin
-0x05     STATUS         R, W1C  [0] locked, [1] core reset seen, [2] hand-over busy,  0
-                                [3] command dropped (write 1 to clear)
-0x06     LOCK_LOSSES    R       [15:0] losses of frame lock                           0
-0x07     DROPPED        R       [15:0] responses dropped                              0
-0x08     SKIPPED        R       [15:0] tracker passes skipped                         0
-0x09     PADDED         R       [15:0] responses completed with zero taps             0
-0x0A     FRAMES         R       [15:0] frame starts in lock, the one that gains lock  0
-                                included
-=======  =============  ======  ====================================================  =======
+=======  =============  ==========  ====================================================  =======
+Address  Register       Access      Fields                                                Reset
+=======  =============  ==========  ====================================================  =======
+0x00     ID             R           [31:0] ``0xCE570001``
+0x01     CONFIG         RW          [11:0] ``body_len``, [16] ``enable``                  3780, 1
+0x02     TRACKER        RW          [7:0] ``thr_mult``, [10:8] ``alpha``                  32, 2
+0x03     TABLE_CONTROL  RW          W: [0] start a load, [1] commit. R: [1:0] table       0
+                                    state (0 invalid, 1 load requested, 2 loading, 3
+                                    valid), [10:2] words written
+0x04     TABLE_DATA     W, reads 0  [31:16] ``R[k].I``, [15:0] ``R[k].Q`` of the next
+                                    bin
+0x05     STATUS         R, W1C      [0] locked, [1] core reset seen, [2] hand-over busy,  0
+                                    [3] command dropped (write 1 to clear)
+0x06     LOCK_LOSSES    R           [15:0] losses of frame lock                           0
+0x07     DROPPED        R           [15:0] responses dropped                              0
+0x08     SKIPPED        R           [15:0] tracker passes skipped                         0
+0x09     PADDED         R           [15:0] responses completed with zero taps             0
+0x0A     FRAMES         R           [15:0] frame starts in lock, the one that gains lock  0
+                                    included
+=======  =============  ==========  ====================================================  =======
 
 Other addresses read 0 and ignore writes, and writes to the read-only
-registers are ignored too. Counters wrap at 16 bits. A write of ``body_len``
-below 2,048 is stored as 2,048. A TABLE_CONTROL write with both bits set
-starts a load, and one with neither bit set does nothing.
+registers are ignored too. Bits that the table does not list read 0. Counters
+wrap at 16 bits. A write of ``body_len`` below 2,048 is stored as 2,048. A
+TABLE_CONTROL write with both bits set starts a load, and one with neither bit
+set does nothing.
 
 LOCK_LOSSES, DROPPED, SKIPPED, FRAMES, STATUS[0] and the table state and word
 count are kept in the core. The ring reads a copy that follows the core
@@ -129,8 +130,8 @@ The counters count these events:
   that had not started, and during a board reset the response in flight and
   every response of the current frame that had not started. The responses of
   a branch whose transform or tracker pass was still running at the header
-  end are among them. It does not count the responses of a skipped tracker
-  pass.
+  end are among them, also when that pass is later skipped. It does not count
+  the responses of a skipped tracker pass.
 * SKIPPED counts tracker passes left out because the sender was still reading
   the same branch.
 * PADDED counts responses that the board side completed with zero taps.
@@ -141,20 +142,21 @@ Table states
 =====  ==============  ============================================  =========================================
 State  Name            Behaviour                                     Left by
 =====  ==============  ============================================  =========================================
-0      Invalid         After a core reset, BIST or a commit at a     Start: state 1
+0      Invalid         After a core reset, BIST or a commit at a     Start: state 1, count set to 0
                        count other than 256. No branch is
-                       estimated.
+                       estimated. Words and commits are ignored.
 1      Load requested  A table that was valid stays in use. Words    The load begins (state 2) at the first
                        and commits are ignored.                      frame start at which no transform runs or
                                                                      waits, or at once while capture is
                                                                      unlocked and no transform runs or waits.
                                                                      Start: count set to 0.
 2      Loading         No branch is estimated. Each word is written  Commit at a count of 256: state 3. Commit
-                       to the next bin from bin 0 and counted.       at any other count: state 0. Start: the
-                       Words past 256 are counted up to 511 but not  load restarts at bin 0.
+                       to the next bin from bin 0 and counted.       at any other count: state 0, count kept.
+                       Words past 256 are counted up to 511 but not  Start: the load restarts at bin 0.
                        written.
-3      Valid           Branches with a valid tail are estimated at   Start: state 1
-                       each header end.
+3      Valid           Branches with a valid tail are estimated at   Start: state 1, count set to 0
+                       each header end. Words and commits are
+                       ignored.
 =====  ==============  ============================================  =========================================
 
 Estimation resumes at the first header end after a commit, and the branch
@@ -173,7 +175,8 @@ a host that shifts commands back to back never loses one in operation.
 A write to CONFIG or TRACKER hands over the fields of both registers together.
 The core applies them at its next frame start. After every core reset the
 ring also hands both registers over without a write, as soon as STATUS[1] has
-fallen.
+fallen. A board reset before STATUS[1] has fallen cancels this hand-over, so
+the core keeps its reset values, which CONFIG and TRACKER then read.
 
 A board reset does not change the core's configuration, and the ring hands
 nothing over because of it. The core keeps the values last handed over to it,
