@@ -509,7 +509,8 @@ place of the estimate. With ``mag[n] = |eI[n]| + |eQ[n]|``:
   is valid from then on.
 
 ``>>>`` is an arithmetic shift that rounds towards minus infinity.
-``thr_mult`` (8 bits) and ``alpha`` (3 bits) come from the ring.
+``thr_mult`` (8 bits) and ``alpha`` (3 bits) come from the ring. A pass takes
+the values applied at the latest frame start before it starts.
 
 Response order and extrapolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +573,10 @@ Schedule
 At each header's end the sequencer does, in this order:
 
 #. It drops every response of the previous frame that has not started, and
-   counts each one. A response that has started is sent to its end.
+   counts each one. A response that has started is sent to its end. A
+   response starts when the sender takes it up, as soon as the last tap of the
+   response before it has entered the output FIFO, so while ``out_ready`` is
+   low it can start long before its tap 0 reaches the port.
 #. If a response of branch ``b`` of the previous frame is still being read by
    the sender, or a transform or tracker pass of branch ``b`` of the previous
    frame still runs, the tail writes of branch ``b`` are suppressed for this
