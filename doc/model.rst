@@ -38,9 +38,11 @@ or BIST. For those cases the testbench must decide from the rules of the
 specification which estimates and responses to expect, and it can still take
 their values from the model.
 
-The response order assumes nominal times of 1,850 cycles a branch in a
-two-lane engine (2,820 with one lane), 580 cycles in the tracker and 2,048
-cycles a response. Only the interleaving of branches depends on these times.
+The response order is worked out from planning estimates of 1,850 cycles a
+branch in a two-lane engine (2,820 with one lane), 580 cycles in the tracker
+and 2,048 cycles a response. Only the interleaving of branches depends on
+these times. The design's own times are in the specification, section
+Schedule.
 
 Where the specification leaves a detail open, the model takes the following
 reading:
@@ -53,9 +55,9 @@ Test header and table
 ---------------------
 
 The test header is the Chu sequence of root 5 with an amplitude of 1,448, so
-each component has an rms of 1,024 and a peak of 1,448. Its spectrum is flat,
-and the model's own FFT of it (``X1``, the header taken as a cyclic block
-without a tail) has magnitudes from 722.8 to 724.9. The table
+it has an rms of 1,024 over both components and a peak of 1,448. Its spectrum
+is flat, and the model's own FFT of it (``X1``, the header taken as a cyclic
+block without a tail) has magnitudes from 722.8 to 724.9. The table
 ``R[k] = round(2^22 / X1[k])`` has components within +/-5,794. Through this
 table, a unit tap gives ``e[0] = (8193, 1)`` and a port tap of 1,024.
 
