@@ -208,6 +208,14 @@ bound is 50 ns. The case values of the mode pads are given under Modes.
      - brd_clk
      - 66.137 ns
      - Held from request to acknowledge, taken two edges after the request.
+   * - ``core_reset_req_q``
+     - ``u_core_reset_req_sync.stage1_q``
+     - 66.137 ns
+     - Core reset request level, held until the other side answers.
+   * - ``core_reset_ack_q``
+     - ``u_core_reset_ack_sync.stage1_q``
+     - 8.267 ns
+     - Core reset acknowledge level, held until the other side answers.
    * - ``u_run_reset_sync.stage2_q``
      - smp_clk
      - 33.068 ns
