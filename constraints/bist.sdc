@@ -113,7 +113,7 @@ set_false_path -hold -from $write_pointer -to $write_sync
 set_max_delay $core_period -ignore_clock_latency -from $read_pointer -to $read_sync
 set_false_path -hold -from $read_pointer -to $read_sync
 
-# A word is read only after the synchronized write pointer has passed it, two edges after it was
+# A word is read only after the synchronized write pointer has passed it, three edges after it was
 # written. Bound it to one read period and drop hold.
 set_max_delay $board_period -ignore_clock_latency -from $words -to [get_clocks brd_clk]
 set_false_path -hold -from $words -to [get_clocks brd_clk]
@@ -159,21 +159,15 @@ set_false_path -hold -from $bundle -to [get_clocks brd_clk]
 
 # Reset state between domains
 set run_reset [get_cells u_core.u_run_reset_sync.stage2_q*]
-set board_reset [get_cells u_core.u_brd_reset_sync.stage2_q*]
 set core_running [get_cells u_core.core_running_q*]
 set core_running_sync [get_cells u_core.u_core_ready_sync.stage1_q*]
 set board_running [get_cells u_core.board_running_q*]
-set board_running_sync [get_cells u_core.u_board_ready_sync.stage1_q*]
+set board_running_sync [get_cells [list u_core.u_board_ready_sync.stage1_q* u_core.u_board_clear_sync.stage1_q*]]
 
-# The core's run reset also resets the sample domain and the output FIFO's read side, and the board
-# reset the FIFO's write side. Each is asserted at once and released by a reset_sync of its own
-# clock. Bound the assertion to one destination period and drop removal.
+# The core's run reset also resets the sample domain. It is asserted at once and released by a
+# reset_sync of that clock. Bound the assertion to one sample period and drop removal.
 set_max_delay $sample_period -ignore_clock_latency -from $run_reset -to [get_clocks smp_clk]
 set_false_path -hold -from $run_reset -to [get_clocks smp_clk]
-set_max_delay $board_period -ignore_clock_latency -from $run_reset -to [get_clocks brd_clk]
-set_false_path -hold -from $run_reset -to [get_clocks brd_clk]
-set_max_delay $core_period -ignore_clock_latency -from $board_reset -to [get_clocks core_clk]
-set_false_path -hold -from $board_reset -to [get_clocks core_clk]
 
 # Each side tells the other that it runs through a level into a two-flop synchronizer. Bound each
 # to one period of its destination and drop hold.

@@ -107,7 +107,7 @@ set_false_path -hold -from $write_pointer -to $write_sync
 set_max_delay $core_period -ignore_clock_latency -from $read_pointer -to $read_sync
 set_false_path -hold -from $read_pointer -to $read_sync
 
-# A word is read only after the synchronized write pointer has passed it, two edges after it was
+# A word is read only after the synchronized write pointer has passed it, three edges after it was
 # written. Bound it to one read period and drop hold.
 set_max_delay $board_period -ignore_clock_latency -from $words -to [get_clocks brd_clk]
 set_false_path -hold -from $words -to [get_clocks brd_clk]
@@ -155,7 +155,7 @@ set_false_path -hold -from $bundle -to [get_clocks brd_clk]
 set core_running [get_cells u_core.core_running_q*]
 set core_running_sync [get_cells u_core.u_core_ready_sync.stage1_q*]
 set board_running [get_cells u_core.board_running_q*]
-set board_running_sync [get_cells u_core.u_board_ready_sync.stage1_q*]
+set board_running_sync [get_cells [list u_core.u_board_ready_sync.stage1_q* u_core.u_board_clear_sync.stage1_q*]]
 
 # The reset_sync bypass passes the reset pads straight through, which the bound on them covers.
 

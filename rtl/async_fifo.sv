@@ -29,6 +29,8 @@ module async_fifo #(
   logic [DEPTH_LOG2:0]   rd_gray_q;
   logic [DEPTH_LOG2:0]   rd_bin_next;
   logic [DEPTH_LOG2:0]   rd_gray_at_wr;
+  logic [DEPTH_LOG2:0]   wr_gray_synced;
+  logic [DEPTH_LOG2:0]   late_gray_q;
   logic [DEPTH_LOG2:0]   wr_gray_at_rd;
   logic                  push;
   logic                  pop;
@@ -49,34 +51,23 @@ module async_fifo #(
     .q     (rd_gray_at_wr)
   );
 
-  if (RD_SYNC_STAGES == 3) begin : g_rd_sync3
-    logic [DEPTH_LOG2:0] wr_gray_synced;
-    logic [DEPTH_LOG2:0] wr_gray_stage3_q;
+  sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray_q),
+    .q     (wr_gray_synced)
+  );
 
-    sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
-      .clk   (rd_clk),
-      .rst_n (rd_rst_n),
-      .d     (wr_gray_q),
-      .q     (wr_gray_synced)
-    );
-
-    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-      if (!rd_rst_n) begin
-        wr_gray_stage3_q <= '0;
-      end else begin
-        wr_gray_stage3_q <= wr_gray_synced;
-      end
+  // Add a third stage where the parameter asks for it
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      late_gray_q <= '0;
+    end else begin
+      late_gray_q <= wr_gray_synced;
     end
-
-    assign wr_gray_at_rd = wr_gray_stage3_q;
-  end else begin : g_rd_sync2
-    sync_cell #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray_sync (
-      .clk   (rd_clk),
-      .rst_n (rd_rst_n),
-      .d     (wr_gray_q),
-      .q     (wr_gray_at_rd)
-    );
   end
+
+  assign wr_gray_at_rd = (RD_SYNC_STAGES == 3) ? late_gray_q : wr_gray_synced;
 
   // Write side
   // The binary count is derived from the Gray register, so the two never

@@ -58,10 +58,16 @@ reason = "The board load of 15 pF lies above the pad's own 2.6 pF limit, and ins
 # A Gray pointer's top bit equals the binary pointer's, and synthesis keeps it under either name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture_fifo.wr_*_q", "u_core.u_capture_fifo.rd_*_q",
-        "u_core.u_output_fifo.wr_*_q", "u_core.u_output_fifo.rd_*_q"]
+from = ["u_core.u_capture_fifo.wr_*_q", "u_core.u_capture_fifo.rd_*_q", "u_core.u_output_fifo.rd_*_q"]
 modes = ["func", "bist"]
 reason = "Gray-coded pointers, each read through a two-flop sync_cell in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_output_fifo.wr_*_q"]
+modes = ["func", "bist"]
+stages = 3
+reason = "Gray-coded write pointer, read through a sync_cell and a third flop, so that a core reset reaches the output port no later than any word written after it"
 
 # FIFO words
 [[crossing]]
