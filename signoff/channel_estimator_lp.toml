@@ -112,9 +112,9 @@ reason = "tester strap, fixed for the whole of a test and held by case analysis 
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "brd_rst_n", "u_core.u_run_reset_sync.stage2_q", "u_core.u_brd_reset_sync.stage2_q"]
+from = ["core_rst_n", "brd_rst_n", "u_core.u_run_reset_sync.stage2_q"]
 modes = ["func", "bist"]
-reason = "asserted at once and released through a reset_sync in each clock that it resets"
+reason = "asserted at once and released through a reset_sync in each clock that it resets; the board reset stays in brd_clk, where a second synchronizer asserts it on edges"
 
 [[crossing]]
 scheme = "reset"
