@@ -183,7 +183,7 @@ bound is 50 ns. The case values of the mode pads are given under Modes.
    * - ``u_output_fifo.storage_q``
      - brd_clk
      - 66.137 ns
-     - FIFO words, read two edges after the synchronized pointer passes them.
+     - FIFO words, read three edges after the synchronized pointer passes them.
    * - ``u_ring.handover_req_q``
      - ``u_ring.u_handover_req_sync.stage1_q``
      - 8.267 ns
@@ -221,29 +221,22 @@ bound is 50 ns. The case values of the mode pads are given under Modes.
      - 33.068 ns
      - Assertion of the sample domain's reset, released by
        ``u_smp_reset_sync``. Not in shift, where the bypass passes the pad.
-   * - ``u_run_reset_sync.stage2_q``
-     - brd_clk
-     - 66.137 ns
-     - Assertion of the output FIFO's read-side reset, released by
-       ``u_output_read_reset_sync``. Not in shift.
-   * - ``u_brd_reset_sync.stage2_q``
-     - core_clk
-     - 8.267 ns
-     - Assertion of the output FIFO's write-side reset, released by
-       ``u_output_write_reset_sync``. Not in shift.
    * - ``core_running_q``
      - ``u_core_ready_sync.stage1_q``
      - 66.137 ns
      - The core's running flag into brd_clk.
    * - ``board_running_q``
-     - ``u_board_ready_sync.stage1_q``
+     - ``u_board_ready_sync.stage1_q``, ``u_board_clear_sync.stage1_q``
      - 8.267 ns
-     - The board side's running flag into core_clk.
+     - The board side's running flag into core_clk, for the core and for the
+       output FIFO's write side.
 
 Register names are those of the flat netlist, where every instance above
 lies under ``u_core``. The top bit of a Gray pointer equals that of the binary
 pointer, and synthesis keeps the merged register under either name, so the
-pointers are matched as ``wr_*_q`` and ``rd_*_q``. If you rename any of these
+pointers are matched as ``wr_*_q`` and ``rd_*_q``. The board reset stays
+inside brd_clk, where ``u_brd_edge_reset_sync`` asserts it on edges, so it
+needs no bound. If you rename any of these
 registers, change the three SDC files and the ``[[crossing]]`` entries of the
 sign-off configuration together.
 

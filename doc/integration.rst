@@ -217,6 +217,10 @@ gives every outcome. The rules for the host are these:
   STATUS until bit 2 is 0 before the next write. CONFIG and TRACKER then read
   what the core holds, and you need not write them again. A write that
   executed before the board reset still reaches the core.
+* Keep ``brd_clk`` running through a board reset. ``out_valid`` falls as the
+  pad falls, but the board side's registers take the reset on brd_clk edges,
+  from the second edge after the pad falls to the fourth after it rises. A
+  pulse shorter than a period is held until those edges.
 
 Register ring
 -------------

@@ -49,7 +49,9 @@ brd_clk    66.137 ns (15.12 MHz)       east, middle      output port, FIFO read 
 
 The three clocks are mutually asynchronous. Every signal that crosses between
 them goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
-held bundle qualified by a synchronized request.
+held bundle qualified by a synchronized request. The output FIFO's write
+pointer has a third stage, so that a core reset reaches the output port no
+later than any word written after it.
 
 ======  =========  ================================  =========  =======================
 Mode    test_mode  scan_en                           bist_mode  Clocks
@@ -234,13 +236,13 @@ They come from one run with seed 1 and are estimates for power, not limits.
    * - ``u_core.u_ring.u_command_clock_gate``
      - core
      - ``cmd_kind_q``, ``cmd_data_q``, 34
-     - ``~core_rst_n | (handover_req_at_core & ~handover_ack_q)``
+     - ``~core_rst_n | handover_take``
      - 0%
      - 0%
    * - ``u_core.u_ring.u_mirror_clock_gate``
      - core
      - status snapshot ``mirror_bundle_q``, 100
-     - ``~core_rst_n | (~mirror_req_q & ~mirror_ack_at_core)``
+     - ``mirror_load_q``
      - 2.1%
      - 2.1%
    * - ``u_core.u_ring.u_config_clock_gate``
@@ -253,7 +255,7 @@ They come from one run with seed 1 and are estimates for power, not limits.
    * - ``u_core.u_ring.u_handover_clock_gate``
      - brd
      - ``handover_kind_q``, ``handover_data_q``, 34
-     - ``~handover_rst_n | shifted_q | resend_q``
+     - ``shifted_q | resend_q``
      - 0%
      - 0%
    * - ``u_core.u_ring.u_status_clock_gate``
@@ -265,7 +267,8 @@ They come from one run with seed 1 and are estimates for power, not limits.
 
 In the table ``dispatch`` is ``track_pending_q & ~tracker_busy &
 ~tracker_start & ~track_wait_q``, ``mirror_take`` is ``mirror_req_at_brd &
-~mirror_ack_q``, and ``read_q`` is the wrapper's register of a read on either
+~mirror_ack_q``, ``handover_take`` is ``handover_req_at_core &
+~handover_ack_q & handover_armed_q``, and ``read_q`` is the wrapper's register of a read on either
 port in the previous cycle. The sequencer and ring gates are 0% in the
 workload because the ring is idle there and a command, a frame start or a
 finished transform opens its gate for a single edge. The ring's
@@ -611,11 +614,25 @@ Resets, table loads, modes and hold-off
 
 The core is *held in reset* while ``core_rst_n`` is low or the chip is in BIST
 mode. In shift mode every reset synchronizer is bypassed and the BIST hold is
-ignored, so every flip-flop's reset comes from its reset pad. Each crossing
-FIFO is reset on both sides when either side's logic is reset, and no port
-accepts a transfer while the logic behind it is in reset. The rules below are
-the plan. The interface description states what you see at the ports and
-registers in each case, including the first cycle after a reset.
+ignored, so every flip-flop's reset comes from its reset pad. No port accepts
+a transfer while the logic behind it is in reset.
+
+A register never reads, on its own clock, a register of another reset that
+could change between two edges. The core's registers take the run reset,
+which is asserted at once. Every brd_clk register takes ``brd_edge_rst_n``, a
+second synchronizer behind the board reset's ``reset_sync``, which asserts it
+at the second edge after the pad falls and releases it at the fourth after
+the pad rises. Only ``brd_live_q`` falls with the pad, and it gates
+``out_valid``. A core reset reaches the board side only through
+``core_in_reset_brd`` and ``core_reset_seen``, on brd_clk edges. The capture
+FIFO is reset on both sides with the core. The output FIFO's read side has
+the board side's reset, and its write side is cleared by a synchronizer of
+``board_running_q`` that has no reset, so a core reset changes neither side.
+The hand-over's request, kind and data and the status bundle have no reset.
+
+The rules below are the plan. The interface description states what you see
+at the ports and registers in each case, including the first cycle after a
+reset.
 
 =========================  ===================================================================
 Event                      Outcome
@@ -627,12 +644,19 @@ Event                      Outcome
                            finishes a response in flight with zero taps, counts it as
                            padded, also when ``out_ready`` is held low through the whole
                            reset, and then sends nothing until the core is out of reset.
+                           The port discards the output FIFO's words, one an edge, from
+                           the edge at which STATUS[1] rises until the FIFO is empty. The
+                           hand-over request is withdrawn on the same edge, and the core
+                           takes a request only after its synchronizer has shown it low.
+                           The status bundle keeps its last copy until the board side has
+                           acknowledged the reset.
                            The ring keeps its configuration and hands it to the core again
                            as the core leaves reset. The reset sets a request in core_clk
                            that stays up until the board side has acknowledged it and the
                            core has run for 16 cycles, so the board side sees every
                            reset that the core's synchronizer takes, however short.
-``brd_rst_n`` alone        Resets the ring's own state and both sides of the output FIFO.
+``brd_rst_n`` alone        Resets the board side's registers, the output FIFO included, on
+                           brd_clk edges, and the FIFO's write side through a synchronizer.
                            The core drops every response of the current frame that has not
                            fully entered the FIFO, counts each, and keeps its configuration.
                            The ring reads that configuration back through the status copy
