@@ -168,7 +168,7 @@ Power-up
    output known from the fourth ``brd_clk`` edge of the reset.
 #. Release ``brd_rst_n`` and ``core_rst_n`` in either order. The benches
    release ``brd_rst_n`` first.
-#. Shift the first ring command from the fourth ``brd_clk`` edge after
+#. Shift the first ring command from the sixth ``brd_clk`` edge after
    ``brd_rst_n`` rose. Bits shifted earlier can be lost while the ring leaves
    reset.
 #. Read STATUS until bits 1 and 2 are 0. The core is then running, the ring

@@ -175,15 +175,18 @@ a host that shifts commands back to back never loses one in operation.
 A write to CONFIG or TRACKER hands over the fields of both registers together.
 The core applies them at its next frame start. After every core reset the
 ring also hands both registers over without a write, as soon as STATUS[1] has
-fallen. A board reset before STATUS[1] has fallen cancels this hand-over, so
-the core keeps its reset values, which CONFIG and TRACKER then read.
+fallen. A board reset whose pad falls at least two ``brd_clk`` edges before
+STATUS[1] falls, or three when a synchronizer settles late, cancels this
+hand-over, so the core keeps its reset values, which CONFIG and TRACKER then
+read. A later board reset can let the hand-over complete, and CONFIG and
+TRACKER then read the values handed over.
 
 A board reset does not change the core's configuration, and the ring hands
 nothing over because of it. The core keeps the values last handed over to it,
 applied at a frame start or not yet, and returns them in the status copy.
 CONFIG and TRACKER are loaded from the first copy that the core made after
 the board reset had been released and no hand-over was in flight. The copy
-arrives at the 11th ``brd_clk`` edge after ``brd_rst_n`` rises, or up to the
+arrives at the 13th ``brd_clk`` edge after ``brd_rst_n`` rises, or up to the
 16th when synchronizers settle late, so before a command shifted in after the
 release can execute. Until it has arrived, STATUS[2] reads 1, CONFIG and
 TRACKER read their reset values, and a write that needs a hand-over is
@@ -264,9 +267,10 @@ while STATUS[1] or STATUS[2]
 reads 1
 ``brd_rst_n`` during a           The core takes the command whole, exactly once. CONFIG and TRACKER
 hand-over                        then read the values that the core holds, this command's included.
-``core_rst_n`` during a          The request is withdrawn at once. A command that the core had already
-hand-over                        taken is lost with the rest of its state. CONFIG and TRACKER are
-                                 handed over again once STATUS[1] has fallen.
+``core_rst_n`` during a          The request is withdrawn when STATUS[1] rises, and the core never
+hand-over                        takes it. A command that the core had already taken is lost with the
+                                 rest of its state. CONFIG and TRACKER are handed over again once
+                                 STATUS[1] has fallen.
 CONFIG or TRACKER write after a  Only the fields that it writes change. The other register's fields go
 board reset                      to the core as the core holds them.
 STATUS write                     Bit 3 of the data clears STATUS[3]. Other bits are ignored. It is
@@ -355,7 +359,9 @@ one SRAM                          two cycles on each side of every change of ``A
 Resets
 ~~~~~~
 
-Each reset is asserted at once and released through synchronizers, as the
+The core reset is asserted at once. The board reset lowers ``out_valid`` at
+once and reaches the rest of the board side at the second ``brd_clk`` edge
+after the pad falls. Both are released through synchronizers, as the
 integration notes describe. The outcomes below hold for each reset alone, in
 the middle of traffic.
 
@@ -365,9 +371,11 @@ Event                             Outcome
 ``core_rst_n`` low while a        The board side completes the response with zero taps of the same
 response is on the port           branch, with ``out_start`` low, and counts it once in PADDED. If
                                   ``out_ready`` is low, the held tap leaves when it rises and the zero
-                                  taps follow, also when the core has left reset by then. Taps in the
-                                  output FIFO are lost. No further tap leaves until the core runs again
-                                  and starts a new response.
+                                  taps follow, also when the core has left reset by then. Up to three
+                                  taps of the estimate can still leave after the pad falls, four when
+                                  a synchronizer settles late, and the rest of the output FIFO's taps
+                                  are lost. No further tap leaves until the core runs again and starts
+                                  a new response.
 ``core_rst_n`` low, the rest of   Capture unlocks without a count. The core's counters read 0, the table
 the chip                          is invalid, and every branch state and tail is invalid, so the first
                                   estimate of each branch after the reload is sent unsmoothed. STATUS[1]
@@ -383,7 +391,8 @@ First cycles after                STATUS[1] rises at the second ``brd_clk`` edge
 ``core_rst_n`` rises              It falls at the fourth or fifth edge after the pad rises, but not
                                   before the fifth edge after the pad fell, so the shortest pulse shows
                                   for three cycles. A synchronizer that settles late adds one edge to
-                                  each figure. A write that executes while STATUS[1] reads 1, such as a
+                                  each figure, and two to the fall after a pulse of 15 ns or less. A
+                                  write that executes while STATUS[1] reads 1, such as a
                                   table start at the first ``brd_clk`` edge after the pad rises, or
                                   during the hand-over that follows, is dropped with STATUS[3], and the
                                   table stays invalid (state 0). The capture takes beats from about four
@@ -394,16 +403,19 @@ response is on the port           the response in flight, every response of the 
                                   not started, and every response of a frame whose header end comes
                                   during the reset, and counts each in DROPPED. A response whose last
                                   tap had already entered the output FIFO is lost without a count.
-``brd_rst_n`` low, the rest of    The ring's own state returns to its reset values, PADDED and
-the chip                          STATUS[3] are cleared, and a shift in progress is lost. A hand-over
-                                  that the ring has requested is completed. The core's configuration,
-                                  estimation, counters and table are not affected.
-First cycles after ``brd_rst_n``  Shift edges up to the third ``brd_clk`` edge after the pad can be
+``brd_rst_n`` low, the rest of    At the second ``brd_clk`` edge after the pad falls, or the third when
+the chip                          a synchronizer settles late, the ring's own state returns to its reset
+                                  values, PADDED and STATUS[3] are cleared, and a shift in progress is
+                                  lost. A shift at the first edge still moves the ring, and a write that
+                                  executes up to the second is handed over and taken exactly once. A
+                                  hand-over that the ring has requested is completed. The core's
+                                  configuration, estimation, counters and table are not affected.
+First cycles after ``brd_rst_n``  Shift edges up to the fifth ``brd_clk`` edge after the pad can be
 rises                             lost. CONFIG and TRACKER take the core's values from the status copy
-                                  at the 11th to 16th edge after the pad, and STATUS[2] reads 1 until
-                                  then (Hand-over to the core). Nothing is handed to the core. The port
-                                  starts again with the next response that the core starts, and later
-                                  frames are intact.
+                                  at the 13th to 16th edge after the pad, and STATUS[2] reads 1 from
+                                  the board side's reset until then (Hand-over to the core). Nothing
+                                  is handed to the core. The port starts again with the next response
+                                  that the core starts, and later frames are intact.
 ``test_mode`` high                Every reset synchronizer is bypassed. The capture takes the first beat
                                   after ``core_rst_n`` rises, so a frame mark on that beat locks it.
 ================================  ======================================================================

@@ -176,9 +176,11 @@ module estimator_core #(
     end
   end
 
+  // This synchronizer has no reset, so that it also withdraws the hand-over
+  // request, which has no reset either, during the board reset of power-up.
   sync_cell u_core_reset_req_sync (
     .clk   (brd_clk),
-    .rst_n (brd_edge_rst_n),
+    .rst_n (1'b1),
     .d     (core_reset_req_q),
     .q     (core_reset_req_brd)
   );
