@@ -13,6 +13,7 @@ module tb_async_fifo;
   logic             rd_clk = 1'b0;
   logic             wr_rst_n = 1'b0;
   logic             rd_rst_n = 1'b0;
+  logic             wr_clear = 1'b0;
   logic             wr_en = 1'b0;
   logic [WIDTH-1:0] wr_data = '0;
   logic             wr_full;
@@ -30,29 +31,43 @@ module tb_async_fifo;
   int errors = 0;
   int full_seen = 0;
   bit in_reset = 1'b1;
+  int rd_sync_stages = 2;
 
-  async_fifo #(
-    .WIDTH      (WIDTH),
-    .DEPTH_LOG2 (DEPTH_LOG2)
-  ) dut (
-    .wr_clk   (wr_clk),
-    .wr_rst_n (wr_rst_n),
-    .wr_en    (wr_en),
-    .wr_data  (wr_data),
-    .wr_full  (wr_full),
-    .rd_clk   (rd_clk),
-    .rd_rst_n (rd_rst_n),
-    .rd_en    (rd_en),
-    .rd_data  (rd_data),
-    .rd_empty (rd_empty)
-  );
+  // Build both read synchronizer depths and score the one chosen
+  logic             wr_full_by [2];
+  logic [WIDTH-1:0] rd_data_by [2];
+  logic             rd_empty_by [2];
+
+  for (genvar depth = 0; depth < 2; depth++) begin : g_depth
+    async_fifo #(
+      .WIDTH          (WIDTH),
+      .DEPTH_LOG2     (DEPTH_LOG2),
+      .RD_SYNC_STAGES (2 + depth)
+    ) dut (
+      .wr_clk   (wr_clk),
+      .wr_rst_n (wr_rst_n),
+      .wr_clear (wr_clear),
+      .wr_en    (wr_en),
+      .wr_data  (wr_data),
+      .wr_full  (wr_full_by[depth]),
+      .rd_clk   (rd_clk),
+      .rd_rst_n (rd_rst_n),
+      .rd_en    (rd_en),
+      .rd_data  (rd_data_by[depth]),
+      .rd_empty (rd_empty_by[depth])
+    );
+  end
+
+  assign wr_full = wr_full_by[rd_sync_stages - 2];
+  assign rd_data = rd_data_by[rd_sync_stages - 2];
+  assign rd_empty = rd_empty_by[rd_sync_stages - 2];
 
   always #(wr_half_ps * 1ps) wr_clk = ~wr_clk;
   always #(rd_half_ps * 1ps) rd_clk = ~rd_clk;
 
   // Drive and score the write side
   always @(posedge wr_clk) begin
-    if (wr_rst_n && !in_reset) begin
+    if (wr_rst_n && !in_reset && !wr_clear) begin
       if (wr_en && !wr_full) begin
         expected.push_back(wr_data);
         pushed++;
@@ -65,7 +80,7 @@ module tb_async_fifo;
         errors++;
       end
     end
-    wr_en <= ($urandom_range(99) < wr_percent) && !in_reset;
+    wr_en <= ($urandom_range(99) < wr_percent) && (!in_reset || wr_clear);
     wr_data <= WIDTH'($urandom);
   end
 
@@ -105,8 +120,32 @@ module tb_async_fifo;
     in_reset = 1'b0;
   endtask
 
+  // Clear the write side while the read side is in reset, as after a board reset
+  // The writer keeps writing through the clear, and none of those words may come out.
+  task automatic clear_write();
+    in_reset = 1'b1;
+    @(negedge rd_clk);
+    rd_rst_n = 1'b0;
+    repeat (2) @(negedge wr_clk);
+    wr_clear = 1'b1;
+    expected.delete();
+    #(4 * (wr_half_ps + rd_half_ps) * 1ps);
+    if (!rd_empty) begin
+      $display("ERROR: FIFO not empty in the write clear");
+      errors++;
+    end
+    @(negedge rd_clk);
+    rd_rst_n = 1'b1;
+    @(posedge rd_clk);
+    repeat (2) @(negedge wr_clk);
+    wr_clear = 1'b0;
+    in_reset = 1'b0;
+    #(4 * (wr_half_ps + rd_half_ps) * 1ps);
+  endtask
+
   initial begin
-    // Pick the clock ratio
+    // Pick the clock ratio and the read synchronizer depth
+    void'($value$plusargs("rd_sync_stages=%d", rd_sync_stages));
     if (!$value$plusargs("wr_half_ps=%d", wr_half_ps)) begin
       wr_half_ps = 1500 + $urandom_range(35000);
     end
@@ -115,8 +154,8 @@ module tb_async_fifo;
     end
     wr_percent = 20 + $urandom_range(80);
     rd_percent = 20 + $urandom_range(80);
-    $display("clocks: write %0d ps, read %0d ps; load: write %0d%%, read %0d%%",
-             2 * wr_half_ps, 2 * rd_half_ps, wr_percent, rd_percent);
+    $display("clocks: write %0d ps, read %0d ps; load: write %0d%%, read %0d%%; %0d read stages",
+             2 * wr_half_ps, 2 * rd_half_ps, wr_percent, rd_percent, rd_sync_stages);
 
     // Run traffic, reset mid-way, run again
     reset_both();
@@ -125,6 +164,9 @@ module tb_async_fifo;
     reset_both();
     pushed = 0;
     popped = 0;
+    wait (pushed >= TRANSFERS / 4);
+    $display("clear the write side in mid-traffic after %0d writes", pushed);
+    clear_write();
     wait (pushed >= TRANSFERS / 2);
 
     // Fill with the reader stopped, then empty

@@ -25,7 +25,7 @@ declare -A files=(
     $kit/sg13g2_io/verilog/sg13g2_io.v"
 )
 declare -A runs=(
-  [tb_async_fifo]="+wr_half_ps=16534 +rd_half_ps=4134|+wr_half_ps=4134 +rd_half_ps=33069|+verilator+seed+1|+verilator+seed+2|+verilator+seed+3|+verilator+seed+4|+verilator+seed+5|+verilator+seed+6"
+  [tb_async_fifo]="+wr_half_ps=16534 +rd_half_ps=4134|+wr_half_ps=4134 +rd_half_ps=33069|+verilator+seed+1|+verilator+seed+2|+verilator+seed+3|+verilator+seed+4|+verilator+seed+5|+verilator+seed+6|+rd_sync_stages=3 +wr_half_ps=4134 +rd_half_ps=33069|+rd_sync_stages=3 +verilator+seed+7|+rd_sync_stages=3 +verilator+seed+8"
   [tb_register_ring]="+verilator+seed+1|+verilator+seed+2"
   [tb_output_port]="+verilator+seed+1|+verilator+seed+2"
   [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort|+fault=cell|+entry=reset|+entry=reset +fault=cell"
