@@ -39,7 +39,8 @@ module tb_register_ring;
   logic [15:0] status_skipped [2];
   logic [15:0] status_frames [2];
   logic [15:0] padded_count [2];
-  logic [1:0]  handover_rst_n;
+  logic [1:0]  core_reset_seen;
+  logic [1:0]  core_reset_held;
   logic [23:0] core_config [2];
 
   int unsigned core_half_ps [2];
@@ -49,35 +50,98 @@ module tb_register_ring;
   logic test_enable = 1'b0;
 
   always #(BRD_HALF_PS * 1ps) brd_clk = ~brd_clk;
-  always @(posedge brd_clk) brd_cycle++;
+  // Number the board edges at which chip 0 executes or sees its core in reset
+  int execute_edge = 0;
+  int last_reset_edge = 0;
+
+  always @(posedge brd_clk) begin
+    brd_cycle++;
+    if (g_chip[0].dut.execute) begin
+      execute_edge = brd_cycle;
+    end
+    if (core_in_reset_brd[0]) begin
+      last_reset_edge = brd_cycle;
+    end
+  end
 
   // Build two chips on one ring
   for (genvar chip = 0; chip < 2; chip++) begin : g_chip
-    logic [1:0] core_sync_q;
-    logic [1:0] brd_sync_q;
+    logic bist_rst_n;
+    logic core_running_q;
+    logic core_ready_brd;
+    logic core_reset_req_q;
+    logic [3:0] core_reset_hold_q;
+    logic core_reset_req_brd;
+    logic core_reset_ack_q;
+    logic core_reset_ack_core;
 
     always #(core_half_ps[chip] * 1ps) core_clk[chip] = ~core_clk[chip];
 
-    // Release the core reset on core_clk, and mirror it on brd_clk
-    always_ff @(posedge core_clk[chip] or negedge core_rst_n_pin[chip]) begin
-      if (!core_rst_n_pin[chip]) begin
-        core_sync_q <= '0;
+    // Cross the core reset as the core does
+    // The request stays up until the board side has acknowledged it and the
+    // core has run for 16 cycles.
+    reset_sync u_bist_reset_sync (
+      .clk       (core_clk[chip]),
+      .rst_n_in  (core_rst_n_pin[chip]),
+      .test_mode (1'b0),
+      .rst_n_out (bist_rst_n)
+    );
+
+    reset_sync u_run_reset_sync (
+      .clk       (core_clk[chip]),
+      .rst_n_in  (bist_rst_n),
+      .test_mode (1'b0),
+      .rst_n_out (core_rst_n[chip])
+    );
+
+    always_ff @(posedge core_clk[chip] or negedge core_rst_n[chip]) begin
+      if (!core_rst_n[chip]) begin
+        core_running_q <= 1'b0;
+        core_reset_req_q <= 1'b1;
+        core_reset_hold_q <= '0;
       end else begin
-        core_sync_q <= {core_sync_q[0], 1'b1};
+        core_running_q <= 1'b1;
+        if (core_reset_hold_q != 4'd15) begin
+          core_reset_hold_q <= core_reset_hold_q + 4'd1;
+        end
+        if (core_reset_hold_q == 4'd15 && core_reset_ack_core) begin
+          core_reset_req_q <= 1'b0;
+        end
       end
     end
 
-    always_ff @(posedge brd_clk or negedge core_rst_n_pin[chip]) begin
-      if (!core_rst_n_pin[chip]) begin
-        brd_sync_q <= '0;
+    sync_cell u_core_ready_sync (
+      .clk   (brd_clk),
+      .rst_n (brd_rst_n),
+      .d     (core_running_q),
+      .q     (core_ready_brd)
+    );
+
+    sync_cell u_core_reset_req_sync (
+      .clk   (brd_clk),
+      .rst_n (brd_rst_n),
+      .d     (core_reset_req_q),
+      .q     (core_reset_req_brd)
+    );
+
+    always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+      if (!brd_rst_n) begin
+        core_reset_ack_q <= 1'b0;
       end else begin
-        brd_sync_q <= {brd_sync_q[0], 1'b1};
+        core_reset_ack_q <= core_reset_req_brd;
       end
     end
 
-    assign core_rst_n[chip] = core_sync_q[1];
-    assign core_in_reset_brd[chip] = ~brd_sync_q[1];
-    assign handover_rst_n[chip] = brd_sync_q[1];
+    sync_cell u_core_reset_ack_sync (
+      .clk   (core_clk[chip]),
+      .rst_n (core_rst_n[chip]),
+      .d     (core_reset_ack_q),
+      .q     (core_reset_ack_core)
+    );
+
+    assign core_in_reset_brd[chip] = !core_ready_brd || core_reset_req_brd;
+    assign core_reset_seen[chip] = core_reset_req_brd;
+    assign core_reset_held[chip] = core_reset_req_q;
 
     // Keep the configuration last handed to the core, as its sequencer does
     always_ff @(posedge core_clk[chip] or negedge core_rst_n[chip]) begin
@@ -99,8 +163,8 @@ module tb_register_ring;
       .core_clk           (core_clk[chip]),
       .core_rst_n         (core_rst_n[chip]),
       .core_in_reset_brd  (core_in_reset_brd[chip]),
-      .core_reset_seen    (core_in_reset_brd[chip]),
-      .handover_rst_n     (handover_rst_n[chip]),
+      .core_reset_seen    (core_reset_seen[chip]),
+      .core_reset_held    (core_reset_held[chip]),
       .cmd_valid          (cmd_valid[chip]),
       .cmd_kind           (cmd_kind[chip]),
       .cmd_data           (cmd_data[chip]),
@@ -417,14 +481,21 @@ module tb_register_ring;
     expect_commands(0, none);
 
     // Release so that a ring write lands on the first edge after the core leaves reset
+    // The board side sees the core out of reset about four edges after the
+    // pin rises, once the core's reset request has been acknowledged.
     fork
       transfer(command(1'b1, ADDR_TABLE_CONTROL, 32'h1), command(1'b0, ADDR_ID, 32'd0),
                response0, response1);
       begin
-        repeat (79) @(negedge brd_clk);
+        repeat (77) @(negedge brd_clk);
         core_rst_n_pin[0] = 1'b1;
       end
     join
+    if (execute_edge != last_reset_edge + 1) begin
+      $display("ERROR: the write executed %0d edges after the last edge in core reset, expected 1",
+               execute_edge - last_reset_edge);
+      errors++;
+    end
     if (tb_register_ring.g_chip[0].dut.handover_kind_q !== 2'd1) begin
       $display("ERROR: ring write not taken on the first edge after the core reset");
       errors++;

@@ -17,7 +17,7 @@ gate="$rtl/clock_gate.sv $tb/sg13g2_slgcp_1.sv"
 # bench name, its files, and the plusargs of each run separated by |
 declare -A files=(
   [tb_async_fifo]="$tb/tb_async_fifo.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
-  [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv $gate"
+  [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
   [tb_output_port]="$tb/tb_output_port.sv $rtl/output_port.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_memory_bist]="$tb/tb_memory_bist.sv $rtl/memory_bist.sv $rtl/sync_cell.sv $rtl/sram_512x32.sv
     $rtl/sram_256x32.sv $rtl/sram_64x64.sv $gate $sram_models"
