@@ -12,12 +12,12 @@ module tb_output_port;
   logic core_rst_n_pin = 1'b0;
   logic brd_rst_n = 1'b0;
   logic [1:0] core_sync_q;
-  logic [1:0] brd_at_core_q;
   logic [1:0] core_at_brd_q;
   logic core_rst_n;
   logic core_in_reset_brd;
-  logic wr_rst_n;
-  logic rd_rst_n;
+  logic board_running_q;
+  logic [1:0] board_clear_q;
+  logic port_live_q;
 
   logic        wr_en = 1'b0;
   logic [27:0] wr_data = '0;
@@ -52,14 +52,6 @@ module tb_output_port;
     end
   end
 
-  always_ff @(posedge core_clk or negedge brd_rst_n) begin
-    if (!brd_rst_n) begin
-      brd_at_core_q <= '0;
-    end else begin
-      brd_at_core_q <= {brd_at_core_q[0], 1'b1};
-    end
-  end
-
   always_ff @(posedge brd_clk or negedge core_rst_n_pin) begin
     if (!core_rst_n_pin) begin
       core_at_brd_q <= '0;
@@ -70,20 +62,35 @@ module tb_output_port;
 
   assign core_rst_n = core_sync_q[1];
   assign core_in_reset_brd = ~core_at_brd_q[1];
-  assign wr_rst_n = core_rst_n & brd_at_core_q[1];
-  assign rd_rst_n = brd_rst_n & ~core_in_reset_brd;
+
+  // Clear the write side after a board reset and leave the FIFO alone in a core reset
+  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+    if (!brd_rst_n) begin
+      board_running_q <= 1'b0;
+      port_live_q <= 1'b0;
+    end else begin
+      board_running_q <= 1'b1;
+      port_live_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    board_clear_q <= {board_clear_q[0], board_running_q};
+  end
 
   async_fifo #(
-    .WIDTH      (28),
-    .DEPTH_LOG2 (3)
+    .WIDTH          (28),
+    .DEPTH_LOG2     (3),
+    .RD_SYNC_STAGES (3)
   ) u_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (wr_rst_n),
+    .wr_rst_n (1'b1),
+    .wr_clear (~board_clear_q[1]),
     .wr_en    (wr_en),
     .wr_data  (wr_data),
     .wr_full  (wr_full),
     .rd_clk   (brd_clk),
-    .rd_rst_n (rd_rst_n),
+    .rd_rst_n (brd_rst_n),
     .rd_en    (fifo_pop),
     .rd_data  (fifo_data),
     .rd_empty (fifo_empty)
@@ -93,6 +100,7 @@ module tb_output_port;
     .brd_clk           (brd_clk),
     .brd_rst_n         (brd_rst_n),
     .core_in_reset_brd (core_in_reset_brd),
+    .port_live         (port_live_q),
     .fifo_empty        (fifo_empty),
     .fifo_data         (fifo_data),
     .fifo_pop          (fifo_pop),
@@ -110,10 +118,10 @@ module tb_output_port;
   // the rest of the response to be written without its tap 0, which the port must discard.
   int writer_response = 0;
   int writer_tap = 0;
-  always @(posedge core_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       wr_en <= 1'b0;
-      if (!core_rst_n && writer_tap != 0) begin
+      if (writer_tap != 0) begin
         writer_tap = 0;
         writer_response++;
       end
@@ -265,6 +273,10 @@ module tb_output_port;
       errors++;
     end
     expect_padded(1);
+    if (!fifo_empty) begin
+      $display("ERROR: FIFO words left after the core reset");
+      errors++;
+    end
     @(negedge core_clk);
     core_rst_n_pin = 1'b1;
     wait_taps(2 * 256 + 100);
