@@ -43,6 +43,7 @@ module tb_capture_path;
   logic [3:0]   sender_busy;
   logic         sender_half;
   logic [7:0]   work_halves = '0;
+  logic [7:0]   queued_halves = '0;
   logic [7:0]   pending_halves = '0;
   logic         gating_phase = 1'b0;
   logic [3:0]   cap_req;
@@ -119,6 +120,7 @@ module tb_capture_path;
     .sender_busy      (sender_busy),
     .sender_half      (sender_half),
     .work_halves      (work_halves),
+    .queued_halves    (queued_halves),
     .pending_halves   (pending_halves),
     .cap_req          (cap_req),
     .cap_we           (cap_we),
@@ -419,8 +421,10 @@ module tb_capture_path;
   // Drive the work and waiting-response masks of the gating frames
   // Frame 11: branch 0 works and branch 2 waits on the half being written,
   // branches 1 and 3 on the other half. Frame 12: branch 1 works from header
-  // sample 128 and branch 2 waits from sample 192 on the half being written.
-  // Every mask falls before the header end of frame 12, so its tails are kept.
+  // sample 128, branch 2 waits from sample 192 and branch 0's transform is
+  // queued from sample 64 on the half being written. The work and waiting
+  // masks fall before the header end of frame 12. The queued mask stays up
+  // through that header end, which must keep every tail.
   always @(posedge core_clk) begin
     if (gating_phase) begin
       if (header_end && frames == 16'd1) begin
@@ -436,10 +440,16 @@ module tb_capture_path;
         if (beat_branch == 2'd3 && beat_sample == 8'd191) begin
           pending_halves <= 8'(1 << (4 * parity + 2));
         end
+        if (beat_branch == 2'd3 && beat_sample == 8'd63) begin
+          queued_halves <= 8'(1 << (4 * parity + 0));
+        end
         if (beat_last_header) begin
           work_halves <= '0;
           pending_halves <= '0;
         end
+      end
+      if (header_end && frames == 16'd3) begin
+        queued_halves <= '0;
       end
     end
   end
@@ -606,7 +616,7 @@ module tb_capture_path;
       repeat (20) @(posedge core_clk);
       case (frame)
         11: check_header(frame, parity, '{0, 256, 0, 256});
-        12: check_header(frame, parity, '{256, 128, 192, 256});
+        12: check_header(frame, parity, '{64, 128, 192, 256});
         default: check_header(frame, parity, '{256, 256, 256, 256});
       endcase
     end
