@@ -35,6 +35,7 @@ module tb_sequencer;
   logic        tracker_state_valid;
   logic        tracker_busy = 1'b0;
   logic        tracker_done = 1'b0;
+  logic [7:0]  queued_halves;
   logic        responses_ready;
   logic [1:0]  responses_ready_branch;
   logic        responses_cancel;
@@ -122,6 +123,7 @@ module tb_sequencer;
     .tracker_state_valid     (tracker_state_valid),
     .tracker_busy            (tracker_busy_in),
     .tracker_done            (tracker_done_in),
+    .queued_halves           (queued_halves),
     .responses_ready         (responses_ready),
     .responses_ready_branch  (responses_ready_branch),
     .responses_cancel        (responses_cancel),
@@ -207,6 +209,34 @@ module tb_sequencer;
     end
     if (responses_ready) begin
       ready_seen[responses_ready_branch] = 1'b1;
+    end
+  end
+
+  // Follow the transform queue
+  // A branch waits from the header end that estimates it to its transform's
+  // start, on the half of that header.
+  logic [3:0] queue_model = '0;
+  logic       queue_half = 1'b0;
+  int         queue_checks = 0;
+
+  always @(posedge clk) begin
+    if (header_end_in) begin
+      queue_model = estimate_mask;
+      queue_half = parity_in;
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [7:0] expected;
+    if (engine_start) begin
+      queue_model[engine_branch] = 1'b0;
+    end
+    expected = queue_half ? {queue_model, 4'd0} : {4'd0, queue_model};
+    if (queued_halves !== expected) begin
+      fail($sformatf("queued_halves %b, expected %b", queued_halves, expected));
+    end
+    if (queued_halves != 8'd0) begin
+      queue_checks++;
     end
   end
 
@@ -426,6 +456,11 @@ module tb_sequencer;
       earlier = gate_edges;
       repeat (10) @(posedge clk);
       expect_gate_edges("after test_enable", earlier, 0);
+    end
+
+    $display("queued_halves followed the queue in %0d cycles with a transform waiting", queue_checks);
+    if (queue_checks == 0) begin
+      fail("no transform ever waited in the queue");
     end
 
     if (errors == 0) begin
