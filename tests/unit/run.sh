@@ -18,6 +18,7 @@ gate="$rtl/clock_gate.sv $tb/sg13g2_slgcp_1.sv"
 declare -A files=(
   [tb_async_fifo]="$tb/tb_async_fifo.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
+  [tb_ring_resets]="$tb/tb_ring_resets.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
   [tb_output_port]="$tb/tb_output_port.sv $rtl/output_port.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_memory_bist]="$tb/tb_memory_bist.sv $rtl/memory_bist.sv $rtl/sync_cell.sv $rtl/sram_512x32.sv
     $rtl/sram_256x32.sv $rtl/sram_64x64.sv $gate $sram_models"
@@ -27,19 +28,28 @@ declare -A files=(
 declare -A runs=(
   [tb_async_fifo]="+wr_half_ps=16534 +rd_half_ps=4134|+wr_half_ps=4134 +rd_half_ps=33069|+verilator+seed+1|+verilator+seed+2|+verilator+seed+3|+verilator+seed+4|+verilator+seed+5|+verilator+seed+6|+rd_sync_stages=3 +wr_half_ps=4134 +rd_half_ps=33069|+rd_sync_stages=3 +verilator+seed+7|+rd_sync_stages=3 +verilator+seed+8"
   [tb_register_ring]="+verilator+seed+1|+verilator+seed+2"
+  [tb_ring_resets]="+verilator+seed+1|+random_phase +verilator+seed+2|+random_phase +verilator+seed+3"
   [tb_output_port]="+verilator+seed+1|+verilator+seed+2"
   [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort|+fault=cell|+entry=reset|+entry=reset +fault=cell"
   [tb_pad_ring]="+verilator+seed+1"
 )
-order=(tb_async_fifo tb_register_ring tb_output_port tb_memory_bist tb_pad_ring)
+order=(tb_async_fifo tb_register_ring tb_ring_resets tb_output_port tb_memory_bist tb_pad_ring)
 if [ $# -gt 0 ]; then
   order=("$@")
+fi
+
+# Connect a ring that still has its hand-over reset port, so the ring benches
+# can be run on earlier RTL
+defines=()
+if grep -q handover_rst_n "$rtl/register_ring.sv"; then
+  echo "the ring in $rtl has a hand-over reset port"
+  defines+=(+define+RING_HANDOVER_RESET)
 fi
 
 failed=0
 for bench in "${order[@]}"; do
   echo "build $bench"
-  if ! verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL \
+  if ! verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL "${defines[@]}" \
         "$root/tests/unit/kit.vlt" ${files[$bench]:?no such bench $bench} --top-module "$bench" \
         -Mdir "$work/$bench" -o "$bench" > "$work/$bench.build.log" 2>&1; then
     grep -m 10 -E "^%Error" "$work/$bench.build.log" || true
