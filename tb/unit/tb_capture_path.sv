@@ -67,6 +67,7 @@ module tb_capture_path;
   async_fifo #(.WIDTH(25), .DEPTH_LOG2(3)) u_capture_fifo (
     .wr_clk   (smp_clk),
     .wr_rst_n (rst_n),
+    .wr_clear (1'b0),
     .wr_en    (fifo_write),
     .wr_data  (fifo_wdata),
     .wr_full  (fifo_full),
