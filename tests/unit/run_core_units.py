@@ -17,7 +17,17 @@ BENCHES = {
     "tb_tap_tracker": ["tap_tracker.sv", "clock_gate.sv"],
     "tb_response_sender": ["response_sender.sv"],
     "tb_sequencer": ["sequencer.sv", "clock_gate.sv"],
+    "tb_header_holdoff": ["capture_control.sv", "block_former.sv", "sequencer.sv", "response_sender.sv",
+                          "sram_arbiter.sv", "clock_gate.sv"],
 }
+
+
+def defines():
+    """Connect a block former without queued_halves, so the benches can run on earlier RTL."""
+    if "queued_halves" not in (RTL / "block_former.sv").read_text():
+        print("the block former in %s has no queued_halves" % RTL, flush=True)
+        return ["+define+FORMER_WITHOUT_QUEUE"]
+    return []
 
 
 def run(name, sources, extra):
@@ -27,7 +37,7 @@ def run(name, sources, extra):
     files += [str(ROOT / "tb" / "unit" / model) for model in ("unit_sram.sv", "sg13g2_slgcp_1.sv", name + ".sv")]
     print("building %s" % name, flush=True)
     build = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
-                            "--top-module", name, "-Mdir", str(work)] + files,
+                            "--top-module", name, "-Mdir", str(work)] + defines() + files,
                            capture_output=True, text=True)
     if build.returncode != 0:
         print(build.stdout[-3000:] + build.stderr[-3000:])
