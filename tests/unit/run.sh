@@ -13,6 +13,7 @@ sram_models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_
 rtl=${RTL_DIR:-$root/rtl}
 tb="$root/tb/unit"
 gate="$rtl/clock_gate.sv $tb/sg13g2_slgcp_1.sv"
+core=$(ls "$rtl"/*.sv | grep -v /channel_estimator.sv)
 
 # bench name, its files, and the plusargs of each run separated by |
 declare -A files=(
@@ -22,6 +23,7 @@ declare -A files=(
   [tb_output_port]="$tb/tb_output_port.sv $rtl/output_port.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_memory_bist]="$tb/tb_memory_bist.sv $rtl/memory_bist.sv $rtl/sync_cell.sv $rtl/sram_512x32.sv
     $rtl/sram_256x32.sv $rtl/sram_64x64.sv $gate $sram_models"
+  [tb_output_crossing]="$tb/tb_output_crossing.sv $core $tb/sg13g2_slgcp_1.sv $sram_models"
   [tb_pad_ring]="$tb/tb_pad_ring.sv $rtl/channel_estimator.sv $tb/pad_ring/estimator_core.sv
     $kit/sg13g2_io/verilog/sg13g2_io.v"
 )
@@ -31,9 +33,10 @@ declare -A runs=(
   [tb_ring_resets]="+verilator+seed+1|+random_phase +verilator+seed+2|+random_phase +verilator+seed+3"
   [tb_output_port]="+verilator+seed+1|+verilator+seed+2"
   [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort|+fault=cell|+entry=reset|+entry=reset +fault=cell"
+  [tb_output_crossing]="+verilator+seed+1|+verilator+seed+2|+verilator+seed+3"
   [tb_pad_ring]="+verilator+seed+1"
 )
-order=(tb_async_fifo tb_register_ring tb_ring_resets tb_output_port tb_memory_bist tb_pad_ring)
+order=(tb_async_fifo tb_register_ring tb_ring_resets tb_output_port tb_output_crossing tb_memory_bist tb_pad_ring)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
