@@ -546,15 +546,21 @@ interface description, and are not part of sign-off. Each runner builds with
 Verilator, prints its progress and ends with a pass or fail line. Set
 ``RTL_DIR`` to run the first two runners on a copy of the RTL, and ``--rtl``
 for the engine. ``BUILD_DIR`` moves the build folders, and may be relative to
-the folder you start from.
+the folder you start from. On a copy whose ``register_ring`` still has the
+``handover_rst_n`` port, ``run.sh`` builds with ``RING_HANDOVER_RESET``, and on
+one whose ``block_former`` has no ``queued_halves`` input,
+``run_core_units.py`` builds with ``FORMER_WITHOUT_QUEUE``. The ring and
+hold-off benches then connect the earlier ports and, for the ring, the earlier
+reset wiring, so you can run them on the RTL of commit 81cf144.
 
 ========================================  ==============================================================
 Runner                                    Benches
 ========================================  ==============================================================
-``tests/unit/run.sh``                     ``tb_async_fifo``, ``tb_register_ring``, ``tb_output_port``,
-                                          ``tb_memory_bist``, ``tb_pad_ring``
+``tests/unit/run.sh``                     ``tb_async_fifo``, ``tb_register_ring``, ``tb_ring_resets``,
+                                          ``tb_output_port``, ``tb_output_crossing``, ``tb_memory_bist``,
+                                          ``tb_pad_ring``
 ``tests/unit/run_core_units.py``          ``tb_capture_path``, ``tb_tap_tracker``,
-                                          ``tb_response_sender``, ``tb_sequencer``
+                                          ``tb_response_sender``, ``tb_sequencer``, ``tb_header_holdoff``
 ``tests/unit/run_transform_engine.py``    ``transform_engine_tb`` with one and two lanes
 ``tests/unit/check_gate_cell.sh``         ``tb_gate_cell`` on the unit benches' cell model (Verilator and
                                           Icarus) and on the PDK's cell model (Icarus)
@@ -565,21 +571,36 @@ Runner                                    Benches
 Every bench of a module with a clock gate compiles ``rtl/clock_gate.sv`` and
 the cell model ``tb/unit/sg13g2_slgcp_1.sv``. ``tests/unit/lint.sh`` reads the
 wrapper with the SRAM wrappers, ``register_ring`` and ``memory_bist``, and takes
-the cell from the PDK's Liberty as a black box in Yosys.
+the cell from the PDK's Liberty as a black box in Yosys. It lints
+``async_fifo`` twice, the second time with ``RD_SYNC_STAGES`` at 3 as in the
+output FIFO.
 
 ========================  ========================================================================
 Bench                     What it covers
 ========================  ========================================================================
-``tb_async_fifo``         Eight runs at fixed and random clock ratios, with traffic, a reset in
-                          mid-traffic, and a fill with the reader stopped.
-``tb_register_ring``      Two chips on one ring: reads, writes, every hand-over kind, writes to
-                          read-only and unused addresses, the hand-over time, writes dropped
-                          while busy or while the core is in reset, the resend after a core
-                          reset, the status copy, board and core resets in mid-hand-over, a
-                          write completed by a one-cycle shift, and the five gates.
+``tb_async_fifo``         Eleven runs at fixed and random clock ratios, three of them with three
+                          read synchronizer stages, with traffic, a reset in mid-traffic, a
+                          clear of the write side while the read side is in reset (no word
+                          written during the clear may come out), and a fill with the reader
+                          stopped.
+``tb_register_ring``      Two chips on one ring, each with the core's reset crossing (held
+                          reset request and acknowledge): reads, writes, every hand-over kind,
+                          writes to read-only and unused addresses, the hand-over time, writes
+                          dropped while busy or while the core is in reset, a write at the
+                          first edge after STATUS[1] falls, the resend after a core reset, the
+                          status copy, board and core resets in mid-hand-over, a write
+                          completed by a one-cycle shift, and the five gates.
+``tb_ring_resets``        One chip with the core's reset wiring from both pads: a core reset
+                          after a board reset while the status copy arrives, and reads of the
+                          status copy at a core reset (below).
 ``tb_output_port``        Responses at full rate, core resets in mid-response, at the last tap
-                          and with the port held off, and a board reset in mid-response followed
-                          by the rest of that response, which must be discarded.
+                          and with the port held off, the FIFO emptied by the port after a
+                          core reset, and a board reset in mid-response followed by the rest of
+                          that response, which must be discarded. The FIFO is wired as in the
+                          core, so a core reset leaves it as it is.
+``tb_output_crossing``    The whole ``estimator_core`` under 60 core resets at random phases
+                          against ``brd_clk``, with the output FIFO written in place of the
+                          sender (below).
 ``tb_memory_bist``        The march over all eleven SRAMs, the guard cycles around every change
                           of ``A_BIST_EN``, faults at the read port of a bank and a tracker SRAM,
                           a stuck cell in capture SRAM 2, an abandoned march, a core reset in
@@ -590,15 +611,18 @@ Bench                     What it covers
 ``tb_capture_path``       Capture input, FIFO, beat counting and the block former: lock, lost
                           and misplaced marks, a FIFO backlog, the cyclic block, tail validity,
                           tails suppressed by the sender, the header gating and tail
-                          suppression by running work and waiting responses (below), and the
-                          pop and beat gates.
+                          suppression by running work, queued transforms and waiting responses
+                          (below), and the pop and beat gates.
 ``tb_tap_tracker``        Ten tracker passes against the reference model with grants refused at
                           random, behind a clock gate with the core's enable, and the gate
                           between passes.
 ``tb_response_sender``    The send order, hold-off across a frame end, a cancelled branch and a
                           board reset in mid-response.
 ``tb_sequencer``          The schedule, drops and table states around a stand-in engine and
-                          tracker, and the six gates.
+                          tracker, ``queued_halves`` against the transform queue in every
+                          cycle, and the six gates.
+``tb_header_holdoff``     Capture control, block former, sequencer and sender with a stand-in
+                          engine and tracker, in the two-mark case with board resets (below).
 ``transform_engine_tb``   Ten blocks per lane count against the reference model with 30% of
                           grants refused, the bank loop latency, and every assertion of the
                           engine proof's checker, which the runner binds into the bench.
@@ -608,11 +632,13 @@ Bench                     What it covers
 ========================  ========================================================================
 
 The gating frames of ``tb_capture_path`` start from a reset after the older
-frames and drive ``work_halves`` and ``pending_halves`` from the bench. In
-frame 11, branch 0 works and branch 2 waits on the half that the header is
-written to, while branches 1 and 3 work or wait on the other half. In frame 12
-branch 1 starts work on the written half at header sample 128 and branch 2
-waits there from sample 192, and both masks fall before the header end. The
+frames and drive ``work_halves``, ``queued_halves`` and ``pending_halves`` from
+the bench. In frame 11, branch 0 works and branch 2 waits on the half that the
+header is written to, while branches 1 and 3 work or wait on the other half. In
+frame 12 branch 1 starts work on the written half at header sample 128, branch 2
+waits there from sample 192 and branch 0's transform is queued there from
+sample 64. The work and waiting masks fall before the header end, and the
+queued mask stays up through it, which must keep every tail. The
 bench takes a copy of the written half at each frame start and requires every
 held-off sample to keep its old word and every other sample to hold its block
 value. It also requires the tails of branches 0 and 1 in frame 11 to be
@@ -631,7 +657,85 @@ Change                                            Outcome
 ``work_halves`` indexed by ``!parity``            ``FAIL tb_capture_path: 10 errors``, first ``frame 11 branch 0 word 0``
 ``work_busy`` left out of ``suppress_q``          ``FAIL tb_capture_path: 4 errors``, first ``suppressed tail of frame 11
                                                   branch 0 written at word 0``
+``queued_halves`` term left out                   ``FAIL tb_capture_path: 5 errors``, first ``frame 12 branch 0 word 64:
+                                                  020bff23, expected fd5d0051 (held off)``
+``queued_halves`` added to the tail suppression   ``FAIL tb_capture_path: 2 errors``, first ``frame 13: tail_valid 1110,
+                                                  expected 1111``
 ================================================  ======================================================================
+
+Reset crossings and queued transforms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four directed tests cover the reset and frame-mark rules that the RTL of
+commit 81cf144 broke. Each fails on that RTL and passes on the current one.
+
+``tb_header_holdoff`` connects the real capture control, block former,
+sequencer and sender with the core's capture SRAM arbiters, and models the
+engine (2,673 cycles, reading the block at its start and writing its estimate
+at its end) and the tracker. It plays test frames with four valid tails. Two
+marks come 104 and 502 beats after the header end of frame 2 (t = 0), so the
+header of frame 4 is written into the half of frame 2's blocks from about
+t = 2,008 to t = 6,104. The case runs without a board reset and with a 24-cycle
+board reset at the sender at t = 2,600, 3,500, 4,400 and 5,300. The bench
+requires that the block former never writes into the half of a branch whose
+transform waits in the queue or whose transform or tracker pass runs, that
+every transform reads the block of its header end and every tracker pass the
+estimate, and that at the next header end in lock exactly the branches whose
+work or response still ran have no tail. On the current RTL the transforms of
+frame 2 start at t = 2, 2,675 and 5,348, branch 3 is left out at t = 6,104 and
+keeps its tails, and frame 5 estimates branches 0, 1 and 3 after each board
+reset.
+
+``tb_ring_resets`` drives one ring from the two reset pads through the core's
+reset synchronizers and its held core reset request. Its ``+test`` plusarg
+selects one part:
+
+* ``config_after_resets`` writes CONFIG ``0x00010800`` and TRACKER ``0x328``,
+  pulses ``brd_rst_n`` for two board periods and then ``core_rst_n`` for
+  100 ns or 2 us, starting 5 ns after the 8th to 11th board edge after the
+  release. Once STATUS[2:1] reads 0, CONFIG and TRACKER must read the host's
+  values or the reset values (``0x00010EC4``, ``0x220``), and the last CONFIG
+  hand-over and the core's configuration must equal what they read. The
+  current RTL gives the reset values after edges 8 to 10 and the host's values
+  after edge 11.
+* ``status_at_core_reset`` reads STATUS and FRAMES with the copy locked while
+  ``core_rst_n`` falls 1 to 4 edges before the execute edge, at five phases of
+  the status copy. Where STATUS[1] reads 1 at the execute edge the reads must
+  return ``0x2`` and 0, and elsewhere the copy or 0.
+
+``tb_output_crossing`` runs the whole ``estimator_core`` with the PDK's SRAM
+models. Forces on the sender's ``fifo_write`` and ``fifo_data`` write
+responses into the output FIFO, stop at once when the core reset is asserted
+and resume 20 board edges after STATUS[1] falls. ``out_ready`` is random and
+the core resets last 1 ns to 3 us at random phases. The bench asserts that
+``output_empty`` changes only at a ``brd_clk`` edge and ``output_read_data``
+only at one or while the FIFO reads empty. At the port, every response must be
+256 taps of one branch with ``out_start`` on tap 0 of quarter point 0, every
+tap must be its own or a zero tap, zero taps must follow a core reset with at
+most three real taps after it, and PADDED must equal the padded responses.
+
+==============================================  ===================================================================  ==========================================
+Test                                            Failing line on commit 81cf144                                       Current RTL
+==============================================  ===================================================================  ==========================================
+``tb_header_holdoff``                           ``board reset at t = 2600: header or tail sample of branch 1         ``PASS tb_header_holdoff``, 0 errors in
+                                                written to word 37 of half 0 at t = 2611 while its transform         every case
+                                                waits``. Every reset time fails (573, 395, 227 and 57 errors).
+``tb_ring_resets +test=config_after_resets``    ``core reset of 100 ns 5 ns after board edge 9: CONFIG reads         ``outcomes: 2 with the host's values, 6
+                                                00000000 and TRACKER 00000000, expected the host's or the reset      with the reset values``, ``PASS
+                                                values``, and the same after edge 10 and for 2 us.                   tb_ring_resets``
+``tb_ring_resets +test=status_at_core_reset``   ``STATUS shifted 0 cycles after a copy with the core reset 3 edges   ``PASS tb_ring_resets``, with ``0x2`` and 0
+                                                before it, at the first edge with STATUS[1] at 1: STATUS reads       at the first edge at all five phases
+                                                00000003, expected 00000002``, and FRAMES reads ``00000005``.
+``tb_output_crossing``                          ``output_empty changed to 1 at 118705.278 ns, 20.637 ns after a      ``PASS tb_output_crossing`` on three seeds,
+                                                brd_clk edge``, with 52 to 57 errors on each seed.                   43 to 46 padded of 62 to 65 responses
+==============================================  ===================================================================  ==========================================
+
+On commit 81cf144's RTL ``tb_output_crossing`` finds nothing wrong at the port,
+because a zero-delay simulation cannot show the metastability that a clear
+between ``brd_clk`` edges risks, so only its assertion fails. On the current
+RTL the three seeds saw ``output_empty`` change 894 to 1,296 times and
+``output_read_data`` about 10,000 times. The three new benches took 48 s
+together, builds included.
 
 Clock gates
 ~~~~~~~~~~~
@@ -768,8 +872,16 @@ These remain open in the unit benches and proofs:
   cover the output pass.
 * ``tb_capture_path`` drives the work and waiting-response masks itself, so it
   checks the block former's rule and not that the sequencer and the sender
-  raise the masks at the right cycles. The top-level bench's release 1.1
-  phases cover the masks in the chip.
+  raise the masks at the right cycles. ``tb_header_holdoff`` runs the real
+  sequencer and sender, but only in its two-mark case. The top-level bench's
+  release 1.1 phases cover the masks in the chip.
+* ``tb_output_crossing`` resumes its writes only once the board side sees the
+  core run again, so no response starts while the port still empties the FIFO
+  after a core reset. Such a response would be discarded without a count. The
+  sender cannot have one, because the table is invalid after a core reset.
+* ``tb_ring_resets`` and ``tb_register_ring`` model the core by a register of
+  the configuration that it was last handed and by status inputs that the
+  bench sets.
 * ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
   model from their own root.
 * ``tb_tap_tracker`` catches the tracker gate's inverted test enable by the
