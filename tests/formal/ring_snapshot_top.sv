@@ -12,8 +12,6 @@ module ring_snapshot_top #(
   input logic        core_stop,
   input logic        ring_in,
   input logic        ring_en,
-  input logic        core_in_reset_brd,
-  input logic        core_reset_seen,
   input logic        status_locked,
   input logic [1:0]  status_table_state,
   input logic [8:0]  status_table_words,
@@ -31,7 +29,8 @@ module ring_snapshot_top #(
   reg       first_step = 1'b1;
   reg       brd_last = 1'b0;
   reg [5:0] brd_level_steps = 6'd0;
-  logic     handover_rst_n;
+
+  wire      brd_edge_rst_n;
 
   // Start in reset and hold the test strap
   // core_clk toggles at every step, and brd_clk holds each level for at least
@@ -48,37 +47,25 @@ module ring_snapshot_top #(
     end
   end
 
+  // The edge reset synchronizer has no reset, so the first step also puts
+  // the board registers in reset, as a pad reset held from power-up does.
   always @* begin
     if (first_step) begin
-      assume (!brd_rst_n && !core_rst_n);
+      assume (!brd_rst_n && !core_rst_n && !brd_edge_rst_n);
     end else if (brd_clk != brd_last) begin
       assume (brd_level_steps >= BRD_LEVEL_STEPS);
     end
   end
 
-  // Derive the hand-over reset from the core reset, as the core does
-  reset_sync u_handover_reset_sync (
-    .clk       (brd_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (handover_rst_n)
-  );
-
-  register_ring u_ring (
+  ring_core_resets u_model (
     .brd_clk            (brd_clk),
+    .core_clk           (core_clk),
     .brd_rst_n          (brd_rst_n),
-    .test_enable        (1'b0),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .brd_edge_rst_n     (brd_edge_rst_n),
     .ring_in            (ring_in),
     .ring_en            (ring_en),
-    .ring_out           (),
-    .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
-    .core_in_reset_brd  (core_in_reset_brd),
-    .core_reset_seen    (core_reset_seen),
-    .handover_rst_n     (handover_rst_n),
-    .cmd_valid          (),
-    .cmd_kind           (),
-    .cmd_data           (),
     .status_locked      (status_locked),
     .status_table_state (status_table_state),
     .status_table_words (status_table_words),
