@@ -23,6 +23,7 @@ module ring_core_resets (
   input  logic [15:0] padded_count
 );
 
+  logic       bist_rst_n;
   logic       run_rst_n;
   logic       brd_sync_rst_n;
   logic       brd_edge_sync_n;
@@ -36,9 +37,18 @@ module ring_core_resets (
   logic       core_in_reset_brd;
 
   // Derive the resets and the reset crossing as estimator_core does
-  reset_sync u_run_reset_sync (
+  // BIST is left out. Its hold only keeps the core in reset longer, as a
+  // longer core_rst_n pulse does.
+  reset_sync u_bist_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (bist_rst_n)
+  );
+
+  reset_sync u_run_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (bist_rst_n),
     .test_mode (test_mode),
     .rst_n_out (run_rst_n)
   );

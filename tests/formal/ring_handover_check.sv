@@ -6,31 +6,27 @@ module ring_handover_check (
   input logic run_rst_n
 );
 
-  logic reset_epoch_q = 1'b0;
-  logic request_epoch_q = 1'b0;
-  logic request_in_reset_q = 1'b1;
-  logic request_rise;
-  logic stale;
-  logic taken_after_reset_q = 1'b0;
+  logic       request_rise;
+  logic       stale;
+  logic [1:0] later_resets_q = 2'd0;
+  logic       taken_after_reset_q = 1'b0;
 
-  // Count core resets by their assertion
-  always_ff @(negedge run_rst_n) begin
-    reset_epoch_q <= ~reset_epoch_q;
-  end
-
-  // Note the reset count as each request rises, and whether the core was in reset then
-  // The request that is up at power-up counts as raised in reset.
+  // Mark the last request stale while the core is in reset, and fresh when one rises outside it
+  // The request that is up at power-up is stale, because the core starts in reset.
   assign request_rise = !u_ring.handover_req_q && (u_ring.send_ring || u_ring.send_resend) && !u_ring.core_reset_seen;
 
-  always_ff @(posedge brd_clk) begin
-    if (request_rise) begin
-      request_epoch_q <= reset_epoch_q;
-      request_in_reset_q <= !run_rst_n;
+  always_ff @(posedge brd_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      stale <= 1'b1;
+    end else if (request_rise) begin
+      stale <= 1'b0;
     end
   end
 
-  // The last request rose before a core reset or during one
-  assign stale = (request_epoch_q != reset_epoch_q) || request_in_reset_q;
+  // Count the core resets after power-up
+  always_ff @(negedge run_rst_n) begin
+    later_resets_q <= later_resets_q == 2'd3 ? 2'd3 : later_resets_q + 2'd1;
+  end
 
   // Never take a request that was up in a core reset
   always_comb begin
@@ -66,7 +62,7 @@ module ring_handover_check (
 
   // Reach a take after a core reset, of a request raised after it
   always_ff @(posedge core_clk) begin
-    taken_after_reset_q <= taken_after_reset_q | (u_ring.handover_take & (reset_epoch_q != 1'b0));
+    taken_after_reset_q <= taken_after_reset_q | (u_ring.handover_take & (later_resets_q != 2'd0));
   end
 
   always_comb begin

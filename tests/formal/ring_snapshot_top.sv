@@ -2,7 +2,9 @@
 
 module ring_snapshot_top #(
   parameter int BRD_LEVEL_STEPS = 2,
-  parameter bit CORE_CAN_STOP   = 1'b0
+  parameter int BRD_LEVEL_MAX   = 0,
+  parameter bit CORE_CAN_STOP   = 1'b0,
+  parameter int TEST_MODE       = 2
 ) (
   input logic        brd_clk,
   input logic        core_clk,
@@ -34,15 +36,18 @@ module ring_snapshot_top #(
 
   // Start in reset and hold the test strap
   // core_clk toggles at every step, and brd_clk holds each level for at least
-  // BRD_LEVEL_STEPS steps with no upper bound, so a board period spans at
-  // least BRD_LEVEL_STEPS core periods at any phase. CORE_CAN_STOP lets
-  // core_clk pause for any number of steps while brd_clk runs.
+  // BRD_LEVEL_STEPS steps, so a board period spans at least BRD_LEVEL_STEPS
+  // core periods at any phase. BRD_LEVEL_MAX, where it is not 0, bounds each
+  // level from above in the same way. CORE_CAN_STOP lets core_clk pause for
+  // any number of steps while brd_clk runs. TEST_MODE holds the strap at 0
+  // or 1, or leaves it free at 2.
   always @($global_clock) begin
     first_step <= 1'b0;
     brd_last <= brd_clk;
     brd_level_steps <= (brd_clk != brd_last) ? 6'd1 : (brd_level_steps == 6'd63 ? 6'd63 : brd_level_steps + 6'd1);
     if (!first_step) begin
       assume (test_mode == $past(test_mode));
+      assume (TEST_MODE == 2 || test_mode == TEST_MODE[0]);
       assume (core_clk != $past(core_clk) || (CORE_CAN_STOP && core_stop));
     end
   end
@@ -54,6 +59,8 @@ module ring_snapshot_top #(
       assume (!brd_rst_n && !core_rst_n && !brd_edge_rst_n);
     end else if (brd_clk != brd_last) begin
       assume (brd_level_steps >= BRD_LEVEL_STEPS);
+    end else if (BRD_LEVEL_MAX != 0) begin
+      assume (brd_level_steps < BRD_LEVEL_MAX);
     end
   end
 
