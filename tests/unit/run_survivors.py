@@ -33,19 +33,19 @@ class Mutant:
 
 # Survivors of the sign-off mutant check, by line of rtl/ and the check that must catch each
 SURVIVORS = [
-    Mutant("last_tail", "block_former.sv", 46, "beat_sample == 8'd63", "1'b1", "tb_capture_path"),
-    Mutant("discard_head", "output_port.sv", 57, "~in_response_q & head_ready", "~1'b1 & head_ready",
+    Mutant("last_tail", "block_former.sv", 47, "beat_sample == 8'd63", "1'b1", "tb_capture_path"),
+    Mutant("discard_head", "output_port.sv", 62, "~in_response_q & head_ready", "~1'b1 & head_ready",
            "tb_output_port"),
     Mutant("rcp_req_q", "transform_engine.sv", 479, "({1'b0, bin_next[7:2]} < group_next)", "1'b1",
            "transform_engine_tb"),
-    Mutant("core_in_reset_brd", "estimator_core.sv", 177, "!core_ready_brd", "1'b0", "board_reset_window"),
-    Mutant("mirror_fresh_q", "register_ring.sv", 278, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    Mutant("core_in_reset_brd", "estimator_core.sv", 201, "!core_ready_brd", "1'b0", "board_reset_window"),
+    Mutant("mirror_fresh_q", "register_ring.sv", 287, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
     # Sign-off names this one by the cell's instance line, 10, and its SCE pin is on line 13
     Mutant("tracker_gate_sce", "clock_gate.sv", 13, "(test_enable)", "(~test_enable)", "tb_tap_tracker"),
 ]
 
 # An 8-bit counter compared with its top value, which >= cannot change
-HARMLESS = Mutant("harmless", "output_port.sv", 58, "== 8'd255", ">= 8'd255", "tb_output_port")
+HARMLESS = Mutant("harmless", "output_port.sv", 63, "== 8'd255", ">= 8'd255", "tb_output_port")
 
 CHECK_OF_FILE = {
     "block_former.sv": "tb_capture_path",
