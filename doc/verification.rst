@@ -290,23 +290,27 @@ Survivors
 ~~~~~~~~~
 
 The table lists the five survivors of the run on the gated RTL and the
-``output_port.sv`` survivor of releases 1.0 and 1.1, which neither draw picked.
-On release 1.1's RTL the ring survivor stood at line 258. None of them changes
-a pin in any run of the top-level bench. The first three are caught by a unit
-bench, which sign-off does not run, and a proof shows that the third changes
-no output of the tracker and the fourth no signal. The last two are settled by
-proofs of equivalence, the ring's under a lower bound on the clock ratio.
+``output_port.sv`` survivor of releases 1.0 and 1.1, which neither draw picked,
+at their lines in the current RTL. The reset and frame-mark change of commit
+d043dd4 moved four of them from the lines that the gated run named
+(``block_former.sv:46``, ``output_port.sv:57``, ``estimator_core.sv:177`` and
+``register_ring.sv:278``), and the code of each is still there. On release
+1.1's RTL the ring survivor stood at line 258. None of them changes a pin in
+any run of the top-level bench. The first three are caught by a unit bench,
+which sign-off does not run, and a proof shows that the third changes no output
+of the tracker and the fourth no signal. The last two are settled by proofs of
+equivalence, the ring's under bounds on the clock ratio.
 
 ===========================  ====================================  ==================================================  ====================================
 Line                         Change                                Why the top-level bench passes                      Caught by
 ===========================  ====================================  ==================================================  ====================================
-``block_former.sv:46``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first      ``tb_capture_path``, which requires
+``block_former.sv:47``       ``beat_sample == 8'd63`` stuck at 1   The tail-valid flag is set by a branch's first      ``tb_capture_path``, which requires
                              in ``last_tail``                      tail write instead of its 64th. It is read only at  every tail to turn valid with its
                                                                    a header end, the body is at least 2,048 samples,   64th word
                                                                    and every event that stops a tail early (a
                                                                    misplaced or missing mark, a core reset, BIST)
                                                                    also clears the flag.
-``output_port.sv:57``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0       ``tb_output_port``, which writes the
+``output_port.sv:62``        ``in_response_q`` stuck at 1 in       The port would hang on an entry without tap 0       ``tb_output_port``, which writes the
                              ``discard_head``                      instead of discarding it. The sender writes such    rest of a response after a board
                                                                    an entry only in shift mode, where the capture      reset, so the port must discard it
                                                                    cannot follow a stream and no branch is estimated.
@@ -319,17 +323,17 @@ Line                         Change                                Why the top-l
 ``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    While reciprocal reads remain the compare is never  ``engine_pacing.sby``, which proves
                              at 1                                  false, whatever the table grants.                   the compare true in every reachable
                                                                                                                        cycle for one and two lanes
-``estimator_core.sv:177``    ``!core_ready_brd`` stuck at 0 in     The core's running flag is 0 only while its reset   ``board_reset_window.sby``, which
+``estimator_core.sv:201``    ``!core_ready_brd`` stuck at 0 in     The core's running flag is 0 only while its reset   ``board_reset_window.sby``, which
                              ``core_in_reset_brd``                 request is 1, and both cross to ``brd_clk``         proves that no reader of the signal
                                                                    through equal synchronizers. The terms differ only  acts where its terms differ, at any
                                                                    at the first two edges after a board reset, while   clock ratio
-                                                                   the output FIFO's read side is still held in reset
-                                                                   and the ring can have shifted at most one bit.
-``register_ring.sv:278``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  ``ring_snapshot.sby``, which proves
+                                                                   the output FIFO's read side is still empty and the
+                                                                   ring can have shifted at most one bit.
+``register_ring.sv:287``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  ``ring_snapshot.sby``, which proves
                              the set of ``mirror_fresh_q``         first copy after a board reset. The mutant sets it  that both flags agree at every copy
-                                                                   while the mirror request is still high, the         while ``core_clk`` runs without a
-                                                                   original at the edge where it falls. They differ    pause at least twice as fast as
-                                                                   at a copy only if a hand-over acknowledge reaches   ``brd_clk``
+                                                                   while the mirror request is still high, the         while ``core_clk`` runs 2 to 9 times
+                                                                   original at the edge where it falls. They differ    as fast as ``brd_clk``
+                                                                   at a copy only if a hand-over acknowledge reaches
                                                                    the board side between those two edges.
 ===========================  ====================================  ==================================================  ====================================
 
@@ -354,42 +358,49 @@ caught::
     python3 tests/unit/run_survivors.py [--harmless] [--only NAME] [--extra-mutant FILE:LINE:OLD:NEW]
 
 ``--harmless`` adds ``== 8'd255`` changed to ``>= 8'd255`` on the 8-bit tap
-counter of ``output_port.sv:58``, which alters nothing, and must be reported
+counter of ``output_port.sv:63``, which alters nothing, and must be reported
 as survived. ``--extra-mutant`` adds any other change to a file that a check
 covers. On this tree the run ``python3 tests/unit/run_survivors.py`` took
-201 s while other jobs loaded the machine (load average about 10 on 15
-cores). The times include the build of each bench.
+128 s while two proofs ran beside it. The times include the build of each
+bench.
 
 =====  ===========================  =======================  ========  =======  ============================================
 Order  Change                       Check                    Result    Time     Outcome
 =====  ===========================  =======================  ========  =======  ============================================
-1      ``block_former.sv:46``       ``tb_capture_path``      CAUGHT    12.5 s   ``FAIL tb_capture_path: 38 errors``
-2      ``output_port.sv:57``        ``tb_output_port``       CAUGHT    17.8 s   Both runs fail
-3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    30.7 s   Bench passes, proved for one and two lanes
-                                                                                in 1.7 s and 1.9 s
-4      ``estimator_core.sv:177``    ``board_reset_window``   CAUGHT    11.4 s   Proved in 4.6 s, cover reached in 6.8 s
-5      ``register_ring.sv:278``     ``tb_register_ring``     CAUGHT    34.8 s   Bench passes, proved in 1.1 s, reach
-                                                                                covered in 4.2 s
-6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    7.5 s    ``FAIL tb_tap_tracker: 3 errors``, first
-                                                                                ``20 edges passed the idle tracker's gate``
+1      ``block_former.sv:47``       ``tb_capture_path``      CAUGHT    14.7 s   ``FAIL tb_capture_path: 38 errors``
+2      ``output_port.sv:62``        ``tb_output_port``       ERROR     0.0 s    Not judged, the bench fails on the
+                                                                                unchanged RTL
+3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    30.8 s   Bench passes, proved for one and two lanes
+                                                                                in 1.6 s and 1.8 s
+4      ``estimator_core.sv:201``    ``board_reset_window``   CAUGHT    12.2 s   Proved in 5.0 s, cover reached in 7.2 s
+5      ``register_ring.sv:287``     ``tb_register_ring``     ERROR     0.0 s    Not judged, the bench does not build
+6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    6.1 s    ``FAIL tb_tap_tracker: 3 errors``
 =====  ===========================  =======================  ========  =======  ============================================
 
-The run ended with ``SURVIVORS PASS: 6 changes: 6 caught, 0 survived, 0
-errors, in 201 s`` and status 0. Sign-off names the tracker gate's change by
+The run ended with ``SURVIVORS FAIL: 6 changes: 4 caught, 0 survived, 2
+errors, in 128 s``. Two unit benches do not yet follow the port changes of
+commit d043dd4. ``tb_register_ring`` still connects ``handover_rst_n`` and
+stops in Verilator with ``Pin not found: 'handover_rst_n'``, and
+``tb_output_port`` leaves ``port_live`` unconnected, so ``out_valid`` never
+rises and both of its runs end with ``FAIL tb_output_port: timeout``. The
+changes at ``output_port.sv:62`` and ``register_ring.sv:287`` must therefore be
+run again, with ``--only discard_head --only mirror_fresh_q --harmless``, once
+those benches are updated. The proof behind the ring change passes on the
+unchanged RTL (below), so that change is caught if the bench passes on its
+copy. The other checks passed on the unchanged RTL first:
+``tb_capture_path`` in 15.3 s, ``tb_tap_tracker`` in 6.8 s and
+``transform_engine_tb`` in 23.7 s. Sign-off names the tracker gate's change by
 the cell's instance on line 10, and the script changes its ``SCE`` connection
 on line 13. In the tracker bench the wrapper holds the only gate, so the copy
 changes exactly that gate.
 
-On the unchanged RTL every check passed first: ``tb_capture_path`` in
-14.7 s, ``tb_output_port`` in 12.4 s, ``tb_register_ring`` in 29.2 s,
-``tb_tap_tracker`` in 6.3 s and ``transform_engine_tb`` in 23.6 s. The run
-before these proofs, on the gated RTL with the two top-level reset runs as
-the check of the ``estimator_core.sv`` change, ended with ``SURVIVORS FAIL: 6
-changes: 4 caught, 2 survived, 0 errors, in 585 s``. There both reset runs
-and ``tb_register_ring`` passed on the changed copies, and the ring proof did
-not close. A run with ``--harmless`` and ``--only`` for the ``output_port.sv``,
-``estimator_core.sv`` and ``register_ring.sv`` changes (107 s) caught those
-three and reported the harmless change as survived, as it must, with status 1.
+Before the RTL change the same script caught all six changes at their older
+lines, with both benches and the ring proof passing on the unchanged RTL
+(``SURVIVORS PASS: 6 changes: 6 caught, 0 survived, 0 errors, in 201 s``),
+and a run with ``--harmless`` reported the harmless change as survived, as it
+must. The run before the two proofs of equivalence, with the two top-level
+reset runs as the check of the ``estimator_core.sv`` change, ended with
+``SURVIVORS FAIL: 6 changes: 4 caught, 2 survived, 0 errors, in 585 s``.
 
 Proofs
 ~~~~~~
@@ -418,9 +429,10 @@ because the invariants do not follow the output pass to its end. k-induction
 with yices proves every assertion at depth 4 (two core cycles, since each
 clock edge is a step) in under 2 s for each lane count
 (``cd tests/formal && sby -f --prefix ../../build/formal/engine_pacing
-engine_pacing.sby``). ``run_transform_engine.py`` binds the same checker into
-the engine unit bench, where the assumption is checked as an assertion at
-every start. Every assertion held over ten blocks for one and two lanes, with
+engine_pacing.sby``), on the RTL before and after the reset change of commit
+d043dd4, which does not touch the engine. ``run_transform_engine.py`` binds
+the same checker into the engine unit bench, where the assumption is checked
+as an assertion at every start. Every assertion held over ten blocks for one and two lanes, with
 30% of grants refused (``python3 tests/unit/run_transform_engine.py``) and
 with 90% (``--refuse 90 --seed 2``). In a copy of the engine under
 ``build/engine_bad/`` whose forward pass advances one write early, the proof,
@@ -438,77 +450,117 @@ between passes. The clock toggles at every step, inputs change only at rising
 edges, a pass starts only while the tracker is neither busy nor done and never
 on two edges in a row, and both copies start in reset with the same contents
 of the slot registers, which have no reset. k-induction with yices proves
-every assertion at depth 8 in 62 s (``cd tests/formal && sby -f --prefix
+every assertion at depth 8 in 56 s on the current RTL, which leaves the
+tracker as it was (``cd tests/formal && sby -f --prefix
 ../../build/formal/tracker_gate tracker_gate.sby``). Run from copies under
 ``build/tracker_bad/``, the proof failed in its base case at step 3 when the
 multiply counter of ``tap_tracker.sv`` lost its hold condition, and did not
 close when ``done`` was left out of the gated copy's enable, so that
 ``done`` stays high behind the closed gate.
 
-``tests/formal/ring_snapshot.sby`` runs ``register_ring`` with free inputs,
-the test strap held, and the hand-over reset derived from the core reset
-through a ``reset_sync`` as in the core. It also reads the gate wrapper and
-the cell model, with ``test_enable`` tied low. Its checker keeps the mutant's
-flag beside ``mirror_fresh_q`` and asserts that both agree whenever a copy can
-be taken. ``core_clk`` toggles at every solver step, and ``brd_clk`` holds
-each level for at least ``BRD_LEVEL_STEPS`` steps with no upper bound, so a
-board period spans at least that many core periods at any phase. In operation
-the ratio is 8.
+The three ring proofs share a harness. ``ring_core_resets.sv`` wraps
+``register_ring`` in a copy of ``estimator_core``'s reset logic, so that
+``core_reset_seen``, ``core_reset_held`` and ``core_in_reset_brd`` follow a
+core reset as in the chip: both core reset synchronizers, the board reset
+asserted and released on ``brd_clk`` edges, and the core reset request with its
+16-cycle hold, acknowledge and synchronizers. BIST is left out, since its hold
+only lengthens a reset. ``ring_snapshot_top.sv`` toggles ``core_clk`` at every
+solver step and holds each level of ``brd_clk`` for at least
+``BRD_LEVEL_STEPS`` and at most ``BRD_LEVEL_MAX`` steps, so a board period
+spans that many core periods at any phase. The test strap is held, at a value
+that a task may choose. The other inputs, the status values among them, are
+free. In operation the ratio is 8, and in shift mode 1.
 
-With free clocks the check cannot hold. The ``stale`` task (ratio 1 or more)
-reaches a copy with the two flags different in 25 steps from reset. In its
-trace the ring takes its first copy, a resend hands a configuration over, a
-board reset keeps the request up, and a core reset clears the request after
-the core's acknowledge has reached the first stage of its synchronizer, so the
-board side sees the acknowledge one edge after the mutant has set its flag.
-That needs a core acknowledge later than the mirror acknowledge of the wait,
-which is at least three board edges after the board reset. The ``stopped``
-task lets ``core_clk`` pause at will and runs it at least four times as fast
-as ``brd_clk`` otherwise. It reaches a differing copy in 84 steps (about a
-minute): a board reset keeps a request up, ``core_clk`` pauses with the
-request in the core's synchronizer, and after it resumes a core reset clears
-the request while the acknowledge is on its way to the board side. In both
-traces the early copy and the later one are made after the core reset that
-withdrew the hand-over, so both carry the core's reset configuration, and the
-change only ends the wait (STATUS[2]) one mirror handshake sooner.
+``tests/formal/ring_snapshot.sby`` settles the ``register_ring.sv:287``
+survivor. Its checker keeps the mutant's flag beside ``mirror_fresh_q`` and
+asserts that both agree whenever a copy can be taken. The RTL change made a
+core reset withdraw the hand-over request on a board edge through
+``core_reset_seen``, where it had cleared it between edges, and made the core
+take a request only after seeing it low since its reset, so the invariants
+were written again for it:
 
-At a ratio of 2 or more the core acknowledges a request within two board
-edges, so the ``prove`` task closes by k-induction at depth 12 in about 1 s.
-Ghost counts of board edges since the hand-over request rose, since it fell
-and since the board reset carry the invariants:
-
-* A request up for one board edge has reached the core's synchronizer, and
-  one up for two edges has been acknowledged. The first stage of the board
-  side's synchronizer holds that acknowledge from the second request edge and
-  the second stage from the third, once the board reset is one and two edges
-  past.
-* A request down for one edge has left the core's synchronizer, and one down
-  for two edges has no acknowledge left, with the board side following in the
-  same way.
-* No request rises during the wait, so a request held through it is at least
-  as old as the board reset. The mirror acknowledge of the wait rises only
-  three board edges after the reset.
+* A request that was up in a core reset stays away from the core. The core's
+  synchronizer samples it high from the reset on, so the core cannot arm
+  before it falls.
+* The core raises no mirror request while it holds its reset request, and
+  the board side clears the hand-over request on the edge at which it
+  acknowledges a core reset, so the synchronizers of each pair never carry a 1
+  together.
+* A request that has fallen leaves nothing in flight after two board edges,
+  and every synchronizer stage is counted from the board reset.
 * While the early flag leads, the mirror acknowledge is up and no hand-over
   request, acknowledge or synchronizer stage holds a 1, so the original sets
   its flag at the same acknowledge.
 
-The ``reach`` task, at the same ratio, covers a copy taken after a hand-over
-held through a board reset and one taken after a core reset cut it, both in 39
-steps, so the clock assumption does not rule that case out. Every task ends with
-``DONE (PASS, rc=0)`` (``cd tests/formal && sby -f --prefix
-../../build/formal/ring_snapshot ring_snapshot.sby``). Run from a copy under
-``build/ring_ratio1/`` with the ``prove`` task at ratio 1, the proof failed in
-its base case at step 15. On a copy with the mutant in ``rtl/``, the
-``stale`` cover was not reached within its 40 steps, because both flags then
-follow the same rule.
+With ``core_clk`` between 2 and 9 times as fast as ``brd_clk`` the ``prove``
+task closes by k-induction at depth 24 in 1 s, and the ``reach`` task covers a
+copy after a hand-over held through a board reset and one after a core reset
+cut it, both in 71 steps (43 s). Without the upper bound, k-induction does not
+close at depth 24 or 48. It fails on the invariant that nothing is in flight
+where the early flag can set, from a state that the bound excludes, and BMC
+with every board level at least 10 steps, on the main assertion alone, found
+no differing copy within 240 steps. The old ``stale`` and ``stopped`` tasks reached differing copies at a
+ratio of 1 and with a pausing core clock, through a core reset that cleared
+the request between board edges. The RTL no longer does that, and a cover run
+at a ratio of 1 or more reached no differing copy within 100 steps (18
+minutes), so both tasks were removed. Asserting the two flags equal at every step instead of at copies
+fails at step 49 in BMC, which shows that they do differ between copies.
+
+``tests/formal/ring_handover.sby`` proves the hand-over rule of the reset
+change. After a core reset the core takes no hand-over command that the board
+side requested before the reset or during it. The checker marks the last
+request stale while the core's run reset is asserted and fresh when a request
+rises outside a reset, and asserts that ``handover_take``, which ``cmd_valid``
+follows one core edge later, is never high for a stale request. Its invariants
+are the first group above. The ``prove`` task, with ``core_clk`` at least twice
+as fast as ``brd_clk``, closes by k-induction at depth 12 in under 1 s, and so
+do ``slow`` at a ratio of 1 or more and ``stopped`` with a pausing core clock.
+The ``cover`` task reaches a take in 4 steps and a take after a later core
+reset of a request raised after it in 84 steps (66 s). In BMC with the
+invariants removed, a copy of ``register_ring.sv`` without the arming term in
+``handover_take`` fails the assertion at step 4, and so does a copy that arms
+on the synchronizer's reset value, without the two settle cycles.
+
+``tests/formal/ring_mirror.sby`` proves that ``mirror_bundle_q`` does not
+change from the edge that raises its request at the board side's synchronizer
+input until the acknowledge has returned to the core. A core reset clears the
+core's side of the handshake, so there the hold lasts until the board side has
+let the request go and its acknowledge is low. The checker compares the bundle
+on every core edge of that interval, across core resets, and its invariants
+are the second group above. In functional mode with ``core_clk`` between 2 and
+9 times as fast as ``brd_clk`` the ``prove`` task closes by k-induction at
+depth 48 in 2 s. The ``scan`` task holds the test strap high, where the reset
+synchronizers are bypassed, at the ratio of 1 that shift mode uses, and closes
+at depth 48 in 2 s. The ``cover`` task reaches a hold that a core reset cut
+while the board side still has the request in 49 steps. A copy whose
+``mirror_load_q`` ignores ``core_reset_held`` fails the hold at step 30 in BMC.
+
+The mirror property does not hold above that ratio. BMC at a ratio of exactly
+10 in functional mode fails at step 194, in this order:
+
+#. A core reset is acknowledged, and the core drops its reset request, loads
+   the bundle and raises the mirror request.
+#. The next board edge samples the mirror request, and a second core reset on
+   that edge withdraws it and raises the reset request again.
+#. The core's 16-cycle hold ends while the board side's acknowledge of the
+   first reset is still high, so the core drops the reset request before the
+   board side has seen the second reset, and reloads the bundle.
+#. The reload comes while the board side's acknowledge of the withdrawn
+   request has not returned. In this trace the board side took the bundle on
+   the board edge just before the reload, so what it took is whole.
+
+The acknowledge of the first reset stays high until two board edges after the
+board side samples the core's request low, while the second reset's hold ends
+16 core cycles after its four-edge release. The two meet once a board period
+exceeds about 9 core periods.
 
 ``tests/formal/board_reset_window.sby`` covers the ``core_in_reset_brd``
 survivor. It reads the whole ``estimator_core`` with every input and all
 three clocks free, both resets asserted in the first step and the test strap
 held. The kit's SRAM models are cut points, so their read data is free. The
 two terms ``!core_ready_brd`` and ``core_reset_req_brd`` differ only while
-both synchronizers still hold their board reset values, from the release of
-``brd_sync_rst_n`` to its second board edge. The checker asserts that in that
+both synchronizers still hold their reset values, from the release of
+``brd_edge_rst_n`` to its second board edge. The checker asserts that in that
 window every reader of the signal ignores it:
 
 ===========================  ===================================================
@@ -517,26 +569,32 @@ Reader                       State asserted in the window
 ``output_port``              FIFO empty and no response open, so neither
                              ``head_ready`` nor ``pad_now`` nor the pending pad
                              can change
+Port flush flag              wherever it differs from a flag set by the reset
+                             request alone, the FIFO is empty, so no word is
+                             flushed or taken differently
 Ring hand-over block         ``snapshot_wait_q`` set, which blocks every send
-STATUS read                  no read of STATUS executes
+STATUS read                  no read of STATUS executes, and no other copy is
+                             read, so the masked read-back is the same
 Ring status copy             no copy taken and every copied register clear, so
                              clearing it changes nothing
 ===========================  ===================================================
 
-Invariants keep the reset request up while the core is not running, relate
-both synchronizers to the board's own running flag, and hold the ring's shift
-register, the mirror synchronizer and the output FIFO's read pointers at their
-reset values until the second edge. In test mode the FIFO's read side leaves
-reset with the board side, and its write pointer takes two board edges to
-arrive. The ``prove`` task closes by k-induction at depth 8 in about 4 s, and
-the ``cover`` task reaches the second window edge with the core running and
-a ring command executing in functional mode (10 steps), and with the FIFO's
-read side already out of reset in test mode (2 steps) (``cd tests/formal && sby
--f --prefix ../../build/formal/board_reset_window board_reset_window.sby``).
-In a copy under ``build/window_bad/`` whose board reset no longer resets the
-output FIFO (``output_request_n`` taken from ``run_rst_n`` alone), the proof
-did not close at depth 8 or 20, failing on the FIFO's write pointer in the
-window.
+Invariants keep the reset request up while the core is not running, count
+board edges from the board reset, and hold the ring's shift register, the
+mirror synchronizer and the output FIFO's read pointers at their reset values
+until the second edge. The write pointer reaches the read side through three
+stages, so the FIFO stays empty until the third edge, one edge after the
+window, which covers the flush flag that the window sets. The edge reset
+synchronizer has no reset, so the checks start once the first board reset has
+reached the board registers. The ``prove`` task closes by k-induction at depth
+8 in 4 s, and the ``cover`` task reaches the window's second edge with the
+core running and a ring command executing in functional mode (10 steps), and
+with the board side out of reset in test mode (2 steps), in 5 s (``cd
+tests/formal && sby -f --prefix ../../build/formal/board_reset_window
+board_reset_window.sby``). In a copy whose output FIFO reads the write
+pointer after two stages instead of three, the flush assertion failed at step
+4, and in a copy whose FIFO read side has no board reset, the window's empty
+assertion failed in the base case.
 
 Unit benches
 ------------
@@ -699,6 +757,18 @@ Gate with its enable one cycle late        Bench                 First failure
                                                                  0000beef``
 Tracker gate (``clock_gate.sv``)           ``tb_tap_tracker``    ``pass does not end``
 =========================================  ====================  ============================================================
+
+After the reset change of commit d043dd4 the same run ended with ``LATE
+GATES FAIL: 19 gates: 14 caught, 0 missed, 5 errors, in 175 s``. Every gate
+outside the ring was caught again, and every bench but ``tb_register_ring``
+passed on the unchanged RTL first. The five ring gates were not judged,
+because that bench still connects ``handover_rst_n`` and does not build. The
+script's pattern still matches each of them, including the hand-over and
+mirror gates whose enables changed (``shifted_q | resend_q`` and
+``mirror_load_q``), so only the bench is missing. Run ``python3
+tests/unit/run_late_gates.py --only register_ring.sv:u_config_clock_gate``
+and the same for the other four ring gates once the bench follows the new
+ports.
 
 Before the one-cycle-shift phase was added, the ring bench passed with the
 configuration and hand-over gates late. A late controller gate in
