@@ -2,7 +2,9 @@
 
 module ring_snapshot_top #(
   parameter int BRD_LEVEL_STEPS = 2,
-  parameter bit CORE_CAN_STOP   = 1'b0
+  parameter int BRD_LEVEL_MAX   = 0,
+  parameter bit CORE_CAN_STOP   = 1'b0,
+  parameter int TEST_MODE       = 2
 ) (
   input logic        brd_clk,
   input logic        core_clk,
@@ -12,8 +14,6 @@ module ring_snapshot_top #(
   input logic        core_stop,
   input logic        ring_in,
   input logic        ring_en,
-  input logic        core_in_reset_brd,
-  input logic        core_reset_seen,
   input logic        status_locked,
   input logic [1:0]  status_table_state,
   input logic [8:0]  status_table_words,
@@ -31,54 +31,48 @@ module ring_snapshot_top #(
   reg       first_step = 1'b1;
   reg       brd_last = 1'b0;
   reg [5:0] brd_level_steps = 6'd0;
-  logic     handover_rst_n;
+
+  wire      brd_edge_rst_n;
 
   // Start in reset and hold the test strap
   // core_clk toggles at every step, and brd_clk holds each level for at least
-  // BRD_LEVEL_STEPS steps with no upper bound, so a board period spans at
-  // least BRD_LEVEL_STEPS core periods at any phase. CORE_CAN_STOP lets
-  // core_clk pause for any number of steps while brd_clk runs.
+  // BRD_LEVEL_STEPS steps, so a board period spans at least BRD_LEVEL_STEPS
+  // core periods at any phase. BRD_LEVEL_MAX, where it is not 0, bounds each
+  // level from above in the same way. CORE_CAN_STOP lets core_clk pause for
+  // any number of steps while brd_clk runs. TEST_MODE holds the strap at 0
+  // or 1, or leaves it free at 2.
   always @($global_clock) begin
     first_step <= 1'b0;
     brd_last <= brd_clk;
     brd_level_steps <= (brd_clk != brd_last) ? 6'd1 : (brd_level_steps == 6'd63 ? 6'd63 : brd_level_steps + 6'd1);
     if (!first_step) begin
       assume (test_mode == $past(test_mode));
+      assume (TEST_MODE == 2 || test_mode == TEST_MODE[0]);
       assume (core_clk != $past(core_clk) || (CORE_CAN_STOP && core_stop));
     end
   end
 
+  // The edge reset synchronizer has no reset, so the first step also puts
+  // the board registers in reset, as a pad reset held from power-up does.
   always @* begin
     if (first_step) begin
-      assume (!brd_rst_n && !core_rst_n);
+      assume (!brd_rst_n && !core_rst_n && !brd_edge_rst_n);
     end else if (brd_clk != brd_last) begin
       assume (brd_level_steps >= BRD_LEVEL_STEPS);
+    end else if (BRD_LEVEL_MAX != 0) begin
+      assume (brd_level_steps < BRD_LEVEL_MAX);
     end
   end
 
-  // Derive the hand-over reset from the core reset, as the core does
-  reset_sync u_handover_reset_sync (
-    .clk       (brd_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (handover_rst_n)
-  );
-
-  register_ring u_ring (
+  ring_core_resets u_model (
     .brd_clk            (brd_clk),
+    .core_clk           (core_clk),
     .brd_rst_n          (brd_rst_n),
-    .test_enable        (1'b0),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .brd_edge_rst_n     (brd_edge_rst_n),
     .ring_in            (ring_in),
     .ring_en            (ring_en),
-    .ring_out           (),
-    .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
-    .core_in_reset_brd  (core_in_reset_brd),
-    .core_reset_seen    (core_reset_seen),
-    .handover_rst_n     (handover_rst_n),
-    .cmd_valid          (),
-    .cmd_kind           (),
-    .cmd_data           (),
     .status_locked      (status_locked),
     .status_table_state (status_table_state),
     .status_table_words (status_table_words),
