@@ -35,7 +35,7 @@ module ring_handover_check (
 
   // Keep the core's hand-over registers in their own order
   always_comb begin
-    assert (!u_ring.handover_settle_q[1] || u_ring.handover_settle_q[0]);
+    assert (u_ring.handover_settle_q != 2'd3);
     assert (!u_ring.handover_armed_q || u_ring.handover_settle_q[1]);
     assert (!u_ring.handover_ack_q || u_ring.handover_armed_q);
   end
@@ -49,7 +49,7 @@ module ring_handover_check (
     end
     if (stale && u_ring.handover_req_q) begin
       assert (!u_ring.handover_armed_q);
-      assert (!u_ring.handover_settle_q[0] || u_ring.u_handover_req_sync.stage1_q);
+      assert (u_ring.handover_settle_q == 2'd0 || u_ring.u_handover_req_sync.stage1_q);
       assert (!u_ring.handover_settle_q[1] || u_ring.handover_req_at_core);
     end
     if (stale && !u_ring.handover_req_q && u_ring.handover_settle_q[1]) begin

@@ -90,7 +90,7 @@ module ring_snapshot_check (
     assert (!u_bist_reset_sync.stage2_q || u_bist_reset_sync.stage1_q);
     assert (!u_run_reset_sync.stage2_q || u_run_reset_sync.stage1_q);
     assert (!u_brd_reset_sync.stage2_q || u_brd_reset_sync.stage1_q);
-    assert (!u_ring.handover_settle_q[1] || u_ring.handover_settle_q[0]);
+    assert (u_ring.handover_settle_q != 2'd3);
     assert (!u_ring.handover_armed_q || u_ring.handover_settle_q[1]);
     assert (!u_ring.handover_ack_q || u_ring.handover_armed_q);
     assert (core_reset_req_q || core_reset_hold_q == 4'd15);
@@ -103,7 +103,7 @@ module ring_snapshot_check (
     end
     if (stale && u_ring.handover_req_q) begin
       assert (!u_ring.handover_armed_q);
-      assert (!u_ring.handover_settle_q[0] || u_ring.u_handover_req_sync.stage1_q);
+      assert (u_ring.handover_settle_q == 2'd0 || u_ring.u_handover_req_sync.stage1_q);
       assert (!u_ring.handover_settle_q[1] || u_ring.handover_req_at_core);
     end
     if (stale && !u_ring.handover_req_q && u_ring.handover_settle_q[1]) begin
