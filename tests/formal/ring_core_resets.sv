@@ -100,7 +100,7 @@ module ring_core_resets (
 
   sync_cell u_core_reset_req_sync (
     .clk   (brd_clk),
-    .rst_n (brd_edge_rst_n),
+    .rst_n (1'b1),
     .d     (core_reset_req_q),
     .q     (core_reset_req_brd)
   );

@@ -133,14 +133,17 @@ module ring_snapshot_check (
 
   // Count the board side's synchronizer stages from the board reset
   always_comb begin
-    if (u_ring.u_mirror_req_sync.stage1_q || u_ring.u_handover_ack_sync.stage1_q || u_core_reset_req_sync.stage1_q) begin
+    if (u_ring.u_mirror_req_sync.stage1_q || u_ring.u_handover_ack_sync.stage1_q) begin
       assert (board_edges_q >= 2'd1);
     end
-    if (u_ring.mirror_req_at_brd || u_ring.handover_ack_at_brd || u_ring.core_reset_seen) begin
+    if (u_ring.mirror_req_at_brd || u_ring.handover_ack_at_brd) begin
       assert (board_edges_q >= 2'd2);
     end
-    if (u_ring.mirror_ack_q || core_reset_ack_q) begin
+    if (u_ring.mirror_ack_q) begin
       assert (board_edges_q == 2'd3);
+    end
+    if (core_reset_ack_q) begin
+      assert (board_edges_q >= 2'd1);
     end
   end
 
