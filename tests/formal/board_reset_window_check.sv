@@ -49,9 +49,14 @@ module board_reset_window_check (
   end
 
   // Require every reader of core_in_reset_brd to ignore it in the window
+  // The window lies within the first two board edges after the board reset,
+  // and there every reader is still at its reset state, whatever the reset
+  // request's synchronizer, which has no reset, carries.
   always_comb begin
     if (board_reset_seen_q && window) begin
       assert (board_edges_q <= 2'd1);
+    end
+    if (board_reset_seen_q && board_edges_q <= 2'd1) begin
       assert (output_empty);
       assert (!u_output_port.in_response_q);
       assert (u_ring.snapshot_wait_q);
@@ -80,13 +85,12 @@ module board_reset_window_check (
   always_comb begin
     if (board_reset_seen_q && board_edges_q == 2'd0) begin
       assert (!u_core_ready_sync.stage1_q && !u_core_ready_sync.stage2_q);
-      assert (!u_core_reset_req_sync.stage1_q && !u_core_reset_req_sync.stage2_q);
     end
     if (board_reset_seen_q && board_edges_q != 2'd0) begin
       assert (u_core_ready_sync.stage1_q || u_core_reset_req_sync.stage1_q);
     end
     if (board_reset_seen_q && board_edges_q == 2'd1) begin
-      assert (!u_core_ready_sync.stage2_q && !u_core_reset_req_sync.stage2_q);
+      assert (!u_core_ready_sync.stage2_q);
     end
     if (board_reset_seen_q && board_edges_q >= 2'd2) begin
       assert (!window);
@@ -99,16 +103,16 @@ module board_reset_window_check (
     if (board_reset_seen_q && board_edges_q == 2'd0) begin
       assert (!u_ring.shifted_q && u_ring.shift_q == '0);
       assert (!u_ring.u_mirror_req_sync.stage1_q);
-      assert (u_output_fifo.g_rd_sync3.u_wr_gray_sync.stage1_q == '0);
+      assert (u_output_fifo.u_wr_gray_sync.stage1_q == '0);
     end
     if (board_reset_seen_q && board_edges_q <= 2'd1) begin
       assert (u_ring.shift_q[39:1] == '0);
       assert (!u_ring.u_mirror_req_sync.stage2_q);
       assert (!u_ring.mirror_ack_q);
-      assert (u_output_fifo.g_rd_sync3.u_wr_gray_sync.stage2_q == '0);
+      assert (u_output_fifo.u_wr_gray_sync.stage2_q == '0);
     end
     if (board_reset_seen_q && board_edges_q <= 2'd2) begin
-      assert (u_output_fifo.g_rd_sync3.wr_gray_stage3_q == '0);
+      assert (u_output_fifo.late_gray_q == '0);
       assert (u_output_fifo.rd_gray_q == '0);
     end
   end
