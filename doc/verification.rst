@@ -291,8 +291,8 @@ Survivors
 
 The table lists the five survivors of the run on the gated RTL and the
 ``output_port.sv`` survivor of releases 1.0 and 1.1, which neither draw picked,
-at their lines in the current RTL. The reset and frame-mark change of commit
-d043dd4 moved four of them from the lines that the gated run named
+at their lines in the current RTL. The reset changes of commits d043dd4 and
+e48f0d8 moved four of them from the lines that the gated run named
 (``block_former.sv:46``, ``output_port.sv:57``, ``estimator_core.sv:177`` and
 ``register_ring.sv:278``), and the code of each is still there. On release
 1.1's RTL the ring survivor stood at line 258. None of them changes a pin in
@@ -323,12 +323,14 @@ Line                         Change                                Why the top-l
 ``transform_engine.sv:479``  The compare in ``rcp_req_q`` stuck    While reciprocal reads remain the compare is never  ``engine_pacing.sby``, which proves
                              at 1                                  false, whatever the table grants.                   the compare true in every reachable
                                                                                                                        cycle for one and two lanes
-``estimator_core.sv:201``    ``!core_ready_brd`` stuck at 0 in     The core's running flag is 0 only while its reset   ``board_reset_window.sby``, which
+``estimator_core.sv:203``    ``!core_ready_brd`` stuck at 0 in     The core's running flag is 0 only while its reset   ``board_reset_window.sby``, which
                              ``core_in_reset_brd``                 request is 1, and both cross to ``brd_clk``         proves that no reader of the signal
-                                                                   through equal synchronizers. The terms differ only  acts where its terms differ, at any
-                                                                   at the first two edges after a board reset, while   clock ratio
-                                                                   the output FIFO's read side is still empty and the
-                                                                   ring can have shifted at most one bit.
+                                                                   through synchronizers of equal length. Only the     acts where its terms differ, at any
+                                                                   flag's has a board reset, so the terms differ only  clock ratio
+                                                                   at the first two edges after a board reset, and
+                                                                   only while the request reads 0. There the output
+                                                                   FIFO's read side is still empty and the ring can
+                                                                   have shifted at most one bit.
 ``register_ring.sv:287``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  ``ring_snapshot.sby``, which proves
                              the set of ``mirror_fresh_q``         first copy after a board reset. The mutant sets it  that both flags agree at every copy
                                                                    while the mirror request is still high, the         while ``core_clk`` runs 2 to 9 times
@@ -360,39 +362,36 @@ caught::
 ``--harmless`` adds ``== 8'd255`` changed to ``>= 8'd255`` on the 8-bit tap
 counter of ``output_port.sv:63``, which alters nothing, and must be reported
 as survived. ``--extra-mutant`` adds any other change to a file that a check
-covers. On this tree the run ``python3 tests/unit/run_survivors.py`` took
-128 s while two proofs ran beside it. The times include the build of each
-bench.
+covers. On the current RTL (commit e48f0d8) the run ``python3
+tests/unit/run_survivors.py`` took 228 s on one core while other jobs loaded
+the machine. The times include the build of each bench.
 
 =====  ===========================  =======================  ========  =======  ============================================
 Order  Change                       Check                    Result    Time     Outcome
 =====  ===========================  =======================  ========  =======  ============================================
-1      ``block_former.sv:47``       ``tb_capture_path``      CAUGHT    14.7 s   ``FAIL tb_capture_path: 38 errors``
-2      ``output_port.sv:62``        ``tb_output_port``       ERROR     0.0 s    Not judged, the bench fails on the
-                                                                                unchanged RTL
-3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    30.8 s   Bench passes, proved for one and two lanes
-                                                                                in 1.6 s and 1.8 s
-4      ``estimator_core.sv:201``    ``board_reset_window``   CAUGHT    12.2 s   Proved in 5.0 s, cover reached in 7.2 s
-5      ``register_ring.sv:287``     ``tb_register_ring``     ERROR     0.0 s    Not judged, the bench does not build
-6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    6.1 s    ``FAIL tb_tap_tracker: 3 errors``
+1      ``block_former.sv:47``       ``tb_capture_path``      CAUGHT    12.2 s   ``FAIL tb_capture_path: 38 errors``, first
+                                                                                ``tail of branch 0 valid after 1 of 64 words``
+2      ``output_port.sv:62``        ``tb_output_port``       CAUGHT    17.8 s   ``FAIL tb_output_port: timeout`` in both runs,
+                                                                                the port stuck on an entry without tap 0
+3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    28.8 s   Bench passes, proved for one and two lanes
+                                                                                in 1.8 s and 1.9 s
+4      ``estimator_core.sv:203``    ``board_reset_window``   CAUGHT    15.9 s   Proved in 3.4 s, cover reached in 12.5 s
+5      ``register_ring.sv:287``     ``tb_register_ring``     CAUGHT    68.2 s   Bench passes, proved in 1.6 s, cover reached
+                                                                                in 42.0 s
+6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    5.4 s    ``FAIL tb_tap_tracker: 3 errors``, first
+                                                                                ``20 edges passed the idle tracker's gate``
 =====  ===========================  =======================  ========  =======  ============================================
 
-The run ended with ``SURVIVORS FAIL: 6 changes: 4 caught, 0 survived, 2
-errors, in 128 s``. Two unit benches do not yet follow the port changes of
-commit d043dd4. ``tb_register_ring`` still connects ``handover_rst_n`` and
-stops in Verilator with ``Pin not found: 'handover_rst_n'``, and
-``tb_output_port`` leaves ``port_live`` unconnected, so ``out_valid`` never
-rises and both of its runs end with ``FAIL tb_output_port: timeout``. The
-changes at ``output_port.sv:62`` and ``register_ring.sv:287`` must therefore be
-run again, with ``--only discard_head --only mirror_fresh_q --harmless``, once
-those benches are updated. The proof behind the ring change passes on the
-unchanged RTL (below), so that change is caught if the bench passes on its
-copy. The other checks passed on the unchanged RTL first:
-``tb_capture_path`` in 15.3 s, ``tb_tap_tracker`` in 6.8 s and
-``transform_engine_tb`` in 23.7 s. Sign-off names the tracker gate's change by
-the cell's instance on line 10, and the script changes its ``SCE`` connection
-on line 13. In the tracker bench the wrapper holds the only gate, so the copy
-changes exactly that gate.
+The run ended with ``SURVIVORS PASS: 6 changes: 6 caught, 0 survived, 0
+errors, in 228 s``. Every check passed on the unchanged RTL first:
+``tb_capture_path`` in 10.2 s, ``tb_output_port`` in 10.3 s,
+``tb_register_ring`` in 25.4 s, ``tb_tap_tracker`` in 6.6 s and
+``transform_engine_tb`` in 26.7 s. A run with ``--harmless`` caught the same
+six and reported the harmless change as survived, as it must (``SURVIVORS
+FAIL: 7 changes: 6 caught, 1 survived, 0 errors, in 222 s``). Sign-off names
+the tracker gate's change by the cell's instance on line 10, and the script
+changes its ``SCE`` connection on line 13. In the tracker bench the wrapper
+holds the only gate, so the copy changes exactly that gate.
 
 Before the RTL change the same script caught all six changes at their older
 lines, with both benches and the ring proof passing on the unchanged RTL
@@ -429,8 +428,8 @@ because the invariants do not follow the output pass to its end. k-induction
 with yices proves every assertion at depth 4 (two core cycles, since each
 clock edge is a step) in under 2 s for each lane count
 (``cd tests/formal && sby -f --prefix ../../build/formal/engine_pacing
-engine_pacing.sby``), on the RTL before and after the reset change of commit
-d043dd4, which does not touch the engine. ``run_transform_engine.py`` binds
+engine_pacing.sby``), on the current RTL as before the reset changes, which do
+not touch the engine. ``run_transform_engine.py`` binds
 the same checker into the engine unit bench, where the assumption is checked
 as an assertion at every start. Every assertion held over ten blocks for one and two lanes, with
 30% of grants refused (``python3 tests/unit/run_transform_engine.py``) and
@@ -450,7 +449,7 @@ between passes. The clock toggles at every step, inputs change only at rising
 edges, a pass starts only while the tracker is neither busy nor done and never
 on two edges in a row, and both copies start in reset with the same contents
 of the slot registers, which have no reset. k-induction with yices proves
-every assertion at depth 8 in 56 s on the current RTL, which leaves the
+every assertion at depth 8 in 43 s on the current RTL, which leaves the
 tracker as it was (``cd tests/formal && sby -f --prefix
 ../../build/formal/tracker_gate tracker_gate.sby``). Run from copies under
 ``build/tracker_bad/``, the proof failed in its base case at step 3 when the
@@ -463,8 +462,10 @@ The three ring proofs share a harness. ``ring_core_resets.sv`` wraps
 ``core_reset_seen``, ``core_reset_held`` and ``core_in_reset_brd`` follow a
 core reset as in the chip: both core reset synchronizers, the board reset
 asserted and released on ``brd_clk`` edges, and the core reset request with its
-16-cycle hold, acknowledge and synchronizers. BIST is left out, since its hold
-only lengthens a reset. ``ring_snapshot_top.sv`` toggles ``core_clk`` at every
+16-cycle hold, acknowledge and synchronizers. As in the core, the request's
+synchronizer has no reset, so it starts from any value and samples the
+request through a board reset too. BIST is left out, since its hold only
+lengthens a reset. ``ring_snapshot_top.sv`` toggles ``core_clk`` at every
 solver step and holds each level of ``brd_clk`` for at least
 ``BRD_LEVEL_STEPS`` and at most ``BRD_LEVEL_MAX`` steps, so a board period
 spans that many core periods at any phase. The test strap is held, at a value
@@ -486,20 +487,22 @@ were written again for it:
   the board side clears the hand-over request on the edge at which it
   acknowledges a core reset, so the synchronizers of each pair never carry a 1
   together.
-* A request that has fallen leaves nothing in flight after two board edges,
-  and every synchronizer stage is counted from the board reset.
+* A request that has fallen leaves nothing in flight after two board edges.
+  Every synchronizer stage that the board reset clears is counted from it.
+  The core reset request's synchronizer is not, and the core reset
+  acknowledge that follows it can rise at the first edge after the release.
 * While the early flag leads, the mirror acknowledge is up and no hand-over
   request, acknowledge or synchronizer stage holds a 1, so the original sets
   its flag at the same acknowledge.
 
 With ``core_clk`` between 2 and 9 times as fast as ``brd_clk`` the ``prove``
-task closes by k-induction at depth 24 in 1 s, and the ``reach`` task covers a
+task closes by k-induction at depth 24 in 2 s, and the ``reach`` task covers a
 copy after a hand-over held through a board reset and one after a core reset
-cut it, both in 71 steps (43 s). Without the upper bound, k-induction does not
+cut it, both in 71 steps (36 s). Without the upper bound, k-induction does not
 close at depth 24 or 48. It fails on the invariant that nothing is in flight
 where the early flag can set, from a state that the bound excludes, and BMC
 with every board level at least 10 steps, on the main assertion alone, found
-no differing copy within 240 steps. The old ``stale`` and ``stopped`` tasks reached differing copies at a
+no differing copy within 240 steps (19 minutes). The old ``stale`` and ``stopped`` tasks reached differing copies at a
 ratio of 1 and with a pausing core clock, through a core reset that cleared
 the request between board edges. The RTL no longer does that, and a cover run
 at a ratio of 1 or more reached no differing copy within 100 steps (18
@@ -512,14 +515,41 @@ side requested before the reset or during it. The checker marks the last
 request stale while the core's run reset is asserted and fresh when a request
 rises outside a reset, and asserts that ``handover_take``, which ``cmd_valid``
 follows one core edge later, is never high for a stale request. Its invariants
-are the first group above. The ``prove`` task, with ``core_clk`` at least twice
-as fast as ``brd_clk``, closes by k-induction at depth 12 in under 1 s, and so
+are the first group above, with the settle count of ``handover_settle_q``
+(0, 1, 2 and held there) never at 3, and at 1 or more only once the core's
+synchronizer has sampled the request. The checker also proves that a core
+reset withdraws the request, in a board reset too, which is the only way the
+request, having no reset, is cleared at power-up. It counts the board edges
+that sampled ``core_reset_req_q`` high and asserts that the request's
+synchronizer carries a 1 after one of them, ``core_reset_seen`` after two, and
+the request is low after three. The ``prove`` task, with ``core_clk`` at least
+twice as fast as ``brd_clk``, closes by k-induction at depth 12 in 1 s, and so
 do ``slow`` at a ratio of 1 or more and ``stopped`` with a pausing core clock.
-The ``cover`` task reaches a take in 4 steps and a take after a later core
-reset of a request raised after it in 84 steps (66 s). In BMC with the
-invariants removed, a copy of ``register_ring.sv`` without the arming term in
-``handover_take`` fails the assertion at step 4, and so does a copy that arms
-on the synchronizer's reset value, without the two settle cycles.
+The ``cover`` task reaches a take in 4 steps, a withdrawal inside a board reset
+in 10 steps, and a take after a later core reset of a request raised after it
+in 84 steps (49 s in all).
+
+The proofs fail on copies that break what the property or an invariant
+states. Each runs from a copy of ``tests/formal/`` beside its changed RTL or
+harness under ``build/``:
+
+=================================================  ====================================================
+Copy                                               Result of the ``prove`` task
+=================================================  ====================================================
+``handover_take`` without ``handover_armed_q``     Fails at step 4, a take of a stale request
+Settle count wrapping instead of holding at 2      Fails at step 6 on the count at 3, here and in
+                                                   ``ring_snapshot.sby``
+Settle count starting at 1 after a core reset      Fails at step 0 on the count at 1 before the
+                                                   synchronizer has sampled the request
+Harness request synchronizer with the board reset  Fails at step 2 on the synchronizer invariant. This
+                                                   is the RTL before commit e48f0d8. Without the two
+                                                   synchronizer invariants it fails at step 10 on the
+                                                   request itself, which stays up through a board
+                                                   reset held from power-up in test mode while the
+                                                   core holds its reset request
+Harness reset acknowledge without the board reset  Fails at step 0 in ``ring_snapshot.sby`` on the
+                                                   acknowledge counted from the board reset
+=================================================  ====================================================
 
 ``tests/formal/ring_mirror.sby`` proves that ``mirror_bundle_q`` does not
 change from the edge that raises its request at the board side's synchronizer
@@ -531,15 +561,18 @@ are the second group above. In functional mode with ``core_clk`` between 2 and
 9 times as fast as ``brd_clk`` the ``prove`` task closes by k-induction at
 depth 48 in 2 s. The ``scan`` task holds the test strap high, where the reset
 synchronizers are bypassed, at the ratio of 1 that shift mode uses, and closes
-at depth 48 in 2 s. The ``cover`` task reaches a hold that a core reset cut
-while the board side still has the request in 49 steps. A copy whose
+at depth 48 in 3 s. The ``cover`` task reaches a hold that a core reset cut
+while the board side still has the request in 49 steps (2 s). A copy whose
 ``mirror_load_q`` ignores ``core_reset_held`` fails the hold at step 30 in BMC.
 
 The mirror property does not hold above that ratio. BMC at a ratio of exactly
-10 in functional mode fails at step 194, in this order:
+10 in functional mode fails at step 154 (76 s), in this order:
 
-#. A core reset is acknowledged, and the core drops its reset request, loads
-   the bundle and raises the mirror request.
+#. The board side leaves its power-up reset while the core holds its reset
+   request. The request's synchronizer has sampled it through the reset, so
+   the acknowledge rises at the first board edge after the release.
+#. The core drops its reset request when the acknowledge arrives, loads the
+   bundle and raises the mirror request.
 #. The next board edge samples the mirror request, and a second core reset on
    that edge withdraws it and raises the reset request again.
 #. The core's 16-cycle hold ends while the board side's acknowledge of the
@@ -558,10 +591,13 @@ exceeds about 9 core periods.
 survivor. It reads the whole ``estimator_core`` with every input and all
 three clocks free, both resets asserted in the first step and the test strap
 held. The kit's SRAM models are cut points, so their read data is free. The
-two terms ``!core_ready_brd`` and ``core_reset_req_brd`` differ only while
-both synchronizers still hold their reset values, from the release of
-``brd_edge_rst_n`` to its second board edge. The checker asserts that in that
-window every reader of the signal ignores it:
+running flag's synchronizer holds its reset value from the release of
+``brd_edge_rst_n`` to its second board edge. The request's synchronizer has
+no reset and carries the core's request there, so the two terms
+``!core_ready_brd`` and ``core_reset_req_brd`` differ only in those two edges,
+and only while the request reads 0. The checker asserts that at those two
+edges, whatever the request reads, every reader of the signal is in a state
+in which it ignores the signal:
 
 ===========================  ===================================================
 Reader                       State asserted in the window
@@ -580,21 +616,35 @@ Ring status copy             no copy taken and every copied register clear, so
 ===========================  ===================================================
 
 Invariants keep the reset request up while the core is not running, count
-board edges from the board reset, and hold the ring's shift register, the
-mirror synchronizer and the output FIFO's read pointers at their reset values
-until the second edge. The write pointer reaches the read side through three
+board edges from the board reset, and hold the running flag's synchronizer,
+the ring's shift register, the mirror synchronizer and the output FIFO's read
+pointers at their reset values until the second edge. From the first edge on,
+one of the two synchronizers' first stages holds a 1, since both sample the
+flag and the request at the same edge. The write pointer reaches the read side through three
 stages, so the FIFO stays empty until the third edge, one edge after the
 window, which covers the flush flag that the window sets. The edge reset
 synchronizer has no reset, so the checks start once the first board reset has
 reached the board registers. The ``prove`` task closes by k-induction at depth
 8 in 4 s, and the ``cover`` task reaches the window's second edge with the
-core running and a ring command executing in functional mode (10 steps), and
-with the board side out of reset in test mode (2 steps), in 5 s (``cd
+board side out of reset in test mode in 2 steps, and with the core running
+and a ring command executing in functional mode in 43 steps, in 15 s (``cd
 tests/formal && sby -f --prefix ../../build/formal/board_reset_window
-board_reset_window.sby``). In a copy whose output FIFO reads the write
-pointer after two stages instead of three, the flush assertion failed at step
-4, and in a copy whose FIFO read side has no board reset, the window's empty
-assertion failed in the base case.
+board_reset_window.sby``). The functional cover needs a board reset after the
+core's request has fallen, because the request reads 1 from power-up until
+the board side has acknowledged it, so the cover depth is 60.
+
+Run on copies of the RTL, the proof fails as follows:
+
+================================================  ==============================================
+Copy                                              Result of the ``prove`` task
+================================================  ==============================================
+Write pointer read after two stages, not three    Fails at step 4 on the flush flags
+FIFO read side without the board reset            Fails at step 0 on the empty FIFO
+``snapshot_wait_q`` reset to 0                    Fails at step 0 on the snapshot wait
+Request synchronizer reset by the board reset     Passes, since the window and its readers are
+                                                  the same with either. This is the RTL before
+                                                  commit e48f0d8.
+================================================  ==============================================
 
 Unit benches
 ------------
@@ -829,9 +879,12 @@ each gate in three ways:
   has fallen. At the chip, the locked bench's ``shift_reset`` run holds
   ``test_mode`` high with ``scan_en`` low.
 
-The run ``python3 tests/unit/run_late_gates.py`` on the committed benches
-ended with ``LATE GATES PASS: 19 gates: 19 caught, 0 missed, 0 errors, in
-446 s`` on one core, after every bench had passed on the unchanged RTL:
+The run ``python3 tests/unit/run_late_gates.py`` on the current RTL (commit
+e48f0d8) and benches ended with ``LATE GATES PASS: 19 gates: 19 caught, 0
+missed, 0 errors, in 322 s`` on one core, after every bench had passed on the
+unchanged RTL (``tb_capture_path`` in 11.4 s, ``tb_memory_bist`` in 12.3 s,
+``tb_register_ring`` in 24.6 s, ``tb_sequencer`` in 7.4 s and
+``tb_tap_tracker`` in 5.6 s). Each copy's bench took 5 to 28 s:
 
 =========================================  ====================  ============================================================
 Gate with its enable one cycle late        Bench                 First failure
@@ -855,24 +908,16 @@ Gate with its enable one cycle late        Bench                 First failure
 ``u_handover_clock_gate``                                        hand-over's data
 ``register_ring``                          ``tb_register_ring``  ``chip 0: command 0 is 000000000, expected 000440800``
 ``u_command_clock_gate``
-``register_ring`` ``u_mirror_clock_gate``  ``tb_register_ring``  ``LOCK_LOSSES within 32 cycles: read 00000000, expected
-                                                                 0000beef``
+``register_ring`` ``u_mirror_clock_gate``  ``tb_register_ring``  ``CONFIG reset: read 00000000, expected 00010ec4``, the
+                                                                 snapshot after a board reset taken from a bundle that
+                                                                 was never loaded
 ``register_ring`` ``u_status_clock_gate``  ``tb_register_ring``  ``LOCK_LOSSES within 32 cycles: read 00000000, expected
                                                                  0000beef``
 Tracker gate (``clock_gate.sv``)           ``tb_tap_tracker``    ``pass does not end``
 =========================================  ====================  ============================================================
 
-After the reset change of commit d043dd4 the same run ended with ``LATE
-GATES FAIL: 19 gates: 14 caught, 0 missed, 5 errors, in 175 s``. Every gate
-outside the ring was caught again, and every bench but ``tb_register_ring``
-passed on the unchanged RTL first. The five ring gates were not judged,
-because that bench still connects ``handover_rst_n`` and does not build. The
-script's pattern still matches each of them, including the hand-over and
-mirror gates whose enables changed (``shifted_q | resend_q`` and
-``mirror_load_q``), so only the bench is missing. Run ``python3
-tests/unit/run_late_gates.py --only register_ring.sv:u_config_clock_gate``
-and the same for the other four ring gates once the bench follows the new
-ports.
+The script's pattern also matches the hand-over and mirror gates, whose
+enables are ``shifted_q | resend_q`` and ``mirror_load_q``.
 
 Before the one-cycle-shift phase was added, the ring bench passed with the
 configuration and hand-over gates late. A late controller gate in
@@ -929,14 +974,12 @@ because BIST holds the core in reset.
 
 These remain open in the unit benches and proofs:
 
-* The ring proof holds only while ``core_clk`` runs without a pause at least
-  twice as fast as ``brd_clk``. With a slower core clock, or one that pauses
-  during a board reset, the ``register_ring.sv:278`` change can take its copy
-  one mirror handshake early. That copy carries the same configuration, since
-  a core reset has withdrawn the hand-over, but STATUS[2] falls sooner and a
-  write in between is accepted instead of dropped. No bench checks that
-  timing, because the interface description gives the copy's arrival only
-  for running clocks.
+* The ring snapshot proof, which settles the ``register_ring.sv:287``
+  change, covers ``core_clk`` running without a pause 2 to 9 times as fast as
+  ``brd_clk``. Outside that range it is not proved, and no bench checks it.
+* The mirror bundle hold is proved only for ``core_clk`` at most 9 times as
+  fast as ``brd_clk``, and fails at a ratio of 10 after two core resets in a
+  row (Proofs). In operation the ratio is 8.
 * The engine proof assumes an empty pipeline when a transform is accepted. Only
   the runs of the engine unit bench check that, since the invariants do not
   cover the output pass.
