@@ -109,6 +109,120 @@ foreach inst [$block getInsts] {
 # shift mode split shared functional nets and cost func setup 0.3 ns.
 global_route -start_incremental
 if {$mode eq "clock"} {
+  # Move each register far from its leaf to the nearest leaf of its tree
+  # The tree builder can put a few registers on a leaf hundreds of um away.
+  # In run release13 three spare flops sat 350 to 600 um from a core_clk
+  # leaf, and two read 188.9 ps at the typical corner, over sign-off's
+  # 150 ps. A leaf of the same tree, below the same gate, with fewer than 8
+  # sinks and nearer than 300 um takes such a register. Its arrival then
+  # is that of a balanced leaf, and no cell is added.
+  proc tree_root {net} {
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [$net getName]
+      }
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL"} {
+        return [$inst getName]
+      }
+      set net $input
+    }
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock] ||
+          ![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {$leaf && [llength $sinks] > 0} {
+      lassign [$driver getAvgXY] found x y
+      dict set leaves [$net getName] [list $net [tree_root $net] $x $y [llength $sinks] $sinks]
+    }
+  }
+  set moved 0
+  set far_sinks {}
+  dict for {name entry} $leaves {
+    lassign $entry net root driver_x driver_y count sinks
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 300000} {
+        continue
+      }
+      set best ""
+      set best_distance 300000
+      dict for {other candidate} $leaves {
+        lassign $candidate other_net other_root other_x other_y other_count
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other ne $name && $other_root eq $root && $other_count < 8 && $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        lappend far_sinks $iterm $net
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex [dict get $leaves $best] 0]
+      dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+      incr moved
+    }
+  }
+
+  # Give each register that no leaf takes a leaf of its own
+  # The new buffer is a sibling of the register's leaf, on the same input
+  # net and beside the register, so its branch keeps the leaf's depth.
+  set siblings 0
+  set left 0
+  set db [ord::get_db]
+  foreach {iterm net} $far_sinks {
+    set parent [[[$net getFirstOutput] getInst] findITerm A]
+    set parent_net [$parent getNet]
+    set loads [llength [lsearch -all -inline -not [lmap load [$parent_net getITerms] {$load isOutputSignal}] 1]]
+    if {$loads >= 8} {
+      incr left
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name clkbuf_far_${eco_out}_$siblings
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_far_${eco_out}_$siblings]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm X] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr siblings
+  }
+  global_connect
+  puts "eco: registers over 300 um from their clock leaf: $moved moved to a nearer leaf, $siblings given a leaf of their own, $left left"
+
+
   # Balance the clock trees on the extracted wires
   # The tree stage balanced them on placement parasitics, which put some
   # subtrees up to 0.15 ns apart once routed. One round with chains is run,

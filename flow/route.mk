@@ -178,9 +178,17 @@ timing-report: $(ROUTE)/5_7_eco_closed_slow.spef flow/timing_report.tcl
 # Fill cells and the final database, DEF and netlist
 finish: $(ROUTE)/6_final.odb
 
-INPUTS_finish := flow/finish.tcl
+# The extractor joins each net's paths in the order that the router wrote
+# them, and in run release13 that left two spare tie nets in pieces, which
+# failed sign-off's parasitics check. wire_order.py writes such nets' paths
+# again in an order that joins them, and checks that nothing else changed.
+INPUTS_finish := flow/finish.tcl flow/wire_order.py
 $(ROUTE)/6_final.odb: $(ROUTE)/5_7_eco_closed.odb $(ROUTE_STAMPS)/finish.md5
 	$(ROUTE_OPENROAD) -log $(ROUTE)/logs/6_final.log flow/finish.tcl
+	$(ROUTE_OPENROAD) -python flow/wire_order.py $(ROUTE)/6_final.odb \
+	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(ROUTE)/6_final.def $(ROUTE)/reports/6_wire_order.rpt \
+	  > $(ROUTE)/logs/6_wire_order.log 2>&1 || { tail $(ROUTE)/logs/6_wire_order.log; exit 1; }
+	@grep '^wire_order:' $(ROUTE)/logs/6_wire_order.log
 
 $(ROUTE)/6_final.def $(ROUTE)/6_final.v: $(ROUTE)/6_final.odb
 
