@@ -333,7 +333,7 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 no longer runs the benches of releases 1.0 and 1.1, whose RTL and benches
 live in their own commits.
 
-`make signoff` signs off release 1.2. It builds the chip from a clean
+`make signoff` signs off release 1.2.1. It builds the chip from a clean
 checkout to GDS, runs `signoff run --record` in full on
 `signoff/channel_estimator_lp.toml`, and then the project's own checks on the
 final database: the flow's timing of every mode at every corner, the clock
@@ -369,12 +369,15 @@ of `build/route`, from `flow/hotspots.txt`, `flow/hotspots_spread.txt` and
 then `flow/hotspots_1_2.txt`), `make cts` (the trees, with the balance step
 of `flow/balance.tcl`), `spread` (the clock buffers of the boxes in
 `flow/clock_spread.txt` padded apart), `grt`, `route`, then the two clock
-passes of `eco-clock`, which balance the trees again on the extracted wires,
-and the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
+passes of `eco-clock`, which balance the trees again on the extracted wires
+(the first also moves a register more than 300 um from its leaf to a nearer
+leaf of its tree, or gives it a sibling leaf), and the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
 `eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
 on a fresh extraction of the one before, the closure stage `eco-closure`,
 which times every mode on the extraction and runs a func or shift pass again
-where one misses (up to three rounds), and `finish` and `gds`. The placement
+where one misses (up to three rounds), and `finish` (with
+`flow/wire_order.py`, which writes the paths of any net that the extractor
+would leave in pieces again in an order that it joins) and `gds`. The placement
 stage adds the spare cells (`flow/spares.tcl`) before the chains are
 stitched. Every stage keeps its
 database in `build/route`, and a stage runs again only when the content of
@@ -383,6 +386,10 @@ typical and fast corners on the final extraction.
 
 `make unit-tests` runs every unit bench, the lint, the gate cell check, the
 late-gate copies and the mutant survivors (about 25 minutes, outside CI).
+The proofs under `tests/formal` run by the commands in
+`tests/formal/README.rst`, and `tests/unit/measure_resets.py` measures the
+reset figures of the interface description; neither is in CI or in `make
+signoff`.
 Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make check-floorplan`, `make ring-drc`, `make picture`,
 `gds-density`, `views`, `views-check`, `pinout`, `clock-report`,
