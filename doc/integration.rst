@@ -15,7 +15,7 @@ Slack, skew, power and drop of release 1.0's routed chip are kept in the
 specification, section Figures of the routed chip, and those of release 1.2
 in the README. Release 1.0 is signed
 off, and so is release 1.1, a functional ECO on its database. The README
-gives release 1.2's figures, says which figures come from which run, and
+gives the figures of releases 1.2 and 1.2.1, says which figures come from which run, and
 lists what is open. The section Errata of release 1.0 at the end tells you
 how to work with release 1.0 silicon.
 
@@ -29,13 +29,22 @@ timing budgets and every cycle at the pins are those of release 1.1, and the
 same top-level testbench passes unchanged. Inside, 27 clock gates stop the
 clock of most registers while their units have no work, and balanced clock
 trees with smaller leaves replace release 1.0's, so the power-virus power
-falls from 73.75 mW to 47.10 mW and the header window's from 42.3 mW to
-16.90 mW (run ``release12b``). The core_clk insertion delay from the pad
-rose from 2.08 to 2.51 ns at the slow corner (sign-off's mean), and the port
-budgets count from the trees' mean arrival as before, so every port timing
-of release 1.1 holds. For a tester, each core_clk chain is 874 flops long
-(section Scan), with the spare flops and release 1.1's new registers, and the
+falls from 73.75 mW to 47.92 mW and the header window's from 42.3 mW to
+16.9 mW (release 1.2.1, run ``release14``). The core_clk insertion delay
+from the pad rose from 2.08 to 2.63 ns at the slow corner (sign-off's mean),
+and the port budgets count from the trees' mean arrival as before, so every
+port timing of release 1.1 holds. For a tester, the core_clk chains are 872
+to 875 flops long (section Scan), with the spare flops and release 1.1's new registers, and the
 BIST sequence and its cycle count are unchanged.
+
+Release 1.2.1 mends four reset and frame-mark faults of release 1.2's RTL,
+and a board sees three changes, all stated in the interface description.
+The board side's registers take a board reset at the second ``brd_clk`` edge
+after the pad falls, while ``out_valid`` still falls at once, so shift the
+first ring command from the sixth edge after ``brd_rst_n`` rises. After a
+core reset up to three taps of the estimate can leave before the zero taps.
+A board reset within the last two board edges before STATUS[1] falls after a
+core reset can let the ring's hand-over of CONFIG and TRACKER complete.
 
 Pads
 ----
@@ -367,7 +376,7 @@ commit 0c903fb, and the routed netlist of commit 1fac013 passed both runs.
 Scan
 ----
 
-All 4,006 flops are scan flops on six chains, the 12 spare flops among
+All 4,008 flops are scan flops on six chains, the 12 spare flops among
 them. Scan shifts only, because no capture patterns were generated, and the
 stuck-at coverage is not known. Every clock gate opens while ``scan_en`` is
 high, so every register behind a gate shifts.
@@ -375,16 +384,16 @@ high, so every register behind a gate shifts.
 =====  ============  ===============  ================  =======
 Chain  Clock         Scan input       Scan output       Flops
 =====  ============  ===============  ================  =======
-0      ``core_clk``  ``smp_i[0]``     ``out_i[0]``      874
-1      ``core_clk``  ``smp_i[1]``     ``out_i[1]``      874
-2      ``core_clk``  ``smp_i[2]``     ``out_i[2]``      874
-3      ``core_clk``  ``smp_i[3]``     ``out_i[3]``      874
-4      ``smp_clk``   ``smp_i[4]``     ``out_i[4]``      243
-5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      267
+0      ``core_clk``  ``smp_i[0]``     ``out_i[0]``      875
+1      ``core_clk``  ``smp_i[1]``     ``out_i[1]``      875
+2      ``core_clk``  ``smp_i[2]``     ``out_i[2]``      875
+3      ``core_clk``  ``smp_i[3]``     ``out_i[3]``      872
+4      ``smp_clk``   ``smp_i[4]``     ``out_i[4]``      240
+5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      271
 =====  ============  ===============  ================  =======
 
 The lengths are those that the tracer found on the routed netlist of release
-1.2 (runs ``release12`` and ``release12b``, the same chains). Release 1.0 had 864, 864, 864, 861, 243 and 260
+1.2.1 (run ``release14``). Release 1.0 had 864, 864, 864, 861, 243 and 260
 flops on the same chains.
 
 #. Strap ``test_mode`` high and hold ``bist_mode`` low.
@@ -397,7 +406,7 @@ flops on the same chains.
    outputs from 30 ns after a rising edge up to the next one.
 #. Each chain is non-inverting. The bit applied at ``smp_i[k]`` before an edge
    appears at ``out_i[k]`` after exactly as many edges as the chain has flops,
-   so loading the longest chain takes 874 edges (43.7 us).
+   so loading the longest chain takes 875 edges (43.75 us).
 
 The scan shift testbench traces the chains in the netlist and fails if a scan
 input starts no chain, a chain stops, forks or mixes clocks, or a flop is on

@@ -970,8 +970,9 @@ Figures of the routed chip
 The figures below are those of release 1.0, from its release build, run
 ``release5`` at commit ab5c123 (``make signoff`` from a clean checkout,
 tagged v1.0), recorded in the run record Release runs, unless a row says
-otherwise. Release 1.2's figures, from run ``release12b`` at commit ebb592e,
-are in the README and the run record Release 1.2 layout runs.
+otherwise. The figures of release 1.2 (run ``release12b``, commit ebb592e)
+and release 1.2.1 (run ``release14``, commit 87da3c1) are in the README and
+the run records Release 1.2 layout runs and Release 1.2.1 layout runs.
 
 .. list-table::
    :header-rows: 1

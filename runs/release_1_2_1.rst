@@ -91,3 +91,53 @@ The early leaves stop at ``sg13g2_buf_2`` or ``sg13g2_buf_1`` on the slew
 bar of 0.19 ns, and the cells that legalization moved lengthened the
 latest branches. The patch of the trial is ``runs/clock_fit.patch``
 (against commit c90028a).
+
+release14: the release build
+----------------------------
+
+Commit 87da3c1, ``make signoff NUM_CORES=4`` in a fresh clone with an empty
+build folder, 00:54 to 02:57 (2 hours 3 minutes), beside other builds. The
+first clock pass moved 1 register and made 6 sibling leaves, as on
+release13's database, and ``wire_order.py`` wrote ``spare_36_tie_net`` and
+``spare_45_tie_net`` again in sorted order. ``signoff run --record`` gave::
+
+    SIGNOFF PASS channel_estimator_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ==================  ==================
+Figure (sign-off)               release14           release12b
+==============================  ==================  ==================
+``power_mw``                    47.92 mW            47.10 mW
+Clock power (sign-off's split)  11.00 mW            10.32 mW
+Setup slack                     +0.212 ns (slow)    +0.239 ns
+Hold slack                      +0.077 ns (fast)    +0.100 ns
+Clock-pin slew, typical         126.6 ps            140.3 ps
+Clock skew (sign-off's figure)  1.062 ns            0.159 ns
+Clock latency (mean, slow)      2.630 ns            2.507 ns
+Static IR drop                  0.29% (3.46 mV)     0.25% (3.03 mV)
+Mutants                         26 of 30, 19 of 20  26 of 30, 19 of 20
+Coverage                        98.96%, 97.74%      98.9%, 97.7%
+Synthesized cells               37,729              37,721
+First response (bench)          13,565 cycles       13,557 cycles
+==============================  ==================  ==================
+
+Of the 14 own steps, 13 passed: timing of every mode at three corners
+(func and bist slow setup +0.212 ns, fast hold +0.077 ns), floorplan check,
+pinout, scan shift (6 chains, 4,008 flops), four-state, BIST, activity,
+power summary (47.9 mW virus, 16.9 mW header), drop maps (worst 3.74 mV on
+VSS), hot spots (13 listed), publishing, and the hand-off views with all 15
+read-back checks. The clock report failed::
+
+    FAIL core_clk register skew 1.041 ns over 0.250 ns
+    FAIL smp_clk register skew 0.190 ns over 0.100 ns
+    FAIL brd_clk register skew 0.154 ns over 0.100 ns
+
+The six latest core_clk registers are those that the first clock pass
+reconnected: ``spare_13_10``, ``spare_1_10`` and ``spare_9_10`` at 3.62 to
+3.67 ns, ``u_bank0.read_q`` at 3.58 ns on sibling leaves, and
+``u_capture_sram0.read_q`` and ``u_capture_sram2.read_q`` at 3.27 ns on
+their old leaf, against a mean of 2.69 ns. The leaf's input net is driven by
+a balance cell, an ``sg13g2_buf_2``, which now also drives the sibling
+leaves up to 600 um away, so both the old leaf and its siblings arrive late.
+Sign-off's clock check, which holds the slew and the port registers, and
+every slack passed. A sibling leaf needs a driver of the tree's own size,
+or the register a place near its leaf; neither was tried in this session.

@@ -93,3 +93,6 @@ t1,2026-12-23,221390d,balance step at the tree stage on release12's placed datab
 t2,2026-12-23,49e0304,balance step and leaf trim at the tree stage and two clock ECO passes (scripts of 9600001) on release12's placed database: SIGNOFF PASS at 48.77 mW; sign-off clock skew 0.203 ns; clock-pin slew 134.6 ps typical,0.221,0.000,0.066,0,0,608784
 t3,2026-12-23,bd8c26d,t2 with the gates beside their subtree roots and the clock ECO of fbad478: clock report core_clk 0.203 smp_clk 0.154 brd_clk 0.118 ns; a trimmed leaf at 0.229 ns typical clock-pin slew; stopped before sign-off,,,,0,,
 release12b,2026-12-23,ebb592e,make signoff from a clean checkout of release 1.2 with balanced clock trees (SIGNOFF PASS at 47.10 mW; clock report: core_clk 0.169 ns met; smp_clk 0.158 and brd_clk 0.139 ns missed; one hot spot left),0.239,0.000,0.100,0,0,602938
+release13,2026-12-23,e48f0d8,make signoff from a clean checkout of release 1.2.1's RTL: SIGNOFF FAIL on parasitics (two spare tie nets split by the extractor's wire order) and clocks (two spare flop clock pins at 188.9 ps typical); clock report core_clk 0.199 smp_clk 0.180 brd_clk 0.154 ns,0.219,0.000,0.080,0,0,610430
+fit1,2026-12-24,c90028a,trial third clock pass sizing the smp_clk and brd_clk tree buffers in closed loop on release13's second-pass database: register spread 0.190 to 0.118 ns and 0.156 to 0.100 ns once rerouted and extracted; not put into the flow,,,,,0,
+release14,2026-12-24,87da3c1,make signoff from a clean checkout of release 1.2.1 (far registers moved in the first clock pass; wire order after finish): SIGNOFF PASS at 47.92 mW; clock report core_clk 1.041 smp_clk 0.190 brd_clk 0.154 ns missed; 13 hot spots,0.212,0.000,0.077,0,0,610847

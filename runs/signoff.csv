@@ -33,20 +33,20 @@ channel_estimator_eco,setup_slack_ns,0.081023
 channel_estimator_eco,synth_cells,40476
 channel_estimator_eco,timed_endpoints,39631
 channel_estimator_eco,wire_length_um,2.91799e+06
-channel_estimator_lp,bench_cycles,326729
-channel_estimator_lp,bench_first_response_cycles,13557
+channel_estimator_lp,bench_cycles,326737
+channel_estimator_lp,bench_first_response_cycles,13565
 channel_estimator_lp,bench_virus_end_ns,1.55826e+06
-channel_estimator_lp,bench_virus_start_ns,1.49736e+06
-channel_estimator_lp,cell_area_um2,602938
+channel_estimator_lp,bench_virus_start_ns,1.49742e+06
+channel_estimator_lp,cell_area_um2,610847
 channel_estimator_lp,core_area_um2,2.68687e+06
 channel_estimator_lp,die_area_um2,5.48496e+06
-channel_estimator_lp,excepted_endpoints,6892
-channel_estimator_lp,exceptions,122
-channel_estimator_lp,hold_slack_ns,0.100318
+channel_estimator_lp,excepted_endpoints,6142
+channel_estimator_lp,exceptions,114
+channel_estimator_lp,hold_slack_ns,0.076593
 channel_estimator_lp,max_delays_ns,157.472
 channel_estimator_lp,period_ns,8.267
-channel_estimator_lp,power_mw,47.1045
-channel_estimator_lp,setup_slack_ns,0.239059
-channel_estimator_lp,synth_cells,37721
-channel_estimator_lp,timed_endpoints,39727
-channel_estimator_lp,wire_length_um,2.73926e+06
+channel_estimator_lp,power_mw,47.919
+channel_estimator_lp,setup_slack_ns,0.212252
+channel_estimator_lp,synth_cells,37729
+channel_estimator_lp,timed_endpoints,38632
+channel_estimator_lp,wire_length_um,2.77302e+06

@@ -11,7 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of release 1.2 (run `release12b`, commit ebb592e; release
+The routed chip of release 1.2.1 (run `release14`, commit 87da3c1; release
 1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
@@ -20,7 +20,98 @@ placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
 
+### Release 1.2.1
+
+**Release 1.2.1: SIGNOFF PASS, with two own targets open.** Release 1.2.1 is
+release 1.2 with four faults of its RTL mended, each found in release 1.2's
+RTL and each with a unit test that fails on it:
+
+* A board reset could drop the only hold-off on the block of a transform
+  still waiting in the queue, so a new header overwrote it and later smoothed
+  responses went wrong. The sequencer now reports the halves of queued
+  transforms, and the block former keeps header samples out of them
+  (`tb_header_holdoff`).
+* A core reset just before the status copy after a board reset zeroed
+  CONFIG and TRACKER and handed zeros to the core. The status bundle now has
+  no reset and keeps its last copy until the board side has acknowledged the
+  reset (`tb_ring_resets`, `config_after_resets`).
+* STATUS read "locked" and the counters their old values for one board edge
+  after STATUS[1] rose. The read-back masks the copies (`tb_ring_resets`,
+  `status_at_core_reset`).
+* A core reset cleared the output FIFO's read side between board edges under
+  the port registers, and the same pattern reached the ring's registers.
+  Every brd_clk register now takes a reset asserted on brd_clk edges, only
+  `out_valid` falls with the pad, a core reset leaves the output FIFO alone
+  and the port discards its words, the write pointer crosses in three stages,
+  and the hand-over request is withdrawn on a board edge and never taken
+  after a core reset (`tb_output_crossing`, proofs `ring_handover` and
+  `ring_mirror`).
+
+The interface description states the outcomes that changed at the pins: the
+board side's registers take a board reset at the second brd_clk edge, the
+first ring command after a board reset shifts from the sixth edge, and up to
+three taps of the estimate can still leave after a core reset.
+
+One `make signoff NUM_CORES=4` from a clean clone of commit 87da3c1 with an
+empty build folder (run `release14`, 2 hours 3 minutes,
+`runs/release_1_2_1.rst`) gave **SIGNOFF PASS** on
+`signoff/channel_estimator_lp.toml`: 29 checks passed and five had nothing to
+judge (frozen, rebuilt, levels, faults, and record, which wrote
+`runs/signoff.csv`). Of the 14 own steps, 13 passed and the clock report
+failed (below). Later commits change only documents, run records and tests
+that the database does not read. The tag v1.2.1 is on commit 87da3c1. The
+first build, run `release13` at commit e48f0d8, failed sign-off on two spare
+tie nets that the extractor left in pieces and on two spare flops' clock
+slew; the flow was fixed for both (`runs/release_1_2_1.rst`).
+
+| Target | Release 1.2 (`release12b`, ebb592e) | Release 1.2.1 (`release14`, 87da3c1) | Bound |
+|---|---|---|---|
+| Power-virus power (sign-off's `power_mw`) | 47.10 mW | 47.92 mW | at most 59.0 mW |
+| Header-window power (own power summary) | 16.90 mW | 16.9 mW | at most 29.0 mW |
+| core_clk register skew, slow corner (clock report) | 0.169 ns | 1.041 ns (open) | at most 0.25 ns |
+| smp_clk and brd_clk register skew, slow corner | 0.158, 0.139 ns | 0.190, 0.154 ns (open) | at most 0.10 ns each |
+| First response of every branch (workload) | 13,557 cycles | 13,565 cycles | at most 16,144 |
+| Setup slack, worst mode and corner | +0.239 ns | +0.212 ns (func and bist, slow) | 0 |
+| Hold slack, worst mode and corner | +0.100 ns | +0.077 ns (fast) | 0 |
+| Clock-pin slew, typical corner | 140.3 ps | 126.6 ps | at most 150 ps |
+| Static IR drop (sign-off) | 0.25% (3.03 mV) | 0.29% (3.46 mV) | 1.6% |
+| Mutants caught, all modules and control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
+| Line and branch coverage | 98.9%, 97.7% | 98.96%, 97.74% | 90% |
+| Cells in the synthesized netlist | 37,721 | 37,729 | at most 62,000 |
+| Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
+
+Open in release 1.2.1 (`tb/pending`):
+
+* The clock report's skew targets. core_clk reads 1.041 ns: six registers
+  (three spare flops and the read registers of bank 0 and capture SRAMs 0
+  and 2) arrive at 3.27 to 3.67 ns against a mean of 2.69 ns, because the
+  first clock pass hung the registers far from their leaf on sibling leaves
+  of the leaf's input net, which a small balance buffer drives over up to
+  600 um. Run `release13`, without that step, read 0.199 ns but failed
+  sign-off's clock slew on two of those spare flops. smp_clk and brd_clk read
+  0.190 and 0.154 ns; a size-only pass tried on `release13`'s database
+  brought them to 0.118 and 0.100 ns, and is not in the flow
+  (`runs/clock_fit.patch`). Sign-off's clock check and every slack pass.
+* Hot spots: 13 spots stand 0.4 mV or more above their surroundings, the
+  largest 1.01 mV at (821, 1542) um on VDD, all beside clock buffers and
+  most at rail ends (`doc/ir/hotspots_final.rst`). The third strap pass
+  takes its list from run `t2`, whose spots this layout no longer has. The
+  worst drop is 3.74 mV against the 19.2 mV limit.
+* Known weaknesses (`doc/verification.rst`, section Limits): the mutant
+  score is at its bar (26 of 30), and its five survivors are caught only by
+  unit benches and proofs (`tests/unit/run_survivors.py`, 6 of 6 with
+  `discard_head`); the ring proofs hold for core_clk 2 to 9 times as fast
+  as brd_clk, and at 10 times two core resets in a row can let the core
+  reload the status bundle early (the chip runs at 8); after a core reset
+  the port discards FIFO words until the FIFO is empty, so a response that
+  the core started during that time would be lost uncounted, which cannot
+  happen because the table is invalid after a core reset; the hand-off
+  Liberty models carry no on-chip variation on their input arcs.
+
 ### Release 1.2
+
+Release 1.2's RTL has the four faults above. Its figures stay here as the
+record of that build.
 
 **Release 1.2: SIGNOFF PASS, with two own targets open.** One `make signoff
 NUM_CORES=4` from a clean checkout of commit ebb592e with an empty build
@@ -342,8 +433,8 @@ report against its targets, the floorplan check, the pinout (which must equal
 the power of both windows by group, the drop maps of both windows with the
 hot spots left in them, and the hand-off views with their read-back. Every
 step runs, and the target fails at the end if any step failed. Run
-`release12b` took 1 hour 55 minutes in all at `NUM_CORES=4` (about 75
-minutes to GDS, 27 for `signoff run`, 13 for the own steps), on a machine
+`release14` took 2 hours 3 minutes in all at `NUM_CORES=4` (about 80
+minutes to GDS, 28 for `signoff run`, 15 for the own steps), on a machine
 that ran other builds beside it. Earlier releases took two to four and a half hours on this machine,
 so plan for that.
 
