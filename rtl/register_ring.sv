@@ -68,6 +68,7 @@ module register_ring (
   logic        mirror_fresh_q;
 
   // Hand-over, brd_clk side
+  logic [1:0]  send_wait_q;
   logic        handover_req_q;
   logic [1:0]  handover_kind_q;
   logic [31:0] handover_data_q;
@@ -135,7 +136,7 @@ module register_ring (
   assign cmd_address = shift_q[38:32];
   assign cmd_value = shift_q[31:0];
 
-  assign handover_pending = handover_req_q | handover_ack_at_brd;
+  assign handover_pending = (|send_wait_q) | handover_req_q | handover_ack_at_brd;
   assign handover_busy = handover_pending | snapshot_wait_q;
   assign handover_blocked = handover_busy | core_in_reset_brd;
 
@@ -304,6 +305,21 @@ module register_ring (
     end
   end
 
+  // Hold a ring write for two edges before requesting it
+  // A board reset stops the host, which then leaves ring_en low, so the first
+  // edge after the pad falls executes whatever is half shifted. The board
+  // side's reset arrives at the second edge and clears the write here, while
+  // a write that executed before the pad fell is requested at that edge.
+  always_ff @(posedge brd_clk or negedge brd_rst_n) begin
+    if (!brd_rst_n) begin
+      send_wait_q <= '0;
+    end else if (core_reset_seen) begin
+      send_wait_q <= '0;
+    end else begin
+      send_wait_q <= {send_wait_q[0], send_ring};
+    end
+  end
+
   // Request a hand-over
   // A board reset leaves the request and its command as they are, so that the
   // core takes the whole command. These registers have no reset of their own,
@@ -314,7 +330,7 @@ module register_ring (
   always_ff @(posedge brd_clk) begin
     if (core_reset_seen) begin
       handover_req_q <= 1'b0;
-    end else if (send_ring || send_resend) begin
+    end else if (send_wait_q[1] || send_resend) begin
       handover_req_q <= 1'b1;
     end else if (handover_ack_at_brd) begin
       handover_req_q <= 1'b0;

@@ -439,14 +439,14 @@ module tb_register_ring;
     fork
       access(0, 1'b1, ADDR_CONFIG, 32'h0001_0900, value);
       begin
-        @(posedge tb_register_ring.g_chip[0].dut.handover_req_q);
+        @(posedge tb_register_ring.g_chip[0].dut.handover_busy);
         start_cycle = brd_cycle;
         @(negedge tb_register_ring.g_chip[0].dut.handover_busy);
         busy_cycles = brd_cycle - start_cycle + 1;
       end
     join
     $display("FIGURE handover_brd_cycles %0d", busy_cycles);
-    if (busy_cycles > 8) begin
+    if (busy_cycles > 10) begin
       $display("ERROR: hand-over took %0d brd_clk cycles", busy_cycles);
       errors++;
     end

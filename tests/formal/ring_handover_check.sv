@@ -17,7 +17,7 @@ module ring_handover_check (
 
   // Mark the last request stale while the core is in reset, and fresh when one rises outside it
   // The request that is up at power-up is stale, because the core starts in reset.
-  assign request_rise = !u_ring.handover_req_q && (u_ring.send_ring || u_ring.send_resend) && !u_ring.core_reset_seen;
+  assign request_rise = !u_ring.handover_req_q && (u_ring.send_wait_q[1] || u_ring.send_resend) && !u_ring.core_reset_seen;
 
   always_ff @(posedge brd_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin

@@ -46,7 +46,7 @@ module ring_snapshot_check (
   always_ff @(posedge brd_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       stale <= 1'b1;
-    end else if (!u_ring.handover_req_q && (u_ring.send_ring || u_ring.send_resend) && !u_ring.core_reset_seen) begin
+    end else if (!u_ring.handover_req_q && (u_ring.send_wait_q[1] || u_ring.send_resend) && !u_ring.core_reset_seen) begin
       stale <= 1'b0;
     end
   end
@@ -168,7 +168,11 @@ module ring_snapshot_check (
   end
 
   // Keep every request of the wait older than the board reset
+  // No ring write waits to be requested while a copy is awaited.
   always_comb begin
+    if (u_ring.snapshot_wait_q) begin
+      assert (u_ring.send_wait_q == 2'd0);
+    end
     if (u_ring.snapshot_wait_q && u_ring.handover_req_q) begin
       assert (request_edges_q >= board_edges_q);
     end
