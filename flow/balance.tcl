@@ -457,3 +457,143 @@ proc balance_trim {clocks rounds margin max_slew update} {
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
+
+# Fit a clock's tree buffers by size in closed loop
+# Sizes alone leave every net's wires as they were, so the extraction that
+# the session read still holds and each swap can be timed at once. First,
+# every tree buffer whose sinks all lie more than margin ns ahead of the
+# clock's latest register goes one size smaller, undone where a sink then
+# passes that register or a pin on its net exceeds max_slew ns. Then every
+# buffer whose sinks all lie more than three margins after the earliest
+# register, and which drives the latest ones, goes one size larger, undone
+# where a register gets earlier than the earliest or later than before.
+# Rounds repeat until nothing moves.
+proc balance_fit_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [balance_pin $iterm]
+    if {[[$inst getMaster] isBlock]} {
+      if {[string match *CLK [[$iterm getMTerm] getName]]} {
+        lappend sinks $pin
+      }
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend sinks $pin
+    } elseif {[regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[balance_fit_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_fit_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc balance_fit_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [balance_pin $iterm] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+proc balance_fit {clocks margin max_slew} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set total 0
+  foreach name $clocks {
+    set clock [get_clocks $name]
+    sta::find_timing
+
+    # Find the clock's tree buffers and the sinks below each
+    set cells {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm X]
+      if {$master ni $sizes || $output eq "NULL" || [$output getNet] eq "NULL" ||
+          [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks [balance_fit_sinks [$output getNet]]
+      if {[llength $sinks] == 0 || [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]] ne $name} {
+        continue
+      }
+      lappend cells $inst $sinks
+    }
+    set registers [all_registers -clock $clock -clock_pins]
+    lassign [balance_fit_range $registers] first_low first_high
+
+    # Slow the early subtrees
+    set target $first_high
+    for {set round 1} {$round <= 8} {incr round} {
+      set moved 0
+      foreach {inst sinks} $cells {
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $sizes $master]
+        lassign [balance_fit_range $sinks] low high
+        if {$at == 0 || $target - $high <= $margin} {
+          continue
+        }
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$at - 1}]]]
+        sta::find_timing
+        lassign [balance_fit_range $sinks] low high
+        if {$high > $target || [balance_fit_slew [[$inst findITerm X] getNet]] > $max_slew} {
+          $inst swapMaster [$db findMaster $master]
+          sta::find_timing
+        } else {
+          incr moved
+        }
+      }
+      incr total $moved
+      if {$moved == 0} {
+        break
+      }
+    }
+
+    # Speed up the late subtrees
+    for {set round 1} {$round <= 8} {incr round} {
+      set moved 0
+      lassign [balance_fit_range $registers] earliest latest
+      foreach {inst sinks} $cells {
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $sizes $master]
+        lassign [balance_fit_range $sinks] low high
+        if {$at == [llength $sizes] - 1 || $low - $earliest <= 3 * $margin || $high < $latest - $margin} {
+          continue
+        }
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$at + 1}]]]
+        sta::find_timing
+        lassign [balance_fit_range $registers] now_low now_high
+        if {$now_low < $earliest || $now_high > $latest} {
+          $inst swapMaster [$db findMaster $master]
+          sta::find_timing
+        } else {
+          incr moved
+          set latest $now_high
+        }
+      }
+      incr total $moved
+      if {$moved == 0} {
+        break
+      }
+    }
+    lassign [balance_fit_range $registers] low high
+    set line [format "balance: %s fitted by size, registers %.3f to %.3f ns, then %.3f to %.3f ns" $name \
+      $first_low $first_high $low $high]
+    puts $line
+    lappend ::balance_log $line
+  }
+  return $total
+}

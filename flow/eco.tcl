@@ -9,7 +9,7 @@ set eco_out $::env(ECO_OUT)
 set mode $::env(ECO_MODE)
 read_db $route_dir/$eco_in.odb
 set ::clock_tree_built 1
-read_sdc [dict get [list func $::env(FLOW_SDC) clock $::env(FLOW_SDC) shift constraints/shift.sdc] $mode]
+read_sdc [dict get [list func $::env(FLOW_SDC) clock $::env(FLOW_SDC) fit $::env(FLOW_SDC) shift constraints/shift.sdc] $mode]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/repair.tcl
@@ -194,7 +194,9 @@ if {$mode eq "clock"} {
 
   # Give each register that no leaf takes a leaf of its own
   # The new buffer is a sibling of the register's leaf, on the same input
-  # net and beside the register, so its branch keeps the leaf's depth.
+  # net, so its branch keeps the leaf's depth. It stands beside the leaf
+  # buffer and drives the long wire itself, since the small balance cells
+  # that drive many leaves take a slow edge from such a wire.
   set siblings 0
   set left 0
   set db [ord::get_db]
@@ -206,7 +208,7 @@ if {$mode eq "clock"} {
       incr left
       continue
     }
-    lassign [$iterm getAvgXY] found x y
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set name clkbuf_far_${eco_out}_$siblings
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
     $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
@@ -275,6 +277,13 @@ if {$mode eq "clock"} {
   set channel [open $target_file w]
   puts $channel $::balance_targets
   close $channel
+} elseif {$mode eq "fit"} {
+  # Fit the smp_clk and brd_clk trees by size
+  # Their last gaps lie below the smallest delay cell, and a size moves a
+  # branch by 10 to 40 ps. The slow corner's 0.19 ns of clock-pin slew keeps the
+  # typical corner near 135 ps, as in the clock passes.
+  source $::env(FLOW_DIR)/balance.tcl
+  balance_fit {smp_clk brd_clk} 0.02 0.19
 } elseif {$mode eq "func"} {
   repair_design -max_utilization 70
   buffer_sram_pins
@@ -386,7 +395,7 @@ write_db $route_dir/$eco_out.odb
 # The repaired timing is read on a fresh extraction by the next stage.
 set channel [open $reports/$eco_out.rpt a]
 puts $channel "mode $mode"
-if {$mode eq "clock"} {
+if {$mode in {clock fit}} {
   puts $channel [join $::balance_log \n]
 }
 puts $channel "cells added $added"

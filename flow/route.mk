@@ -38,22 +38,26 @@ $(ROUTE_STAMPS)/%.md5: FORCE
 # pass straps them on top of the first, as they were found.
 # flow/hotspots_1_2.txt lists the spots of release 1.2's own trees, from the
 # maps of a final database built with the first two lists, and a third pass
-# straps them.
+# straps them. flow/hotspots_1_2_1.txt lists those of a release 1.2.1 build
+# with three lists, for a fourth pass.
 HOTSPOT_LIST ?= flow/hotspots.txt
 HOTSPOT_SPREAD_LIST ?= flow/hotspots_spread.txt
 HOTSPOT_RELEASE_LIST ?= flow/hotspots_1_2.txt
+HOTSPOT_LATE_LIST ?= flow/hotspots_1_2_1.txt
 HOTSPOT_WINDOW ?= virus
-INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST) $(HOTSPOT_SPREAD_LIST) $(HOTSPOT_RELEASE_LIST)
+INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST) $(HOTSPOT_SPREAD_LIST) $(HOTSPOT_RELEASE_LIST) $(HOTSPOT_LATE_LIST)
 $(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
 	@mkdir -p $(ROUTE)/logs $(ROUTE)/reports
 	HOTSPOT_ODB=$< HOTSPOT_OUT=$(ROUTE)/3_0_straps.odb HOTSPOT_LIST=$(HOTSPOT_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps.log flow/pdn_hotspots.tcl
 	HOTSPOT_ODB=$(ROUTE)/3_0_straps.odb HOTSPOT_OUT=$(ROUTE)/3_0_straps_spread.odb HOTSPOT_LIST=$(HOTSPOT_SPREAD_LIST) \
 	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_spread.log flow/pdn_hotspots.tcl
-	HOTSPOT_ODB=$(ROUTE)/3_0_straps_spread.odb HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_RELEASE_LIST) \
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps_spread.odb HOTSPOT_OUT=$(ROUTE)/3_0_straps_release.odb HOTSPOT_LIST=$(HOTSPOT_RELEASE_LIST) \
 	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_release.log flow/pdn_hotspots.tcl
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps_release.odb HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_LATE_LIST) \
+	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_late.log flow/pdn_hotspots.tcl
 	@grep -h '^pdn_hotspots' $(ROUTE)/logs/3_straps.log $(ROUTE)/logs/3_straps_spread.log \
-	  $(ROUTE)/logs/3_straps_release.log | tee $(ROUTE)/reports/3_straps.rpt
+	  $(ROUTE)/logs/3_straps_release.log $(ROUTE)/logs/3_straps_late.log | tee $(ROUTE)/reports/3_straps.rpt
 
 # Clock trees
 cts: $(ROUTE)/4_cts.odb
@@ -111,9 +115,10 @@ eco-shift-final: $(ROUTE)/5_6_eco_shift_final.odb
 
 # Two clock passes first balance the trees again on the extracted wires,
 # the second on the extraction of the first, since the nets of the cells
-# that a pass adds have no parasitics in its own session. The func pass
-# after them repairs what they moved.
-eco-clock: $(ROUTE)/5_2_2_clock.odb
+# that a pass adds have no parasitics in its own session. A third fits the
+# smp_clk and brd_clk trees by size alone, which its own extraction times
+# exactly. The func pass after them repairs what they moved.
+eco-clock: $(ROUTE)/5_2_3_fit.odb
 
 INPUTS_eco_clock := flow/eco.tcl flow/balance.tcl flow/rc.tcl $(FLOW_SDC)
 $(ROUTE)/5_2_1_clock.odb: $(ROUTE)/5_2_route.odb $(ROUTE)/5_2_route_slow.spef $(ROUTE_STAMPS)/eco_clock.md5
@@ -126,9 +131,14 @@ $(ROUTE)/5_2_2_clock.odb: $(ROUTE)/5_2_1_clock.odb $(ROUTE)/5_2_1_clock_slow.spe
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_2_2_clock.log flow/eco.tcl
 	@cat $(ROUTE)/reports/5_2_2_clock.rpt
 
+$(ROUTE)/5_2_3_fit.odb: $(ROUTE)/5_2_2_clock.odb $(ROUTE)/5_2_2_clock_slow.spef $(ROUTE_STAMPS)/eco_clock.md5
+	ECO_IN=5_2_2_clock ECO_OUT=5_2_3_fit ECO_MODE=fit \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_2_3_fit.log flow/eco.tcl
+	@cat $(ROUTE)/reports/5_2_3_fit.rpt
+
 INPUTS_eco := flow/eco.tcl flow/repair.tcl flow/rc.tcl $(FLOW_SDC)
-$(ROUTE)/5_3_eco.odb: $(ROUTE)/5_2_2_clock.odb $(ROUTE)/5_2_2_clock_slow.spef $(ROUTE_STAMPS)/eco.md5
-	ECO_IN=5_2_2_clock ECO_OUT=5_3_eco ECO_MODE=func \
+$(ROUTE)/5_3_eco.odb: $(ROUTE)/5_2_3_fit.odb $(ROUTE)/5_2_3_fit_slow.spef $(ROUTE_STAMPS)/eco.md5
+	ECO_IN=5_2_3_fit ECO_OUT=5_3_eco ECO_MODE=func \
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_3_eco.log flow/eco.tcl
 	@cat $(ROUTE)/reports/5_3_eco.rpt
 
