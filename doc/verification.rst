@@ -665,8 +665,8 @@ reset wiring, so you can run them on the RTL of commit 81cf144.
 Runner                                    Benches
 ========================================  ==============================================================
 ``tests/unit/run.sh``                     ``tb_async_fifo``, ``tb_register_ring``, ``tb_ring_resets``,
-                                          ``tb_output_port``, ``tb_output_crossing``, ``tb_memory_bist``,
-                                          ``tb_pad_ring``
+                                          ``tb_ring_cut_shift``, ``tb_output_port``, ``tb_output_crossing``,
+                                          ``tb_memory_bist``, ``tb_pad_ring``
 ``tests/unit/run_core_units.py``          ``tb_capture_path``, ``tb_tap_tracker``,
                                           ``tb_response_sender``, ``tb_sequencer``, ``tb_header_holdoff``
 ``tests/unit/run_transform_engine.py``    ``transform_engine_tb`` with one and two lanes
@@ -701,6 +701,8 @@ Bench                     What it covers
 ``tb_ring_resets``        One chip with the core's reset wiring from both pads: a core reset
                           after a board reset while the status copy arrives, and reads of the
                           status copy at a core reset (below).
+``tb_ring_cut_shift``     The same wiring: a board reset that cuts a ring shift after every bit
+                          count (below).
 ``tb_output_port``        Responses at full rate, core resets in mid-response, at the last tap
                           and with the port held off, the FIFO emptied by the port after a
                           core reset, and a board reset in mid-response followed by the rest of
@@ -810,6 +812,36 @@ selects one part:
   ``core_rst_n`` falls 1 to 4 edges before the execute edge, at five phases of
   the status copy. Where STATUS[1] reads 1 at the execute edge the reads must
   return ``0x2`` and 0, and elsewhere the copy or 0.
+
+``tb_ring_cut_shift`` uses the same reset wiring and a core model that also
+keeps the table state, so that a table start shows in TABLE_CONTROL. It loads
+a full table, writes CONFIG and TRACKER, then reads TRACKER and shifts the
+first 0 to 40 bits of a TRACKER write straight after it. Between the last of
+those edges and the next one, ``brd_rst_n`` falls for about 40 ns or for four
+to six board periods, early, near the middle or within 6 ns of the next edge,
+and the host holds ``ring_en`` low from the fall on. Once STATUS[2:1] reads 0,
+CONFIG, TRACKER and TABLE_CONTROL must read what they held before, and nothing
+may have been handed to the core. A whole command (40 bits) may instead be
+taken exactly once. The five preloads make some cut a CONFIG or TRACKER
+write, a table word, a table start and a table commit:
+
+===================  ============  ===================================
+TRACKER before       Write         Cut that executes a hand-over
+===================  ============  ===================================
+``0x440``            ``0x7FF``     33 bits, CONFIG ``0x0400000F``
+``0x410``            ``0x7FF``     29 bits, TRACKER ``0x10400000``, and
+                                   35 bits, a table word
+``0x041``            ``0x7FF``     33 bits, a table start
+``0x041``            ``0x77F``     33 bits, a table commit
+``0x220``            ``0x7FF``     34 bits, TRACKER ``0x0800001F``
+===================  ============  ===================================
+
+CONFIG is ``0x00010800`` in the first four and ``0x00000EC4`` in the last. The
+third run adds ``+late_reset``, which delays the fall at the second
+synchronizer's input by one board edge, so the ring's reset comes at the third
+edge after the pad, as with a synchronizer that settles late. On the RTL of
+commit 8de1cfe every run fails 36 of 1,200 cuts, the six cuts of the table at
+every fall position and width, and takes every whole command.
 
 ``tb_output_crossing`` runs the whole ``estimator_core`` with the PDK's SRAM
 models. Forces on the sender's ``fifo_write`` and ``fifo_data`` write
@@ -1006,9 +1038,10 @@ These remain open in the unit benches and proofs:
   core run again, so no response starts while the port still empties the FIFO
   after a core reset. Such a response would be discarded without a count. The
   sender cannot have one, because the table is invalid after a core reset.
-* ``tb_ring_resets`` and ``tb_register_ring`` model the core by a register of
-  the configuration that it was last handed and by status inputs that the
-  bench sets.
+* ``tb_ring_resets``, ``tb_ring_cut_shift`` and ``tb_register_ring`` model the
+  core by a register of the configuration that it was last handed and by
+  status inputs that the bench sets. ``tb_ring_cut_shift`` emulates a late
+  synchronizer with its own logic instead of ``late_sync_cell``.
 * ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
   model from their own root.
 * ``tb_tap_tracker`` catches the tracker gate's inverted test enable by the

@@ -20,6 +20,7 @@ declare -A files=(
   [tb_async_fifo]="$tb/tb_async_fifo.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_register_ring]="$tb/tb_register_ring.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
   [tb_ring_resets]="$tb/tb_ring_resets.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
+  [tb_ring_cut_shift]="$tb/tb_ring_cut_shift.sv $rtl/register_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $gate"
   [tb_output_port]="$tb/tb_output_port.sv $rtl/output_port.sv $rtl/async_fifo.sv $rtl/sync_cell.sv"
   [tb_memory_bist]="$tb/tb_memory_bist.sv $rtl/memory_bist.sv $rtl/sync_cell.sv $rtl/sram_512x32.sv
     $rtl/sram_256x32.sv $rtl/sram_64x64.sv $gate $sram_models"
@@ -31,12 +32,13 @@ declare -A runs=(
   [tb_async_fifo]="+wr_half_ps=16534 +rd_half_ps=4134|+wr_half_ps=4134 +rd_half_ps=33069|+verilator+seed+1|+verilator+seed+2|+verilator+seed+3|+verilator+seed+4|+verilator+seed+5|+verilator+seed+6|+rd_sync_stages=3 +wr_half_ps=4134 +rd_half_ps=33069|+rd_sync_stages=3 +verilator+seed+7|+rd_sync_stages=3 +verilator+seed+8"
   [tb_register_ring]="+verilator+seed+1|+verilator+seed+2"
   [tb_ring_resets]="+verilator+seed+1|+random_phase +verilator+seed+2|+random_phase +verilator+seed+3"
+  [tb_ring_cut_shift]="+verilator+seed+1|+random_phase +verilator+seed+2|+random_phase +late_reset +verilator+seed+3"
   [tb_output_port]="+verilator+seed+1|+verilator+seed+2"
   [tb_memory_bist]="+fault=none|+fault=bank|+fault=tracker|+fault=abort|+fault=cell|+entry=reset|+entry=reset +fault=cell"
   [tb_output_crossing]="+verilator+seed+1|+verilator+seed+2|+verilator+seed+3"
   [tb_pad_ring]="+verilator+seed+1"
 )
-order=(tb_async_fifo tb_register_ring tb_ring_resets tb_output_port tb_output_crossing tb_memory_bist tb_pad_ring)
+order=(tb_async_fifo tb_register_ring tb_ring_resets tb_ring_cut_shift tb_output_port tb_output_crossing tb_memory_bist tb_pad_ring)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
