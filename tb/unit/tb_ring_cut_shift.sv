@@ -458,8 +458,11 @@ module tb_ring_cut_shift;
     string outcome;
 
     late_reset = $test$plusargs("late_reset");
-    $display("clocks: core_clk starts %0d ps after brd_clk%s", core_phase_ps,
-             late_reset ? ", board reset settles late" : "");
+    if (late_reset) begin
+      $display("clocks: core_clk starts %0d ps after brd_clk, board reset settles late", core_phase_ps);
+    end else begin
+      $display("clocks: core_clk starts %0d ps after brd_clk", core_phase_ps);
+    end
     #300ns;
     core_rst_pad_n = 1'b1;
     @(negedge brd_clk);
