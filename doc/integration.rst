@@ -148,19 +148,21 @@ edges together.
 Power-up and reset
 ------------------
 
-Each reset pad asserts its reset at once and without a clock. The release
-passes through a two-flop synchronizer in every clock domain, so the clocks
+The core reset is asserted at once. The board reset lowers ``out_valid`` at
+once and reaches the board side's registers at the second ``brd_clk`` edge
+after the pad falls. The release passes through a two-flop synchronizer in every clock domain, so the clocks
 must run for a release to take effect.
 
 ==================  =================================================  ==============================================
 Pad                 Resets                                             Released
 ==================  =================================================  ==============================================
 ``core_rst_n``      The core_clk logic, the BIST controller, the       The BIST controller 2 core_clk edges after the
-                    ring's core side, the sample domain and both       pad rises, the rest of the core 2 edges later,
-                    sides of the output FIFO                           the sample domain 2 smp_clk edges after that
-``brd_rst_n``       The ring's shift register and status, the output   2 brd_clk edges after the pad rises
-                    port, PADDED and both sides of the output FIFO.
-                    CONFIG and TRACKER reload from the core.
+                    ring's core side and the sample domain             pad rises, the rest of the core 2 edges later,
+                                                                       the sample domain 2 smp_clk edges after that
+``brd_rst_n``       The ring's shift register and status, the output   4 brd_clk edges after the pad rises
+                    port, PADDED, the output FIFO's read side, and
+                    its write side through a synchronizer. CONFIG and
+                    TRACKER reload from the core.
 ``bist_mode`` high  The core apart from the BIST controller, for the   About ten core_clk cycles after the pad falls
                     whole mode
 ``test_mode`` high  Nothing. It bypasses every reset synchronizer, so  With the pad
@@ -259,8 +261,8 @@ two commands, because its value comes back during the next one, and a run of
 reads can be pipelined that way.
 
 A write to CONFIG, TRACKER, TABLE_CONTROL or TABLE_DATA is handed to the core
-through a handshake of at most 8 ``brd_clk`` cycles, so commands shifted back
-to back are never dropped in operation. A write is dropped while the core is
+through a handshake that ends at most 10 ``brd_clk`` cycles after the write
+executes, so commands shifted back to back are never dropped in operation. A write is dropped while the core is
 held in reset and during the hand-over that follows a reset. STATUS bit 3
 then records it. After a burst of writes, read STATUS, and clear bit 3 by
 writing ``0x8`` to STATUS.

@@ -168,9 +168,11 @@ Hand-over to the core
 Writes to CONFIG, TRACKER, TABLE_CONTROL and TABLE_DATA are handed to the
 core one at a time through a request and acknowledge handshake. A write made
 while STATUS[2] (hand-over busy) or STATUS[1] (core reset seen) reads 1 is
-dropped, sets STATUS[3] and leaves the register unchanged. A hand-over takes
-at most 8 ``brd_clk`` cycles, which is less than one 41-cycle ring command, so
-a host that shifts commands back to back never loses one in operation.
+dropped, sets STATUS[3] and leaves the register unchanged. The ring requests
+the hand-over two ``brd_clk`` edges after the write executes, and STATUS[2]
+reads 1 from the executing edge until the hand-over ends, at most 10 cycles
+after it. That is less than one 41-cycle ring command, so a host that shifts
+commands back to back never loses one in operation.
 
 A write to CONFIG or TRACKER hands over the fields of both registers together.
 The core applies them at its next frame start. After every core reset the
@@ -406,10 +408,14 @@ response is on the port           the response in flight, every response of the 
 ``brd_rst_n`` low, the rest of    At the second ``brd_clk`` edge after the pad falls, or the third when
 the chip                          a synchronizer settles late, the ring's own state returns to its reset
                                   values, PADDED and STATUS[3] are cleared, and a shift in progress is
-                                  lost. A shift at the first edge still moves the ring, and a write that
-                                  executes up to the second is handed over and taken exactly once. A
-                                  hand-over that the ring has requested is completed. The core's
-                                  configuration, estimation, counters and table are not affected.
+                                  lost. A shift at the first edge still moves the ring. A command that
+                                  executes at that edge, such as a shift that the host's own reset cuts
+                                  short, is lost and nothing is handed over, while a write that executed
+                                  before the pad fell is handed over and taken exactly once. If the pad
+                                  falls so close to the first edge that the synchronizer settles late, a
+                                  command executing at that edge can still be handed over. A hand-over
+                                  that the ring has requested is completed. The core's configuration,
+                                  estimation, counters and table are not affected.
 First cycles after ``brd_rst_n``  Shift edges up to the fifth ``brd_clk`` edge after the pad can be
 rises                             lost. CONFIG and TRACKER take the core's values from the status copy
                                   at the 13th to 16th edge after the pad, and STATUS[2] reads 1 from

@@ -606,7 +606,7 @@ at the previous header end or lock was lost.
 ``LANES`` is 1, the value whose synthesis comes nearest the planned 31,000
 cells. One branch then takes 2,673 cycles in the engine (1,750 with two lanes)
 and 578 in the tracker. In the workload the last tap of a first response leaves
-at most 13,557 cycles after the header's end, against the limit of 16,144, and
+at most 13,565 cycles after the header's end, against the limit of 16,144, and
 the sixteen responses of a test frame end before the next header's end.
 
 Resets, table loads, modes and hold-off

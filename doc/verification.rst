@@ -841,7 +841,9 @@ third run adds ``+late_reset``, which delays the fall at the second
 synchronizer's input by one board edge, so the ring's reset comes at the third
 edge after the pad, as with a synchronizer that settles late. On the RTL of
 commit 8de1cfe every run fails 36 of 1,200 cuts, the six cuts of the table at
-every fall position and width, and takes every whole command.
+every fall position and width, and takes every whole command. On the current
+RTL the first two runs pass, with every whole command lost, and the third
+still fails the same 36 cuts (Limits).
 
 ``tb_output_crossing`` runs the whole ``estimator_core`` with the PDK's SRAM
 models. Forces on the sender's ``fifo_write`` and ``fifo_data`` write
@@ -1038,6 +1040,16 @@ These remain open in the unit benches and proofs:
   core run again, so no response starts while the port still empties the FIFO
   after a core reset. Such a response would be discarded without a count. The
   sender cannot have one, because the table is invalid after a core reset.
+* ``tb_ring_cut_shift`` fails its ``+late_reset`` run: with the ring's reset
+  at the third edge after the pad, the six cuts of each fall position and
+  width are still handed over. The ring requests a write two edges after it
+  executes, so the board reset clears a cut write only when it arrives at the
+  second edge. A third edge of wait clears the cuts in that run too, but then
+  loses the write that the top-level bench's ``board_reset`` phase pulses the
+  pad 1 ns after, which that bench requires to be taken. The bench's late
+  model delays the reset whenever the pad falls. A synchronizer settles late
+  only for a pad that falls within its resolution window of an edge, and for
+  a cut the host must then also have lowered ``ring_en`` in that window.
 * ``tb_ring_resets``, ``tb_ring_cut_shift`` and ``tb_register_ring`` model the
   core by a register of the configuration that it was last handed and by
   status inputs that the bench sets. ``tb_ring_cut_shift`` emulates a late

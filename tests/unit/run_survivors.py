@@ -39,7 +39,7 @@ SURVIVORS = [
     Mutant("rcp_req_q", "transform_engine.sv", 479, "({1'b0, bin_next[7:2]} < group_next)", "1'b1",
            "transform_engine_tb"),
     Mutant("core_in_reset_brd", "estimator_core.sv", 203, "!core_ready_brd", "1'b0", "board_reset_window"),
-    Mutant("mirror_fresh_q", "register_ring.sv", 287, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
+    Mutant("mirror_fresh_q", "register_ring.sv", 288, "!mirror_req_at_brd", "!1'b0", "tb_register_ring"),
     # Sign-off names this one by the cell's instance line, 10, and its SCE pin is on line 13
     Mutant("tracker_gate_sce", "clock_gate.sv", 13, "(test_enable)", "(~test_enable)", "tb_tap_tracker"),
 ]
