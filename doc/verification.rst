@@ -1046,10 +1046,12 @@ These remain open in the unit benches and proofs:
   executes, so the board reset clears a cut write only when it arrives at the
   second edge. A third edge of wait clears the cuts in that run too, but then
   loses the write that the top-level bench's ``board_reset`` phase pulses the
-  pad 1 ns after, which that bench requires to be taken. The bench's late
-  model delays the reset whenever the pad falls. A synchronizer settles late
-  only for a pad that falls within its resolution window of an edge, and for
-  a cut the host must then also have lowered ``ring_en`` in that window.
+  pad 1 ns after, which that bench requires to be taken. With the reset one
+  edge late whenever the pad falls, as the bench's late model has it, such a
+  write and a cut at the first edge look the same to the board side, so no
+  wait satisfies both. A synchronizer settles late only for a pad that falls
+  within its resolution window of an edge, and for a cut the host must then
+  also have lowered ``ring_en`` in that window.
 * ``tb_ring_resets``, ``tb_ring_cut_shift`` and ``tb_register_ring`` model the
   core by a register of the configuration that it was last handed and by
   status inputs that the bench sets. ``tb_ring_cut_shift`` emulates a late
