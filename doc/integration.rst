@@ -227,7 +227,7 @@ gives every outcome. The rules for the host are these:
 * A board reset leaves the core's configuration as it is. After it, read
   STATUS until bit 2 is 0 before the next write. CONFIG and TRACKER then read
   what the core holds, and you need not write them again. A write that
-  executed before the board reset still reaches the core.
+  executed before the pad fell still reaches the core.
 * Keep ``brd_clk`` running through a board reset. ``out_valid`` falls as the
   pad falls, but the board side's registers take the reset on brd_clk edges,
   from the second edge after the pad falls to the fourth after it rises. A
@@ -261,8 +261,9 @@ two commands, because its value comes back during the next one, and a run of
 reads can be pipelined that way.
 
 A write to CONFIG, TRACKER, TABLE_CONTROL or TABLE_DATA is handed to the core
-through a handshake that ends at most 10 ``brd_clk`` cycles after the write
-executes, so commands shifted back to back are never dropped in operation. A write is dropped while the core is
+through a handshake that ends long before the next command can execute
+(interface description, Hand-over to the core), so commands shifted back to
+back are never dropped in operation. A write is dropped while the core is
 held in reset and during the hand-over that follows a reset. STATUS bit 3
 then records it. After a burst of writes, read STATUS, and clear bit 3 by
 writing ``0x8`` to STATUS.

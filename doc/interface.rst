@@ -199,8 +199,8 @@ TRACKER write hands the core's own ``body_len`` and ``enable`` back unchanged.
 
 A hand-over that the ring has requested is completed with its full kind and
 data even when ``brd_rst_n`` is asserted before the core has taken it. A
-CONFIG or TRACKER write or a table command that executed before the board
-reset therefore takes effect in the core exactly once, and the copy that
+CONFIG or TRACKER write or a table command that executed before the pad of
+``brd_rst_n`` fell therefore takes effect in the core exactly once, and the copy that
 reloads CONFIG and TRACKER includes it. Only a core reset withdraws a
 requested hand-over.
 
@@ -423,7 +423,9 @@ rises                             lost. CONFIG and TRACKER take the core's value
                                   is handed to the core. The port starts again with the next response
                                   that the core starts, and later frames are intact.
 ``test_mode`` high                Every reset synchronizer is bypassed. The capture takes the first beat
-                                  after ``core_rst_n`` rises, so a frame mark on that beat locks it.
+                                  after ``core_rst_n`` rises, so a frame mark on that beat locks it. A
+                                  ring write is handed over only if the pad of ``brd_rst_n`` falls after
+                                  the second ``brd_clk`` edge that follows its execution.
 ================================  ======================================================================
 
 Frame marks

@@ -1052,6 +1052,13 @@ These remain open in the unit benches and proofs:
   wait satisfies both. A synchronizer settles late only for a pad that falls
   within its resolution window of an edge, and for a cut the host must then
   also have lowered ``ring_en`` in that window.
+* A write that executes just before the pad of ``brd_rst_n`` falls is taken
+  only if the board reset's second synchronizer does not see the fall at the
+  executing edge. The pad's path through the first synchronizer's clear is
+  not timed against the brd_clk tree's insertion delay (0.83 to 1.02 ns), so
+  a pad that falls within about that delay after the edge at the clock pad
+  can lose the write. The top-level bench pulses the pad 1 ns after the edge
+  in zero-delay simulation only.
 * ``tb_ring_resets``, ``tb_ring_cut_shift`` and ``tb_register_ring`` model the
   core by a register of the configuration that it was last handed and by
   status inputs that the bench sets. ``tb_ring_cut_shift`` emulates a late
