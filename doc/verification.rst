@@ -1055,7 +1055,8 @@ These remain open in the unit benches and proofs:
 * A write that executes just before the pad of ``brd_rst_n`` falls is taken
   only if the board reset's second synchronizer does not see the fall at the
   executing edge. The pad's path through the first synchronizer's clear is
-  not timed against the brd_clk tree's insertion delay (0.83 to 1.02 ns), so
+  not timed against the brd_clk tree's insertion delay (1.21 to 1.36 ns at the
+  slow corner in run release14), so
   a pad that falls within about that delay after the edge at the clock pad
   can lose the write. The top-level bench pulses the pad 1 ns after the edge
   in zero-delay simulation only.
