@@ -162,10 +162,15 @@ if {$mode eq "clock"} {
       dict set leaves [$net getName] [list $net [tree_root $net] $x $y [llength $sinks] $sinks]
     }
   }
+
+  # Leave alone the leaves that an earlier pass gave a far register
   set moved 0
   set far_sinks {}
   dict for {name entry} $leaves {
     lassign $entry net root driver_x driver_y count sinks
+    if {[string match clkbuf_far_* [[[$net getFirstOutput] getInst] getName]]} {
+      continue
+    }
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= 300000} {
