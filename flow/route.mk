@@ -115,10 +115,12 @@ eco-shift-final: $(ROUTE)/5_6_eco_shift_final.odb
 
 # Two clock passes first balance the trees again on the extracted wires,
 # the second on the extraction of the first, since the nets of the cells
-# that a pass adds have no parasitics in its own session. A third fits the
-# smp_clk and brd_clk trees by size alone, which its own extraction times
-# exactly. The func pass after them repairs what they moved.
-eco-clock: $(ROUTE)/5_2_3_fit.odb
+# that a pass adds have no parasitics in its own session. A third and a
+# fourth fit the smp_clk and brd_clk trees by size alone. The fourth starts
+# from the extraction of the third, since rerouting a resized cell's nets
+# moved some leaves by up to 0.05 ns from the session's figure. The func
+# pass after them repairs what they moved.
+eco-clock: $(ROUTE)/5_2_4_fit.odb
 
 INPUTS_eco_clock := flow/eco.tcl flow/balance.tcl flow/rc.tcl $(FLOW_SDC)
 $(ROUTE)/5_2_1_clock.odb: $(ROUTE)/5_2_route.odb $(ROUTE)/5_2_route_slow.spef $(ROUTE_STAMPS)/eco_clock.md5
@@ -136,9 +138,14 @@ $(ROUTE)/5_2_3_fit.odb: $(ROUTE)/5_2_2_clock.odb $(ROUTE)/5_2_2_clock_slow.spef 
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_2_3_fit.log flow/eco.tcl
 	@cat $(ROUTE)/reports/5_2_3_fit.rpt
 
+$(ROUTE)/5_2_4_fit.odb: $(ROUTE)/5_2_3_fit.odb $(ROUTE)/5_2_3_fit_slow.spef $(ROUTE_STAMPS)/eco_clock.md5
+	ECO_IN=5_2_3_fit ECO_OUT=5_2_4_fit ECO_MODE=fit \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_2_4_fit.log flow/eco.tcl
+	@cat $(ROUTE)/reports/5_2_4_fit.rpt
+
 INPUTS_eco := flow/eco.tcl flow/repair.tcl flow/rc.tcl $(FLOW_SDC)
-$(ROUTE)/5_3_eco.odb: $(ROUTE)/5_2_3_fit.odb $(ROUTE)/5_2_3_fit_slow.spef $(ROUTE_STAMPS)/eco.md5
-	ECO_IN=5_2_3_fit ECO_OUT=5_3_eco ECO_MODE=func \
+$(ROUTE)/5_3_eco.odb: $(ROUTE)/5_2_4_fit.odb $(ROUTE)/5_2_4_fit_slow.spef $(ROUTE_STAMPS)/eco.md5
+	ECO_IN=5_2_4_fit ECO_OUT=5_3_eco ECO_MODE=func \
 	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_3_eco.log flow/eco.tcl
 	@cat $(ROUTE)/reports/5_3_eco.rpt
 
