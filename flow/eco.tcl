@@ -310,6 +310,51 @@ if {$mode eq "clock"} {
   set_clock_uncertainty -hold -from [get_clocks smp_clk] -to [get_clocks {core_clk brd_clk}] 0.35
   repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) / 2.0}] -max_utilization 70 \
     -max_buffer_percent 5
+
+  # Size up the drivers of pins over their slew or capacitance limit
+  # Scan enable's fanout is constant in func mode, so the func pass never
+  # repairs it, and buffering here would split shared functional nets. The
+  # pads' board-side pins are left out, as in the timing report.
+  set violators $reports/${eco_out}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $violators
+  set channel [open $violators]
+  set drivers {}
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name] || [string match u_pad_* $inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "eco: no instance $inst_name for a pin over its limit"
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver ne "NULL" && [[$driver getInst] getName] ni $drivers} {
+      lappend drivers [[$driver getInst] getName]
+    }
+  }
+  close $channel
+  set db [ord::get_db]
+  set sized 0
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+      continue
+    }
+    for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+      set master [$db findMaster $family$next]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr sized
+        break
+      }
+    }
+  }
+  puts "eco: [llength $drivers] drivers of pins over their limits, $sized sized up"
 }
 
 # Legalize new and resized cells only
