@@ -217,8 +217,13 @@ foreach spot $spots {
     }
     set low [expr {$bottom - $stripe_half}]
     set high [expr {$top + $stripe_half}]
+    # A strap of this net that an earlier pass put at the same place may
+    # overlap, so that a spot beyond its end extends it
     set clear 1
-    foreach box $occupied {
+    foreach box $occupied shape $occupied_shapes {
+      if {[lindex $shape 0] eq $rail && [$box xMin] == $candidate - $half && [$box xMax] == $candidate + $half} {
+        continue
+      }
       if {[$box xMin] - $clearance < $candidate + $half && [$box xMax] + $clearance > $candidate - $half
           && [$box yMin] - $clearance < $high && [$box yMax] + $clearance > $low} {
         set clear 0
@@ -277,6 +282,23 @@ foreach strap $straps {
     error "pdn_hotspots: no TopVia2 of $rail as small as a crossing of its stripes to copy"
   }
   set pattern [stack_pattern $grid [expr {2 * $half}]]
+
+  # Skip the ties and stacks that an earlier strap here already has
+  set covered {}
+  foreach box $occupied shape $occupied_shapes {
+    if {[lindex $shape 0] eq $rail && [$box xMin] == $x - $half && [$box xMax] == $x + $half} {
+      lappend covered [list [$box yMin] [$box yMax]]
+    }
+  }
+  proc covered {y ranges} {
+    foreach range $ranges {
+      if {$y >= [lindex $range 0] && $y <= [lindex $range 1]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   lappend new_swires [list $rail $swire [expr {$x - $half}] [expr {$x + $half}]]
   odb::dbSBox_create $swire $topmetal1 [expr {$x - $half}] [expr {$bottom - $stripe_half}] \
@@ -284,7 +306,8 @@ foreach strap $straps {
   set ties 0
   foreach box [dict get $grid stripes2] {
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$middle >= $bottom && $middle <= $top && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half} {
+    if {$middle >= $bottom && $middle <= $top && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half
+        && ![covered $middle $covered]} {
       odb::dbSBox_create $swire $topvia $x $middle STRIPE
       incr ties
     }
@@ -294,7 +317,7 @@ foreach strap $straps {
   foreach box [dict get $grid rails] {
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$middle > $bottom - $stripe_half && $middle < $top + $stripe_half
-        && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half} {
+        && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half && ![covered $middle $covered]} {
       place_pattern $swire $pattern $x $middle
       incr stacks
       incr near [near_bank $middle]

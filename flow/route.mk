@@ -39,13 +39,19 @@ $(ROUTE_STAMPS)/%.md5: FORCE
 # flow/hotspots_1_2.txt lists the spots of release 1.2's own trees, from the
 # maps of a final database built with the first two lists, and a third pass
 # straps them. flow/hotspots_1_2_1.txt lists those of a release 1.2.1 build
-# with three lists, for a fourth pass.
+# with three lists, for a fourth pass, and flow/hotspots_1_2_2.txt those of
+# a build with four, for a fifth. The fifth also straps the header window's
+# spots that lie apart from every power-virus spot, named in
+# HOTSPOT_HEADER_NAMES.
 HOTSPOT_LIST ?= flow/hotspots.txt
 HOTSPOT_SPREAD_LIST ?= flow/hotspots_spread.txt
 HOTSPOT_RELEASE_LIST ?= flow/hotspots_1_2.txt
 HOTSPOT_LATE_LIST ?= flow/hotspots_1_2_1.txt
+HOTSPOT_FINAL_LIST ?= flow/hotspots_1_2_2.txt
+HOTSPOT_HEADER_NAMES ?= r3.VDD2
 HOTSPOT_WINDOW ?= virus
-INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST) $(HOTSPOT_SPREAD_LIST) $(HOTSPOT_RELEASE_LIST) $(HOTSPOT_LATE_LIST)
+INPUTS_straps := flow/pdn_hotspots.tcl $(HOTSPOT_LIST) $(HOTSPOT_SPREAD_LIST) $(HOTSPOT_RELEASE_LIST) $(HOTSPOT_LATE_LIST) \
+  $(HOTSPOT_FINAL_LIST)
 $(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
 	@mkdir -p $(ROUTE)/logs $(ROUTE)/reports
 	HOTSPOT_ODB=$< HOTSPOT_OUT=$(ROUTE)/3_0_straps.odb HOTSPOT_LIST=$(HOTSPOT_LIST) HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) \
@@ -54,10 +60,16 @@ $(ROUTE)/3_place.odb: $(PLACED_ODB) $(ROUTE_STAMPS)/straps.md5
 	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_spread.log flow/pdn_hotspots.tcl
 	HOTSPOT_ODB=$(ROUTE)/3_0_straps_spread.odb HOTSPOT_OUT=$(ROUTE)/3_0_straps_release.odb HOTSPOT_LIST=$(HOTSPOT_RELEASE_LIST) \
 	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_release.log flow/pdn_hotspots.tcl
-	HOTSPOT_ODB=$(ROUTE)/3_0_straps_release.odb HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_LATE_LIST) \
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps_release.odb HOTSPOT_OUT=$(ROUTE)/3_0_straps_late.odb HOTSPOT_LIST=$(HOTSPOT_LATE_LIST) \
 	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_late.log flow/pdn_hotspots.tcl
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps_late.odb HOTSPOT_OUT=$(ROUTE)/3_0_straps_final.odb HOTSPOT_LIST=$(HOTSPOT_FINAL_LIST) \
+	  HOTSPOT_WINDOW=$(HOTSPOT_WINDOW) $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_final.log flow/pdn_hotspots.tcl
+	HOTSPOT_ODB=$(ROUTE)/3_0_straps_final.odb HOTSPOT_OUT=$@ HOTSPOT_LIST=$(HOTSPOT_FINAL_LIST) \
+	  HOTSPOT_WINDOW=header HOTSPOT_NAMES="$(HOTSPOT_HEADER_NAMES)" \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/3_straps_header.log flow/pdn_hotspots.tcl
 	@grep -h '^pdn_hotspots' $(ROUTE)/logs/3_straps.log $(ROUTE)/logs/3_straps_spread.log \
-	  $(ROUTE)/logs/3_straps_release.log $(ROUTE)/logs/3_straps_late.log | tee $(ROUTE)/reports/3_straps.rpt
+	  $(ROUTE)/logs/3_straps_release.log $(ROUTE)/logs/3_straps_late.log $(ROUTE)/logs/3_straps_final.log \
+	  $(ROUTE)/logs/3_straps_header.log | tee $(ROUTE)/reports/3_straps.rpt
 
 # Clock trees
 cts: $(ROUTE)/4_cts.odb
