@@ -111,6 +111,7 @@ global_route -start_incremental
 if {$mode eq "clock"} {
   # Move each register far from its leaf to the nearest leaf of its tree
   # The tree builder can put a few registers on a leaf hundreds of um away.
+  # The router's antenna diodes on such a leaf do not make it an inner net.
   # In run release13 three spare flops sat 350 to 600 um from a core_clk
   # leaf, and two read 188.9 ps at the typical corner, over sign-off's
   # 150 ps. A leaf of the same tree, below the same gate, with fewer than 8
@@ -147,7 +148,7 @@ if {$mode eq "clock"} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match clkload* [$inst getName]]} {
+      if {[string match clkload* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
       if {[[$inst getMaster] isBlock] ||
