@@ -128,15 +128,22 @@ ci: signoff-ci place early check-floorplan
 
 # Unit benches, lint, the gate cell model, the late-gate copies and the
 # mutant survivors, outside CI (about 25 minutes)
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: unit-tests
 unit-tests:
-	tests/unit/lint.sh
-	tests/unit/check_gate_cell.sh
-	tests/unit/run.sh
-	python3 tests/unit/run_core_units.py
-	python3 tests/unit/run_transform_engine.py
-	python3 tests/unit/run_late_gates.py
-	python3 tests/unit/run_survivors.py
+	@mkdir -p build/unit; : > build/unit/steps.txt
+	@step() { name=$$1; shift; echo "== $$name: $$*"; \
+	  if "$$@"; then echo "$$name passed" >> build/unit/steps.txt; \
+	  else echo "$$name FAILED" >> build/unit/steps.txt; fi; }; \
+	step lint tests/unit/lint.sh; \
+	step gate-cell tests/unit/check_gate_cell.sh; \
+	step benches tests/unit/run.sh; \
+	step core-units python3 tests/unit/run_core_units.py; \
+	step transform-engine python3 tests/unit/run_transform_engine.py; \
+	step late-gates python3 tests/unit/run_late_gates.py; \
+	step survivors python3 tests/unit/run_survivors.py
+	@cat build/unit/steps.txt
+	@! grep -q FAILED build/unit/steps.txt
 
 # Pad ring alone, streamed and run through the kit's DRC deck
 RING := $(BUILD)/ring

@@ -58,8 +58,8 @@ empty build folder (run `release14`, 2 hours 3 minutes,
 `signoff/channel_estimator_lp.toml`: 29 checks passed and five had nothing to
 judge (frozen, rebuilt, levels, faults, and record, which wrote
 `runs/signoff.csv`). Of the 14 own steps, 13 passed and the clock report
-failed (below). Later commits change only documents, run records and tests
-that the database does not read. The tag v1.2.1 is on commit 87da3c1. The
+failed (below). The commits after it up to 8de1cfe change only documents,
+run records and tests that the database does not read. The tag v1.2.1 is on commit 87da3c1. The
 first build, run `release13` at commit e48f0d8, failed sign-off on two spare
 tie nets that the extractor left in pieces and on two spare flops' clock
 slew; the flow was fixed for both (`runs/release_1_2_1.rst`).
@@ -129,8 +129,8 @@ three corners, the floorplan check, the pinout, the scan shift (six chains,
 power summary of both windows, the drop maps (worst 3.33 mV, VSS,
 power-virus window) with their hot spots, and the hand-off views with all
 15 read-back checks. The core_clk skew target is met at 0.169 ns. `tb/pending` lists what is open, so
-the release is not complete. Later commits change only documents and run
-records. The tag v1.2 is on commit ebb592e. The first build of release 1.2,
+the release is not complete. The commits after it up to 81cf144 change
+only documents, run records and the pending list. The tag v1.2 is on commit ebb592e. The first build of release 1.2,
 run `release12` at commit 89d058b (SIGNOFF PASS at 52.21 mW, with a core_clk
 skew of 1.081 ns), stays in the record for comparison.
 
