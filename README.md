@@ -456,17 +456,23 @@ export, the scripts that name their commit (`git describe`) find this
 repository's commit, not the release's.
 
 The layout stages after placement are the hot-spot straps (the first step
-of `build/route`, from `flow/hotspots.txt`, `flow/hotspots_spread.txt` and
-then `flow/hotspots_1_2.txt`), `make cts` (the trees, with the balance step
+of `build/route`, five passes from `flow/hotspots.txt`,
+`flow/hotspots_spread.txt`, `flow/hotspots_1_2.txt`, `flow/hotspots_1_2_1.txt`
+and `flow/hotspots_1_2_2.txt`, the last also with its header-window spot),
+`make cts` (the trees, with the balance step
 of `flow/balance.tcl`), `spread` (the clock buffers of the boxes in
 `flow/clock_spread.txt` padded apart), `grt`, `route`, then the two clock
 passes of `eco-clock`, which balance the trees again on the extracted wires
 (the first also moves a register more than 300 um from its leaf to a nearer
-leaf of its tree, or gives it a sibling leaf), and the ECO passes `eco` (func mode), `eco-shift` (shift-mode hold),
-`eco-final` (func mode again) and `eco-shift-final` (shift mode again), each
-on a fresh extraction of the one before, the closure stage `eco-closure`,
-which times every mode on the extraction and runs a func or shift pass again
-where one misses (up to three rounds), and `finish` (with
+leaf of its tree, or gives it a sibling leaf beside the leaf buffer), and
+two passes that fit the smp_clk and brd_clk tree buffers by size, the ECO
+passes `eco` (func mode), `eco-shift` (shift-mode hold, and the drivers of
+pins over their slew or capacitance limit sized up), `eco-final` (func mode
+again) and `eco-shift-final` (shift mode again), each on a fresh extraction
+of the one before, a third clock pass with the first pass's targets, the
+closure stage `eco-closure`, which times every mode on the extraction and
+runs a func or shift pass again where one misses (up to three rounds), and
+`finish` (with
 `flow/wire_order.py`, which writes the paths of any net that the extractor
 would leave in pieces again in an order that it joins) and `gds`. The placement
 stage adds the spare cells (`flow/spares.tcl`) before the chains are
@@ -476,7 +482,9 @@ its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
 
 `make unit-tests` runs every unit bench, the lint, the gate cell check, the
-late-gate copies and the mutant survivors (about 25 minutes, outside CI).
+late-gate copies and the mutant survivors (about 40 minutes, outside CI). It
+fails at this commit, on the third run of `tb_ring_cut_shift` alone, which
+`tb/pending` lists (`board-reset-cut-shift`).
 The proofs under `tests/formal` run by the commands in
 `tests/formal/README.rst`, and `tests/unit/measure_resets.py` measures the
 reset figures of the interface description; neither is in CI or in `make
@@ -486,7 +494,7 @@ Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `gds-density`, `views`, `views-check`, `pinout`, `clock-report`,
 `routed-picture`, `antenna-strict`, `ring-budget`, and the power targets `power-activity`, `power-summary`,
 `power-ir`, `hotspots`, `strap-trial` and `release-spot-list` (the list of
-the third strap pass from a build's maps). The model test is
+a later strap pass from a build's maps). The model test is
 `python3 tests/model/test_model.py`, and the netlist simulations are
 `tests/netlist/run_scan.sh`, `run_four_state.sh` and `run_bist.sh`.
 
