@@ -379,7 +379,7 @@ commit 0c903fb, and the routed netlist of commit 1fac013 passed both runs.
 Scan
 ----
 
-All 4,008 flops are scan flops on six chains, the 12 spare flops among
+All 4,010 flops are scan flops on six chains, the 12 spare flops among
 them. Scan shifts only, because no capture patterns were generated, and the
 stuck-at coverage is not known. Every clock gate opens while ``scan_en`` is
 high, so every register behind a gate shifts.
@@ -392,11 +392,11 @@ Chain  Clock         Scan input       Scan output       Flops
 2      ``core_clk``  ``smp_i[2]``     ``out_i[2]``      875
 3      ``core_clk``  ``smp_i[3]``     ``out_i[3]``      872
 4      ``smp_clk``   ``smp_i[4]``     ``out_i[4]``      240
-5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      271
+5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      273
 =====  ============  ===============  ================  =======
 
 The lengths are those that the tracer found on the routed netlist of release
-1.2.1 (run ``release14``). Release 1.0 had 864, 864, 864, 861, 243 and 260
+1.2.2 (run ``release16``). Release 1.0 had 864, 864, 864, 861, 243 and 260
 flops on the same chains.
 
 #. Strap ``test_mode`` high and hold ``bist_mode`` low.

@@ -286,6 +286,12 @@ Eight drawn mutants were set aside by rule and redrawn, because each changes
 only a RAM's idle pins, unused reads, the order of words or scan mode. The
 first response figure is 13,557 cycles, as on release 1.1.
 
+On the RTL of release 1.2.2 (commit 62bf401, with the ring's hand-over wait)
+the sign-off run of release16 caught 26 of 30 and 19 of 20 mutants, with
+the survivors listed below (the ring's now on line 288), and gave 98.96% of
+lines and 97.75% of branches. The bench passed all twelve runs, with the
+first response at 13,565 cycles.
+
 Survivors
 ~~~~~~~~~
 
@@ -331,7 +337,7 @@ Line                         Change                                Why the top-l
                                                                    only while the request reads 0. There the output
                                                                    FIFO's read side is still empty and the ring can
                                                                    have shifted at most one bit.
-``register_ring.sv:287``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  ``ring_snapshot.sby``, which proves
+``register_ring.sv:288``     ``mirror_req_at_brd`` stuck at 0 in   The flag is read only while the ring waits for its  ``ring_snapshot.sby``, which proves
                              the set of ``mirror_fresh_q``         first copy after a board reset. The mutant sets it  that both flags agree at every copy
                                                                    while the mirror request is still high, the         while ``core_clk`` runs 2 to 9 times
                                                                    original at the edge where it falls. They differ    as fast as ``brd_clk``
@@ -376,7 +382,7 @@ Order  Change                       Check                    Result    Time     
 3      ``transform_engine.sv:479``  ``transform_engine_tb``  CAUGHT    28.8 s   Bench passes, proved for one and two lanes
                                                                                 in 1.8 s and 1.9 s
 4      ``estimator_core.sv:203``    ``board_reset_window``   CAUGHT    15.9 s   Proved in 3.4 s, cover reached in 12.5 s
-5      ``register_ring.sv:287``     ``tb_register_ring``     CAUGHT    68.2 s   Bench passes, proved in 1.6 s, cover reached
+5      ``register_ring.sv:288``     ``tb_register_ring``     CAUGHT    68.2 s   Bench passes, proved in 1.6 s, cover reached
                                                                                 in 42.0 s
 6      ``clock_gate.sv:13``         ``tb_tap_tracker``       CAUGHT    5.4 s    ``FAIL tb_tap_tracker: 3 errors``, first
                                                                                 ``20 edges passed the idle tracker's gate``
@@ -472,7 +478,7 @@ spans that many core periods at any phase. The test strap is held, at a value
 that a task may choose. The other inputs, the status values among them, are
 free. In operation the ratio is 8, and in shift mode 1.
 
-``tests/formal/ring_snapshot.sby`` settles the ``register_ring.sv:287``
+``tests/formal/ring_snapshot.sby`` settles the ``register_ring.sv:288``
 survivor. Its checker keeps the mutant's flag beside ``mirror_fresh_q`` and
 asserts that both agree whenever a copy can be taken. The RTL change made a
 core reset withdraw the hand-over request on a board edge through
@@ -1022,7 +1028,7 @@ because BIST holds the core in reset.
 
 These remain open in the unit benches and proofs:
 
-* The ring snapshot proof, which settles the ``register_ring.sv:287``
+* The ring snapshot proof, which settles the ``register_ring.sv:288``
   change, covers ``core_clk`` running without a pause 2 to 9 times as fast as
   ``brd_clk``. Outside that range it is not proved, and no bench checks it.
 * The mirror bundle hold is proved only for ``core_clk`` at most 9 times as

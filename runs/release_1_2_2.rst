@@ -118,7 +118,7 @@ registers spread 0.164 ns (core_clk), 0.085 ns (smp_clk) and 0.074 ns
 release16: the release build
 ----------------------------
 
-Commit d07f36e, 05:56 to about 08:30, with ``flow/eco.tcl`` of commit
+Commit d07f36e, 06:02 to 08:16 (2 hours 14 minutes), with ``flow/eco.tcl`` of commit
 f232b71 (antenna diodes on a leaf) taken in while it synthesized, before
 any stage that reads it. The first clock pass moved 2 registers and gave 8
 their own leaves beside the leaf buffers, with 1 left, and the closure
@@ -131,3 +131,65 @@ leaf 2.448 ns. On the first pass's extraction ``spare_1_10`` read 2.674 ns,
 the register's leaf buffer up from ``sg13g2_buf_8`` to ``sg13g2_buf_16``.
 The larger input loaded the delay cell, and the register read 2.722 ns on
 the second pass's extraction. smp_clk read 0.070 ns and brd_clk 0.057 ns.
+
+``signoff run --record`` gave::
+
+    SIGNOFF PASS channel_estimator_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ==================  ==================
+Figure (sign-off)               release16           release14
+==============================  ==================  ==================
+``power_mw``                    47.34 mW            47.92 mW
+Clock power (sign-off's split)  10.47 mW            11.00 mW
+Setup slack                     +0.407 ns (slow)    +0.212 ns (slow)
+Hold slack                      +0.076 ns (fast)    +0.077 ns (fast)
+Clock-pin slew, typical         145.3 ps            126.6 ps
+Clock skew (sign-off's figure)  0.278 ns            1.062 ns
+Static IR drop                  0.26% (3.06 mV)     0.29% (3.46 mV)
+Mutants                         26 of 30, 19 of 20  26 of 30, 19 of 20
+Coverage                        98.96%, 97.75%      98.96%, 97.74%
+Synthesized cells               37,799              37,729
+First response (bench)          13,565 cycles       13,565 cycles
+==============================  ==================  ==================
+
+Of the 14 own steps, 13 passed: timing of every mode at three corners,
+floorplan check, pinout, scan shift (six chains of 875, 875, 875, 872, 240
+and 273 flops), four-state, BIST, activity, power summary (47.4 mW virus,
+16.9 mW header), drop maps (worst 3.25 mV on VSS in the power-virus window),
+hot spots (none in either window), publishing, and the hand-off views with
+all 15 read-back checks. The clock report failed on core_clk alone::
+
+    core_clk  registers    3497    2.394    2.489    2.677    0.282     0.178
+    smp_clk   registers     240    1.197    1.245    1.270    0.073     0.144
+    brd_clk   registers     273    1.316    1.352    1.380    0.064     0.176
+    FAIL core_clk register skew 0.282 ns over 0.250 ns
+
+release16b: a third clock pass on release16's databases
+-------------------------------------------------------
+
+Commit ae299a1 added a third clock pass with the first pass's targets before
+the closure stage. A fresh clone of it, whose build folder held release16's
+databases up to its last ECO pass (the content stamps took them as they
+were), ran ``make signoff NUM_CORES=4`` from 07:36. The pass made one delay
+cell smaller and added two, and the closure passed in its first round.
+On the closure database the registers spread 0.196 ns (core_clk), 0.070 ns
+(smp_clk) and 0.056 ns (brd_clk). Sign-off failed on the clock-pin slew of
+one register, 230 um from the buffer of a leaf with 13 loads::
+
+    SIGNOFF FAIL channel_estimator_lp (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+    fail slew/func/typ_1p20V_25C: 155.28 ps (at most 150), u_core.u_capture_sram0.read_q$_DFF_P_/CLK; 1 of 4010 pins over
+
+The same pin read 0.195 ns at the slow corner in release16 and 0.210 ns
+here. The pass was taken out of the flow again, and its rule is kept as
+``runs/clock_trim.patch`` (against commit c4bfbee). Release 1.2.2 is
+release16, with the core_clk target open.
+
+Not run
+-------
+
+No build ran from a clean clone of f232b71 itself: release16 started at
+d07f36e and took f232b71's ``flow/eco.tcl`` before any stage that reads it.
+No build has the fixed first clock pass and the third pass together with a
+slew bar that holds the typical corner, and the ring's proofs were not run
+with ``core_clk`` ten times as fast as ``brd_clk``.

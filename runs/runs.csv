@@ -96,3 +96,8 @@ release12b,2026-12-23,ebb592e,make signoff from a clean checkout of release 1.2 
 release13,2026-12-23,e48f0d8,make signoff from a clean checkout of release 1.2.1's RTL: SIGNOFF FAIL on parasitics (two spare tie nets split by the extractor's wire order) and clocks (two spare flop clock pins at 188.9 ps typical); clock report core_clk 0.199 smp_clk 0.180 brd_clk 0.154 ns,0.219,0.000,0.080,0,0,610430
 fit1,2026-12-24,c90028a,trial third clock pass sizing the smp_clk and brd_clk tree buffers in closed loop on release13's second-pass database: register spread 0.190 to 0.118 ns and 0.156 to 0.100 ns once rerouted and extracted; not put into the flow,,,,,0,
 release14,2026-12-24,87da3c1,make signoff from a clean checkout of release 1.2.1 (far registers moved in the first clock pass; wire order after finish): SIGNOFF PASS at 47.92 mW; clock report core_clk 1.041 smp_clk 0.190 brd_clk 0.154 ns missed; 13 hot spots,0.212,0.000,0.077,0,0,610847
+clk1,2026-12-24,fc967d6,trial clock passes and two size fits on a copy of release14's routed database with sibling leaves beside their leaf buffers: register spread core_clk 0.178 ns; smp_clk 0.235/0.157/0.138 ns and brd_clk 0.156/0.100/0.063 ns after the second clock pass and each fit,,,,,0,
+t1,2026-12-24,b4fbbe7,trial build to the closure stage (stopped on a shift-mode capacitance miss of 0.31 pF against 0.30); second closure database: spread core_clk 0.163 smp_clk 0.093 brd_clk 0.070 ns; far spares on a leaf with antenna diodes at 0.271 ns slew; hot spots 2 virus and 1 header,0.380,0.000,0.099,0,0,
+release15,2026-12-24,f497083,make signoff with four strap passes and two size fits (shift-pass sizing taken in): SIGNOFF FAIL on clocks (spare_1_10 clock pin 212.96 ps typical),0.192,0.000,0.100,0,0,605260
+release16,2026-12-24,f232b71,make signoff of release 1.2.2 (from d07f36e with f232b71's eco.tcl taken in before routing): SIGNOFF PASS at 47.34 mW; clock report core_clk 0.282 missed; smp_clk 0.073 and brd_clk 0.064 ns met; no hot spot,0.407,0.000,0.076,0,0,605111
+release16b,2026-12-24,ae299a1,release16's databases with a third clock pass before the closure: core_clk 0.196 ns on the closure database but SIGNOFF FAIL on clocks (u_capture_sram0.read_q clock pin 155.28 ps typical),0.406,0.000,0.076,0,0,605130

@@ -11,7 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of release 1.2.1 (run `release14`, commit 87da3c1; release
+The routed chip of release 1.2.2 (run `release16`, commit f232b71; release
 1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
@@ -19,6 +19,82 @@ engine and the rest of the logic between them (`doc/floorplan.rst`). The
 placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
+
+### Release 1.2.2
+
+**Release 1.2.2: SIGNOFF PASS, with the core_clk skew target open.**
+Release 1.2.2 is release 1.2.1 with one ring fault mended and its layout
+built again with the flow fixed:
+
+* A board reset whose pad fell while the host was shifting made the ring
+  execute the half-shifted register at the next brd_clk edge and hand it to
+  the core (a TRACKER write cut after 33 bits became a CONFIG write with
+  estimation off). The ring now requests a write's hand-over two brd_clk
+  edges after it executes, and the board reset, which reaches the ring at
+  the second edge after the pad, clears it in between. A write that executed
+  before the pad fell is still handed over and taken once. The new bench
+  `tb_ring_cut_shift` cuts a read and a write after every bit count and
+  fails 36 of 1,200 cuts on release 1.2.1's RTL. The hand-over now ends at
+  most 10 brd_clk cycles after the executing edge (interface description).
+* The first clock pass puts a far register's own leaf buffer beside the leaf
+  buffer it branches from, leaves those leaves alone in later passes, and
+  counts a leaf with the router's antenna diodes as a leaf. Two size-fit
+  passes fit the smp_clk and brd_clk trees. The shift pass sizes up drivers
+  over their slew or capacitance limit. Two more strap passes take the hot
+  spots of run `release14` and of the trial build `t1`, and a strap may
+  extend an earlier one at the same place.
+
+One `make signoff NUM_CORES=4` from a clean clone of commit d07f36e with an
+empty build folder, which took commit f232b71's `flow/eco.tcl` before any
+stage that reads it (run `release16`, 2 hours 14 minutes,
+`runs/release_1_2_2.rst`), gave **SIGNOFF PASS** on
+`signoff/channel_estimator_lp.toml`: 29 checks passed and five had nothing
+to judge (frozen, rebuilt, levels, faults, and record, which wrote
+`runs/signoff.csv`). Of the 14 own steps, 13 passed and the clock report
+failed on core_clk (below). The flow of this commit is that of f232b71;
+later commits change documents, run records, tests, `make unit-tests` and
+analysis scripts. The tag v1.2.2 is on commit f232b71. Runs `release15`
+(SIGNOFF FAIL on a spare flop's clock slew) and `release16b` (a third clock
+pass, SIGNOFF FAIL on one register's clock slew, kept as
+`runs/clock_trim.patch` against commit c4bfbee) stay in the record.
+
+| Target | Release 1.2 (`release12b`, ebb592e) | Release 1.2.1 (`release14`, 87da3c1) | Release 1.2.2 (`release16`, f232b71) | Bound |
+|---|---|---|---|---|
+| Power-virus power (sign-off's `power_mw`) | 47.10 mW | 47.92 mW | 47.34 mW | at most 59.0 mW |
+| Header-window power (own power summary) | 16.90 mW | 16.9 mW | 16.9 mW | at most 29.0 mW |
+| core_clk register skew, slow corner (clock report) | 0.169 ns | 1.041 ns | 0.282 ns (open) | at most 0.25 ns |
+| smp_clk and brd_clk register skew, slow corner | 0.158, 0.139 ns | 0.190, 0.154 ns | 0.073, 0.064 ns | at most 0.10 ns each |
+| Hot spots (0.4 mV over their surroundings) | 1, 0.75 mV | 13, up to 1.01 mV | none | none |
+| First response of every branch (workload) | 13,557 cycles | 13,565 cycles | 13,565 cycles | at most 16,144 |
+| Setup slack, worst mode and corner | +0.239 ns | +0.212 ns | +0.407 ns (slow) | 0 |
+| Hold slack, worst mode and corner | +0.100 ns | +0.077 ns | +0.076 ns (shift, fast) | 0 |
+| Clock-pin slew, typical corner | 140.3 ps | 126.6 ps | 145.3 ps | at most 150 ps |
+| Static IR drop (sign-off) | 0.25% (3.03 mV) | 0.29% (3.46 mV) | 0.26% (3.06 mV) | 1.6% |
+| Mutants caught, all modules and control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
+| Line and branch coverage | 98.9%, 97.7% | 98.96%, 97.74% | 98.96%, 97.75% | 90% |
+| Cells in the synthesized netlist | 37,721 | 37,729 | 37,799 | at most 62,000 |
+| Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
+
+Open in release 1.2.2 (`tb/pending`):
+
+* core_clk skew reads 0.282 ns. The latest register, the spare flop
+  `spare_1_10` on its own leaf 980 um from the buffer it branches from,
+  sits behind a delay cell of the first clock pass, and the output FIFO's
+  leaf is the earliest. A third clock pass with the same targets read
+  0.196 ns but broke sign-off's clock slew on one register (`release16b`).
+* `tb_ring_cut_shift` fails its late-synchronizer run (36 of 1,200 cuts):
+  with the ring's reset one edge late whenever the pad falls, a cut at the
+  first edge and a write executed 1 ns before the pad, which the top-level
+  bench requires to be taken, look the same to the board side
+  (`doc/verification.rst`, section Limits).
+* Known weaknesses (`doc/verification.rst`, section Limits): the mutant
+  score is at its bar, and its five survivors are caught only by unit
+  benches and proofs (`tests/unit/run_survivors.py`, 6 of 6); the ring
+  proofs hold for core_clk 2 to 9 times as fast as brd_clk; a write
+  executing just before the board reset's pad can be lost if the second
+  synchronizer sees the fall at the executing edge, a path that is not
+  timed; the hand-off Liberty models carry no on-chip variation on their
+  input arcs.
 
 ### Release 1.2.1
 
@@ -424,7 +500,7 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 no longer runs the benches of releases 1.0 and 1.1, whose RTL and benches
 live in their own commits.
 
-`make signoff` signs off release 1.2.1. It builds the chip from a clean
+`make signoff` signs off release 1.2.2. It builds the chip from a clean
 checkout to GDS, runs `signoff run --record` in full on
 `signoff/channel_estimator_lp.toml`, and then the project's own checks on the
 final database: the flow's timing of every mode at every corner, the clock
@@ -433,8 +509,8 @@ report against its targets, the floorplan check, the pinout (which must equal
 the power of both windows by group, the drop maps of both windows with the
 hot spots left in them, and the hand-off views with their read-back. Every
 step runs, and the target fails at the end if any step failed. Run
-`release14` took 2 hours 3 minutes in all at `NUM_CORES=4` (about 80
-minutes to GDS, 28 for `signoff run`, 15 for the own steps), on a machine
+`release16` took 2 hours 14 minutes in all at `NUM_CORES=4` (about 85
+minutes to GDS, 30 for `signoff run`, 15 for the own steps), on a machine
 that ran other builds beside it. Earlier releases took two to four and a half hours on this machine,
 so plan for that.
 
@@ -469,8 +545,7 @@ two passes that fit the smp_clk and brd_clk tree buffers by size, the ECO
 passes `eco` (func mode), `eco-shift` (shift-mode hold, and the drivers of
 pins over their slew or capacitance limit sized up), `eco-final` (func mode
 again) and `eco-shift-final` (shift mode again), each on a fresh extraction
-of the one before, a third clock pass with the first pass's targets, the
-closure stage `eco-closure`, which times every mode on the extraction and
+of the one before, the closure stage `eco-closure`, which times every mode on the extraction and
 runs a func or shift pass again where one misses (up to three rounds), and
 `finish` (with
 `flow/wire_order.py`, which writes the paths of any net that the extractor
