@@ -95,6 +95,9 @@ proc buffer_sram_pins {} {
   puts "eco: buffered $outputs SRAM outputs and $inputs SRAM inputs at the pin"
 }
 
+# Nets to route again besides those of new, moved or resized cells
+set ::eco_reroute {}
+
 # Note every cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -167,6 +170,7 @@ if {$mode eq "clock"} {
   # Leave alone the leaves that an earlier pass gave a far register
   set moved 0
   set far_sinks {}
+  set emptied [dict create]
   dict for {name entry} $leaves {
     lassign $entry net root driver_x driver_y count sinks
     if {[string match clkbuf_far_* [[[$net getFirstOutput] getInst] getName]]} {
@@ -193,6 +197,7 @@ if {$mode eq "clock"} {
       }
       $iterm disconnect
       $iterm connect [lindex [dict get $leaves $best] 0]
+      dict set emptied $name $net
       dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
       incr moved
     }
@@ -225,10 +230,31 @@ if {$mode eq "clock"} {
     [$buffer findITerm X] connect $leaf_net
     $iterm disconnect
     $iterm connect $leaf_net
+    dict set emptied [$net getName] $net
     incr siblings
+  }
+
+  # Take the router's antenna diodes off each leaf that gave up a register
+  # They stand where the leaf's wire ran to the far registers, so the
+  # leaf's new wire still ran out to them: in run release16 a leaf that had
+  # given up four far registers kept its ten diodes, its wire read 0.25 pF,
+  # and its two remaining clock pins rose to 0.195 ns of slew at the slow
+  # corner. The leaf is routed again, and the antenna repair after routing
+  # adds the diodes that its new wire needs.
+  set diodes 0
+  dict for {name net} $emptied {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+    lappend ::eco_reroute $net
   }
   global_connect
   puts "eco: registers over 300 um from their clock leaf: $moved moved to a nearer leaf, $siblings given a leaf of their own, $left left"
+  puts "eco: [dict size $emptied] leaves gave up a register, $diodes antenna diodes taken off them"
 
 
   # Balance the clock trees on the extracted wires
@@ -417,6 +443,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::eco_reroute {
+  dict set touched [$net getName] $net
 }
 set nets [dict values $touched]
 foreach net $nets {

@@ -192,8 +192,19 @@ ECO_ROUNDS ?= 3
 export ECO_ROUNDS ROUTE_THREADS
 INPUTS_closure := flow/eco_closure.sh flow/eco.tcl flow/timing_report.tcl flow/extract.tcl flow/repair.tcl \
   flow/rc.tcl $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
-$(ROUTE)/5_7_eco_closed.odb: $(ROUTE)/5_6_eco_shift_final.odb $(ROUTE_STAMPS)/closure.md5
-	flow/eco_closure.sh 5_6_eco_shift_final 5_7_eco_closed
+$(ROUTE)/5_7_eco_closed.odb: $(ROUTE)/5_6_1_clock.odb $(ROUTE_STAMPS)/closure.md5
+	flow/eco_closure.sh 5_6_1_clock 5_7_eco_closed
+
+# Balance the trees a third time before the closure
+# The same pass as the second clock pass, with the first pass's targets, on
+# the extraction of the last ECO pass: it makes smaller the delay cells
+# whose registers the ECO passes left late and fills the gaps of 0.15 ns and
+# more that they opened.
+$(ROUTE)/5_6_1_clock.odb: $(ROUTE)/5_6_eco_shift_final.odb $(ROUTE)/5_6_eco_shift_final_slow.spef \
+    $(ROUTE_STAMPS)/eco_clock.md5
+	ECO_IN=5_6_eco_shift_final ECO_OUT=5_6_1_clock ECO_MODE=clock CLOCK_TARGETS=keep \
+	  $(ROUTE_OPENROAD) -log $(ROUTE)/logs/5_6_1_clock.log flow/eco.tcl
+	@cat $(ROUTE)/reports/5_6_1_clock.rpt
 
 # Timing of every mode at every corner on the final extraction
 timing-report: $(ROUTE)/5_7_eco_closed_slow.spef flow/timing_report.tcl
