@@ -231,8 +231,15 @@ branch's slack takes in series, because the nets that a cell changes are
 estimated in the same session and read later than extracted. The second
 keeps the first pass's targets, swaps delay cells that overshot for smaller
 ones, fills only the gaps still 0.15 ns wide and sizes each leaf one step.
-The run record Release 1.2 layout runs, section t1 to t3, gives the figures
-that led to each step.
+A third pass, the same as the second, runs on the extraction of the last
+timing pass and takes back what those passes moved, and the closure stage
+then times and repairs every mode on its result. The first pass also moves
+registers that lie over 300 um from their leaf: to a nearer leaf of the same
+tree, or onto a sibling leaf buffer of their own. A leaf that gives up a
+register loses the router's antenna diodes, which stood along its old wire,
+and is routed again; the antenna repair after routing adds what its new wire
+needs. The run record Release 1.2 layout runs, section t1 to t3, gives the
+figures that led to each step.
 
 Trees built for power
 ~~~~~~~~~~~~~~~~~~~~~

@@ -847,7 +847,9 @@ The clock-tree stage builds the trees as follows:
   in the drop maps (Power grid, Hot spots), and legalizes the placement
   again. Other cells move only to make room.
 * On the routed database, two clock passes of the ECO stage balance the
-  trees again on the extracted wires, ahead of the timing passes.
+  trees again on the extracted wires, ahead of the timing passes, and a
+  third pass balances them once more after the timing passes, ahead of the
+  closure stage.
 
 Tree plan
 ~~~~~~~~~

@@ -252,9 +252,40 @@ if {$mode eq "clock"} {
     }
     lappend ::eco_reroute $net
   }
+
+  # Close the gaps that the removal leaves in the diodes' names
+  # repair_antennas names its first diode after the lowest free ANTENNA_
+  # index and counts on from there without looking again, so a gap below the
+  # highest index makes it create a name that exists, and it crashes
+  # (dbInst::getBBox in setDiodeLoc, on the func pass of a trial). The
+  # highest-numbered diodes take the free names, and their entries in the
+  # list of cells before the pass go with them, so that their nets are not
+  # routed again.
+  set indices [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+      dict set indices $index $inst
+    }
+  }
+  set taken [lsort -integer [dict keys $indices]]
+  set renamed 0
+  for {set index 1} {[llength $taken] > 0 && $index < [lindex $taken end]} {incr index} {
+    if {[dict exists $indices $index]} {
+      continue
+    }
+    set top [lindex $taken end]
+    set taken [lrange $taken 0 end-1]
+    set inst [dict get $indices $top]
+    $inst rename ANTENNA_$index
+    dict set before ANTENNA_$index [dict get $before ANTENNA_$top]
+    dict unset before ANTENNA_$top
+    dict unset indices $top
+    dict set indices $index $inst
+    incr renamed
+  }
   global_connect
   puts "eco: registers over 300 um from their clock leaf: $moved moved to a nearer leaf, $siblings given a leaf of their own, $left left"
-  puts "eco: [dict size $emptied] leaves gave up a register, $diodes antenna diodes taken off them"
+  puts "eco: [dict size $emptied] leaves gave up a register, $diodes antenna diodes taken off them, $renamed renamed"
 
 
   # Balance the clock trees on the extracted wires
