@@ -230,7 +230,12 @@ $(ROUTE)/6_final.odb: $(ROUTE)/5_7_eco_closed.odb $(ROUTE_STAMPS)/finish.md5
 	  > $(ROUTE)/logs/6_wire_order.log 2>&1 || { tail $(ROUTE)/logs/6_wire_order.log; exit 1; }
 	@grep '^wire_order:' $(ROUTE)/logs/6_wire_order.log
 
+# A recipe of their own makes make take them as remade with the database, so
+# that the GDS is streamed again in the same make run: without one, a build
+# folder that held an earlier GDS streamed it only after sign-off had read it
+# (trial rel17t).
 $(ROUTE)/6_final.def $(ROUTE)/6_final.v: $(ROUTE)/6_final.odb
+	@test -f $@
 
 # GDS with seal ring and fill
 ROUTE_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS) $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
