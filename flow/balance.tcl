@@ -536,13 +536,7 @@ proc balance_fit {clocks margin max_slew} {
     lassign [balance_fit_range $registers] first_low first_high
 
     # Slow the early subtrees
-    # A smaller buffer also lightens the net that drives it, so its
-    # siblings there arrive earlier: in the trial rel17t the second fit took
-    # smp_clk's earliest register, alone on a leaf beside such a sibling,
-    # from 1.221 to 1.212 ns. A swap is undone where any register then
-    # arrives before the earliest one did.
     set target $first_high
-    set floor $first_low
     for {set round 1} {$round <= 8} {incr round} {
       set moved 0
       foreach {inst sinks} $cells {
@@ -555,14 +549,11 @@ proc balance_fit {clocks margin max_slew} {
         $inst swapMaster [$db findMaster [lindex $sizes [expr {$at - 1}]]]
         sta::find_timing
         lassign [balance_fit_range $sinks] low high
-        lassign [balance_fit_range $registers] now_low now_high
-        if {$high > $target || $now_low < $floor ||
-            [balance_fit_slew [[$inst findITerm X] getNet]] > $max_slew} {
+        if {$high > $target || [balance_fit_slew [[$inst findITerm X] getNet]] > $max_slew} {
           $inst swapMaster [$db findMaster $master]
           sta::find_timing
         } else {
           incr moved
-          set floor $now_low
         }
       }
       incr total $moved
