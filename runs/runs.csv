@@ -101,3 +101,7 @@ t1,2026-12-24,b4fbbe7,trial build to the closure stage (stopped on a shift-mode 
 release15,2026-12-24,f497083,make signoff with four strap passes and two size fits (shift-pass sizing taken in): SIGNOFF FAIL on clocks (spare_1_10 clock pin 212.96 ps typical),0.192,0.000,0.100,0,0,605260
 release16,2026-12-24,f232b71,make signoff of release 1.2.2 (from d07f36e with f232b71's eco.tcl taken in before routing): SIGNOFF PASS at 47.34 mW; clock report core_clk 0.282 missed; smp_clk 0.073 and brd_clk 0.064 ns met; no hot spot,0.407,0.000,0.076,0,0,605111
 release16b,2026-12-24,ae299a1,release16's databases with a third clock pass before the closure: core_clk 0.196 ns on the closure database but SIGNOFF FAIL on clocks (u_capture_sram0.read_q clock pin 155.28 ps typical),0.406,0.000,0.076,0,0,605130
+rel17t-a,2026-12-24,012bfe2,release16's build folder from the first clock pass (diodes off emptied leaves and a third clock pass): func pass crashed in repair_antennas on a diode name that the removal left free,,,,,,
+rel17t,2026-12-24,ea67180,release16's build folder from the first clock pass: clock report core_clk 0.200 smp_clk 0.098 brd_clk 0.065 ns; sign-off read release16's GDS (lvs and drc failed on the read-back) until the GDS was streamed again with bfb2bf3's DEF rule: SIGNOFF PASS at 47.27 mW,0.393,0.000,0.076,0,0,604837
+rel18t,2026-12-24,d98d9af,release16's build folder; balance.tcl made it start at the tree stage; stale GDS as rel17t; clock report smp_clk 0.101 and brd_clk 0.123 ns missed,,,,,,
+rel18,2026-12-24,d98d9af,make signoff from an empty build folder with a floor in the size fit: SIGNOFF PASS at 47.31 mW; clock report core_clk 0.200 met; smp_clk 0.101 and brd_clk 0.123 ns missed,0.396,0.000,0.087,0,0,606140

@@ -11,7 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of release 1.2.2 (run `release16`, commit f232b71; release
+The routed chip of release 1.2.3 (run `rel17t`, commit bfb2bf3; release
 1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
@@ -19,6 +19,76 @@ engine and the rest of the logic between them (`doc/floorplan.rst`). The
 placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
+
+### Release 1.2.3
+
+**Release 1.2.3: SIGNOFF PASS, and every own target met.** Release 1.2.3 is
+release 1.2.2 with its layout built again; the RTL is unchanged (commit
+62bf401). The flow changed in three places:
+
+* The first clock pass takes the router's antenna diodes off each leaf that
+  gave up a far register and routes the leaf again. In release 1.2.2 such a
+  leaf kept ten diodes along its old wire, whose new wire still ran out to
+  them (0.25 pF), and its two remaining clock pins were the slowest of the
+  chip. The diodes' names are closed up afterwards, since the antenna repair
+  crashes on a gap in them.
+* A third clock pass with the first pass's targets runs after the timing
+  passes and before the closure stage.
+* The final DEF and netlist rule has a recipe, so that a build folder that
+  holds an earlier GDS streams the GDS again before sign-off reads it.
+
+The release build is run `rel17t` (`runs/release_1_2_3.rst`): a fresh clone
+whose build folder held release16's databases, which the content stamps took
+up to the routed database, so that the run began at the first clock pass.
+Its layout stages ran with the flow of commit ea67180 (10:42 to 12:26); its
+GDS was streamed again and `make signoff NUM_CORES=4` run on it with commit
+bfb2bf3, whose flow differs from ea67180's only in the DEF rule above. It
+gave **SIGNOFF PASS** on `signoff/channel_estimator_lp.toml`: 29 checks
+passed and five had nothing to judge (frozen, rebuilt, levels, faults, and
+record, which wrote `runs/signoff.csv`). All 14 own steps passed, the clock
+report with core_clk 0.200 ns, smp_clk 0.098 ns and brd_clk 0.065 ns, and
+the hot-spot step with no spot in either window. No build from an empty build
+folder with this flow has finished: run `rel19` (clean clone of bfb2bf3)
+was running when these figures were written. The clean build `rel18`
+(commit d98d9af, with a floor in the size fit that bfb2bf3 takes back) gave
+SIGNOFF PASS with the clock report failing smp_clk at 0.101 ns and brd_clk
+at 0.123 ns. The tag v1.2.3 is on commit bfb2bf3; later commits change
+documents and run records only.
+
+| Target | Release 1.2 (`release12b`, ebb592e) | Release 1.2.2 (`release16`, f232b71) | Release 1.2.3 (`rel17t`, bfb2bf3) | Bound |
+|---|---|---|---|---|
+| Power-virus power (sign-off's `power_mw`) | 47.10 mW | 47.34 mW | 47.27 mW | at most 59.0 mW |
+| Header-window power (own power summary) | 16.90 mW | 16.9 mW | 16.8 mW | at most 29.0 mW |
+| core_clk register skew, slow corner (clock report) | 0.169 ns | 0.282 ns | 0.200 ns | at most 0.25 ns |
+| smp_clk and brd_clk register skew, slow corner | 0.158, 0.139 ns | 0.073, 0.064 ns | 0.098, 0.065 ns | at most 0.10 ns each |
+| Hot spots (0.4 mV over their surroundings) | 1, 0.75 mV | none | none | none |
+| First response of every branch (workload) | 13,557 cycles | 13,565 cycles | 13,565 cycles | at most 16,144 |
+| Setup slack, worst mode and corner | +0.239 ns | +0.407 ns (slow) | +0.393 ns (slow) | 0 |
+| Hold slack, worst mode and corner | +0.100 ns | +0.076 ns (shift, fast) | +0.076 ns (shift, fast) | 0 |
+| Clock-pin slew (sign-off's figure) | 140.3 ps | 145.3 ps | 117.9 ps | at most 150 ps |
+| Static IR drop (sign-off) | 0.25% (3.03 mV) | 0.26% (3.06 mV) | 0.25% (3.05 mV) | 1.6% |
+| Mutants caught, all modules and control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
+| Line and branch coverage | 98.9%, 97.7% | 98.96%, 97.75% | 98.96%, 97.75% | 90% |
+| Cells in the synthesized netlist | 37,721 | 37,799 | 37,799 | at most 62,000 |
+| Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
+
+Open in release 1.2.3 (`tb/pending`):
+
+* `tb_ring_cut_shift` fails its late-synchronizer run (36 of 1,200 cuts, run
+  again on this RTL: the same six cuts at each of the three fall positions
+  and both widths): with the ring's reset one edge late whenever the pad
+  falls, a cut at the first edge and a write executed 1 ns before the pad,
+  which the top-level bench requires to be taken, look the same to the
+  board side (`doc/verification.rst`, section Limits).
+* Known weaknesses (`doc/verification.rst`, section Limits): the mutant
+  score is at its bar, and its five survivors are caught only by unit
+  benches and proofs (`tests/unit/run_survivors.py`, 6 of 6); the ring
+  proofs hold for core_clk 2 to 9 times as fast as brd_clk; a write
+  executing just before the board reset's pad can be lost if the second
+  synchronizer sees the fall at the executing edge, a path that is not
+  timed; the hand-off Liberty models carry no on-chip variation on their
+  input arcs; the release layout was built on release16's routed database
+  rather than from an empty build folder.
 
 ### Release 1.2.2
 
@@ -540,12 +610,14 @@ of `flow/balance.tcl`), `spread` (the clock buffers of the boxes in
 `flow/clock_spread.txt` padded apart), `grt`, `route`, then the two clock
 passes of `eco-clock`, which balance the trees again on the extracted wires
 (the first also moves a register more than 300 um from its leaf to a nearer
-leaf of its tree, or gives it a sibling leaf beside the leaf buffer), and
+leaf of its tree, or gives it a sibling leaf beside the leaf buffer, and
+takes the router's antenna diodes off each leaf that gave one up), and
 two passes that fit the smp_clk and brd_clk tree buffers by size, the ECO
 passes `eco` (func mode), `eco-shift` (shift-mode hold, and the drivers of
 pins over their slew or capacitance limit sized up), `eco-final` (func mode
 again) and `eco-shift-final` (shift mode again), each on a fresh extraction
-of the one before, the closure stage `eco-closure`, which times every mode on the extraction and
+of the one before, a third clock pass with the first pass's targets
+(`5_6_1_clock`), the closure stage `eco-closure`, which times every mode on the extraction and
 runs a func or shift pass again where one misses (up to three rounds), and
 `finish` (with
 `flow/wire_order.py`, which writes the paths of any net that the extractor
