@@ -395,8 +395,8 @@ Chain  Clock         Scan input       Scan output       Flops
 5      ``brd_clk``   ``smp_i[5]``     ``out_i[5]``      273
 =====  ============  ===============  ================  =======
 
-The lengths are those that the tracer found on the routed netlist of release
-1.2.2 (run ``release16``). Release 1.0 had 864, 864, 864, 861, 243 and 260
+The lengths are those that the tracer found on the routed netlists of
+releases 1.2.2 and 1.2.3 (runs ``release16`` and ``rel17t``). Release 1.0 had 864, 864, 864, 861, 243 and 260
 flops on the same chains.
 
 #. Strap ``test_mode`` high and hold ``bist_mode`` low.
