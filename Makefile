@@ -195,6 +195,18 @@ ring-budget:
 	  grep '^ring_budget' $(dir $(RING_ODB))logs/ring_budget_$$corner.log | sort -u; \
 	done
 
+# Board reset window
+# Where a fall of brd_rst_n at its pad meets the brd_clk edge that the board
+# reset's second synchronizer first samples it at, from the same database.
+.PHONY: reset-window
+reset-window:
+	@mkdir -p $(dir $(RING_ODB))logs
+	for corner in slow fast; do \
+	  WINDOW_CORNER=$$corner WINDOW_ODB=$(RING_ODB) WINDOW_SPEF=$(RING_SPEF) \
+	    $(ROUTE_OPENROAD) -log $(dir $(RING_ODB))logs/reset_window_$$corner.log scripts/reset_window.tcl > /dev/null || exit 1; \
+	  grep '^reset_window' $(dir $(RING_ODB))logs/reset_window_$$corner.log | sort -u; \
+	done
+
 # Earlier releases
 # Each release is rebuilt and signed off by its own commit's make signoff, in
 # an export of that commit under build/, so that its flow, RTL and bench are

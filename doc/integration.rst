@@ -227,7 +227,12 @@ gives every outcome. The rules for the host are these:
 * A board reset leaves the core's configuration as it is. After it, read
   STATUS until bit 2 is 0 before the next write. CONFIG and TRACKER then read
   what the core holds, and you need not write them again. A write that
-  executed before the pad fell still reaches the core.
+  executed before the pad fell still reaches the core exactly once. A command
+  that executes 2.5 ns or more after the pad falls is lost, and one that
+  executes less than 2.5 ns after it is either taken exactly once or lost
+  (Board reset at the pins). A host that lowers ``ring_en`` as its own reset
+  arrives, within the pin timing below, executes a cut shift at least 40 ns
+  after the fall, so the cut shift is always lost.
 * Keep ``brd_clk`` running through a board reset. ``out_valid`` falls as the
   pad falls, but the board side's registers take the reset on brd_clk edges,
   from the second edge after the pad falls to the fourth after it rises. A
@@ -484,6 +489,32 @@ meets setup at ``ring_in`` up to 63.1 ns, but only 26 ns is signed off.
 The routed chip of commit 1fac013 meets these budgets in func and bist at
 every corner. The slack of the individual ports was not recorded, and the
 worst slack of all paths is in the figures table of the specification.
+
+Board reset at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whether a ring command is taken across a board reset depends on the
+``brd_clk`` edge at which the board reset's second synchronizer first samples
+the fall of ``brd_rst_n``: a command that executes before that edge is handed
+over, and one that executes at or after it is lost. The pad's path runs
+through the input pad and the clear of the first synchronizer, and the
+sampling flop sits at the end of the ``brd_clk`` tree. The table places that
+flop's sampling aperture, measured with ``make reset-window`` from the
+extracted final database of release 1.2.3 (run ``rel17t``, commit bfb2bf3).
+Each figure is the time by which the fall at the pad of ``brd_rst_n`` comes
+before the ``brd_clk`` edge at its pad. A fall after the edge is first
+sampled at the next edge.
+
+======  =====================  =====================  =====================
+Corner  Sampled at that edge   At that edge or next   At the next edge
+======  =====================  =====================  =====================
+Slow    1.961 ns or more       1.185 to 1.961 ns      less than 1.185 ns
+Fast    1.062 ns or more       0.578 to 1.062 ns      less than 0.578 ns
+======  =====================  =====================  =====================
+
+The interface description's 2.5 ns bound covers the aperture at both corners
+with 0.54 ns to spare. The path is an asynchronous input, so sign-off bounds
+it only by a maximum delay and these figures are not part of sign-off.
 
 Accuracy of the estimate
 ------------------------

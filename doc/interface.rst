@@ -408,14 +408,17 @@ response is on the port           the response in flight, every response of the 
 ``brd_rst_n`` low, the rest of    At the second ``brd_clk`` edge after the pad falls, or the third when
 the chip                          a synchronizer settles late, the ring's own state returns to its reset
                                   values, PADDED and STATUS[3] are cleared, and a shift in progress is
-                                  lost. A shift at the first edge still moves the ring. A command that
-                                  executes at that edge, such as a shift that the host's own reset cuts
-                                  short, is lost and nothing is handed over, while a write that executed
-                                  before the pad fell is handed over and taken exactly once. If the pad
-                                  falls so close to the first edge that the synchronizer settles late, a
-                                  command executing at that edge can still be handed over. A hand-over
-                                  that the ring has requested is completed. The core's configuration,
-                                  estimation, counters and table are not affected.
+                                  lost. A shift at the first edge still moves the ring. A write that
+                                  executed before the pad fell is handed over and taken exactly once. A
+                                  command that executes 2.5 ns or more after the pad falls, such as a
+                                  shift that the host's own reset cuts short, is lost and nothing is
+                                  handed over. A command that executes less than 2.5 ns after the fall
+                                  is either taken exactly once or lost, and CONFIG and TRACKER then read
+                                  what the core holds in both cases. Times are between the pad of
+                                  ``brd_rst_n`` and the ``brd_clk`` edge at its pad (integration notes,
+                                  Board reset at the pins). A hand-over that the ring has requested is
+                                  completed. The core's configuration, estimation, counters and table
+                                  are not affected.
 First cycles after ``brd_rst_n``  Shift edges up to the fifth ``brd_clk`` edge after the pad can be
 rises                             lost. CONFIG and TRACKER take the core's values from the status copy
                                   at the 13th to 16th edge after the pad, and STATUS[2] reads 1 from
