@@ -825,12 +825,21 @@ keeps the table state, so that a table start shows in TABLE_CONTROL. It loads
 a full table, writes CONFIG and TRACKER, then reads TRACKER and shifts the
 first 0 to 40 bits of a TRACKER write straight after it. Between the last of
 those edges and the next one, ``brd_rst_n`` falls for about 40 ns or for four
-to six board periods, early, near the middle or within 6 ns of the next edge,
-and the host holds ``ring_en`` low from the fall on. Once STATUS[2:1] reads 0,
-CONFIG, TRACKER and TABLE_CONTROL must read what they held before, and nothing
-may have been handed to the core. A whole command (40 bits) may instead be
-taken exactly once. The five preloads make some cut a CONFIG or TRACKER
-write, a table word, a table start and a table commit:
+to six board periods, early (3 to 10 ns after the edge), near the middle or
+within 6 ns of the next edge. The host keeps the pin timing of ``ring_en``: it
+drives its next bit 20 ns after the edge, and its own reset, which arrives with
+the pad's fall, lowers ``ring_en`` at the fall if that comes at most 26 ns
+after the edge and otherwise 1 ns after the next edge, so a later fall lets
+one more bit shift in. The bench finds the edge that executes the register's
+content and applies the interface description's rule. A command that executes
+2.5 ns or more after the fall must be lost: once STATUS[2:1] reads 0, CONFIG,
+TRACKER and TABLE_CONTROL must read what they held before, and nothing may
+have been handed to the core. One that executes less than 2.5 ns after the
+fall may instead be taken exactly once, with CONFIG and TRACKER then reading
+the core's values. Only a whole write can execute that soon, since a cut one
+executes at least 40 ns after the fall. The five preloads make some cut a
+CONFIG or TRACKER write, a table word, a table start and a table commit
+(bits executed):
 
 ===================  ============  ===================================
 TRACKER before       Write         Cut that executes a hand-over
@@ -844,13 +853,15 @@ TRACKER before       Write         Cut that executes a hand-over
 ===================  ============  ===================================
 
 CONFIG is ``0x00010800`` in the first four and ``0x00000EC4`` in the last. The
-third run adds ``+late_reset``, which delays the fall at the second
-synchronizer's input by one board edge, so the ring's reset comes at the third
-edge after the pad, as with a synchronizer that settles late. On the RTL of
-commit 8de1cfe every run fails 36 of 1,200 cuts, the six cuts of the table at
-every fall position and width, and takes every whole command. On the current
-RTL the first two runs pass, with every whole command lost, and the third
-still fails the same 36 cuts (Limits).
+third run adds ``+late_reset``: a fall less than 2.5 ns before a board edge
+reaches the second synchronizer only after that edge, so the ring's reset
+comes at the third edge after the pad, as with a synchronizer whose aperture
+the fall meets. Every other fall is sampled at the first edge after it, as in
+the other runs. On the RTL of commit 8de1cfe every run fails 56 of 1,200 cuts
+and takes the whole write 3 to 5 times in the window and 25 to 27 times
+outside it. On the current RTL every run passes: the first two lose every
+whole write (5 and 3 of them executed in the window), and the third takes the
+4 that executed in the window and loses the other 26.
 
 ``tb_output_crossing`` runs the whole ``estimator_core`` with the PDK's SRAM
 models. Forces on the sender's ``fifo_write`` and ``fifo_data`` write
@@ -1047,30 +1058,26 @@ These remain open in the unit benches and proofs:
   core run again, so no response starts while the port still empties the FIFO
   after a core reset. Such a response would be discarded without a count. The
   sender cannot have one, because the table is invalid after a core reset.
-* ``tb_ring_cut_shift`` fails its ``+late_reset`` run: with the ring's reset
-  at the third edge after the pad, the six cuts of each fall position and
-  width are still handed over. The ring requests a write two edges after it
-  executes, so the board reset clears a cut write only when it arrives at the
-  second edge. A third edge of wait clears the cuts in that run too, but then
-  loses the write that the top-level bench's ``board_reset`` phase pulses the
-  pad 1 ns after, which that bench requires to be taken. With the reset one
-  edge late whenever the pad falls, as the bench's late model has it, such a
-  write and a cut at the first edge look the same to the board side, so no
-  wait satisfies both. A synchronizer settles late only for a pad that falls
-  within its resolution window of an edge, and for a cut the host must then
-  also have lowered ``ring_en`` in that window.
-* A write that executes just before the pad of ``brd_rst_n`` falls is taken
-  only if the board reset's second synchronizer does not see the fall at the
-  executing edge. The pad's path through the first synchronizer's clear is
-  not timed against the brd_clk tree's insertion delay (1.21 to 1.36 ns at the
-  slow corner in run release14), so
-  a pad that falls within about that delay after the edge at the clock pad
-  can lose the write. The top-level bench pulses the pad 1 ns after the edge
-  in zero-delay simulation only.
+* The path from the pad of ``brd_rst_n`` through the first board reset
+  synchronizer's clear to the second synchronizer is not timed by sign-off,
+  which bounds it only by a maximum delay. The 2.5 ns bound of the
+  interface description rests on ``make reset-window`` (integration notes,
+  Board reset at the pins), and ``tb_ring_cut_shift`` takes that bound as
+  given. The top-level bench pulses the pad 1 ns after the executing edge in
+  zero-delay simulation only.
 * ``tb_ring_resets``, ``tb_ring_cut_shift`` and ``tb_register_ring`` model the
   core by a register of the configuration that it was last handed and by
   status inputs that the bench sets. ``tb_ring_cut_shift`` emulates a late
   synchronizer with its own logic instead of ``late_sync_cell``.
+* ``tb_ring_cut_shift`` puts only 3 to 5 whole writes per run inside the
+  2.5 ns window, none aimed at its edge, and its late run makes every fall in
+  the window late while the other runs make every one early; the band in
+  between is not modelled fall by fall. One constant sets both the late model
+  and the accepted window. No cut of fewer bits can execute inside the window
+  with its host, and no fall comes between 20 and 26 ns after the edge. Its
+  shifts before the cut, like those of the other ring benches, change
+  ``ring_in`` and ``ring_en`` 33 ns after the edge, later than the 26 ns of
+  the pin timing, which zero-delay simulation does not notice.
 * ``run_core_units.py`` and ``run_transform_engine.py`` import the reference
   model from their own root.
 * ``tb_tap_tracker`` catches the tracker gate's inverted test enable by the

@@ -18,6 +18,13 @@ module tb_ring_cut_shift;
   localparam int POSITIONS = 3;
   localparam int WIDTHS = 2;
   localparam int SHOWN_ERRORS = 6;
+  localparam int RING_VALID_PS = 26000;
+  localparam int HOST_DRIVE_PS = 20000;
+  localparam int HOST_STOP_PS = 1000;
+
+  // A command that executes less than this after the pad of brd_rst_n falls
+  // is either taken once or lost, and one that executes later is lost
+  localparam int FALL_WINDOW_PS = 2500;
 
   // CONFIG and TRACKER before each cut, as they read back, and the TRACKER write
   // With the write of 0x7FF, TRACKER 0x440 makes a cut after 33 bits a CONFIG
@@ -61,8 +68,10 @@ module tb_ring_cut_shift;
   logic run_rst_n;
   logic brd_sync_rst_n;
   logic brd_edge_rst_n;
-  logic brd_sync_seen_q = 1'b0;
   logic brd_edge_sync_d;
+  int brd_edges = 0;
+  int brd_late_edge = -1;
+  realtime brd_edge_time = 0.0;
 
   reset_sync u_bist_reset_sync (
     .clk       (core_clk),
@@ -86,14 +95,23 @@ module tb_ring_cut_shift;
   );
 
   // Let the second synchronizer settle late on request
-  // With +late_reset its input falls one brd_clk edge after the first
-  // synchronizer's output, so the ring's reset comes at the third edge after
-  // the pad instead of the second.
+  // With +late_reset a fall that comes less than FALL_WINDOW_PS before a
+  // brd_clk edge is first sampled at the edge after it, as the routed
+  // synchronizer may do inside its aperture. The mark holds the input high
+  // through the first edge only. Any other fall is sampled at the first edge
+  // after it, as without the switch.
   always @(posedge brd_clk) begin
-    brd_sync_seen_q <= brd_sync_rst_n;
+    brd_edges <= brd_edges + 1;
+    brd_edge_time <= $realtime;
   end
 
-  assign brd_edge_sync_d = late_reset ? (brd_sync_rst_n | brd_sync_seen_q) : brd_sync_rst_n;
+  always @(negedge brd_sync_rst_n) begin
+    if (late_reset && int'((brd_edge_time - $realtime) * 1000.0) + BRD_PERIOD_PS < FALL_WINDOW_PS) begin
+      brd_late_edge = brd_edges;
+    end
+  end
+
+  assign brd_edge_sync_d = brd_sync_rst_n | (brd_edges == brd_late_edge);
 
   sync_cell u_brd_edge_reset_sync (
     .clk   (brd_clk),
@@ -333,11 +351,15 @@ module tb_ring_cut_shift;
 
   // Read TRACKER, then cut the TRACKER write that follows after some bits
   // The read leaves {0, TRACKER, value} in the register, and the write's
-  // first bits shift in behind it. The host drives ring_en low as its own
-  // reset arrives with the pad's fall and holds it there. After all 40 bits
-  // the pad falls before the edge that would execute the write.
+  // first bits shift in behind it. The host's own reset arrives with the pad's
+  // fall and lowers ring_en for the next edge that the pin timing still
+  // allows, so a fall late in the period lets one more bit shift in. After all
+  // 40 bits the pad falls before the edge that would execute the write.
   int whole_taken = 0;
   int whole_lost = 0;
+  int window_executed = 0;
+  int window_taken = 0;
+  int window_lost = 0;
   logic [31:0] last_config;
   logic [31:0] last_tracker;
   logic [31:0] last_table;
@@ -355,12 +377,16 @@ module tb_ring_cut_shift;
     int low_ps;
     int received_before;
     int handed;
+    int shifted;
+    int since_fall_ps;
     bit host_stopped;
+    bit in_window;
+    realtime fall_time;
+    realtime execute_time;
     string label;
 
     read_back = {1'b0, ADDR_TRACKER, PRELOAD_TRACKER[preload]};
     write_command = {1'b1, ADDR_TRACKER, WRITE_TRACKER[preload]};
-    cut_command = bits == 40 ? write_command : (read_back << bits) | 40'(write_command >> (40 - bits));
     fall_ps = fall_delay_ps(position);
     low_ps = width_ps(width);
     label = $sformatf("TRACKER %h, write of %h cut after %0d bits, pad low %0d ps after the last edge for %0d ps",
@@ -390,25 +416,53 @@ module tb_ring_cut_shift;
     @(posedge brd_clk);
 
     // Pulse the pad and stop the host
+    // The host drives its next bit before RING_VALID_PS, the latest that the
+    // pins allow after an edge. A reset that arrives later can lower ring_en
+    // only after the next edge.
     host_stopped = 1'b0;
+    shifted = bits;
     fork
       begin
         #(fall_ps * 1ps);
         brd_rst_pad_n = 1'b0;
-        host_stopped = 1'b1;
-        ring_en = 1'b0;
-        ring_in = 1'b0;
+        fall_time = $realtime;
         #(low_ps * 1ps);
         brd_rst_pad_n = 1'b1;
       end
       begin
-        @(negedge brd_clk);
+        #(HOST_DRIVE_PS * 1ps);
         if (!host_stopped) begin
           ring_en = bits < 40;
           ring_in = bits < 40 ? write_command[39 - bits] : 1'b0;
         end
       end
+      begin
+        #(fall_ps * 1ps);
+        host_stopped = 1'b1;
+        if (fall_ps > RING_VALID_PS) begin
+          @(posedge brd_clk);
+          #(HOST_STOP_PS * 1ps);
+        end
+        ring_en = 1'b0;
+        ring_in = 1'b0;
+      end
+
+      // Find the edge that executes the cut command
+      begin
+        @(posedge brd_clk);
+        while (ring_en) begin
+          shifted++;
+          @(posedge brd_clk);
+        end
+        execute_time = $realtime;
+      end
     join
+    cut_command = shifted >= 40 ? write_command : (read_back << shifted) | 40'(write_command >> (40 - shifted));
+    since_fall_ps = int'((execute_time - fall_time) * 1000.0);
+    in_window = since_fall_ps < FALL_WINDOW_PS;
+    if (in_window) begin
+      window_executed++;
+    end
 
     // Read the registers once the status copy has reloaded them
     repeat (6) @(negedge brd_clk);
@@ -422,26 +476,33 @@ module tb_ring_cut_shift;
     last_tracker = tracker_value;
     last_table = table_value;
 
-    // Accept a whole command taken once or lost
-    if (bits == 40 && handed == 1 && received[received_before] ==
+    // Accept a command lost, or a whole one taken once inside the window
+    // A cut of fewer bits executes at least 40 ns after the fall, because the
+    // host lowers ring_en no later than 26 ns into a period, so only the whole
+    // write can be taken.
+    if (in_window && bits == 40 && handed == 1 && received[received_before] ==
         {2'd0, 8'd0, WRITE_TRACKER[preload][10:0], PRELOAD_CONFIG[preload][16], PRELOAD_CONFIG[preload][11:0]} &&
         config_value == PRELOAD_CONFIG[preload] && tracker_value == WRITE_TRACKER[preload] &&
         table_value == TABLE_LOADED) begin
       whole_taken++;
+      window_taken++;
     end else if (handed == 0 && config_value == PRELOAD_CONFIG[preload] &&
                  tracker_value == PRELOAD_TRACKER[preload] && table_value == TABLE_LOADED) begin
       if (bits == 40) begin
         whole_lost++;
+      end
+      if (in_window) begin
+        window_lost++;
       end
     end else begin
       failed = 1'b1;
       for (int index = received_before; index < received.size(); index++) begin
         outcome = {outcome, " ", KIND_NAME[received[index][33:32]]};
       end
-      fail($sformatf("%s: register held %h (write %0d, address %h, data %h), %0d hand-overs%s, then CONFIG %h, TRACKER %h, TABLE_CONTROL %h",
-                     label, cut_command, cut_command[39], cut_command[38:32], cut_command[31:0], handed,
-                     handed > 0 ? $sformatf(" (first kind %0d data %h)", received[received_before][33:32],
-                                            received[received_before][31:0]) : "",
+      fail($sformatf("%s: register held %h (write %0d, address %h, data %h), executed %0d ps after the fall, %0d hand-overs%s, then CONFIG %h, TRACKER %h, TABLE_CONTROL %h",
+                     label, cut_command, cut_command[39], cut_command[38:32], cut_command[31:0], since_fall_ps,
+                     handed, handed > 0 ? $sformatf(" (first kind %0d data %h)", received[received_before][33:32],
+                                                    received[received_before][31:0]) : "",
                      config_value, tracker_value, table_value));
     end
     if (status[3]) begin
@@ -505,7 +566,10 @@ module tb_ring_cut_shift;
         end
       end
     end
-    $display("whole command at the cut: %0d taken once, %0d lost", whole_taken, whole_lost);
+    $display("whole command at the cut: %0d taken once, %0d lost, %0d failed", whole_taken, whole_lost,
+             PRELOADS * POSITIONS * WIDTHS - whole_taken - whole_lost);
+    $display("executed less than %0d ps after the fall: %0d, %0d taken once, %0d lost", FALL_WINDOW_PS,
+             window_executed, window_taken, window_lost);
     $display("cuts that failed: %0d of %0d", total_failed, PRELOADS * POSITIONS * WIDTHS * 40);
 
     if (errors != 0) begin

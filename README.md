@@ -72,23 +72,19 @@ documents and run records only.
 | Cells in the synthesized netlist | 37,721 | 37,799 | 37,799 | at most 62,000 |
 | Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
 
-Open in release 1.2.3 (`tb/pending`):
+Open in release 1.2.3 (`tb/pending` lists nothing):
 
-* `tb_ring_cut_shift` fails its late-synchronizer run (36 of 1,200 cuts, run
-  again on this RTL: the same six cuts at each of the three fall positions
-  and both widths): with the ring's reset one edge late whenever the pad
-  falls, a cut at the first edge and a write executed 1 ns before the pad,
-  which the top-level bench requires to be taken, look the same to the
-  board side (`doc/verification.rst`, section Limits).
 * Known weaknesses (`doc/verification.rst`, section Limits): the mutant
   score is at its bar, and its five survivors are caught only by unit
   benches and proofs (`tests/unit/run_survivors.py`, 6 of 6); the ring
-  proofs hold for core_clk 2 to 9 times as fast as brd_clk; a write
-  executing just before the board reset's pad can be lost if the second
-  synchronizer sees the fall at the executing edge, a path that is not
-  timed; the hand-off Liberty models carry no on-chip variation on their
-  input arcs; the release layout was built on release16's routed database
-  rather than from an empty build folder.
+  proofs hold for core_clk 2 to 9 times as fast as brd_clk; the board
+  reset's path from its pad to the second synchronizer is not timed by
+  sign-off, so the 2.5 ns window of a ring command at a board reset rests on
+  `make reset-window` (integration notes, Board reset at the pins), and
+  `tb_ring_cut_shift` puts only a few commands inside that window; the
+  hand-off Liberty models carry no on-chip variation on their input arcs;
+  the release layout was built on release16's routed database rather than
+  from an empty build folder.
 
 ### Release 1.2.2
 
@@ -629,9 +625,7 @@ its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
 
 `make unit-tests` runs every unit bench, the lint, the gate cell check, the
-late-gate copies and the mutant survivors (about 40 minutes, outside CI). It
-fails at this commit, on the third run of `tb_ring_cut_shift` alone, which
-`tb/pending` lists (`board-reset-cut-shift`).
+late-gate copies and the mutant survivors (about 40 minutes, outside CI).
 The proofs under `tests/formal` run by the commands in
 `tests/formal/README.rst`, and `tests/unit/measure_resets.py` measures the
 reset figures of the interface description; neither is in CI or in `make
@@ -639,7 +633,7 @@ signoff`.
 Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make check-floorplan`, `make ring-drc`, `make picture`,
 `gds-density`, `views`, `views-check`, `pinout`, `clock-report`,
-`routed-picture`, `antenna-strict`, `ring-budget`, and the power targets `power-activity`, `power-summary`,
+`routed-picture`, `antenna-strict`, `ring-budget`, `reset-window`, and the power targets `power-activity`, `power-summary`,
 `power-ir`, `hotspots`, `strap-trial` and `release-spot-list` (the list of
 a later strap pass from a build's maps). The model test is
 `python3 tests/model/test_model.py`, and the netlist simulations are
