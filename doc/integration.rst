@@ -401,7 +401,7 @@ Chain  Clock         Scan input       Scan output       Flops
 =====  ============  ===============  ================  =======
 
 The lengths are those that the tracer found on the routed netlists of
-releases 1.2.2 and 1.2.3 (runs ``release16`` and ``rel17t``). Release 1.0 had 864, 864, 864, 861, 243 and 260
+releases 1.2.2 and 1.2.3 (runs ``release16``, ``rel17t`` and ``rel21``). Release 1.0 had 864, 864, 864, 861, 243 and 260
 flops on the same chains.
 
 #. Strap ``test_mode`` high and hold ``bist_mode`` low.
@@ -500,7 +500,8 @@ over, and one that executes at or after it is lost. The pad's path runs
 through the input pad and the clear of the first synchronizer, and the
 sampling flop sits at the end of the ``brd_clk`` tree. The table places that
 flop's sampling aperture, measured with ``make reset-window`` from the
-extracted final database of release 1.2.3 (run ``rel17t``, commit bfb2bf3).
+extracted final database of release 1.2.3 (run ``rel21``, commit 711b3bb;
+run ``rel17t`` gave the same figures).
 Each figure is the time by which the fall at the pad of ``brd_rst_n`` comes
 before the ``brd_clk`` edge at its pad. A fall after the edge is first
 sampled at the next edge.

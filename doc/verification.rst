@@ -287,7 +287,7 @@ only a RAM's idle pins, unused reads, the order of words or scan mode. The
 first response figure is 13,557 cycles, as on release 1.1.
 
 On the RTL of release 1.2.2 (commit 62bf401, with the ring's hand-over wait)
-the sign-off runs of release16 and rel17t (release 1.2.3, same RTL) each
+the sign-off runs of release16, rel17t and rel21 (release 1.2.3, same RTL) each
 caught 26 of 30 and 19 of 20 mutants, with
 the survivors listed below (the ring's now on line 288), and gave 98.96% of
 lines and 97.75% of branches. The bench passed all twelve runs, with the

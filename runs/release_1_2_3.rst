@@ -114,12 +114,30 @@ checks. The clock report::
     brd_clk   registers     273    1.316    1.352    1.380    0.065     0.176
 
 rel19 (commit bfb2bf3), from 14:28: ``make signoff NUM_CORES=4`` in a fresh
-clone with an empty build folder, the same flow from synthesis on. It had
-not finished when this record was written.
+clone with an empty build folder. The session stop ended it in detailed
+routing (track assignment of the first route); it gave no figures.
 
-Not run
--------
+Clean builds
+------------
 
-No build of the release flow from an empty build folder has finished
-(rel19 above). The size fit still lets a smaller buffer make other
-registers earlier; rel17t's smp_clk spread (0.098 ns) has 2 ps of room.
+rel20 (commit 9d58387, flow of bfb2bf3), 16:25 to 18:53, and rel21 (commit
+711b3bb, the same flow and RTL), 16:39 to 19:06, ran ``make signoff
+NUM_CORES=4`` side by side, each in a fresh clone with an empty build folder,
+from synthesis on. Both gave SIGNOFF PASS with 29 checks passed and all 14
+own steps passed, with figures equal to rel17t's to the last digit: 47.27 mW,
+setup +0.393 ns (func and bist, slow), hold +0.076 ns (shift, fast), clock
+skew 0.199 ns, clock slew 117.9 ps, IR drop 0.25% (3.05 mV), cell area
+604,837 um2, the same clock report, no hot spot in either window, and a
+routed picture equal byte for byte. The closure stage met every mode in its
+first round, after the third clock pass. rel21 is the release build: its
+drop maps and activity tables are in ``doc/ir``.
+
+``make reset-window`` on rel21's and rel20's final databases gave the board
+reset synchronizer's aperture at 1.961 to 1.185 ns before the brd_clk edge
+at the slow corner and 1.062 to 0.578 ns at the fast corner, as on rel17t.
+
+Open
+----
+
+The size fit still lets a smaller buffer make other registers earlier; the
+release's smp_clk spread (0.098 ns) has 2 ps of room.

@@ -105,3 +105,6 @@ rel17t-a,2026-12-24,012bfe2,release16's build folder from the first clock pass (
 rel17t,2026-12-24,ea67180,release16's build folder from the first clock pass: clock report core_clk 0.200 smp_clk 0.098 brd_clk 0.065 ns; sign-off read release16's GDS (lvs and drc failed on the read-back) until the GDS was streamed again with bfb2bf3's DEF rule: SIGNOFF PASS at 47.27 mW,0.393,0.000,0.076,0,0,604837
 rel18t,2026-12-24,d98d9af,release16's build folder; balance.tcl made it start at the tree stage; stale GDS as rel17t; clock report smp_clk 0.101 and brd_clk 0.123 ns missed,,,,,,
 rel18,2026-12-24,d98d9af,make signoff from an empty build folder with a floor in the size fit: SIGNOFF PASS at 47.31 mW; clock report core_clk 0.200 met; smp_clk 0.101 and brd_clk 0.123 ns missed,0.396,0.000,0.087,0,0,606140
+rel19,2026-12-24,bfb2bf3,make signoff from an empty build folder: ended by the session stop in detailed routing; no figures,,,,,,
+rel20,2026-12-24,9d58387,make signoff from an empty build folder (flow of bfb2bf3): SIGNOFF PASS at 47.27 mW; all 14 own steps passed; clock report core_clk 0.200 smp_clk 0.098 brd_clk 0.065 ns; equal to rel17t,0.393,0.000,0.076,0,0,604837
+rel21,2026-12-24,711b3bb,release build: make signoff from an empty build folder: SIGNOFF PASS at 47.27 mW; all 14 own steps passed; clock report core_clk 0.200 smp_clk 0.098 brd_clk 0.065 ns; reset window 1.961 to 0.578 ns before the edge,0.393,0.000,0.076,0,0,604837

@@ -20,8 +20,8 @@ Header       VSS   1.64        0.14          2.05           0.17          946, 1
 Item            Value
 ==============  ================================================================================================================
 Database        ``build/route/6_final.odb``
-Commit          ``bfb2bf3-dirty``
-Activity        ``flow/power/activity.sh build/route/6_final.odb``, 293 s to build, 21 s for the workload, 25 s for both windows
-Power and drop  ``flow/power/ir.sh build/route/6_final.odb``, 90 s and 79 s for the two windows
+Commit          ``711b3bb-dirty``
+Activity        ``flow/power/activity.sh build/route/6_final.odb``, 309 s to build, 20 s for the workload, 27 s for both windows
+Power and drop  ``flow/power/ir.sh build/route/6_final.odb``, 74 s and 72 s for the two windows
 Map scale       0 to 3.5 mV in every map
 ==============  ================================================================================================================

@@ -11,7 +11,7 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of release 1.2.3 (run `rel17t`, commit bfb2bf3; release
+The routed chip of release 1.2.3 (run `rel21`, commit 711b3bb; release
 1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
@@ -37,25 +37,24 @@ release 1.2.2 with its layout built again; the RTL is unchanged (commit
 * The final DEF and netlist rule has a recipe, so that a build folder that
   holds an earlier GDS streams the GDS again before sign-off reads it.
 
-The release build is run `rel17t` (`runs/release_1_2_3.rst`): a fresh clone
-whose build folder held release16's databases, which the content stamps took
-up to the routed database, so that the run began at the first clock pass.
-Its layout stages ran with the flow of commit ea67180 (10:42 to 12:26); its
-GDS was streamed again and `make signoff NUM_CORES=4` run on it with commit
-bfb2bf3, whose flow differs from ea67180's only in the DEF rule above. It
-gave **SIGNOFF PASS** on `signoff/channel_estimator_lp.toml`: 29 checks
-passed and five had nothing to judge (frozen, rebuilt, levels, faults, and
-record, which wrote `runs/signoff.csv`). All 14 own steps passed, the clock
-report with core_clk 0.200 ns, smp_clk 0.098 ns and brd_clk 0.065 ns, and
-the hot-spot step with no spot in either window. No build from an empty build
-folder with this flow has finished: run `rel19` (clean clone of bfb2bf3)
-was running when these figures were written. The clean build `rel18`
-(commit d98d9af, with a floor in the size fit that bfb2bf3 takes back) gave
-SIGNOFF PASS with the clock report failing smp_clk at 0.101 ns and brd_clk
-at 0.123 ns. The tag v1.2.3 is on commit bfb2bf3; later commits change
-documents and run records only.
+The release build is run `rel21` (`runs/release_1_2_3.rst`): `make signoff
+NUM_CORES=4` in a fresh clone of commit 711b3bb with an empty build folder,
+from synthesis on (16:39 to 19:06). Its flow and RTL are those of commit
+bfb2bf3; the commits after that change documents, the unit bench
+`tb_ring_cut_shift` and the measuring target `make reset-window`. It gave
+**SIGNOFF PASS** on `signoff/channel_estimator_lp.toml`: 29 checks passed
+and five had nothing to judge (frozen, rebuilt, levels, faults, and record,
+which wrote `runs/signoff.csv`). All 14 own steps passed, the clock report
+with core_clk 0.200 ns, smp_clk 0.098 ns and brd_clk 0.065 ns, and the
+hot-spot step with no spot in either window. The clean build `rel20` of
+commit 9d58387 (16:25 to 18:53) and the earlier build `rel17t`, which began
+from release16's routed database, gave the same figures, cell area and
+picture. The clean build `rel18` (commit d98d9af, with a floor in the size
+fit that bfb2bf3 takes back) gave SIGNOFF PASS with the clock report failing
+smp_clk at 0.101 ns and brd_clk at 0.123 ns. The tag v1.2.3 is on commit
+bfb2bf3. `make unit-tests` passed on commit 711b3bb (all seven steps).
 
-| Target | Release 1.2 (`release12b`, ebb592e) | Release 1.2.2 (`release16`, f232b71) | Release 1.2.3 (`rel17t`, bfb2bf3) | Bound |
+| Target | Release 1.2 (`release12b`, ebb592e) | Release 1.2.2 (`release16`, f232b71) | Release 1.2.3 (`rel21`, 711b3bb) | Bound |
 |---|---|---|---|---|
 | Power-virus power (sign-off's `power_mw`) | 47.10 mW | 47.34 mW | 47.27 mW | at most 59.0 mW |
 | Header-window power (own power summary) | 16.90 mW | 16.9 mW | 16.8 mW | at most 29.0 mW |
@@ -82,9 +81,7 @@ Open in release 1.2.3 (`tb/pending` lists nothing):
   sign-off, so the 2.5 ns window of a ring command at a board reset rests on
   `make reset-window` (integration notes, Board reset at the pins), and
   `tb_ring_cut_shift` puts only a few commands inside that window; the
-  hand-off Liberty models carry no on-chip variation on their input arcs;
-  the release layout was built on release16's routed database rather than
-  from an empty build folder.
+  hand-off Liberty models carry no on-chip variation on their input arcs.
 
 ### Release 1.2.2
 
