@@ -71,6 +71,14 @@ bfb2bf3. `make unit-tests` passed on commit 711b3bb (all seven steps).
 | Cells in the synthesized netlist | 37,721 | 37,799 | 37,799 | at most 62,000 |
 | Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
 
+A ring command that executes near the fall of `brd_rst_n` now has one rule
+in the interface description and the integration notes: a write executed
+before the fall is taken once, a command executing 2.5 ns or more after it
+is lost, and one in between is taken once or lost (`make reset-window`
+places the synchronizer's aperture 0.58 to 1.96 ns before the edge on
+rel21). The late run of `tb_ring_cut_shift` follows that rule and the ring
+pins' timing, and passes; the RTL is unchanged.
+
 Open in release 1.2.3 (`tb/pending` lists nothing):
 
 * Known weaknesses (`doc/verification.rst`, section Limits): the mutant
