@@ -69,11 +69,22 @@ $(STAMPS)/%.md5: FORCE
 
 FORCE:
 
+# SRAM LEFs for the flow
+# The flow reads each SRAM through a copy whose input pins' gate areas count
+# the macro's own wire, so that antenna check and repair see the ratio that
+# the GDS has (flow/sram_antenna_lef.py). The limit is the technology LEF's
+# ANTENNACUMAREARATIO on the metals. Views, GDS and read-back keep the kit's.
+SRAM_LEFS := $(foreach m,$(SRAMS),$(BUILD)/lef/$(m).lef)
+
+$(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/sram_antenna_lef.py $< $@ --limit 200
+
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
 
-INPUTS_synth := $(wildcard rtl/*.sv) flow/config.mk flow/synth.sdc
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
+INPUTS_synth := $(wildcard rtl/*.sv) flow/config.mk flow/synth.sdc flow/sram_antenna_lef.py
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5 | $(SRAM_LEFS)
 	@mkdir -p $(RESULTS)
 	$(ORFS) clean_synth
 	$(ORFS) synth

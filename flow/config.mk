@@ -18,7 +18,7 @@ SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist \
         RM_IHPSG13_1P_64x64_c2_bm_bist
 IO_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PROJECT_ROOT)/build/flow/lef/$(m).lef) \
                          $(IO_DIR)/lef/sg13g2_io.lef \
                          $(IO_DIR)/lef/bondpad_70x70.lef
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
