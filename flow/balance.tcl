@@ -467,7 +467,12 @@ proc balance_trim {clocks rounds margin max_slew update} {
 # buffer whose sinks all lie more than three margins after the earliest
 # register, and which drives the latest ones, goes one size larger, undone
 # where a register gets earlier than the earliest or later than before.
-# Rounds repeat until nothing moves.
+# Last, the spread itself: a buffer above the latest registers goes one size
+# larger, and one above the earliest one size smaller, kept only where the
+# clock's register spread narrows by more than 1 ps. This moves a shared
+# branch whose leaves end together, which neither earlier step can, since
+# sizing any one leaf up makes its siblings later. Rounds repeat until
+# nothing moves.
 proc balance_fit_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -589,6 +594,41 @@ proc balance_fit {clocks margin max_slew} {
         break
       }
     }
+
+    # Narrow the spread
+    for {set round 1} {$round <= 8} {incr round} {
+      set moved 0
+      foreach {inst sinks} $cells {
+        lassign [balance_fit_range $registers] earliest latest
+        lassign [balance_fit_range $sinks] low high
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $sizes $master]
+        set steps {}
+        if {$high >= $latest - 0.005 && $at < [llength $sizes] - 1} {
+          lappend steps 1
+        }
+        if {$low <= $earliest + 0.005 && $at > 0} {
+          lappend steps -1
+        }
+        foreach step $steps {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$at + $step}]]]
+          sta::find_timing
+          lassign [balance_fit_range $registers] now_low now_high
+          if {$now_high - $now_low < $latest - $earliest - 0.001
+              && [balance_fit_slew [[$inst findITerm X] getNet]] <= $max_slew} {
+            incr moved
+            break
+          }
+          $inst swapMaster [$db findMaster $master]
+          sta::find_timing
+        }
+      }
+      incr total $moved
+      if {$moved == 0} {
+        break
+      }
+    }
+
     lassign [balance_fit_range $registers] low high
     set line [format "balance: %s fitted by size, registers %.3f to %.3f ns, then %.3f to %.3f ns" $name \
       $first_low $first_high $low $high]
