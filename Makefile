@@ -152,7 +152,8 @@ unit-tests:
 	step core-units python3 tests/unit/run_core_units.py; \
 	step transform-engine python3 tests/unit/run_transform_engine.py; \
 	step late-gates python3 tests/unit/run_late_gates.py; \
-	step survivors python3 tests/unit/run_survivors.py
+	step survivors python3 tests/unit/run_survivors.py; \
+	step feed-check python3 flow/power/feed_check.py --self-test
 	@cat build/unit/steps.txt
 	@! grep -q FAILED build/unit/steps.txt
 

@@ -56,16 +56,17 @@ for window in virus header; do
     || fail "openroad stopped, see $out/ir.log"
   echo "${window}_seconds $((SECONDS - window_start))" >> $run/run.txt
 
-  # Check that every feed point reached the grid
-  # The solver lists each source node before the report of its net.
-  for net in VDD VSS; do
-    expected=$(awk -v net=$net '$1 == net' $run/sources.txt | wc -l)
-    found=$(awk -v net=$net '/Adding source node/ {count++}
-      /^Net +: / {if ($3 == net) print count; count = 0}' $out/ir.log)
-    [ "$found" = "$expected" ] || fail "$net took ${found:-no} grid nodes as sources, not $expected (see $out/ir.log)"
-    echo "ir: $net fed at $found grid nodes"
-  done
   grep -q "IR report" $out/ir.log || fail "no IR report in $out/ir.log"
+
+  # Check that the grid is fed at the feed points alone
+  # NET.sp is the rail's resistive network as the solver built it, about
+  # 40 MB. Its title and source list are kept in NET.sources.sp and the deck
+  # is deleted once the check passes.
+  for net in VDD VSS; do
+    python3 flow/power/feed_check.py $net $run/sources.txt $out/$net.sp $out/ir.log --keep $out/$net.sources.sp \
+      || exit 1
+    rm $out/$net.sp
+  done
 done
 
 # Draw the maps and judge the drop

@@ -50,8 +50,11 @@ close $lef
 
 # Feed the grid at the supply pads alone
 # The flow makes every top-metal stripe a pin of VDD and VSS. Those pins are
-# replaced by one 10 um square per pad, the width of the ring, at the point
-# where the ring faces the pad, so the pad straps carry no current.
+# replaced by one 10 um square per pad at the point where the ring faces the
+# pad, so the pad straps carry no current. The square covers the whole 8.75 um
+# ring and reaches 1.25 um into the 5 um gap towards the other ring. The
+# solver joins it to the ring at the two edges that cross the ring, so each
+# pad feeds two grid nodes.
 set dbu [$block getDbUnitsPerMicron]
 set half [expr {round(5.0 * $dbu)}]
 foreach net_name {VDD VSS} {
@@ -159,10 +162,15 @@ foreach net_name {VDD VSS} {
 close $grid
 
 # Solve both rails
-# The solver prints how many grid nodes it took as sources, which the
-# driver checks against the feed points.
+# The debug level makes the solver list every source node it adds, which the
+# driver counts against the written networks.
 set_debug_level PSM solve 3
 foreach net_name {VDD VSS} {
   analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv \
     -error_file $out/$net_name.errors.rpt
+}
+
+# Write the networks for the feed check
+foreach net_name {VDD VSS} {
+  write_pg_spice -net $net_name $out/$net_name.sp
 }
