@@ -285,7 +285,13 @@ branch's slack takes in series, because the nets that a cell changes are
 estimated in the same session and read later than extracted. The second
 keeps the first pass's targets, swaps delay cells that overshot for smaller
 ones, fills only the gaps still 0.15 ns wide and sizes each leaf one step.
-A third pass, the same as the second, runs on the extraction of the last
+Two fit passes then size the smp_clk and brd_clk tree buffers alone, whose
+last gaps lie below the smallest delay cell, each swap timed at once on the
+unchanged wires: buffers whose sinks all arrive early go one size smaller,
+buffers over the latest registers one size larger, and last, a buffer over
+the latest registers goes one size larger or one over the earliest one size
+smaller wherever that narrows the clock's register spread, which moves a
+branch whose leaves end together. A third clock pass, the same as the second, runs on the extraction of the last
 timing pass and takes back what those passes moved, and the closure stage
 then times and repairs every mode on its result. The first pass also moves
 registers that lie over 300 um from their leaf: to a nearer leaf of the same

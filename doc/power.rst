@@ -159,6 +159,7 @@ File                           Purpose
 ``flow/power/instances.py``    Reads the instance lists and puts every instance in a group.
 ``flow/power/ir.tcl``          Reports power and solves the static drop of VDD and VSS in OpenROAD.
 ``flow/power/ir.sh``           Runs ``ir.tcl`` for both windows, checks the feed points and draws the maps.
+``flow/power/feed_check.py``   Checks that the grid of one rail and window is fed at the feed points alone.
 ``flow/power/drop_map.py``     Draws the maps, judges the drop and writes ``summary.json``.
 ``flow/power/publish.py``      Copies the maps into ``doc/ir/`` and writes the tables below.
 ``flow/power/hotspots.py``     Finds the hot spots of both rails and judges their causes.
@@ -174,8 +175,13 @@ Each script prints its progress, and the two shell scripts end with a
 ``PASS`` or ``FAIL`` line. ``activity.sh`` fails unless the workload ends with
 ``BENCH PASS`` on the netlist, and before it builds the bench when the netlist
 has lost one of the three nets that the spans watch. ``ir.sh`` fails when a
-feed point does not land on its own node of the grid, or when a rail drops
-more than the ``ir_drop_pct`` of the locked limits.
+rail drops more than the ``ir_drop_pct`` of the locked limits, or when
+``flow/power/feed_check.py`` finds the grid fed elsewhere than at the feed
+points: it reads the source list of the network that the solver writes
+(``write_pg_spice``), and each feed point must own a source node on its layer
+inside its square, each source node must lie in a square of its own net, and
+their number must equal the solver's count. Its cases are in
+``tests/cases/feed`` (``make unit-tests``, step ``feed-check``).
 
 Activity
 ~~~~~~~~
@@ -220,7 +226,9 @@ solves the grid:
   1.37 ohm per square on Metal1 instead of 0.135.
 * It replaces the grid stage's pins on every top-metal stripe by one 10 um
   square at each of the ten feed points of ``power.sources``. Each point lies
-  on the ring where it faces its pad.
+  on the ring where it faces its pad. The square spans the 8.75 um ring, and
+  the solver joins it to the ring at its two edges across the ring, so each
+  point feeds two grid nodes.
 * It takes the pads and bond pads off VDD and VSS, so their current, their
   rails and their straps stay out of the solution.
 * It cuts the straps between the ring and the pads, which would otherwise
