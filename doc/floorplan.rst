@@ -193,10 +193,21 @@ OpenROAD's antenna checker takes the gate area behind each SRAM input from
 the SRAM's LEF but leaves out the SRAM's own wire to that gate, which the
 LEF gives as ``ANTENNAPARTIALMETALAREA`` (up to 14.5 um2 of Metal2 over
 0.20 um2 of gate, a ratio of 72 of the kit's 200, on ``A_ADDR[3]``), and it
-sees no wire or gate inside a pad. Measured on the GDS with the metal and
-gates inside the blocks, a net at an SRAM can therefore stand over the
-ratio while the router's check and sign-off pass it, and each new route
-moves such a fault to other nets.
+sees no wire or gate inside a pad.
+
+The flow therefore reads each SRAM through a copy of its LEF, written to
+``build/flow/lef`` before synthesis by ``flow/sram_antenna_lef.py``. In the
+copy every gate area of an input pin is scaled by (200 - r) / 200, where r
+is the pin's own cumulative ratio: the SRAM's metal up to a layer over the
+gate area that the SRAM joins up to that layer, the worst layer taken (72.0
+on ``A_ADDR[3]``, a factor of 0.640). A net that the checker passes on the
+smaller area then meets the ratio of 200 on the real gate area with the
+SRAM's wire added. The router's antenna repair after detailed routing and
+after each ECO pass therefore covers every SRAM input, and
+``repair_antennas`` places the diode of a macro input beside its pin.
+Sign-off's antenna check reads the same areas from the database. The GDS,
+the hand-off views and their read-back use the kit's LEFs; sign-off's
+``macros`` check finds no difference in size, pins and obstructions.
 
 ``flow/block_diodes.tcl`` puts an ``sg13g2_antennanp`` beside block inputs
 at the global-route stage, before the router first runs, and again after
@@ -207,26 +218,18 @@ neither repair nor the antenna check sees the gates behind them);
 ``blocks`` takes every signal input of the SRAMs and pads as well (2,233
 pins). Pins of one net within 80 um of each other share a diode when it is
 made. Each diode is made on its pin and legalized with the rest of the
-placement; the SRAMs' 40 um of free rows keep it that far from an SRAM pin
-at least, and crowded rows and the pads put some further (up to 152 um
-for the pads in run ``relB``, 187 um with ``blocks`` in run ``relA``). A later
-call gives a diode to each such pin that has none on its net within
-200 um and none made for it, as when a buffer at an SRAM pin or a
-rebuffered net moves the pin to a new net. Where the diodes added after
-the stage's repair leave setup below -0.1 ns, the stage repairs setup once
-more. The stage's report ``5_1_block_diodes.rpt``, and each pass's report,
-give the pins, the farthest diode and the pins beyond 200 um. The router's
-own antenna repair after each detailed route is unchanged.
+placement, up to 152 um away for the pads. A later call gives a diode to
+each such pin that has none on its net within 200 um and none made for it,
+as when a rebuffered net moves the pin to a new net. The stage's report
+``5_1_block_diodes.rpt``, and each pass's report, give the pins, the
+farthest diode and the pins beyond 200 um.
 
-With ``blocks``, the layout does not close: the ECO passes took func setup
-to -0.736 ns on the BIST pattern chain, which reaches every SRAM's BIST
-inputs through about 30 buffers, and the closure ended at -0.306 ns (run
-record Release 1.2.4 layout runs).
-The SRAM inputs therefore have no diode of their own in the release, and
-the stricter antenna deck below stays the measure of their nets. A diode
-beside each cell input that an SRAM or pad output drives was tried too:
-with one beside each scan input behind the sample pads, ``repair_timing
--hold`` does not repair them in shift mode.
+``blocks`` is not used: its diodes on the BIST inputs load the BIST pattern
+chain, which reaches every SRAM's BIST inputs through about 30 buffers, and
+with them the closure ended at -0.306 ns of func setup (run record Release
+1.2.4 layout runs). A diode beside each cell input that an SRAM or pad
+output drives was tried too: with one beside each scan input behind the
+sample pads, ``repair_timing -hold`` does not repair them in shift mode.
 
 ``make antenna-strict`` runs the kit's antenna deck on the GDS with a diode
 counted only from the metal that joins it to the gate, as a second look

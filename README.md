@@ -674,7 +674,7 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 no longer runs the benches of releases 1.0 and 1.1, whose RTL and benches
 live in their own commits.
 
-`make signoff` signs off release 1.2.2. It builds the chip from a clean
+`make signoff` signs off release 1.2.5. It builds the chip from a clean
 checkout to GDS, runs `signoff run --record` in full on
 `signoff/channel_estimator_lp.toml`, and then the project's own checks on the
 final database: the flow's timing of every mode at every corner, the clock
@@ -705,6 +705,10 @@ has not been run to its end; its export was read by `make -n signoff`. Inside an
 export, the scripts that name their commit (`git describe`) find this
 repository's commit, not the release's.
 
+The flow reads each SRAM through a copy of its LEF in `build/flow/lef`
+(`flow/sram_antenna_lef.py`) whose input pins' gate areas are scaled so that
+OpenROAD's antenna check and repair count the SRAM's own wire to its gates;
+the GDS, the views and their read-back use the kit's LEFs.
 The layout stages after placement are the hot-spot straps (the first step
 of `build/route`, five passes from `flow/hotspots.txt`,
 `flow/hotspots_spread.txt`, `flow/hotspots_1_2.txt`, `flow/hotspots_1_2_1.txt`
@@ -734,7 +738,8 @@ its inputs changes. `make timing-report` times every mode at the slow,
 typical and fast corners on the final extraction.
 
 `make unit-tests` runs every unit bench, the lint, the gate cell check, the
-late-gate copies and the mutant survivors (about 40 minutes, outside CI).
+late-gate copies, the mutant survivors and the cases of the drop maps' feed
+check (about 40 minutes, outside CI).
 The proofs under `tests/formal` run by the commands in
 `tests/formal/README.rst`, and `tests/unit/measure_resets.py` measures the
 reset figures of the interface description; neither is in CI or in `make
