@@ -240,12 +240,12 @@ the measured drop times 1.25.
 Results
 -------
 
-The results and maps below are those of the released database, the
-final database of run ``release5`` (commit ab5c123, ``make signoff`` from a
+The results and maps below are those of release 1.2.5's database, the
+final database of run ``relD`` (commit 13f731c, ``make signoff`` from a
 clean checkout). They were solved with that database's nominal extraction
 (``POWER_SPEF=build/route/5_7_eco_closed.spef``) and written by
 ``flow/power/publish.py`` from ``build/power/route_6_final`` as steps of
-``make signoff``. The commit in the table reads ``ab5c123-dirty`` because
+``make signoff``. The commit in the table reads ``13f731c-dirty`` because
 ``signoff run --record`` had just written ``runs/signoff.csv`` in that
 checkout; no other file differed.
 
@@ -271,11 +271,11 @@ marks the worst pin.
    VSS in the header window.
 
 The drop rises from the pads towards the middle of the core, where the engine
-and most of the logic sit between the two bank rows. On the released
-database the worst VDD pin lies at (1,065, 1,096) um, in the middle of the
-logic, and the worst VSS pin at (1,539, 1,538) um, at the east side of the
-logic, far from the VSS feed points, four of which are on the south edge and
-its corners. The clock trees draw 27.6 mW of the 67.9 mW on the core grid.
+and most of the logic sit between the two bank rows. In run ``relD``'s
+power-virus window the worst VDD pin lies at (1,038, 1,051) um and the worst
+VSS pin at (1,173, 1,168) um, both in the logic between the bank rows, and
+the clock trees draw 10.50 mW of the 41.8 mW on the core grid. No hot spot
+stands on either rail in either window (``doc/ir/hotspots_final.rst``).
 
 Hot spots
 ---------

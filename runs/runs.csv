@@ -118,3 +118,5 @@ relB2,2026-12-25,38d62f6,trial from global route: setup judged on the finished r
 relA5,2026-12-25,4527950,from global route with diodes at SRAM and pad inputs only: stopped at the detailed-route gate at -0.289 ns,-0.289,,,0,,
 relA6,2026-12-25,aad659b,from global route: -0.13 ns at global route; closure func setup -0.553 then -0.368 then -0.306 ns on the BIST pattern chain: CLOSURE FAIL,-0.306,-5.376,0.101,0,0,
 relB,2026-12-25,4527950,release 1.2.4 build with BLOCK_DIODES=pads from global route: SIGNOFF PASS at 47.25 mW; 10 of 14 own steps (clock report smp_clk 0.103 ns; own IR feed check; hot spots and publish not run); tm2-space none; antenna-strict 2 SRAM inputs over 220,0.370,0.000,0.076,0,0,604268
+relC,2026-12-26,e99128a,release build stopped in placement: the next commit changed only the drop maps' scripts,,,,,,
+relD,2026-12-26,13f731c,release 1.2.5 build from a clean clone: SIGNOFF PASS at 47.33 mW; 14 of 14 own steps (smp_clk 0.082 ns; hot spots none); antenna-strict 5 inputs over 200 and none over 220; tm2-space none,0.379,0.000,0.070,0,0,604264

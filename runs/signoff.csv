@@ -37,16 +37,16 @@ channel_estimator_lp,bench_cycles,326737
 channel_estimator_lp,bench_first_response_cycles,13565
 channel_estimator_lp,bench_virus_end_ns,1.55826e+06
 channel_estimator_lp,bench_virus_start_ns,1.49742e+06
-channel_estimator_lp,cell_area_um2,604268
+channel_estimator_lp,cell_area_um2,604264
 channel_estimator_lp,core_area_um2,2.68687e+06
 channel_estimator_lp,die_area_um2,5.48496e+06
 channel_estimator_lp,excepted_endpoints,6130
 channel_estimator_lp,exceptions,114
-channel_estimator_lp,hold_slack_ns,0.076112
+channel_estimator_lp,hold_slack_ns,0.070465
 channel_estimator_lp,max_delays_ns,157.472
 channel_estimator_lp,period_ns,8.267
-channel_estimator_lp,power_mw,47.2478
-channel_estimator_lp,setup_slack_ns,0.369832
+channel_estimator_lp,power_mw,47.3313
+channel_estimator_lp,setup_slack_ns,0.378956
 channel_estimator_lp,synth_cells,37799
 channel_estimator_lp,timed_endpoints,38647
-channel_estimator_lp,wire_length_um,2.76194e+06
+channel_estimator_lp,wire_length_um,2.76217e+06

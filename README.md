@@ -11,14 +11,87 @@ eleven SRAMs and about 31,000 cells.
 
 ![Routed chip](doc/routed_chip.png)
 
-The routed chip of release 1.2.4 (run `relB`, commit 4527950 with
-`BLOCK_DIODES=pads`; release 1.0's is `doc/routed_chip_1_0.png`): the bank rows along the south and north
+The routed chip of release 1.2.5 (run `relD`, commit 13f731c; release 1.0's is
+`doc/routed_chip_1_0.png`): the bank rows along the south and north
 edges, the capture SRAMs on the west beside the sample pads, the reciprocal
 table and the tracker SRAMs on the east beside the output pads, and the
 engine and the rest of the logic between them (`doc/floorplan.rst`). The
 placed floorplan is `doc/placed_floorplan.png`.
 
 ## Status
+
+### Release 1.2.5
+
+Release 1.2.5 is release 1.2.4 laid out once more for three faults that
+sign-off does not report. The RTL is unchanged (commit 62bf401).
+
+* **Antennas at the SRAM inputs: mended.** OpenROAD's antenna check and
+  repair leave out each SRAM's own wire to its input gates (the LEF's
+  `ANTENNAPARTIALMETALAREA`, up to a ratio of 72 of the kit's 200). The
+  flow now reads each SRAM through a copy of its LEF
+  (`flow/sram_antenna_lef.py`, written to `build/flow/lef`) whose input
+  pins' gate areas are scaled by (200 - the pin's own ratio) / 200, so the
+  router's repair after each detailed route covers every SRAM input with
+  the SRAM's wire counted (`doc/floorplan.rst`, Antenna diodes). On run
+  `relD`'s GDS the stricter deck lists 5 inputs over 200, all standard-cell
+  gates at 200.2 to 200.5, and none over 220; run `relB` had two SRAM
+  inputs at 239.7 and 230.7. `BLOCK_DIODES=blocks` (a diode beside every
+  SRAM input, `flow/block_diodes.tcl`) stays in the flow, off by default;
+  it was last built at commit aad659b (run `relA`), whose closure failed.
+* **smp_clk register skew: mended.** The fit passes now also size a shared
+  branch over the latest or earliest registers wherever that narrows the
+  clock's register spread (`flow/balance.tcl`); sizing any one leaf of a
+  branch whose leaves end together made its siblings later, and the old
+  fit left smp_clk at 0.103 ns. Run `relD`: 0.082 ns.
+* **Own drop maps: mended.** Each 10 um feed square across the 8.75 um ring
+  feeds two grid nodes, at its two edges across the ring, so `ir.sh`'s count
+  of one node a feed point failed. `flow/power/feed_check.py` now reads the
+  sources of the network that the solver writes: each feed point must own a
+  node inside its square, and no node may lie outside the squares. Both
+  windows are solved again and judged for hot spots.
+
+**Release 1.2.5 (run `relD`): SIGNOFF PASS, and all 14 own steps passed.**
+Run `relD` is `make signoff NUM_CORES=4` in a fresh clone of commit 13f731c
+with an empty build folder (02:23 to 05:10). It gave **SIGNOFF PASS** on
+`signoff/channel_estimator_lp.toml`: 29 checks passed and five had nothing
+to judge (frozen, rebuilt, levels, faults, and record, which wrote
+`runs/signoff.csv`). `make antenna-strict`'s and `make tm2-space`'s commands
+on its GDS pass (run record Release 1.2.5 layout runs). Later commits
+change documents and run records only.
+
+| Target | Release 1.2.4 (`relB`, 4527950) | Release 1.2.5 (`relD`, 13f731c) | Bound |
+|---|---|---|---|
+| Power-virus power (sign-off's `power_mw`) | 47.25 mW | 47.33 mW | at most 59.0 mW |
+| Header-window power (own power summary) | 16.7 mW | 16.7 mW | at most 29.0 mW |
+| core_clk register skew, slow corner (clock report) | 0.172 ns | 0.163 ns | at most 0.25 ns |
+| smp_clk and brd_clk register skew, slow corner | 0.103 (missed), 0.058 ns | 0.082, 0.057 ns | at most 0.10 ns each |
+| Hot spots (0.4 mV over their surroundings) | not run (own drop maps failed) | none | none |
+| First response of every branch (workload) | 13,565 cycles | 13,565 cycles | at most 16,144 |
+| Setup slack, worst mode and corner | +0.370 ns (func, slow) | +0.379 ns (func, slow) | 0 |
+| Hold slack, worst mode and corner | +0.076 ns (shift, fast) | +0.070 ns (shift, fast) | 0 |
+| Clock-pin slew (sign-off's figure) | 121.5 ps | 121.4 ps | at most 150 ps |
+| Static IR drop (sign-off) | 0.26% (3.12 mV) | 0.26% (3.13 mV) | 1.6% |
+| Own drop maps, worst rail, virus and header windows | 3.35 mV, header not solved | 3.37 mV, 1.68 mV | 1.6% (19.2 mV) |
+| Mutants caught, all modules and control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26, 14 |
+| Line and branch coverage | 98.96%, 97.75% | 98.96%, 97.75% | 90% |
+| Cells in the synthesized netlist | 37,799 | 37,799 | at most 62,000 |
+| TopMetal2 wide-line space (`make tm2-space`) | none | none | 5.0 um |
+| Inputs over the antenna ratio (`make antenna-strict`) | 11 over 200, 2 over 220 | 5 over 200, none over 220 | none over 220 |
+| Cell area (sign-off) | 604,268 um2 | 604,264 um2 | |
+| Die area | 5,484,964 um2 | 5,484,964 um2 | 5,484,964 um2 |
+
+No tag is set on release 1.2.5.
+
+### Known issues
+
+Faults against the kit's rules or the project's own targets that sign-off
+does not report stand here, by their names, and not in `signoff/pending`.
+None stands on release 1.2.5 (run `relD`): the SRAM antennas
+(`channel_estimator_lp:antenna`), the core ring's `TM2.bR`,
+`clock-report:smp_clk` and the own drop maps with their hot-spot check, all
+open on release 1.2.4, are mended. Five standard-cell inputs stand at 200.2
+to 200.5 in the stricter antenna deck, against 200, within the 220 that may
+stand.
 
 ### Release 1.2.4
 
@@ -52,12 +125,12 @@ that sign-off does not report. The RTL is unchanged (commit 62bf401).
   keeps `BLOCK_DIODES=pads`, the output pads' diodes of release 1.2.3.
   On run `relB`'s GDS the stricter deck (33 minutes) lists 11 inputs over
   200 and two over 220, both under `u_bank1`'s pins, as on run `base`
-  (known issues, below); `u_capture_sram2`'s `A_ADDR[5]` stands at 206.1.
+  (open in release 1.2.4); `u_capture_sram2`'s `A_ADDR[5]` stands at 206.1.
 
-**Release 1.2.4 (run `relB`): SIGNOFF PASS, with three own steps failed
+**Release 1.2.4 (run `relB`): SIGNOFF PASS, with four own steps failed
 and the SRAM antennas open.** Run `relB` is `make signoff NUM_CORES=4
-BLOCK_DIODES=pads` on commit 4527950, whose flow is that of this commit
-(`pads` is now make's default), from global routing on (20:57 to 23:24),
+BLOCK_DIODES=pads` on commit 4527950, whose flow is that of commit d8304db
+(where `pads` is make's default), from global routing on (20:57 to 23:24),
 with the placed and clock-tree databases of run `relA`'s first start
 (commit 6225062, the same RTL, synthesis, floorplan, new ring, placement
 and trees). It gave **SIGNOFF PASS** on `signoff/channel_estimator_lp.toml`:
@@ -74,7 +147,8 @@ faults, and record, which wrote `runs/signoff.csv`). Of the 14 own steps,
   input, and was not done); a square of the new ring's 8.75 um width gave
   ten too. Sign-off's own `ir` check passed at 0.26% (3.12 mV);
 * the hot-spot finder and the publishing of `doc/ir`, which read the drop
-  maps. The files under `doc/ir` are therefore those of run `rel21`.
+  maps. The files under `doc/ir` stayed those of run `rel21` in that
+  release.
 
 | Target | Release 1.2.3 (`rel21`, 711b3bb) | Release 1.2.4 (`relB`, 4527950) | Bound |
 |---|---|---|---|
@@ -99,29 +173,6 @@ The release flow, `BLOCK_DIODES=pads`, places the same 31 output-pad
 diodes as release 1.2.3 and no diode at the SRAMs; the run record's `relA`
 figures, with a diode beside every SRAM input, do not apply to it. No tag
 is set on release 1.2.4.
-
-### Known issues
-
-Faults against the kit's rules or the project's own targets that sign-off
-does not report stand here, by their names, and not in `signoff/pending`:
-
-* `channel_estimator_lp:antenna`: with the metal and gates inside the
-  SRAMs counted, two SRAM inputs stand over the ratio that may stand on
-  run `relB`'s GDS: the gates under `u_core.u_bank1.u_macro/A_BIST_ADDR[5]`
-  at 239.7 and under `u_core.u_bank1.u_macro/A_ADDR[5]` at 230.7, from
-  Metal2, against the kit's 200 (220 may stand). On run `base` (commit
-  c48b29e) they stood at the same figures on nets `net12714` and
-  `net12445`, with `u_capture_sram2`'s `A_ADDR[5]` at 227.1. Measured by
-  `make antenna-strict`. A diode beside every SRAM input
-  (`BLOCK_DIODES=blocks`) did not close timing in this release.
-* `channel_estimator_lp:drc:rule/TM2.bR`: mended in release 1.2.4;
-  `make tm2-space` reports no place on run `relB`'s GDS.
-* `clock-report:smp_clk`: smp_clk's register skew at the slow corner is
-  0.103 ns on run `relB`, over the specification's 0.10 ns.
-* `ir` (own drop maps), `hotspots`, `publish`: not measured on run `relB`;
-  the own drop maps stop on their check of one grid node for each feed
-  point (ten nodes a rail on the new ring), so the hot-spot target (no spot
-  0.4 mV over its surroundings) is unmeasured for release 1.2.4.
 
 ### Release 1.2.3
 
