@@ -734,9 +734,9 @@ report against its targets, the floorplan check, the pinout (which must equal
 the power of both windows by group, the drop maps of both windows with the
 hot spots left in them, and the hand-off views with their read-back. Every
 step runs, and the target fails at the end if any step failed. Run
-`release16` took 2 hours 14 minutes in all at `NUM_CORES=4` (about 85
-minutes to GDS, 30 for `signoff run`, 15 for the own steps), on a machine
-that ran other builds beside it. Earlier releases took two to four and a half hours on this machine,
+`relD` (release 1.2.5) took 2 hours 47 minutes in all at `NUM_CORES=4`
+(107 minutes to GDS, about 40 for `signoff run`, 20 for the own steps), on a
+machine that ran other work beside it. Earlier releases took two to four and a half hours on this machine,
 so plan for that.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits. `make signoff-1.0`
